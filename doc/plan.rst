@@ -1,0 +1,441 @@
+Weisshorn-RFC plan
+==================
+
+Weisshorn-RFC cancels amateur-radio ingress in the receive path of the VDSL2 modem,
+between the AFE interface and the DMT FFT. Each ingress is modelled as a few slowly
+varying sinusoids. We fit them from the unused tones inside the notched ham bands, which
+the FFT feeds back, synthesize them, and subtract them from the buffered time samples
+before the FFT. The method is the parametric estimation and subtraction of "Design
+Concept for the IIP Radiometer RFI Processor" (section 3, Parametric Estimation /
+Subtraction), including its hold of the estimates through symbols that the feedback
+flags as impulse-hit, and a detection threshold set as a multiple of the noise floor
+(section 2 sets its blanking threshold the same way).
+
+This note is the specification. The ports, packets, registers and status words are in
+the interface note (Weisshorn-RFC interface). The block is implemented flat in IHP
+SG13G2 and signed off at 120 MHz.
+
+Names and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top module and sign-off level
+     - ``rfc``
+   * - clocks
+     - ``core_clk`` 8.333 ns, ``afe_clk`` 28.306 ns, asynchronous
+   * - resets
+     - ``core_rst_n``, ``afe_rst_n``, active low, asynchronous assert, synchronous release in their own domains
+   * - modes
+     - ``func`` (main), ``shift`` (both clocks 40 ns, ``scan_en`` = 1, ``test_mode`` = 1)
+   * - oscillator lanes
+     - ``LANES`` = 4, two component slots each, slots 0 to 2 x ``LANES`` - 1
+   * - extended symbol
+     - N\ :sub:`S` = 8,832 samples, 250 us, 30,000 core cycles
+   * - FFT frame
+     - N = 8,192 samples, tone spacing 4.3125 kHz
+   * - tone model
+     - 256 entries, entry e is tone ``TONE_BASE`` + e
+
+Symbol timing
+-------------
+
+Samples arrive at 35.328 MS/s, one per ``afe_clk`` cycle while ``afe_valid`` is high.
+One extended symbol is 8,832 samples, or 8,832 / 35.328 MHz = 250 us = 30,000 core
+cycles. The output runs at one corrected sample every two core cycles, so a symbol
+leaves in 17,664 cycles when ``fft_ready`` stays high. The other 12,336 cycles of a
+symbol period are slack for back-pressure.
+
+Symbol boundaries are counted on the AFE side. A counter of valid samples runs from 0 to
+8,831; the sample taken at count 0 carries the first-sample flag. The counter keeps
+running through a core reset. It restarts at 0 with the first sample after
+``afe_rst_n`` is released, and with the first sample after a realignment request
+reaches it. Each sample and its flag cross to the core as one 17-bit word through an
+8-deep asynchronous FIFO.
+
+The core side numbers input symbols. A flagged sample is a symbol boundary: it ends the
+symbol being written, if any, increments the 16-bit symbol number, restarts the symbol
+timer at 0 and starts a new symbol. The symbol timer counts core cycles from the last
+boundary and stops at its largest value.
+
+Sample buffer and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer has two arms, A and B, each of five 512x64 macros. Four samples form a
+64-bit word, sample 4w in bits 15:0 up to sample 4w+3 in bits 63:48. Word w of a
+symbol (0 to 2,207) is at macro w / 512, address w mod 512 of its arm.
+
+An arm is free, filling, full (complete, waiting for output) or draining (being
+output). At a boundary the filling arm, if any, becomes full. The new symbol then takes
+a free arm; if neither arm is free the symbol is dropped whole, ``DROPS`` counts one,
+and its samples are discarded. A symbol is complete when its 8,832nd sample has been
+written. A flagged sample that arrives before that discards the incomplete arm, which
+becomes free again and is not counted as a drop. Full arms are output in the order they
+were filled. An arm becomes free when its last sample has been accepted by the FFT.
+
+The output of a full arm starts as soon as no other arm drains. Its samples leave in
+input order, one every two cycles at most. Each passes the subtractor and the window
+fold (below) and enters the two-entry FFT output buffer.
+
+Latency
+~~~~~~~
+
+The first sample of a symbol waits longest: it is output only after the symbol's last
+sample has been written, 8,831 sample periods (29,996.6 core cycles) after it arrived.
+Add the crossing (two synchronizer stages and the FIFO read, about 4 cycles), the
+packing of the last word and its write (2 cycles), the buffer read and wrapper register
+(2 cycles), the subtractor and window pipeline and the output buffer (about 8 cycles),
+and the first output sample leaves about 30,013 cycles after it arrived, 13 over one
+extended symbol of 30,000 cycles. The limit is 64. Later samples of the symbol wait
+less, because the output runs faster than the input.
+
+Refit timing
+~~~~~~~~~~~~
+
+The refit starts when the symbol timer reaches ``REFIT_START`` (16,000 after reset),
+whatever the output is doing, and must end before the next boundary. Its results are
+committed at that boundary to the symbol that ends there, the target symbol. A refit
+that has not ended at the boundary is abandoned: the target symbol gets the previous
+parameters, ``OVERRUNS`` counts one, and the report sets its overrun bit.
+
+The feedback of output symbol m arrives some time after m's output. With ``fft_ready``
+high, m is output during the first 17,700 cycles of symbol m+1, and an FFT that
+returns its unused tones within the rest of that symbol period has them merged before
+the refit of symbol m+2. The refit's feedback delay is therefore stated as two symbols,
+and the loop gain below is set for it. The age of the feedback that a refit uses is
+measured (symbol-number queue below), and the refit accepts ages of 1 to ``MAX_AGE``.
+
+Oscillator synthesis
+--------------------
+
+Component slot s holds: active, entry e\ :sub:`s` (0 to 255), fraction
+f\ :sub:`s` (-4 to 3, in eighths of a tone), complex amplitude
+A\ :sub:`s` = (A\ :sub:`I`, A\ :sub:`Q`) (16-bit each) and start phase
+phi\ :sub:`s` (16 bits, in 1/65,536 of a turn). Its frequency word is
+``tone_x8`` = 8 x (``TONE_BASE`` + e) + f, so that the phase advance per sample is
+d = ``tone_x8`` / 65,536 of a turn, held exactly in 16 bits. Over one extended symbol the
+phase advances by step = (8,832 x d) mod 65,536.
+
+The sine table has 1,024 points. The quarter table is
+Q(i) = round(32,767 x sin(2 pi i / 1,024)) for i = 0 to 256 (round half away from zero).
+For a 10-bit index p with quadrant q = p[9:8] and i = p[7:0]:
+SIN(p) = Q(i), Q(256 - i), -Q(i), -Q(256 - i) for q = 0 to 3, and
+COS(p) = SIN((p + 256) mod 1,024).
+
+For sample n (0 to 8,831) of a symbol, slot s gives
+
+* theta = (phi\ :sub:`s` + n x d) mod 65,536, and p = theta >> 6
+* v\ :sub:`s` = (A\ :sub:`I` x COS(p) - A\ :sub:`Q` x SIN(p)) >>> 15
+
+where >>> is an arithmetic shift (rounding toward minus infinity). The sum
+S = sum of v\ :sub:`s` over the active slots, and the corrected sample is
+x' = sat16(x - S) when ``CTRL.cancel`` and ``tables_valid`` are set, else x' = x. sat16
+clips to -32,768 .. 32,767.
+
+Each lane synthesizes its two slots (2i and 2i+1) in alternate cycles, one multiplier
+pair per lane. A lane with neither slot active is clock-gated.
+
+Parameters travel with the arm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each boundary the refit engine's committed parameters for the symbol that has just
+ended are stored with that symbol's arm, start phases included. When the arm's output
+starts, the lanes load them. A symbol is therefore corrected with its own parameters and
+start phase, however long ``fft_ready`` delays it. After the store, each committed start
+phase advances by its step for the next symbol; a dropped symbol advances it too, so
+phases follow the input samples.
+
+Receive window and fold
+-----------------------
+
+With frame start F = ``FRAME_START`` and window length W = ``WIN_LEN`` (both sampled at
+the start of the symbol's output), the FFT frame is samples F to F + 8,191. For
+i = 0 to W-1:
+
+* sample F - W + i is a prefix sample: its corrected value p(i) = x' is stored in the
+  window macro (entry i, bits 15:0) and output unchanged;
+* sample F + 8,192 - W + i is a frame-end sample: y = sat16(x' + ((c(i) x (p(i) - x')) >>> 15)),
+  with c(i) the coefficient in entry i, bits 31:16.
+
+Every other sample is output as y = x'. With W = 0 or ``tables_valid`` low, y = x' for
+every sample. This folds the windowed prefix onto the frame end: a signal that is
+cyclic over the extension is unchanged, and a sinusoid that is not is tapered.
+
+Estimation method
+-----------------
+
+Tone model
+~~~~~~~~~~
+
+Each of the 256 entries holds the newest complex residual R(e) = (R\ :sub:`I`, R\ :sub:`Q`)
+and the smoothed power P(e) (unsigned, 32 bits). A complex value is never averaged
+across symbols: a carrier off a multiple of 4 kHz turns in phase from one symbol to the
+next (by 180 degrees at 7.0500 MHz), and would average away.
+
+A TONES packet that is not impulse-flagged is merged, word by word into entry
+e = 0 to 255:
+
+* R(e) = the word's I and Q, sign-extended to 16 bits
+* w = R\ :sub:`I`\ :sup:`2` + R\ :sub:`Q`\ :sup:`2`
+* P(e) = P(e) + ((w - P(e)) >>> ``SMOOTH_SHIFT``)
+
+and the noise floor is updated at the end of the packet from the floor G before it:
+
+* clip = max(G << ``CLIP_SHIFT``, ``FLOOR_MIN``), saturated to 32 bits
+* G = (sum over e of min(P(e), clip)) >> 8
+
+The minimum keeps the floor off zero after a reset, after BIST and after a run of
+all-zero feedback; without it the clip would hold a zero floor at zero for good. The
+clip keeps strong carriers from raising the floor. The merged count ``MERGED`` then
+counts one. An impulse-flagged packet is consumed without any write and is not counted,
+so the estimates hold through it.
+
+Every TONES packet, impulse-flagged or not, takes the oldest number from the
+symbol-number queue: a four-deep queue to which each output symbol's number is added
+when its output starts. When the queue is full, the oldest number is discarded to make
+room, since its feedback can no longer be used within ``MAX_AGE``. A merged packet sets the live model's symbol number to it. The
+live and held copies are single-port 256x64 macros (entry bits 63:48 R\ :sub:`I`, 47:32
+R\ :sub:`Q`, 31:0 P), so a merge reads and writes each entry and takes two cycles a word.
+
+Both tone macros, the floor, the live symbol number and the queue are cleared after
+every core reset and at the end of memory BIST, with ``tone_ready`` low, so the model
+starts from the same zero state.
+
+Refit
+~~~~~
+
+The refit engine keeps the committed parameters of every slot and a working copy. At
+``REFIT_START``:
+
+1. If ``tables_valid`` is low, or ``MERGED`` has not moved since the last copy, the
+   refit does not run (report: refit ran = 0) and the committed parameters stand.
+2. Otherwise it waits for any merge in progress to end, holds ``tone_ready`` low, and
+   copies live to held, with the floor G\ :sub:`h` and the symbol number m. The copy
+   runs only between merges, so the held copy is never torn between two symbols, and a
+   refit never uses the same feedback twice.
+3. The age a = target - m (mod 2\ :sup:`16`). If a is 0 or over ``MAX_AGE``, the refit
+   stops here and sets stale; the committed parameters stand.
+4. Threshold T = ``THRESH`` x G\ :sub:`h` (40 bits).
+
+Update of existing components, for each active slot s in order 0 up:
+
+5. R = held R(e\ :sub:`s`), and W = kernel entry (f\ :sub:`s`, -32).
+6. E = sat16((R x W) >>> 14), a complex multiply: E\ :sub:`I` = (R\ :sub:`I` W\ :sub:`I` -
+   R\ :sub:`Q` W\ :sub:`Q`) >>> 14 and E\ :sub:`Q` = (R\ :sub:`I` W\ :sub:`Q` + R\ :sub:`Q` W\ :sub:`I`) >>> 14.
+   E is the residual complex amplitude of the component in symbol m's frame.
+7. Image subtraction: for o = -K to K (K = ``KERNEL_HALF``) with 0 <= e\ :sub:`s` + o <= 255,
+   held R(e\ :sub:`s` + o) = sat16(R - sat16((E x K(o, f\ :sub:`s`)) >>> 14)), each part. The
+   whole fitted image of E is subtracted, so the search below sees only what the
+   components do not explain. P is not changed.
+8. Rotation to the oscillator frame: psi = (phi\ :sub:`s` - a x step\ :sub:`s` + F x d\ :sub:`s`) mod
+   65,536 is the phase of slot s at the start of symbol m's FFT frame, with phi\ :sub:`s` the
+   slot's committed start phase for the target symbol and F = ``FRAME_START``. With
+   q = psi >> 6, U = (COS(q), -SIN(q)) and D = sat16((E x U) >>> 15).
+9. A\ :sub:`s` = sat16(A\ :sub:`s` + (D >>> ``GAIN_SHIFT``)), each part. The loop gain
+   applies only here.
+10. If A\ :sub:`I`\ :sup:`2` + A\ :sub:`Q`\ :sup:`2` < T, slot s is marked for release.
+
+The residual update of steps 5 to 7 for one entry takes six cycles from the model read
+to the write-back: read, registered data, complex multiply in two stages, subtract,
+write. The held macro is single-port, so the image subtraction handles one entry every
+two cycles.
+
+Release, after all updates, for each marked slot in order 0 up: the slot becomes free.
+If another lane is half used (one slot active), the active slot of the lowest such lane
+is moved into the freed slot, parameters and start phase included, so that at most one
+lane is half used. A lane costs nearly its full power with one slot busy.
+
+Search for new components, while a slot is free:
+
+11. Scan e = 1 to 254, leaving out every e within 2 of an active slot's entry. The
+    metric is M(e) = min(P(e), R\ :sub:`I`\ :sup:`2` + R\ :sub:`Q`\ :sup:`2`), the smaller of the
+    smoothed and the present power of the held residual. The peak e\ :sub:`p` is the
+    first e with the largest M.
+12. If M(e\ :sub:`p`) <= T, the search ends.
+13. Fraction: with c, l, r the present powers at e\ :sub:`p`, e\ :sub:`p` - 1 and e\ :sub:`p` + 1, take
+    n = max(l, r) and the level j = the number of C in (3,600, 300, 77, 26) for which
+    n x C >= 16 x c. If r > l, f = j, except that j = 4 gives f = -4 at entry
+    e\ :sub:`p` + 1; otherwise f = -j. (These are the midpoints between eighths of
+    (delta / (1 - delta))\ :sup:`2`, the power ratio of neighbouring tones for a tone
+    offset delta with a rectangular frame.)
+14. The new slot is the free slot of a half-used lane if there is one (lowest lane),
+    else the lowest free slot. It takes e, f, start phase phi = 0 for the target symbol,
+    and A = sat16((E x U) >>> 15) from steps 5, 6 and 8 at full gain, then its image is
+    subtracted as in step 7.
+
+The new parameters are committed at the next boundary. The refit then samples nothing
+more until its next start. Worst case at full load, 2 x ``LANES`` = 8 components
+updated, released and found again with K = 31: the copy takes 260 cycles, each update
+about 135, each search scan about 262 plus the new component's 135, so about
+260 + 8 x 135 + 8 x 397 + 262 = 4,778 cycles, within 11,000. With the default K = 8
+it is about 3,500.
+
+Loop gain
+~~~~~~~~~
+
+For a steady carrier the update is A(k+1) = A(k) + g (A\ :sub:`true` - A(k - a)), with
+a the feedback delay in symbols and g = 2\ :sup:`-GAIN_SHIFT`. Its poles stay inside the
+unit circle for g < 2 sin(pi / (2 (2a + 1))): 0.618 for a = 2 and 0.445 for a = 3. The
+default g = 1/4 therefore settles for every accepted age up to ``MAX_AGE`` = 3. The
+reference model shows it settling at a = 2 (its loop test).
+
+Per-symbol report
+~~~~~~~~~~~~~~~~~
+
+At each boundary, after the commit, an ingress report is queued (interface note,
+Status words) with the symbol number of the symbol that has ended, the number of active
+slots committed to it, and the refit's overrun, ran and stale flags.
+
+Clocks, resets and test
+-----------------------
+
+Clock domains
+~~~~~~~~~~~~~
+
+The AFE domain holds the sample input registers, the symbol counter, the FIFO write side
+and its reset synchronizer. The only crossings are the FIFO (Gray pointers through
+two-flop synchronizers, data read only at entries that the synchronized pointer has
+passed), the realignment request and acknowledge (a toggle each way, two-flop
+synchronizers), the core-reset and BIST-busy indications into the AFE domain, and the
+AFE-reset indication into the core. Each is bounded by set_max_delay of one core period.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core reset alone: every core register returns to its reset value, the FIFO read side is
+emptied, and the AFE side stops writing the FIFO while the core-reset indication is
+high (samples are dropped), but its symbol counter keeps counting. After release the
+core clears both tone macros (256 cycles, ``tone_ready`` low), and starts its first arm
+at the next flagged sample, so output resumes with the next whole symbol and the FFT's
+framing, reset with ``core_rst_n``, matches. A packet cut by the reset is not resumed:
+the parser waits for a header.
+
+AFE reset alone: the AFE registers, the counter and the FIFO write side return to
+reset; the core sees the AFE-reset indication, empties the FIFO read side and discards
+the filling arm. Arms already full or draining are output as usual, and registers,
+tables and components are kept. Counting restarts with the first sample after release,
+which is flagged.
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- controller is shared by all 14 macros; each SRAM wrapper holds the pattern
+and compare collar. The sequence is up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0), up(r0), over each macro's own depth, with all macros in step (a 256-word
+macro sits out the upper half of the addresses). It runs at speed in functional mode.
+Every ``A_MEN`` and ``A_BIST_MEN`` is low for one cycle on each side of an
+``A_BIST_EN`` change, as the datasheet requires. The run takes about
+10 x 512 + 10 cycles.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating is in two levels. Each unit (lane, refit engine, tone model, window and
+fold, each buffer arm's write and read side, packet port, BIST) has a root gate near the
+core clock entry, driven by an enable flop beside it, so that the enable path does not
+lose the unit's insertion delay. The enables are decoded from symbol timing one cycle
+ahead. Register groups inside a unit are gated by Yosys ``clockgate``. All gates are
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en`` or
+``test_mode``.
+
+Full scan uses 8 chains: chains 0 to 6 hold ``core_clk`` flops and chain 7
+``afe_clk`` flops. In ``test_mode`` the reset synchronizers are bypassed by the reset
+ports.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - use
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 10
+     - 784.48 x 191.34
+     - sample buffer, five per arm
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 784.48 x 118.78
+     - tone model, live and held
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - 416.64 x 191.34
+     - leakage kernel
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - 416.64 x 118.78
+     - window coefficients and held prefix samples
+
+Each macro sits in a wrapper that registers the read data at the macro pins, holds the
+BIST collar and ties ``A_DLY`` high as the datasheet asks. An arm holds 5 x 512 = 2,560
+words for the 2,208 that a symbol needs.
+
+Clock to read data is 6.4 to 6.6 ns at the slow corner for the 512-word macros and 5.1
+to 5.3 ns for the 256-word ones. With the 5% late derate (0.33 ns), 0.25 ns of
+uncertainty and about 0.1 ns of setup at the wrapper flop, a 512-word read leaves
+8.333 - 6.93 - 0.25 - 0.1 = 1.05 ns for the wire to that flop, so the read data goes into
+it with no logic. The macro inputs have negative setup but about 1.0 ns of hold at the
+slow corner (0.4 ns at the fast one). Every macro clock pin is therefore placed 1.1 ns
+(slow corner) earlier in the clock tree than the registers around it: that covers the
+input hold and adds 1.1 ns to the read margin, while the paths into the macro keep
+8.333 - 1.1 - 0.25 = about 7 ns.
+
+Chip enables are decoded from symbol timing, so that a macro is enabled only in the
+cycles in which it is accessed: an arm's five macros see one write every four samples
+while filling and one read every four output samples while draining, each to one macro.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box less its upper-right quarter, where the AFE
+interface sits. We call the quarters LL (lower left), UL (upper left) and LR (lower
+right).
+
+Sizing. The macros take 10 x 150,103 + 2 x 93,181 + 79,720 + 49,488 = 1.817 mm2. The
+cells were estimated at 0.70 mm2 (31,000 cells at about 22 um2). At a starting
+utilization of 53% over the L, the L takes (0.70 + 1.817) / 0.53 = 4.75 mm2, three
+quarters of a square box of side sqrt(4.75 / 0.75) = 2,517 um. The first floorplan
+uses a 2,520 um box, so each quarter is 1,260 um square. The outline is fixed at RTL
+freeze from the synthesized area by the same rule.
+
+Arms. Five 512x64 macros stack to 5 x 191.34 = 957 um, which leaves about 300 um of the
+quarter's height for channels. Each arm is stacked in pairs whose pin edges face across a
+shared channel, and its fifth macro faces out of the quarter. Arm A fills UL against the
+left edge, its lowest macro facing down into LL. Arm B fills LR against the right edge,
+its lowest macro against the bottom edge and its channels opening left. The macros are
+784 um wide, so a strip of about 470 um between each arm and the notch edge is left for
+the arm's write and read control and the route to the inner corner.
+
+LL holds the tone-model pair and the kernel table along its left edge with the refit
+engine beside them, the oscillator bank between the refit engine and the subtractor, the
+window macro near the output register, and the packet port near its pins. The
+subtractor and the window sit at the inner corner on the LL side, where the read data of
+both arms converges. The AFE capture and FIFO sit at the inner corner under the AFE pins.
+
+No macro is rotated: the pins are on Metal2 along one long edge and the supply stripes
+run upright on Metal4, so only R0 and MX keep pin access and let the Metal5 straps cross
+the stripes. Pin channels are at least 60 um wide, wider where two pin edges share one
+(about 700 pins). Macros carry halos, and open channels get soft placement blockages.
+
+Pins. The sample input sits on the notch's horizontal inner edge, the AFE clock and
+reset on its vertical inner edge. The FFT output, tone feedback, status, scan, BIST,
+core clock and core reset sit on the bottom edge of LL, with the core clock and reset at
+the centre of the pin span. The bottom edge of LL under the pins is kept free of macros.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps,
+which also cross the SRAM supply pins on Metal4, and TopMetal1 vertical straps.
+TopMetal2 belongs to the chip. It taps down at five points per rail, at 10, 30, 50, 70
+and 90% of the path from the top-left corner down the left edge and along the bottom
+edge, each onto that rail's nearest TopMetal1 strap. Those points are the supply sources
+for IR analysis. The limit is a static drop of 2% at 1.25 times full-load power, which is
+1.6% (17.3 mV of the 1.08 V slow-corner supply) at full-load power, shared by nothing
+else since the block is flat.
