@@ -227,7 +227,9 @@ word). A cut TONES packet leaves the entries that it already merged, is not coun
 a merged symbol, and does not update the noise floor.
 
 A TONES packet that arrives when no output symbol is waiting for its feedback (the
-symbol-number queue of the plan is empty) is rejected as above.
+symbol-number queue of the plan is empty) is rejected as above. The FFT returns one
+TONES packet for every output symbol, in order; a symbol whose tones should not be used
+is answered with an impulse-flagged packet.
 
 Conflicts on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,7 +307,7 @@ saturate at their largest value and are cleared by ``core_rst_n`` and by writing
    * - 0x06
      - KERNEL_HALF
      - RW
-     - 8
+     - 16
      - K, image subtraction over entries e-K to e+K, 0 to 31
    * - 0x07
      - THRESH
@@ -342,6 +344,11 @@ saturate at their largest value and are cleared by ``core_rst_n`` and by writing
      - RW
      - 16,000
      - symbol-timer phase at which the refit starts, in core cycles
+   * - 0x0E
+     - FREQ_SHIFT
+     - RW
+     - 5
+     - frequency step scale of the refit, 0 to 15
    * - 0x10
      - PKT_ERRORS
      - RO
@@ -383,10 +390,10 @@ saturate at their largest value and are cleared by ``core_rst_n`` and by writing
      - 0
      - input symbol number, 16-bit count that wraps
    * - 0x20 + s
-     - COMP_TONE
+     - COMP_FREQ_HI
      - RO
      - 0
-     - slot s: bit 15 active, bits 14:0 tone in eighths (``tone_x8``)
+     - slot s: bit 15 active, bits 6:0 frequency word bits 22:16
    * - 0x30 + s
      - COMP_AI
      - RO
@@ -397,9 +404,15 @@ saturate at their largest value and are cleared by ``core_rst_n`` and by writing
      - RO
      - 0
      - slot s: committed amplitude, Q
+   * - 0x50 + s
+     - COMP_FREQ_LO
+     - RO
+     - 0
+     - slot s: frequency word bits 15:0
 
-Slots run from 0 to 2 x ``LANES`` - 1; addresses of slots beyond that read 0. The
-COMP registers show the parameters committed at the last symbol boundary.
+Slots run from 0 to 2 x ``LANES`` - 1; addresses of slots beyond that read 0, and so do
+all COMP registers of a free slot. The COMP registers show the parameters committed at
+the last symbol boundary. A REG_WRITE that runs past address 0xFF wraps to 0x00.
 
 A value written out of its range is clipped into it when it is used. ``CTRL.realign``
 makes the next sample taken on the AFE side the first sample of a symbol (see the plan).

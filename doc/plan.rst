@@ -69,11 +69,13 @@ The buffer has two arms, A and B, each of five 512x64 macros. Four samples form 
 symbol (0 to 2,207) is at macro w / 512, address w mod 512 of its arm.
 
 An arm is free, filling, full (complete, waiting for output) or draining (being
-output). At a boundary the filling arm, if any, becomes full. The new symbol then takes
+output). A symbol ends at the next boundary: there the filling arm, if it holds all
+8,832 samples, becomes full, and the refit's parameters are committed to it. The new symbol then takes
 a free arm; if neither arm is free the symbol is dropped whole, ``DROPS`` counts one,
-and its samples are discarded. A symbol is complete when its 8,832nd sample has been
-written. A flagged sample that arrives before that discards the incomplete arm, which
-becomes free again and is not counted as a drop. Full arms are output in the order they
+and its samples are discarded. A filling arm that holds fewer than 8,832 samples at a
+boundary (after a realignment or an AFE reset) is discarded and becomes free again; that
+is not counted as a drop. With a continuous sample stream the boundary follows the
+symbol's last sample by one sample period. Full arms are output in the order they
 were filled. An arm becomes free when its last sample has been accepted by the FFT.
 
 The output of a full arm starts as soon as no other arm drains. Its samples leave in
@@ -83,12 +85,12 @@ fold (below) and enters the two-entry FFT output buffer.
 Latency
 ~~~~~~~
 
-The first sample of a symbol waits longest: it is output only after the symbol's last
-sample has been written, 8,831 sample periods (29,996.6 core cycles) after it arrived.
+The first sample of a symbol waits longest: it is output only after the next symbol's
+first sample has arrived, 8,832 sample periods (30,000 core cycles) after it.
 Add the crossing (two synchronizer stages and the FIFO read, about 4 cycles), the
 packing of the last word and its write (2 cycles), the buffer read and wrapper register
 (2 cycles), the subtractor and window pipeline and the output buffer (about 8 cycles),
-and the first output sample leaves about 30,013 cycles after it arrived, 13 over one
+and the first output sample leaves about 30,016 cycles after it arrived, 16 over one
 extended symbol of 30,000 cycles. The limit is 64. Later samples of the symbol wait
 less, because the output runs faster than the input.
 
@@ -101,7 +103,10 @@ committed at that boundary to the symbol that ends there, the target symbol. A r
 that has not ended at the boundary is abandoned: the target symbol gets the previous
 parameters, ``OVERRUNS`` counts one, and the report sets its overrun bit.
 
-The feedback of output symbol m arrives some time after m's output. With ``fft_ready``
+The FFT returns one TONES packet for every output symbol, in output order. A symbol
+whose tones should not be used (an impulse hit, or a refit rate below one a symbol) is
+answered with an impulse-flagged packet, so that the symbol-number queue stays paired
+with the output. The feedback of output symbol m arrives some time after m's output. With ``fft_ready``
 high, m is output during the first 17,700 cycles of symbol m+1, and an FFT that
 returns its unused tones within the rest of that symbol period has them merged before
 the refit of symbol m+2. The refit's feedback delay is therefore stated as two symbols,
@@ -111,13 +116,22 @@ measured (symbol-number queue below), and the refit accepts ages of 1 to ``MAX_A
 Oscillator synthesis
 --------------------
 
-Component slot s holds: active, entry e\ :sub:`s` (0 to 255), fraction
-f\ :sub:`s` (-4 to 3, in eighths of a tone), complex amplitude
+Component slot s holds: active, entry e\ :sub:`s` (0 to 255), fine offset
+delta\ :sub:`s` (-1,024 to 1,023, in 1/2,048 of a tone from the entry's tone), frequency
+word ``freq``\ :sub:`s` (23 bits, unsigned), complex amplitude
 A\ :sub:`s` = (A\ :sub:`I`, A\ :sub:`Q`) (16-bit each) and start phase
-phi\ :sub:`s` (16 bits, in 1/65,536 of a turn). Its frequency word is
-``tone_x8`` = 8 x (``TONE_BASE`` + e) + f, so that the phase advance per sample is
-d = ``tone_x8`` / 65,536 of a turn, held exactly in 16 bits. Over one extended symbol the
-phase advances by step = (8,832 x d) mod 65,536.
+phi\ :sub:`s` (24 bits, in 2\ :sup:`-24` of a turn). The frequency word is the tone in
+1/2,048 of a tone spacing, set to 2,048 x (``TONE_BASE`` + e) + delta when the component
+is created and moved with delta afterwards, so that ``TONE_BASE`` may change under
+running components. With an FFT of 8,192 points the phase advance per sample is then
+d = ``freq`` x 2\ :sup:`-24` of a turn, held exactly. Over one extended symbol the phase
+advances by step = (8,832 x d) mod 2\ :sup:`24`. The kernel fraction of a slot is
+f = clip((delta + 128) >>> 8, -4, 3), the nearest eighth of a tone.
+
+A 1/8-tone frequency grid is not enough: a carrier 1/16 tone off the grid drifts 24
+degrees a symbol against its oscillator, faster than the amplitude loop can follow, and
+7.0500 MHz (tone 1,634.78) is 0.03 tone off it. The refit therefore also moves each
+component's frequency (step 9 below).
 
 The sine table has 1,024 points. The quarter table is
 Q(i) = round(32,767 x sin(2 pi i / 1,024)) for i = 0 to 256 (round half away from zero).
@@ -127,7 +141,7 @@ COS(p) = SIN((p + 256) mod 1,024).
 
 For sample n (0 to 8,831) of a symbol, slot s gives
 
-* theta = (phi\ :sub:`s` + n x d) mod 65,536, and p = theta >> 6
+* theta = (phi\ :sub:`s` + n x d) mod 2\ :sup:`24`, and p = theta >> 14
 * v\ :sub:`s` = (A\ :sub:`I` x COS(p) - A\ :sub:`Q` x SIN(p)) >>> 15
 
 where >>> is an arithmetic shift (rounding toward minus infinity). The sum
@@ -207,7 +221,7 @@ starts from the same zero state.
 Refit
 ~~~~~
 
-The refit engine keeps the committed parameters of every slot and a working copy. At
+The steps below are numbered for reference. The refit engine keeps the committed parameters of every slot and a working copy. At
 ``REFIT_START``:
 
 1. If ``tables_valid`` is low, or ``MERGED`` has not moved since the last copy, the
@@ -222,7 +236,8 @@ The refit engine keeps the committed parameters of every slot and a working copy
 
 Update of existing components, for each active slot s in order 0 up:
 
-5. R = held R(e\ :sub:`s`), and W = kernel entry (f\ :sub:`s`, -32).
+5. R = held R(e\ :sub:`s`), and W = kernel entry (f\ :sub:`s`, -32), with f\ :sub:`s` from the
+   slot's delta before this refit.
 6. E = sat16((R x W) >>> 14), a complex multiply: E\ :sub:`I` = (R\ :sub:`I` W\ :sub:`I` -
    R\ :sub:`Q` W\ :sub:`Q`) >>> 14 and E\ :sub:`Q` = (R\ :sub:`I` W\ :sub:`Q` + R\ :sub:`Q` W\ :sub:`I`) >>> 14.
    E is the residual complex amplitude of the component in symbol m's frame.
@@ -231,63 +246,101 @@ Update of existing components, for each active slot s in order 0 up:
    whole fitted image of E is subtracted, so the search below sees only what the
    components do not explain. P is not changed.
 8. Rotation to the oscillator frame: psi = (phi\ :sub:`s` - a x step\ :sub:`s` + F x d\ :sub:`s`) mod
-   65,536 is the phase of slot s at the start of symbol m's FFT frame, with phi\ :sub:`s` the
-   slot's committed start phase for the target symbol and F = ``FRAME_START``. With
-   q = psi >> 6, U = (COS(q), -SIN(q)) and D = sat16((E x U) >>> 15).
-9. A\ :sub:`s` = sat16(A\ :sub:`s` + (D >>> ``GAIN_SHIFT``)), each part. The loop gain
-   applies only here.
-10. If A\ :sub:`I`\ :sup:`2` + A\ :sub:`Q`\ :sup:`2` < T, slot s is marked for release.
+   2\ :sup:`24` is the phase of slot s at the start of symbol m's FFT frame, with phi\ :sub:`s` the
+   slot's committed start phase for the target symbol, d and step from its frequency
+   word before this refit, and F = ``FRAME_START``. With q = psi >> 14,
+   U = (COS(q), -SIN(q)) and D = sat16((E x U) >>> 15).
+9. Frequency: with the amplitude before this refit, c = D\ :sub:`Q` A\ :sub:`I` - D\ :sub:`I` A\ :sub:`Q`
+   (33 bits) and w = A\ :sub:`I`\ :sup:`2` + A\ :sub:`Q`\ :sup:`2`. If w = 0 or
+   L = floor(log2(w)) is below ``FREQ_SHIFT``, the frequency stays. Otherwise
+   v = clip(c >>> (L - ``FREQ_SHIFT``), -256, 256), delta' = clip(delta + v, -1,024, 1,023),
+   and ``freq`` moves by delta' - delta. c / w is the angle by which the residual leads
+   the component, which a frequency error makes grow by the same amount every symbol;
+   one unit of ``freq`` turns the component by 3.3 mrad a symbol, so the default
+   ``FREQ_SHIFT`` = 5 corrects between 1/16 and 1/8 of the measured drift per refit.
+10. A\ :sub:`s` = sat16(A\ :sub:`s` + (D >>> ``GAIN_SHIFT``)), each part. The loop gain
+    applies only here.
+11. If A\ :sub:`I`\ :sup:`2` + A\ :sub:`Q`\ :sup:`2` < T, with the new amplitude, slot s is
+    marked for release.
 
 The residual update of steps 5 to 7 for one entry takes six cycles from the model read
 to the write-back: read, registered data, complex multiply in two stages, subtract,
 write. The held macro is single-port, so the image subtraction handles one entry every
 two cycles.
 
-Release, after all updates, for each marked slot in order 0 up: the slot becomes free.
-If another lane is half used (one slot active), the active slot of the lowest such lane
-is moved into the freed slot, parameters and start phase included, so that at most one
-lane is half used. A lane costs nearly its full power with one slot busy.
+Release, after all updates: while a slot is marked, the lowest marked slot becomes
+free. If another lane is half used (one slot active), the active slot of the lowest such
+lane is moved into the freed slot, parameters, start phase and release mark included, so
+that at most one lane is half used. A lane costs nearly its full power with one slot busy.
 
 Search for new components, while a slot is free:
 
-11. Scan e = 1 to 254, leaving out every e within 2 of an active slot's entry. The
+12. Scan e = 1 to 254, leaving out every e within 2 of an active slot's entry. The
     metric is M(e) = min(P(e), R\ :sub:`I`\ :sup:`2` + R\ :sub:`Q`\ :sup:`2`), the smaller of the
     smoothed and the present power of the held residual. The peak e\ :sub:`p` is the
     first e with the largest M.
-12. If M(e\ :sub:`p`) <= T, the search ends.
-13. Fraction: with c, l, r the present powers at e\ :sub:`p`, e\ :sub:`p` - 1 and e\ :sub:`p` + 1, take
+13. If M(e\ :sub:`p`) <= T, the search ends.
+14. Fraction: with c, l, r the present powers at e\ :sub:`p`, e\ :sub:`p` - 1 and e\ :sub:`p` + 1, take
     n = max(l, r) and the level j = the number of C in (3,600, 300, 77, 26) for which
     n x C >= 16 x c. If r > l, f = j, except that j = 4 gives f = -4 at entry
     e\ :sub:`p` + 1; otherwise f = -j. (These are the midpoints between eighths of
     (delta / (1 - delta))\ :sup:`2`, the power ratio of neighbouring tones for a tone
     offset delta with a rectangular frame.)
-14. The new slot is the free slot of a half-used lane if there is one (lowest lane),
-    else the lowest free slot. It takes e, f, start phase phi = 0 for the target symbol,
-    and A = sat16((E x U) >>> 15) from steps 5, 6 and 8 at full gain, then its image is
-    subtracted as in step 7.
+15. The new slot is the free slot of a half-used lane if there is one (lowest lane),
+    else the lowest free slot. It takes e, delta = 256 x f,
+    ``freq`` = 2,048 x (``TONE_BASE`` + e) + delta, start phase phi = 0 for the target
+    symbol, and A = sat16((E x U) >>> 15) from steps 5, 6 and 8 at full gain, then its
+    image is subtracted as in step 7.
 
 The new parameters are committed at the next boundary. The refit then samples nothing
 more until its next start. Worst case at full load, 2 x ``LANES`` = 8 components
 updated, released and found again with K = 31: the copy takes 260 cycles, each update
 about 135, each search scan about 262 plus the new component's 135, so about
-260 + 8 x 135 + 8 x 397 + 262 = 4,778 cycles, within 11,000. With the default K = 8
-it is about 3,500.
+260 + 8 x 135 + 8 x 397 + 262 = 4,778 cycles, within 11,000. With the default K = 16
+it is about 3,800.
 
 Loop gain
 ~~~~~~~~~
 
-For a steady carrier the update is A(k+1) = A(k) + g (A\ :sub:`true` - A(k - a)), with
+For a steady carrier on its frequency the update is A(k+1) = A(k) + g (A\ :sub:`true` - A(k - a)), with
 a the feedback delay in symbols and g = 2\ :sup:`-GAIN_SHIFT`. Its poles stay inside the
 unit circle for g < 2 sin(pi / (2 (2a + 1))): 0.618 for a = 2 and 0.445 for a = 3. The
 default g = 1/4 therefore settles for every accepted age up to ``MAX_AGE`` = 3. The
-reference model shows it settling at a = 2 (its loop test).
+reference model shows it settling at a = 2 (its loop test), and the frequency step of
+step 9 pulling an off-grid carrier (7.0500 MHz) in.
 
 Per-symbol report
 ~~~~~~~~~~~~~~~~~
 
 At each boundary, after the commit, an ingress report is queued (interface note,
-Status words) with the symbol number of the symbol that has ended, the number of active
-slots committed to it, and the refit's overrun, ran and stale flags.
+Status words) with the symbol number of the symbol that has ended (0 at the first
+boundary after a reset, which ends no symbol), the number of active slots committed to
+it, the refit's overrun, ran and stale flags, and the held floor of the last copy. Ran
+is set whenever the refit copied the live model, stale and overrunning refits included.
+
+Refit and BIST
+~~~~~~~~~~~~~~
+
+A refit in progress when memory BIST starts is abandoned and its result discarded, and
+no refit starts while BIST runs; all components are released at its end anyway. The
+symbol timer keeps counting through BIST.
+
+Other rules
+~~~~~~~~~~~
+
+* A TONES header that is accepted takes its queue number even if the packet is cut
+  later; a rejected one takes none.
+* The held floor and held symbol number are cleared with the tone macros; ``MERGED``
+  keeps counting through BIST and is cleared only by ``core_rst_n``.
+* ``CTRL.clear_counters`` clears ``PKT_ERRORS``, ``DROPS``, ``OVERRUNS`` and
+  ``LOST_REPORTS`` only.
+* ``tables_valid`` is sampled at the start of a symbol's output with ``CTRL.cancel``,
+  ``FRAME_START`` and ``WIN_LEN``; window coefficients are read when the fold uses them.
+* Start phases advance by a full step at every boundary, after a dropped or discarded
+  symbol too.
+* ``CTRL.bist_inject`` is sampled when BIST starts. March C- leaves every macro at zero.
+* The symbol number is 0 after a core reset, so the first boundary after it starts
+  symbol 1.
 
 Clocks, resets and test
 -----------------------
