@@ -470,6 +470,7 @@ A rising edge of ``mbist_start`` (registered at the port) or a write of 1 to
 ``CTRL.bist`` requests a run. The run starts after the current output symbol and any
 status word in flight have been taken. While it runs, the ports behave as during a core
 reset. It tests all 14 macros with March C- and ends by setting ``mbist_done`` and, on
-any mismatch, ``mbist_fail``; both stay until the next request. After the run both
+any mismatch, ``mbist_fail``; both stay until the next request, and fall within three
+cycles of it. After the run both
 arms are discarded, the tone model is cleared, all components are released, the tables
 are marked not loaded, and output resumes with the next whole symbol.

@@ -369,8 +369,9 @@ the parser waits for a header.
 AFE reset alone: the AFE registers, the counter and the FIFO write side return to
 reset; the core sees the AFE-reset indication, empties the FIFO read side and discards
 the filling arm. Arms already full or draining are output as usual, and registers,
-tables and components are kept. Counting restarts with the first sample after release,
-which is flagged.
+tables and components are kept. The release passes a two-flop synchronizer, so samples
+offered in the first two ``afe_clk`` cycles after ``afe_rst_n`` rises are ignored;
+counting restarts with the first sample taken after that, which is flagged.
 
 Memory BIST
 ~~~~~~~~~~~
