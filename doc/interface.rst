@@ -347,7 +347,7 @@ saturate at their largest value and are cleared by ``core_rst_n`` and by writing
    * - 0x0E
      - FREQ_SHIFT
      - RW
-     - 5
+     - 7
      - frequency step scale of the refit, 0 to 15
    * - 0x10
      - PKT_ERRORS

@@ -117,16 +117,18 @@ Oscillator synthesis
 --------------------
 
 Component slot s holds: active, entry e\ :sub:`s` (0 to 255), fine offset
-delta\ :sub:`s` (-1,024 to 1,023, in 1/2,048 of a tone from the entry's tone), frequency
+delta\ :sub:`s` (-16,384 to 16,383, in 1/32,768 of a tone from the entry's tone), frequency
 word ``freq``\ :sub:`s` (23 bits, unsigned), complex amplitude
 A\ :sub:`s` = (A\ :sub:`I`, A\ :sub:`Q`) (16-bit each) and start phase
 phi\ :sub:`s` (24 bits, in 2\ :sup:`-24` of a turn). The frequency word is the tone in
-1/2,048 of a tone spacing, set to 2,048 x (``TONE_BASE`` + e) + delta when the component
-is created and moved with delta afterwards, so that ``TONE_BASE`` may change under
+1/2,048 of a tone spacing, set to 2,048 x (``TONE_BASE`` + e) + (delta >>> 4) when the
+component is created and moved with delta afterwards, so that ``TONE_BASE`` may change under
 running components. With an FFT of 8,192 points the phase advance per sample is then
 d = ``freq`` x 2\ :sup:`-24` of a turn, held exactly. Over one extended symbol the phase
 advances by step = (8,832 x d) mod 2\ :sup:`24`. The kernel fraction of a slot is
-f = clip((delta + 128) >>> 8, -4, 3), the nearest eighth of a tone.
+f = clip((delta + 2,048) >>> 12, -4, 3), the nearest eighth of a tone. Delta carries four
+bits below one unit of the frequency word, so that frequency steps smaller than one unit
+add up instead of being lost.
 
 A 1/8-tone frequency grid is not enough: a carrier 1/16 tone off the grid drifts 24
 degrees a symbol against its oscillator, faster than the amplitude loop can follow, and
@@ -253,11 +255,15 @@ Update of existing components, for each active slot s in order 0 up:
 9. Frequency: with the amplitude before this refit, c = D\ :sub:`Q` A\ :sub:`I` - D\ :sub:`I` A\ :sub:`Q`
    (33 bits) and w = A\ :sub:`I`\ :sup:`2` + A\ :sub:`Q`\ :sup:`2`. If w = 0 or
    L = floor(log2(w)) is below ``FREQ_SHIFT``, the frequency stays. Otherwise
-   v = clip(c >>> (L - ``FREQ_SHIFT``), -256, 256), delta' = clip(delta + v, -1,024, 1,023),
-   and ``freq`` moves by delta' - delta. c / w is the angle by which the residual leads
-   the component, which a frequency error makes grow by the same amount every symbol;
-   one unit of ``freq`` turns the component by 3.3 mrad a symbol, so the default
-   ``FREQ_SHIFT`` = 5 corrects between 1/16 and 1/8 of the measured drift per refit.
+   v = clip(c >>> (L - ``FREQ_SHIFT``), -4,096, 4,096),
+   delta' = clip(delta + v, -16,384, 16,383), and ``freq`` moves by
+   (delta' >>> 4) - (delta >>> 4). In steady state c / w is the amplitude loop's lag,
+   about the drift per symbol divided by the loop gain, and one unit of delta turns the
+   component by 0.21 mrad a symbol. The reset value ``FREQ_SHIFT`` = 7 was chosen with
+   the reference model: the linearized amplitude and frequency loop keeps its poles
+   within radius 0.97 at ages 1 to 3, and 7.0500 MHz and a carrier 1/16 tone off the
+   eighth-tone grid settle below -30 dB in about 30 symbols. One step higher (8) is
+   unstable at age 3.
 10. A\ :sub:`s` = sat16(A\ :sub:`s` + (D >>> ``GAIN_SHIFT``)), each part. The loop gain
     applies only here.
 11. If A\ :sub:`I`\ :sup:`2` + A\ :sub:`Q`\ :sup:`2` < T, with the new amplitude, slot s is
@@ -287,8 +293,8 @@ Search for new components, while a slot is free:
     (delta / (1 - delta))\ :sup:`2`, the power ratio of neighbouring tones for a tone
     offset delta with a rectangular frame.)
 15. The new slot is the free slot of a half-used lane if there is one (lowest lane),
-    else the lowest free slot. It takes e, delta = 256 x f,
-    ``freq`` = 2,048 x (``TONE_BASE`` + e) + delta, start phase phi = 0 for the target
+    else the lowest free slot. It takes e, delta = 4,096 x f,
+    ``freq`` = 2,048 x (``TONE_BASE`` + e) + 256 x f, start phase phi = 0 for the target
     symbol, and A = sat16((E x U) >>> 15) from steps 5, 6 and 8 at full gain, then its
     image is subtracted as in step 7.
 
