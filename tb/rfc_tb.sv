@@ -1,0 +1,1097 @@
+`timescale 1ns/1ps
+
+module rfc_tb;
+
+  // CONSTANTS
+  localparam real AFE_PERIOD_NS = 28.306;
+  localparam real AFE_PHASE_NS = 17.494;              // 28.306 ns times the golden ratio's fraction
+  localparam int SYMBOL_SAMPLES = 8832;
+  localparam int EXTENDED_SYMBOL_CYCLES = 30000;
+  localparam int POWER_ON_CORE_CYCLES = 16;
+  localparam int POWER_ON_AFE_CYCLES = 8;
+  localparam int BIST_REQUEST_CYCLES = 4;
+  localparam int DONE_DROP_CYCLES = 20;
+  localparam int TONE_WAIT_CYCLES = 60000;
+  localparam int QUIET_CYCLES = 2000;
+  localparam logic [31:0] ORPHAN_WORD = 32'h0000_5a5a;   // payload word, bit 31 clear
+  localparam logic [15:0] PROBE_SAMPLE = 16'h5a5a;
+  localparam logic [31:0] REG_READ_HEADER = 32'ha000_0000;
+
+  localparam int EVENT_CORE_RESET = 0;
+  localparam int EVENT_AFE_RESET = 1;
+  localparam int EVENT_BIST = 2;
+  localparam int EVENT_STALL = 3;
+  localparam int EVENT_TONE_STALL = 4;
+
+  typedef string string_list[$];
+
+  // PORTS
+  logic        core_clk = 1'b0;
+  logic        afe_clk = 1'b0;
+  logic        power_on = 1'b0;
+  logic        core_release = 1'b0;
+  int          core_reset_fired = 0;
+  int          core_reset_served = 0;
+  wire         core_rst_n = (core_release || !power_on) && (core_reset_fired == core_reset_served);
+  logic        afe_rst_n = 1'b1;
+  logic        afe_valid = 1'b0;
+  logic [15:0] afe_data = 16'h0000;
+  wire         fft_valid;
+  wire  [15:0] fft_data;
+  logic        fft_ready_drive = 1'b1;
+  wire         fft_ready;
+  logic        tone_valid = 1'b0;
+  logic [31:0] tone_data = 32'h0000_0000;
+  wire         tone_ready;
+  wire         stat_valid;
+  wire  [31:0] stat_data;
+  logic        stat_ready = 1'b1;
+  logic        mbist_start = 1'b0;
+  wire         mbist_done;
+  wire         mbist_fail;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  wire  [7:0]  scan_out;
+  wire         rule_violation;
+
+  rfc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .afe_clk     (afe_clk),
+    .afe_rst_n   (afe_rst_n),
+    .afe_valid   (afe_valid),
+    .afe_data    (afe_data),
+    .fft_valid   (fft_valid),
+    .fft_data    (fft_data),
+    .fft_ready   (fft_ready),
+    .tone_valid  (tone_valid),
+    .tone_data   (tone_data),
+    .tone_ready  (tone_ready),
+    .stat_valid  (stat_valid),
+    .stat_data   (stat_data),
+    .stat_ready  (stat_ready),
+    .mbist_start (mbist_start),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  rfc_port_rules rules (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .fft_valid  (fft_valid),
+    .fft_data   (fft_data),
+    .fft_ready  (fft_ready),
+    .tone_ready (tone_ready),
+    .stat_valid (stat_valid),
+    .stat_data  (stat_data),
+    .stat_ready (stat_ready),
+    .mbist_done (mbist_done),
+    .mbist_fail (mbist_fail),
+    .scan_out   (scan_out),
+    .violation  (rule_violation)
+  );
+
+  // RUN SETTINGS
+  string test_name = "";
+  string case_dir = "";
+  real   core_period_ns = 8.333;
+  int    seed = 1;
+  logic  random_ready = 1'b0;      // backpressure: random fft_ready, stat_ready and tone gaps
+  logic  follow_tone_ready = 1'b0; // config: an FFT whose fft_ready follows tone_ready
+  logic  measure_figures = 1'b0;   // full: symbol_cycles and latency figures
+  logic  setup_done = 1'b0;
+  logic  failed = 1'b0;
+
+  assign fft_ready = fft_ready_drive && (!follow_tone_ready || tone_ready);
+
+  // CASE DATA
+  int          afe_lines[$];        // sample, or -1 for a cycle with afe_valid low
+  int          afe_sample_total = 0;
+  int          block_at[$];
+  int          block_first[$];
+  int          block_length[$];
+  logic [31:0] tone_words[$];
+  int          file_blocks = 0;
+  int          startup_blocks = 0;
+  int          event_index[$];
+  int          event_kind[$];
+  int          event_argument[$];
+  int          core_reset_events = 0;
+  int          fft_symbol_number[$];
+  logic [15:0] fft_samples[$];
+  logic [31:0] expected_responses[$];
+  logic [31:0] expected_reports[$];
+  string       expect_key[$];
+  longint      expect_value[$];
+  int          own_read_expect[$];   // expect entry of each read that the bench adds at the end
+  realtime     capture_time[];
+
+  // FAILURE
+  function automatic void fail(string reason);
+    if (!failed && !rule_violation)
+      $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // TEXT PARSING
+  function automatic logic is_space(byte character);
+    return character == " " || character == "\t" || character == "\n" || character == "\r";
+  endfunction
+
+  function automatic string trim(string text);
+    int first = 0;
+    int last = text.len() - 1;
+    while (first <= last && is_space(text[first]))
+      first++;
+    while (last >= first && is_space(text[last]))
+      last--;
+    if (first > last)
+      return "";
+    return text.substr(first, last);
+  endfunction
+
+  function automatic string_list split(string text);
+    string_list tokens;
+    int start = -1;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || is_space(text[i])) begin
+        if (start >= 0)
+          tokens.push_back(text.substr(start, i - 1));
+        start = -1;
+      end else if (start < 0) begin
+        start = i;
+      end
+    end
+    return tokens;
+  endfunction
+
+  function automatic logic parse_hex(string text, int digits, output logic [31:0] value);
+    value = 32'h0;
+    if (text.len() != digits)
+      return 1'b0;
+    for (int i = 0; i < digits; i++) begin
+      byte character = text[i];
+      int nibble;
+      if (character >= "0" && character <= "9")
+        nibble = int'(character) - 48;
+      else if (character >= "a" && character <= "f")
+        nibble = int'(character) - 87;
+      else if (character >= "A" && character <= "F")
+        nibble = int'(character) - 55;
+      else
+        return 1'b0;
+      value = (value << 4) | nibble;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic parse_decimal(string text, output longint value);
+    int i = 0;
+    logic negative = 1'b0;
+    value = 0;
+    if (text.len() > 0 && text[0] == "-") begin
+      negative = 1'b1;
+      i = 1;
+    end
+    if (i >= text.len() || text.len() - i > 18)
+      return 1'b0;
+    for (; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9")
+        return 1'b0;
+      value = value * 10 + longint'(text[i]) - 48;
+    end
+    if (negative)
+      value = -value;
+    return 1'b1;
+  endfunction
+
+  function automatic int open_case(string name, logic required);
+    int handle = $fopen({case_dir, name}, "r");
+    if (handle == 0 && required)
+      fail($sformatf("cannot open %s%s", case_dir, name));
+    return handle;
+  endfunction
+
+  function automatic logic next_line(int handle, inout int number, output string text);
+    string raw;
+    if ($fgets(raw, handle) == 0)
+      return 1'b0;
+    number++;
+    text = trim(raw);
+    return 1'b1;
+  endfunction
+
+  function automatic void bad_line(string file, int number, string text, string why);
+    fail($sformatf("%s%s line %0d: %s: \"%s\"", case_dir, file, number, why, text));
+  endfunction
+
+  // KEYS OF EXPECT.TXT
+  // A register name below is read by the bench with REG_READ after every expected output
+  // has arrived. output_symbols, discarded_symbols (cut by a core reset), reports,
+  // read_responses, bist_runs and bist_fail_runs are counted at the ports.
+  function automatic int register_address(string key);
+    case (key)
+      "id":           return 'h00;
+      "ctrl":         return 'h01;
+      "status":       return 'h02;
+      "tone_base":    return 'h03;
+      "frame_start":  return 'h04;
+      "win_len":      return 'h05;
+      "kernel_half":  return 'h06;
+      "thresh":       return 'h07;
+      "floor_min":    return 'h08;
+      "clip_shift":   return 'h09;
+      "smooth_shift": return 'h0a;
+      "gain_shift":   return 'h0b;
+      "max_age":      return 'h0c;
+      "refit_start":  return 'h0d;
+      "pkt_errors":   return 'h10;
+      "drops":        return 'h11;
+      "overruns":     return 'h12;
+      "lost_reports": return 'h13;
+      "floor_lo":     return 'h14;
+      "floor_hi":     return 'h15;
+      "merged":       return 'h16;
+      "symbol":       return 'h17;
+      default:        return -1;
+    endcase
+  endfunction
+
+  function automatic logic bench_key(string key);
+    return key == "output_symbols" || key == "discarded_symbols" || key == "reports"
+        || key == "read_responses" || key == "bist_runs" || key == "bist_fail_runs";
+  endfunction
+
+  // CASE LOADING
+  task automatic load_afe();
+    int handle = open_case("afe.txt", 1'b1);
+    int number = 0;
+    string text;
+    logic [31:0] value;
+    if (handle == 0)
+      return;
+    while (next_line(handle, number, text)) begin
+      if (text.len() == 0 || text[0] == "#")
+        continue;
+      if (text == "-") begin
+        afe_lines.push_back(-1);
+        continue;
+      end
+      if (!parse_hex(text, 4, value)) begin
+        bad_line("afe.txt", number, text, "not a 4-digit hex sample or -");
+        return;
+      end
+      afe_lines.push_back(int'(value[15:0]));
+      afe_sample_total++;
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_tone();
+    int handle = open_case("tone.txt", 1'b1);
+    int number = 0;
+    string text;
+    string_list tokens;
+    logic [31:0] value;
+    longint index;
+    if (handle == 0)
+      return;
+    while (next_line(handle, number, text)) begin
+      if (text.len() == 0 || text[0] == "#")
+        continue;
+      if (text[0] == "@") begin
+        tokens = split(text.substr(1, text.len() - 1));
+        if (tokens.size() != 1 || !parse_decimal(tokens[0], index) || index < 0) begin
+          bad_line("tone.txt", number, text, "block line is not \"@ <sample index>\"");
+          return;
+        end
+        block_at.push_back(int'(index));
+        block_first.push_back(tone_words.size());
+        block_length.push_back(0);
+        continue;
+      end
+      if (block_at.size() == 0 || !parse_hex(text, 8, value)) begin
+        bad_line("tone.txt", number, text, "not an 8-digit hex word inside a block");
+        return;
+      end
+      tone_words.push_back(value);
+      block_length[block_length.size() - 1]++;
+    end
+    $fclose(handle);
+    file_blocks = block_at.size();
+    while (startup_blocks < file_blocks && block_at[startup_blocks] == 0)
+      startup_blocks++;
+  endtask
+
+  task automatic load_events();
+    int handle = open_case("events.txt", 1'b1);
+    int number = 0;
+    string text;
+    string_list tokens;
+    longint index;
+    longint argument;
+    int kind;
+    if (handle == 0)
+      return;
+    while (next_line(handle, number, text)) begin
+      if (text.len() == 0 || text[0] == "#")
+        continue;
+      tokens = split(text);
+      if (tokens.size() != 3 || !parse_decimal(tokens[0], index) || !parse_decimal(tokens[2], argument)
+          || index < 0 || argument < 0 || argument > 64'd1000000000) begin
+        bad_line("events.txt", number, text, "not \"<sample index> <event> <argument>\"");
+        return;
+      end
+      case (tokens[1])
+        "core_reset": kind = EVENT_CORE_RESET;
+        "afe_reset":  kind = EVENT_AFE_RESET;
+        "bist":       kind = EVENT_BIST;
+        "stall":      kind = EVENT_STALL;
+        "tone_stall": kind = EVENT_TONE_STALL;
+        default: begin
+          bad_line("events.txt", number, text, "unknown event");
+          return;
+        end
+      endcase
+      if (kind != EVENT_BIST && argument == 0) begin
+        bad_line("events.txt", number, text, "zero length");
+        return;
+      end
+      if (event_index.size() > 0 && index < longint'(event_index[event_index.size() - 1])) begin
+        bad_line("events.txt", number, text, "sample index lower than the previous event's");
+        return;
+      end
+      event_index.push_back(int'(index));
+      event_kind.push_back(kind);
+      event_argument.push_back(int'(argument));
+      if (kind == EVENT_CORE_RESET)
+        core_reset_events++;
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_fft();
+    int handle = open_case("fft.txt", 1'b1);
+    int number = 0;
+    string text;
+    string_list tokens;
+    logic [31:0] value;
+    longint symbol;
+    if (handle == 0)
+      return;
+    while (next_line(handle, number, text)) begin
+      if (text.len() == 0)
+        continue;
+      if (text[0] == "#") begin
+        tokens = split(text.substr(1, text.len() - 1));
+        if (tokens.size() > 0 && tokens[0] == "symbol") begin
+          if (tokens.size() != 2 || !parse_decimal(tokens[1], symbol)) begin
+            bad_line("fft.txt", number, text, "symbol line is not \"# symbol <number>\"");
+            return;
+          end
+          if (fft_samples.size() != fft_symbol_number.size() * SYMBOL_SAMPLES) begin
+            bad_line("fft.txt", number, text, "previous symbol does not hold 8832 samples");
+            return;
+          end
+          fft_symbol_number.push_back(int'(symbol));
+        end
+        continue;
+      end
+      if (fft_symbol_number.size() == 0 || !parse_hex(text, 4, value)) begin
+        bad_line("fft.txt", number, text, "not a 4-digit hex sample inside a symbol");
+        return;
+      end
+      fft_samples.push_back(value[15:0]);
+    end
+    $fclose(handle);
+    if (fft_samples.size() != fft_symbol_number.size() * SYMBOL_SAMPLES)
+      fail($sformatf("%sfft.txt: last symbol does not hold 8832 samples", case_dir));
+  endtask
+
+  task automatic load_stat();
+    int handle = open_case("stat.txt", 1'b1);
+    int number = 0;
+    string text;
+    logic [31:0] value;
+    if (handle == 0)
+      return;
+    while (next_line(handle, number, text)) begin
+      if (text.len() == 0 || text[0] == "#")
+        continue;
+      if (!parse_hex(text, 8, value)) begin
+        bad_line("stat.txt", number, text, "not an 8-digit hex status word");
+        return;
+      end
+      case (value[31:29])
+        3'b001: expected_responses.push_back(value);
+        3'b010, 3'b011: expected_reports.push_back(value);
+        default: begin
+          bad_line("stat.txt", number, text, "bits 31:29 name no status word");
+          return;
+        end
+      endcase
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_expect();
+    int handle = open_case("expect.txt", 1'b0);
+    int number = 0;
+    string text;
+    string_list tokens;
+    longint value;
+    if (handle == 0)
+      return;
+    while (next_line(handle, number, text)) begin
+      if (text.len() == 0 || text[0] == "#")
+        continue;
+      tokens = split(text);
+      if (tokens.size() != 2 || !parse_decimal(tokens[1], value)) begin
+        bad_line("expect.txt", number, text, "not \"<key> <decimal value>\"");
+        return;
+      end
+      if (register_address(tokens[0]) < 0 && !bench_key(tokens[0])) begin
+        bad_line("expect.txt", number, text, "unknown key");
+        return;
+      end
+      expect_key.push_back(tokens[0]);
+      expect_value.push_back(value);
+    end
+    $fclose(handle);
+  endtask
+
+  // The bench ends every run by reading each register that expect.txt names, in one block
+  // sent after all expected outputs have arrived.
+  task automatic add_final_reads();
+    block_at.push_back(-1);
+    block_first.push_back(tone_words.size());
+    block_length.push_back(0);
+    foreach (expect_key[i]) begin
+      int address = register_address(expect_key[i]);
+      if (address >= 0) begin
+        tone_words.push_back(REG_READ_HEADER | 32'(address));
+        block_length[block_length.size() - 1]++;
+        own_read_expect.push_back(i);
+      end
+    end
+  endtask
+
+  // SETUP
+  // Runs differ only in their case files, except that backpressure drives fft_ready low in
+  // one cycle of four (at most three in a row), stat_ready low in one of two (at most eight)
+  // and leaves one idle cycle in four between tone words (at most three), config ties
+  // fft_ready to tone_ready, full prints the figures, and bist needs a passing and a
+  // failing BIST result.
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME plusarg");
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.333;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    case (test_name)
+      "full", "partial", "idle", "impulse", "stall", "malformed", "core_reset", "afe_reset",
+      "realign", "bist": ;
+      "config": follow_tone_ready = 1'b1;
+      "backpressure": random_ready = 1'b1;
+      default: fail($sformatf("unknown test \"%s\"", test_name));
+    endcase
+    measure_figures = test_name == "full";
+    case_dir = {"tests/cases/", test_name, "/"};
+    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
+    if (random_state == 0)
+      random_state = 1;
+
+    if (!failed) load_afe();
+    if (!failed) load_tone();
+    if (!failed) load_events();
+    if (!failed) load_fft();
+    if (!failed) load_stat();
+    if (!failed) load_expect();
+    if (!failed) begin
+      add_final_reads();
+      capture_time = new[afe_sample_total];
+      foreach (capture_time[i])
+        capture_time[i] = -1.0;
+      $display("rfc_tb: test %s, core period %0.3f ns, %0d AFE samples, %0d tone blocks, %0d events, %0d output symbols, %0d read responses, %0d report words expected",
+               test_name, core_period_ns, afe_sample_total, file_blocks, event_index.size(),
+               fft_symbol_number.size(), expected_responses.size(), expected_reports.size());
+      setup_done = 1'b1;
+    end
+  end
+
+  // Both resets fall 1 ns after the start, so that asynchronous resets act before the first edge.
+  initial begin
+    #1;
+    power_on = 1'b1;
+  end
+
+  // CLOCKS
+  realtime core_high_ns;
+  realtime core_low_ns;
+
+  initial begin
+    wait (setup_done);
+    core_high_ns = $rtoi(core_period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(AFE_PHASE_NS);
+    forever begin
+      afe_clk = 1'b1;
+      #(AFE_PERIOD_NS / 2.0) afe_clk = 1'b0;
+      #(AFE_PERIOD_NS / 2.0);
+    end
+  end
+
+  // RANDOM PATTERNS
+  // A local generator keeps the ready patterns the same in every simulator.
+  logic [31:0] random_state = 32'h1;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // AFE SIDE
+  int       afe_line = 0;
+  int       samples_driven = 0;
+  int       driven_index = -1;
+  logic     capture_due = 1'b0;
+  logic     probe_due = 1'b0;
+  int       afe_reset_left = 0;
+  int       events_fired = 0;
+  int       core_reset_length = 0;
+  logic     afe_done = 1'b0;
+  logic     startup_done = 1'b0;
+
+  initial begin
+    wait (setup_done);
+    #1;
+    afe_rst_n <= 1'b0;
+    repeat (POWER_ON_AFE_CYCLES) @(posedge afe_clk);
+    afe_rst_n <= 1'b1;
+
+    // probe in the first cycle after release, as after every AFE reset
+    afe_valid <= 1'b1;
+    afe_data <= PROBE_SAMPLE;
+    @(posedge afe_clk);
+    afe_valid <= 1'b0;
+    wait (startup_done);
+    forever begin
+      @(posedge afe_clk);
+      afe_edge();
+    end
+  end
+
+  task automatic afe_edge();
+    // capture of the sample driven at the previous edge
+    if (capture_due)
+      capture_time[driven_index] = $realtime;
+    capture_due = 1'b0;
+
+    if (afe_reset_left > 0) begin
+      afe_reset_left--;
+      if (afe_reset_left > 0)
+        return;
+      afe_rst_n <= 1'b1;
+      probe_due = 1'b1;
+    end
+
+    // Events fire in file order at the first edge at which the number of samples driven
+    // has reached their index. An AFE reset holds back the events behind it until it ends.
+    while (events_fired < event_index.size() && event_index[events_fired] <= samples_driven) begin
+      int kind = event_kind[events_fired];
+      if (kind == EVENT_CORE_RESET) begin
+        core_reset_length = event_argument[events_fired];
+        core_reset_fired++;
+      end
+      events_fired++;
+      if (kind == EVENT_AFE_RESET) begin
+        afe_rst_n <= 1'b0;
+        afe_valid <= 1'b0;
+        afe_reset_left = event_argument[events_fired - 1];
+        return;
+      end
+    end
+
+    // The sample stream resumes in the first cycle after an AFE reset ends. Where the file
+    // has no sample there, the bench offers a probe sample that the AFE side, still held by
+    // its reset synchronizer, must ignore: taken, it would shift every later symbol.
+    if (afe_line < afe_lines.size() && afe_lines[afe_line] >= 0) begin
+      afe_valid <= 1'b1;
+      afe_data <= 16'(afe_lines[afe_line]);
+      driven_index = samples_driven;
+      samples_driven++;
+      capture_due = 1'b1;
+    end else if (probe_due) begin
+      afe_valid <= 1'b1;
+      afe_data <= PROBE_SAMPLE;
+    end else
+      afe_valid <= 1'b0;
+    probe_due = 1'b0;
+    if (afe_line < afe_lines.size())
+      afe_line++;
+    else
+      afe_done = 1'b1;
+  endtask
+
+  // CORE SIDE STATE
+  longint unsigned cycle = 0;
+  logic     in_reset = 1'b1;
+  int       reset_left = POWER_ON_CORE_CYCLES;
+  logic     release_now = 1'b0;
+
+  int       block_pointer = 0;
+  int       word_pointer = 0;
+  logic     tone_presenting = 1'b0;
+  logic     tone_is_orphan = 1'b0;
+  int       tone_wait = 0;
+  int       tone_gap_run = 0;
+  longint unsigned tone_hold_until = 0;
+  logic     final_reads_enabled = 1'b0;
+
+  int       events_served = 0;
+  int       stall_left = 0;
+  int       ready_low_run = 0;
+  int       stat_low_run = 0;
+  int       bist_pulse_left = 0;
+  int       bist_events = 0;
+  logic     expect_done_drop = 1'b0;
+  longint unsigned done_drop_deadline = 0;
+  logic     done_before = 1'b0;
+  int       bist_pass_count = 0;
+  int       bist_fail_count = 0;
+
+  int       output_symbol = 0;       // next expected symbol of fft.txt
+  int       frame_index = 0;
+  int       discarded_symbols = 0;
+  int       mismatch_sample = -1;
+  logic [15:0] mismatch_got;
+  logic [15:0] mismatch_expected;
+  logic     mismatch_unlisted = 1'b0;
+  longint unsigned symbol_first_cycle = 0;
+  longint unsigned last_handshake_cycle = 0;
+  logic     symbol_ready_high = 1'b0;
+  int       worst_symbol_cycles = 0;
+  int       measured_symbols = 0;
+  real      worst_latency_cycles = 0.0;
+
+  int       responses_received = 0;
+  int       own_responses_received = 0;
+  int       report_words_received = 0;
+  logic     report_second_due = 1'b0;
+
+  // CORE SIDE
+  always @(posedge core_clk) begin
+    cycle++;
+    core_reset_control();
+    receive_fft();
+    receive_status();
+    watch_bist();
+    send_tone();
+    serve_events();
+    drive_inputs();
+  end
+
+  task automatic core_reset_control();
+    if (core_reset_fired != core_reset_served) begin
+      core_release <= 1'b0;
+      core_reset_served <= core_reset_fired;
+      reset_left = core_reset_length;
+      in_reset = 1'b1;
+    end
+    if (!core_rst_n && frame_index > 0) begin
+      discarded_symbols++;
+      frame_index = 0;
+      mismatch_sample = -1;
+      mismatch_unlisted = 1'b0;
+    end
+    if (!core_rst_n)
+      report_second_due = 1'b0;
+    release_now = 1'b0;
+    if (in_reset) begin
+      if (reset_left > 0)
+        reset_left--;
+      if (reset_left == 0) begin
+        core_release <= 1'b1;
+        in_reset = 1'b0;
+        release_now = 1'b1;
+      end
+    end
+  endtask
+
+  // FFT OUTPUT
+  function automatic void fft_mismatch_fail();
+    if (mismatch_unlisted)
+      fail($sformatf("fft output symbol %0d sample %0d: got %04h after the %0d expected symbols",
+                     output_symbol, mismatch_sample, mismatch_got, fft_symbol_number.size()));
+    else
+      fail($sformatf("fft symbol %0d (output symbol %0d) sample %0d: got %04h, expected %04h",
+                     fft_symbol_number[output_symbol], output_symbol, mismatch_sample,
+                     mismatch_got, mismatch_expected));
+  endfunction
+
+  task automatic receive_fft();
+    logic [15:0] expected;
+    if (frame_index > 0 && !fft_ready)
+      symbol_ready_high = 1'b0;
+    if (!(core_rst_n && fft_valid && fft_ready))
+      return;
+
+    if (frame_index == 0) begin
+      symbol_first_cycle = cycle;
+      symbol_ready_high = 1'b1;
+    end else if (symbol_ready_high && cycle - last_handshake_cycle > 2) begin
+      if (mismatch_sample >= 0)
+        fft_mismatch_fail();
+      else
+        fail($sformatf("fft output symbol %0d sample %0d: gap of %0d cycles with fft_ready high",
+                       output_symbol, frame_index, cycle - last_handshake_cycle));
+    end
+    last_handshake_cycle = cycle;
+
+    if (output_symbol < fft_symbol_number.size()) begin
+      expected = fft_samples[output_symbol * SYMBOL_SAMPLES + frame_index];
+      if (fft_data !== expected && mismatch_sample < 0) begin
+        mismatch_sample = frame_index;
+        mismatch_got = fft_data;
+        mismatch_expected = expected;
+      end
+      if (measure_figures)
+        measure_latency();
+    end else if (mismatch_sample < 0) begin
+      mismatch_sample = frame_index;
+      mismatch_got = fft_data;
+      mismatch_unlisted = 1'b1;
+    end
+
+    // A symbol that a later core reset may still cut is judged when it is complete.
+    if (mismatch_sample >= 0 && core_reset_fired == core_reset_events)
+      fft_mismatch_fail();
+
+    frame_index++;
+    if (frame_index == SYMBOL_SAMPLES) begin
+      if (mismatch_sample >= 0)
+        fft_mismatch_fail();
+      if (symbol_ready_high) begin
+        measured_symbols++;
+        if (int'(cycle - symbol_first_cycle) + 2 > worst_symbol_cycles)
+          worst_symbol_cycles = int'(cycle - symbol_first_cycle) + 2;
+      end
+      output_symbol++;
+      frame_index = 0;
+    end
+  endtask
+
+  // In the sustained run every symbol follows the first with no gap, so output symbol n
+  // carries AFE samples from 8832 x (n - 1) on.
+  task automatic measure_latency();
+    longint afe_index = (longint'(fft_symbol_number[output_symbol]) - 1) * SYMBOL_SAMPLES + longint'(frame_index);
+    real latency;
+    if (afe_index < 0 || afe_index >= longint'(afe_sample_total) || capture_time[afe_index] < 0.0) begin
+      fail($sformatf("fft symbol %0d sample %0d: AFE sample %0d was not captured before its output",
+                     fft_symbol_number[output_symbol], frame_index, afe_index));
+      return;
+    end
+    latency = ($realtime - capture_time[afe_index]) / core_period_ns;
+    if (latency > worst_latency_cycles)
+      worst_latency_cycles = latency;
+  endtask
+
+  // STATUS OUTPUT
+  task automatic receive_status();
+    logic [31:0] word;
+    logic [31:0] expected;
+    if (!(core_rst_n && stat_valid && stat_ready))
+      return;
+    word = stat_data;
+    case (word[31:29])
+      3'b001: begin
+        if (report_second_due)
+          fail($sformatf("read response %08h between the two words of a report", word));
+        else if (responses_received < expected_responses.size()) begin
+          expected = expected_responses[responses_received];
+          if (word !== expected)
+            fail($sformatf("read response %0d: got %08h, expected %08h", responses_received, word, expected));
+          responses_received++;
+        end else if (own_responses_received < own_read_expect.size()) begin
+          check_own_response(word);
+          own_responses_received++;
+        end else
+          fail($sformatf("read response %08h beyond the %0d expected", word, expected_responses.size()));
+      end
+      3'b010, 3'b011: begin
+        if (word[29] != report_second_due)
+          fail($sformatf("report word %08h out of pairing (%s word expected)", word,
+                         report_second_due ? "second" : "first"));
+        else if (report_words_received >= expected_reports.size())
+          fail($sformatf("report word %08h beyond the %0d expected", word, expected_reports.size()));
+        else begin
+          expected = expected_reports[report_words_received];
+          if (word !== expected && !word[29])
+            fail($sformatf("report %0d word 0: got %08h (symbol %0d), expected %08h (symbol %0d)",
+                           report_words_received / 2, word, word[28:13], expected, expected[28:13]));
+          else if (word !== expected)
+            fail($sformatf("report %0d word 1: got %08h, expected %08h", report_words_received / 2,
+                           word, expected));
+          report_words_received++;
+          report_second_due = !report_second_due;
+        end
+      end
+      default: fail($sformatf("status word %08h of no known kind", word));
+    endcase
+  endtask
+
+  task automatic check_own_response(logic [31:0] word);
+    int entry = own_read_expect[own_responses_received];
+    int address = register_address(expect_key[entry]);
+    if (word[28:16] !== 13'(address))
+      fail($sformatf("read response %08h for register %02h (expect.txt %s)", word, address, expect_key[entry]));
+    else if (longint'(word[15:0]) != expect_value[entry])
+      fail($sformatf("expect.txt %s: register %02h reads %0d, expected %0d", expect_key[entry], address,
+                     word[15:0], expect_value[entry]));
+  endtask
+
+  // MEMORY BIST
+  task automatic watch_bist();
+    if (expect_done_drop && !mbist_done)
+      expect_done_drop = 1'b0;
+    if (expect_done_drop && cycle > done_drop_deadline)
+      fail("mbist_done still high after a new BIST request");
+    if (core_rst_n && mbist_done && !done_before) begin
+      if (mbist_fail)
+        bist_fail_count++;
+      else
+        bist_pass_count++;
+      // A BIST request waits until the symbol being output has been taken whole.
+      if (frame_index > 0)
+        fail($sformatf("BIST ran while output symbol %0d was sent up to sample %0d", output_symbol, frame_index));
+    end
+    done_before = core_rst_n && mbist_done;
+  endtask
+
+  // TONE FEEDBACK
+  function automatic logic block_eligible(int block);
+    if (block >= file_blocks)
+      return final_reads_enabled;
+    if (block < startup_blocks)
+      return 1'b1;
+    return samples_driven >= block_at[block];
+  endfunction
+
+  task automatic send_tone();
+    logic idle;
+    if (tone_presenting && tone_valid && tone_ready && core_rst_n) begin
+      if (tone_is_orphan)
+        tone_is_orphan = 1'b0;
+      else begin
+        word_pointer++;
+        if (word_pointer == block_length[block_pointer]) begin
+          block_pointer++;
+          word_pointer = 0;
+        end
+      end
+      tone_presenting = 1'b0;
+      tone_wait = 0;
+    end
+    while (block_pointer < block_at.size() && block_length[block_pointer] == 0)
+      block_pointer++;
+
+    // After every core reset the first cycle carries a payload word with no packet open,
+    // which the parser must take only after the tone-model clear and then drop.
+    if (release_now) begin
+      tone_presenting = 1'b1;
+      tone_is_orphan = 1'b1;
+      tone_valid <= 1'b1;
+      tone_data <= ORPHAN_WORD;
+      return;
+    end
+    if (in_reset) begin
+      tone_presenting = 1'b0;
+      tone_is_orphan = 1'b0;
+      tone_valid <= 1'b0;
+      return;
+    end
+    if (!startup_done && block_pointer >= startup_blocks && !tone_presenting)
+      startup_done = 1'b1;
+
+    if (tone_presenting) begin
+      tone_wait++;
+      if (tone_wait > TONE_WAIT_CYCLES)
+        fail($sformatf("tone word %08h not taken within %0d cycles", tone_data, TONE_WAIT_CYCLES));
+      return;
+    end
+
+    idle = cycle < tone_hold_until || block_pointer >= block_at.size() || !block_eligible(block_pointer);
+    if (!idle && random_ready && tone_gap_run < 3 && next_random() % 4 == 0) begin
+      tone_gap_run++;
+      idle = 1'b1;
+    end else if (!idle)
+      tone_gap_run = 0;
+    if (idle) begin
+      tone_valid <= 1'b0;
+      return;
+    end
+    tone_presenting = 1'b1;
+    tone_valid <= 1'b1;
+    tone_data <= tone_words[block_first[block_pointer] + word_pointer];
+  endtask
+
+  // EVENTS AND READY INPUTS
+  task automatic serve_events();
+    while (events_served < events_fired) begin
+      int argument = event_argument[events_served];
+      case (event_kind[events_served])
+        EVENT_STALL:
+          if (argument > stall_left)
+            stall_left = argument;
+        EVENT_TONE_STALL:
+          tone_hold_until = cycle + longint'(argument);
+        EVENT_BIST: begin
+          bist_pulse_left = BIST_REQUEST_CYCLES;
+          bist_events++;
+          if (mbist_done) begin
+            expect_done_drop = 1'b1;
+            done_drop_deadline = cycle + longint'(BIST_REQUEST_CYCLES) + longint'(DONE_DROP_CYCLES);
+          end
+        end
+        default: ;
+      endcase
+      events_served++;
+    end
+  endtask
+
+  task automatic drive_inputs();
+    logic ready = 1'b1;
+    if (stall_left > 0) begin
+      ready = 1'b0;
+      stall_left--;
+    end
+    if (random_ready) begin
+      if (ready_low_run < 3 && next_random() % 4 == 0) begin
+        ready = 1'b0;
+        ready_low_run++;
+      end else
+        ready_low_run = 0;
+      if (stat_low_run < 8 && next_random() % 2 == 0) begin
+        stat_ready <= 1'b0;
+        stat_low_run++;
+      end else begin
+        stat_ready <= 1'b1;
+        stat_low_run = 0;
+      end
+    end
+    fft_ready_drive <= ready;
+
+    if (bist_pulse_left > 0) begin
+      mbist_start <= 1'b1;
+      bist_pulse_left--;
+    end else
+      mbist_start <= 1'b0;
+  endtask
+
+  // RUN CONTROL
+  function automatic string progress();
+    return $sformatf("AFE samples %0d of %0d, tone blocks %0d of %0d, events %0d of %0d, output symbols %0d of %0d (at sample %0d), read responses %0d of %0d, report words %0d of %0d, bench reads %0d of %0d",
+                     samples_driven, afe_sample_total, block_pointer, file_blocks, events_fired,
+                     event_index.size(), output_symbol, fft_symbol_number.size(), frame_index,
+                     responses_received, expected_responses.size(), report_words_received,
+                     expected_reports.size(), own_responses_received, own_read_expect.size());
+  endfunction
+
+  function automatic logic inputs_finished();
+    return afe_done && events_fired == event_index.size() && events_served == events_fired
+        && block_pointer >= file_blocks && !tone_presenting;
+  endfunction
+
+  function automatic logic outputs_finished();
+    return output_symbol == fft_symbol_number.size() && frame_index == 0
+        && responses_received == expected_responses.size()
+        && report_words_received == expected_reports.size();
+  endfunction
+
+  initial begin
+    wait (setup_done);
+    while (!(inputs_finished() && outputs_finished()))
+      repeat (64) @(posedge core_clk);
+    final_reads_enabled = 1'b1;
+    while (own_responses_received < own_read_expect.size() || block_pointer < block_at.size())
+      repeat (16) @(posedge core_clk);
+    repeat (QUIET_CYCLES) @(posedge core_clk);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    longint measured;
+    if (!outputs_finished())
+      fail($sformatf("output after the expected end: %s", progress()));
+    foreach (expect_key[i]) begin
+      if (register_address(expect_key[i]) >= 0)
+        continue;
+      case (expect_key[i])
+        "output_symbols":    measured = longint'(output_symbol);
+        "discarded_symbols": measured = longint'(discarded_symbols);
+        "reports":           measured = longint'(report_words_received) / 2;
+        "read_responses":    measured = longint'(responses_received);
+        "bist_runs":         measured = longint'(bist_pass_count) + longint'(bist_fail_count);
+        "bist_fail_runs":    measured = longint'(bist_fail_count);
+        default:             measured = -1;
+      endcase
+      if (measured != expect_value[i])
+        fail($sformatf("expect.txt %s: measured %0d, expected %0d", expect_key[i], measured, expect_value[i]));
+    end
+    if (test_name == "bist" && (bist_pass_count == 0 || bist_fail_count == 0))
+      fail($sformatf("BIST run ended with %0d passing and %0d failing BIST results, not one of each",
+                     bist_pass_count, bist_fail_count));
+    if (bist_pass_count + bist_fail_count < bist_events)
+      fail($sformatf("%0d mbist_start requests but %0d BIST results", bist_events,
+                     bist_pass_count + bist_fail_count));
+    if (measure_figures) begin
+      if (measured_symbols == 0)
+        fail("no output symbol was sent with fft_ready high throughout");
+      $display("FIGURE symbol_cycles %0d", worst_symbol_cycles);
+      $display("FIGURE latency_over_symbol_cycles %0d",
+               $rtoi($ceil(worst_latency_cycles - real'(EXTENDED_SYMBOL_CYCLES))));
+    end
+    if (!failed && !rule_violation) begin
+      $display("rfc_tb: %0d output symbols, %0d discarded at a reset, %0d read responses, %0d reports, %0d BIST results",
+               output_symbol, discarded_symbols, responses_received, report_words_received / 2,
+               bist_pass_count + bist_fail_count);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    realtime limit_ns;
+    wait (setup_done);
+    limit_ns = 200_000.0 + real'(afe_lines.size() + 64) * AFE_PERIOD_NS
+             + real'(4 * EXTENDED_SYMBOL_CYCLES + QUIET_CYCLES) * core_period_ns;
+    foreach (event_kind[i]) begin
+      case (event_kind[i])
+        EVENT_AFE_RESET: limit_ns += real'(event_argument[i]) * AFE_PERIOD_NS;
+        EVENT_BIST:      limit_ns += real'(2 * EXTENDED_SYMBOL_CYCLES) * core_period_ns;
+        default:         limit_ns += real'(event_argument[i]) * core_period_ns;
+      endcase
+    end
+    #(limit_ns);
+    fail($sformatf("watchdog after %0.0f ns: %s", limit_ns, progress()));
+  end
+
+endmodule
