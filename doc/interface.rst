@@ -240,7 +240,7 @@ Conflicts on one resource
    * - requests that meet
      - outcome
    * - MEM_WRITE or MEM_READ to the window table while output uses it
-     - The output reads and writes the window macro only in the first cycle of each two-cycle sample slot; packet accesses take the second. Neither waits for the other, so a packet access finishes without progress on ``fft_ready``.
+     - The output and packet accesses take alternate cycles of each two-cycle sample slot, so neither waits for the other and a packet access finishes without progress on ``fft_ready``. Whether the fold uses an entry before or after a packet write to it in the same slot is free.
    * - MEM_WRITE or MEM_READ to the kernel table while a refit runs
      - The packet waits, with ``tone_ready`` low, until the refit ends. The refit reads the table as it was at its start. A refit never waits for ``fft_ready``, so the wait ends.
    * - register write while a refit runs
@@ -248,7 +248,9 @@ Conflicts on one resource
    * - register write while a symbol is output
      - ``CTRL.cancel``, ``FRAME_START`` and ``WIN_LEN`` are sampled when a symbol's output starts and hold for the whole symbol.
    * - TONES packet while the refit copies the live model
-     - The copy starts only between merges. A TONES packet that arrives during the copy waits with ``tone_ready`` low; a merge in progress when the refit start comes delays the copy until the merge ends.
+     - The copy starts only between merges. A TONES packet that arrives during the copy waits with ``tone_ready`` low; a merge in progress when the refit start comes delays the copy until the merge ends, and ``MERGED`` is compared when the copy starts, so that merge counts. An impulse-flagged packet does not delay the copy.
+   * - output symbol starts while a TONES header takes a queue number
+     - The header takes the oldest number first, then the new number is added.
    * - read response and ingress report on the status port
      - The relative order of the two kinds is free. Within each kind, order is kept. The two words of an ingress report are never separated by a read response.
    * - ingress report while an earlier report is still unsent
@@ -256,7 +258,9 @@ Conflicts on one resource
    * - register read while a read response is still unsent
      - The parser waits with ``tone_ready`` low until the response buffer is free.
    * - ``CTRL.bist`` or ``mbist_start`` while a symbol is output
-     - BIST starts after the current output symbol has been fully accepted and any status word being sent is taken. No new output symbol starts meanwhile.
+     - BIST starts in the first cycle in which the current output symbol has been fully accepted, no status word is offered or waiting, and no packet is open or has an access outstanding. No new output symbol starts meanwhile, but the tone-feedback and status ports work as usual, so the wait never depends on one port while another is stalled. Words already taken stay in the input buffer through the run and are parsed after it.
+   * - refit start while BIST is requested or running
+     - A refit starts at ``REFIT_START`` while BIST is only requested; one that is running when BIST starts is abandoned and its result discarded. No refit starts while BIST runs.
 
 Registers
 ---------
@@ -288,7 +292,7 @@ saturate at their largest value and are cleared by ``core_rst_n`` and by writing
      - STATUS
      - RO
      - 0
-     - 0 tables_valid, 1 kernel_loaded, 2 window_loaded, 3 bist_busy, 4 bist_done, 5 bist_fail, 11:8 active component count
+     - 0 tables_valid, 1 kernel_loaded, 2 window_loaded, 3 bist_busy (requested or running), 4 bist_done, 5 bist_fail, 11:8 active component count
    * - 0x03
      - TONE_BASE
      - RW
@@ -343,7 +347,7 @@ saturate at their largest value and are cleared by ``core_rst_n`` and by writing
      - REFIT_START
      - RW
      - 16,000
-     - symbol-timer phase at which the refit starts, in core cycles
+     - symbol-timer phase at which the refit starts, in core cycles, 0 to 29,000
    * - 0x0E
      - FREQ_SHIFT
      - RW

@@ -32,7 +32,7 @@ Names and sizes
    * - modes
      - ``func`` (main), ``shift`` (both clocks 40 ns, ``scan_en`` = 1, ``test_mode`` = 1)
    * - oscillator lanes
-     - ``LANES`` = 4, two component slots each, slots 0 to 2 x ``LANES`` - 1
+     - ``LANES`` = 3, two component slots each, slots 0 to 2 x ``LANES`` - 1 (see Size)
    * - extended symbol
      - N\ :sub:`S` = 8,832 samples, 250 us, 30,000 core cycles
    * - FFT frame
@@ -299,11 +299,12 @@ Search for new components, while a slot is free:
     image is subtracted as in step 7.
 
 The new parameters are committed at the next boundary. The refit then samples nothing
-more until its next start. Worst case at full load, 2 x ``LANES`` = 8 components
+more until its next start. Worst case at full load, 8 components (``LANES`` = 4)
 updated, released and found again with K = 31: the copy takes 260 cycles, each update
 about 135, each search scan about 262 plus the new component's 135, so about
-260 + 8 x 135 + 8 x 397 + 262 = 4,778 cycles, within 11,000. With the default K = 16
-it is about 3,800.
+260 + 8 x 135 + 8 x 397 + 262 = 4,778 cycles, within 11,000. At the chosen
+``LANES`` = 3 (6 components) it is 260 + 6 x 135 + 6 x 397 + 262 = 3,714, and about
+3,000 with the default K = 16.
 
 Loop gain
 ~~~~~~~~~
