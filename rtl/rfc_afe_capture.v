@@ -1,0 +1,141 @@
+// AFE sample capture, symbol counter with realignment, and the crossing into the core clock.
+module rfc_afe_capture (
+    input  wire        afe_clk,
+    input  wire        afe_rst_n,
+    input  wire        write_rst_n,
+    input  wire        afe_valid,
+    input  wire [15:0] afe_data,
+    input  wire        core_clk,
+    input  wire        core_rst_n,
+    input  wire        read_rst_n,
+    input  wire        realign_request,
+    output wire        sample_valid,
+    output wire [15:0] sample_data,
+    output wire        sample_first,
+    output wire        afe_running
+);
+
+    localparam [13:0] LAST_SAMPLE = 14'd8831;
+
+    // PORT REGISTERS
+    reg        port_valid;
+    reg [15:0] port_data;
+
+    always @(posedge afe_clk or negedge afe_rst_n) begin
+        if (!afe_rst_n) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= afe_valid;
+        end
+    end
+
+    always @(posedge afe_clk) begin
+        if (afe_valid) begin
+            port_data <= afe_data;
+        end
+    end
+
+    // REALIGNMENT REQUEST, CORE SIDE
+    // A request made while the previous one is still unacknowledged waits for the acknowledge.
+    reg  realign_toggle;
+    reg  realign_waiting;
+    wire realign_acknowledge_synced;
+    wire realign_outstanding = realign_toggle ^ realign_acknowledge_synced;
+    wire realign_send = (realign_request | realign_waiting) & ~realign_outstanding;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            realign_toggle <= 1'b0;
+            realign_waiting <= 1'b0;
+        end else begin
+            realign_toggle <= realign_toggle ^ realign_send;
+            realign_waiting <= (realign_request | realign_waiting) & realign_outstanding;
+        end
+    end
+
+    // REALIGNMENT, AFE SIDE
+    // These flops follow the FIFO write side reset, so that a core reset alone leaves no request behind.
+    wire realign_toggle_synced;
+    reg  realign_done;
+    wire realign_pending = realign_toggle_synced ^ realign_done;
+
+    rfc_sync2 u_realign_request_sync (
+        .clk   (afe_clk),
+        .rst_n (write_rst_n),
+        .d     (realign_toggle),
+        .q     (realign_toggle_synced)
+    );
+
+    always @(posedge afe_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            realign_done <= 1'b0;
+        end else if (port_valid & realign_pending) begin
+            realign_done <= realign_toggle_synced;
+        end
+    end
+
+    rfc_sync2 u_realign_acknowledge_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (realign_done),
+        .q     (realign_acknowledge_synced)
+    );
+
+    // SYMBOL COUNTER
+    // It is reset by the AFE reset alone and keeps counting through a core reset.
+    reg  [13:0] symbol_count;
+    wire        first_sample = realign_pending | (symbol_count == 14'd0);
+
+    always @(posedge afe_clk or negedge afe_rst_n) begin
+        if (!afe_rst_n) begin
+            symbol_count <= 14'd0;
+        end else if (port_valid) begin
+            if (first_sample) begin
+                symbol_count <= 14'd1;
+            end else if (symbol_count == LAST_SAMPLE) begin
+                symbol_count <= 14'd0;
+            end else begin
+                symbol_count <= symbol_count + 14'd1;
+            end
+        end
+    end
+
+    // CROSSING TO THE CORE
+    wire [16:0] fifo_read_data;
+
+    rfc_async_fifo #(
+        .WIDTH      (17),
+        .DEPTH_LOG2 (3)
+    ) u_fifo (
+        .write_clk   (afe_clk),
+        .write_rst_n (write_rst_n),
+        .write_valid (port_valid),
+        .write_data  ({first_sample, port_data}),
+        .read_clk    (core_clk),
+        .read_rst_n  (read_rst_n),
+        .read_valid  (sample_valid),
+        .read_data   (fifo_read_data)
+    );
+
+    assign sample_first = fifo_read_data[16];
+    assign sample_data = fifo_read_data[15:0];
+
+    // AFE RESET INDICATION
+    reg afe_alive;
+
+    always @(posedge afe_clk or negedge afe_rst_n) begin
+        if (!afe_rst_n) begin
+            afe_alive <= 1'b0;
+        end else begin
+            afe_alive <= 1'b1;
+        end
+    end
+
+    rfc_sync2 u_afe_running_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (afe_alive),
+        .q     (afe_running)
+    );
+
+endmodule

@@ -1,0 +1,118 @@
+// Oscillator bank of gated lanes and the sum of their active slots.
+module rfc_osc_bank #(
+  parameter LANES = 4,
+  parameter SLOTS = 2 * LANES
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                test_enable,
+  input  wire                second_cycle,      // high in the second cycle of a sample slot
+  input  wire                offer_first,       // sample 0 of a symbol is offered
+  input  wire [SLOTS-1:0]    offered_active,    // with offer_first: active bits of its symbol
+  input  wire                accept_first,      // sample 0 is accepted in this cycle
+  input  wire                step,              // a sample was accepted at the end of the last first cycle, held two cycles
+  input  wire [80*SLOTS-1:0] params,            // parameters of that symbol, from the cycle after its accept
+  input  wire                sum_symbol_start,  // sample 0 reaches the sum in the next cycle
+  output wire [21:0]         sum_word,          // oscillator sum in carry-save form, sum_word + carry_word
+  output wire [21:0]         carry_word         // both in the sixth and seventh cycles after the accept
+);
+
+  // LANE ACTIVITY
+  // symbol_active follows the symbol whose samples enter the lanes; sum_active follows the symbol at the sum.
+  reg [LANES-1:0] symbol_active;
+  reg [LANES-1:0] sum_active;
+  reg [LANES-1:0] lane_enable;
+  wire [LANES-1:0] offered_lanes;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_active <= {LANES{1'b0}};
+    end else if (accept_first) begin
+      symbol_active <= offered_lanes;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_active <= {LANES{1'b0}};
+    end else if (sum_symbol_start) begin
+      sum_active <= symbol_active;
+    end
+  end
+
+  // PARAMETER LOAD
+  // Each lane has its own load strobe, which also keeps lanes that the symbol does not use from loading.
+  reg [LANES-1:0] lane_load;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_load <= {LANES{1'b0}};
+    end else begin
+      lane_load <= {LANES{accept_first}} & offered_lanes;
+    end
+  end
+
+  // ROOT GATE ENABLES
+  // A lane runs while either symbol uses it, and from the cycle after sample 0 is offered, so that it is clocked when its parameters load.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_enable <= {LANES{1'b0}};
+    end else begin
+      lane_enable <= symbol_active | sum_active | ({LANES{offer_first}} & offered_lanes);
+    end
+  end
+
+  // LANES
+  // A gated lane keeps its last sum, so the sum masks lanes that the symbol does not use.
+  wire [21:0] masked [0:LANES-1];
+  wire [21:0] reduced_sum [0:LANES-1];
+  wire [21:0] reduced_carry [0:LANES-1];
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+      wire lane_clk;
+      wire [17:0] lane_sum;
+
+      assign offered_lanes[lane] = offered_active[2*lane] | offered_active[2*lane+1];
+
+      rfc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_enable[lane]),
+        .test_enable (test_enable),
+        .gated_clk   (lane_clk)
+      );
+
+      rfc_osc_lane u_lane (
+        .clk          (lane_clk),
+        .rst_n        (rst_n),
+        .second_cycle (second_cycle),
+        .step         (step),
+        .load         (lane_load[lane]),
+        .even_params  (params[80*(2*lane) +: 80]),
+        .odd_params   (params[80*(2*lane+1) +: 80]),
+        .lane_sum     (lane_sum)
+      );
+
+      assign masked[lane] = sum_active[lane] ? {{4{lane_sum[17]}}, lane_sum} : 22'd0;
+
+      // SUM
+      if (lane == 0) begin : first
+        assign reduced_sum[lane] = masked[lane];
+        assign reduced_carry[lane] = 22'd0;
+      end else begin : later
+        rfc_carry_save #(.WIDTH(22)) u_add (
+          .a     (reduced_sum[lane-1]),
+          .b     (reduced_carry[lane-1]),
+          .c     (masked[lane]),
+          .sum   (reduced_sum[lane]),
+          .carry (reduced_carry[lane])
+        );
+      end
+    end
+  endgenerate
+
+  assign sum_word = reduced_sum[LANES-1];
+  assign carry_word = reduced_carry[LANES-1];
+
+endmodule

@@ -1,0 +1,302 @@
+// Output path that subtracts the oscillator sum from each buffered sample and applies the receive window.
+module rfc_output_path #(
+  parameter LANES = 4,
+  parameter SLOTS = 2 * LANES
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire                test_enable,
+  output wire                busy,             // a sample is between in and out
+  // SAMPLE STREAM
+  input  wire                in_valid,
+  input  wire [15:0]         in_data,
+  input  wire                in_first,
+  input  wire                in_last,
+  input  wire                in_arm,
+  output reg                 in_ready,         // registered; high only in the first cycle of a sample slot
+  input  wire [80*SLOTS-1:0] arm_params_a,
+  input  wire [80*SLOTS-1:0] arm_params_b,
+  input  wire                cancel_enable,
+  input  wire                tables_valid,
+  input  wire [9:0]          frame_start,
+  input  wire [8:0]          win_len,
+  output wire                out_valid,
+  output wire [15:0]         out_data,
+  output wire                out_last,
+  input  wire                out_ready,
+  // PACKET ACCESS
+  input  wire                window_request,
+  input  wire                window_write,
+  input  wire [7:0]          window_addr,
+  input  wire [15:0]         window_wdata,
+  output wire                window_grant,
+  output wire [15:0]         window_rdata,
+  // BIST
+  input  wire                bist_hold,
+  input  wire                bist_en,
+  input  wire                bist_men,
+  input  wire                bist_wen,
+  input  wire [8:0]          bist_addr,
+  input  wire                bist_pattern,
+  input  wire                bist_compare,
+  input  wire                bist_expect,
+  input  wire                bist_inject,
+  input  wire                bist_clear,
+  output wire                bist_fail
+);
+
+  // Samples leave the pipeline nine cycles after their accept and wait in the output queue.
+  // The queue holds every sample in flight, so the pipeline never stalls.
+  localparam DEPTH = 6;
+
+  // SAMPLE SLOTS
+  // A sample is accepted only in the first cycle of a two-cycle slot.
+  reg second_cycle;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_cycle <= 1'b0;
+    end else begin
+      second_cycle <= ~second_cycle;
+    end
+  end
+
+  // INPUT
+  reg [2:0] outstanding;
+  wire accept = in_valid & in_ready;
+  wire take = out_valid & out_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= second_cycle & ((outstanding != DEPTH) | take);
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= 3'd0;
+    end else if (accept & ~take) begin
+      outstanding <= outstanding + 3'd1;
+    end else if (take & ~accept) begin
+      outstanding <= outstanding - 3'd1;
+    end
+  end
+
+  assign busy = outstanding != 3'd0;
+
+  // SYMBOL SETTINGS
+  // in_arm comes with sample 0; the arm is kept for the parameter load a cycle later.
+  reg arm;
+  reg cancel;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm <= 1'b0;
+      cancel <= 1'b0;
+    end else if (accept & in_first) begin
+      arm <= in_arm;
+      cancel <= cancel_enable & tables_valid;
+    end
+  end
+
+  wire [80*SLOTS-1:0] params = arm ? arm_params_b : arm_params_a;
+  wire [SLOTS-1:0] active_a;
+  wire [SLOTS-1:0] active_b;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin : slots
+      assign active_a[slot] = arm_params_a[80*slot+79];
+      assign active_b[slot] = arm_params_b[80*slot+79];
+    end
+  endgenerate
+
+  // SAMPLE STAGES
+  // Stage k holds a sample from the end of cycle 2k-2 to the end of cycle 2k after its accept.
+  reg        valid_1;
+  reg        valid_2;
+  reg        valid_3;
+  reg        valid_4;
+  reg        valid_5;
+  reg        first_1;
+  reg        first_2;
+  reg        last_1;
+  reg        last_2;
+  reg        last_3;
+  reg        last_4;
+  reg        last_5;
+  reg        cancel_2;
+  reg        cancel_3;
+  reg [15:0] sample_1;
+  reg [15:0] sample_2;
+  reg [15:0] sample_3;
+  reg [21:0] difference_4;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      first_1 <= 1'b0;
+      first_2 <= 1'b0;
+    end else if (!second_cycle) begin
+      valid_1 <= accept;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      valid_5 <= valid_4;
+      first_1 <= accept & in_first;
+      first_2 <= first_1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!second_cycle) begin
+      last_1 <= in_last;
+      last_2 <= last_1;
+      last_3 <= last_2;
+      last_4 <= last_3;
+      last_5 <= last_4;
+      cancel_2 <= cancel;
+      cancel_3 <= cancel_2;
+      sample_1 <= in_data;
+      sample_2 <= sample_1;
+      sample_3 <= sample_2;
+    end
+  end
+
+  // OSCILLATORS
+  wire [21:0] oscillator_sum;
+  wire [21:0] oscillator_carry;
+
+  rfc_osc_bank #(
+    .LANES (LANES),
+    .SLOTS (SLOTS)
+  ) u_bank (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (test_enable),
+    .second_cycle     (second_cycle),
+    .offer_first      (in_valid & in_first),
+    .offered_active   (in_arm ? active_b : active_a),
+    .accept_first     (accept & in_first),
+    .step             (valid_1),
+    .params           (params),
+    .sum_symbol_start (valid_2 & first_2 & ~second_cycle),
+    .sum_word         (oscillator_sum),
+    .carry_word       (oscillator_carry)
+  );
+
+  // SUBTRACT
+  // x - S is x + ~sum + ~carry + 2; one 1 enters as the free carry bit, the other as the carry input.
+  wire [21:0] sample_extended = {{6{sample_3[15]}}, sample_3};
+  wire [21:0] difference_sum;
+  wire [21:0] difference_carry;
+
+  rfc_carry_save #(.WIDTH(22)) u_subtract (
+    .a     (sample_extended),
+    .b     (~oscillator_sum),
+    .c     (~oscillator_carry),
+    .sum   (difference_sum),
+    .carry (difference_carry)
+  );
+
+  wire [21:0] difference = difference_sum + {difference_carry[21:1], 1'b1} + 22'd1;
+
+  always @(posedge clk) begin
+    if (!second_cycle) begin
+      difference_4 <= cancel_3 ? difference : sample_extended;
+    end
+  end
+
+  // WINDOW
+  wire [15:0] folded;
+
+  rfc_window_fold u_window (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .second_cycle   (second_cycle),
+    .sample_accept  (accept),
+    .sample_first   (in_first),
+    .tables_valid   (tables_valid),
+    .frame_start    (frame_start),
+    .win_len        (win_len),
+    .difference     (difference_4),
+    .folded         (folded),
+    .window_request (window_request),
+    .window_write   (window_write),
+    .window_addr    (window_addr),
+    .window_wdata   (window_wdata),
+    .window_grant   (window_grant),
+    .window_rdata   (window_rdata),
+    .bist_hold      (bist_hold),
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_addr      (bist_addr),
+    .bist_pattern   (bist_pattern),
+    .bist_compare   (bist_compare),
+    .bist_expect    (bist_expect),
+    .bist_inject    (bist_inject),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail)
+  );
+
+  // OUTPUT QUEUE
+  // Each word leaves at most every other cycle, the rate that the FFT side is specified for.
+  reg [16:0] entry [0:DEPTH-1];
+  reg [2:0]  write_pointer;
+  reg [2:0]  read_pointer;
+  reg [2:0]  queued;
+  reg        cooldown;
+  wire       push = valid_5 & second_cycle;
+
+  always @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= {last_5, folded};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+    end else if (push) begin
+      write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 3'd0;
+    end else if (take) begin
+      read_pointer <= (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= 3'd0;
+    end else if (push & ~take) begin
+      queued <= queued + 3'd1;
+    end else if (take & ~push) begin
+      queued <= queued - 3'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cooldown <= 1'b0;
+    end else begin
+      cooldown <= take;
+    end
+  end
+
+  assign out_valid = (queued != 3'd0) & ~cooldown;
+  assign out_data = entry[read_pointer][15:0];
+  assign out_last = entry[read_pointer][16];
+
+endmodule

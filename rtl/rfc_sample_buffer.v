@@ -1,0 +1,479 @@
+// Two-arm sample buffer: symbol capture, arm states, drops and the output read sequence.
+module rfc_sample_buffer (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_enable,
+    // SAMPLES FROM THE AFE CROSSING
+    input  wire        sample_valid,
+    input  wire [15:0] sample_data,
+    input  wire        sample_first,
+    input  wire        afe_running,
+    // CONTROL
+    input  wire        input_hold,
+    input  wire        bist_active,
+    input  wire        bist_wake,
+    input  wire        output_hold,
+    // SYMBOL EVENTS
+    output reg  [15:0] symbol_number,
+    output reg         boundary,
+    output wire        boundary_next,
+    output reg         store_valid,
+    output reg         store_arm,
+    output reg         drop_pulse,
+    // OUTPUT STREAM
+    output reg         out_valid,
+    output reg  [15:0] out_data,
+    output reg         out_first,
+    output reg         out_last,
+    output reg         out_arm,
+    input  wire        out_ready,
+    input  wire        port_last_accept,
+    output wire        output_idle,
+    output reg         queue_push,
+    output wire        queue_push_next,
+    output reg  [15:0] queue_number,
+    // MEMORY BIST
+    input  wire        bist_hold,
+    input  wire        bist_en,
+    input  wire        bist_men,
+    input  wire        bist_wen,
+    input  wire [8:0]  bist_addr,
+    input  wire        bist_pattern,
+    input  wire        bist_compare,
+    input  wire        bist_expect,
+    input  wire        bist_clear,
+    output wire        bist_fail
+);
+
+    localparam [1:0] FREE = 2'd0;
+    localparam [1:0] FILLING = 2'd1;
+    localparam [1:0] FULL = 2'd2;
+    localparam [1:0] DRAINING = 2'd3;
+
+    localparam [13:0] LAST_SAMPLE = 14'd8831;
+    localparam [11:0] LAST_WORD = 12'd2207;
+
+    // STATE
+    reg  [1:0]  arm_state_a;
+    reg  [1:0]  arm_state_b;
+    reg  [15:0] started_number;
+    reg  [15:0] arm_number_a;
+    reg  [15:0] arm_number_b;
+    reg         older_full_arm;
+    reg         symbol_open;
+    reg         symbol_complete;
+    reg         symbol_dropping;
+    reg         fill_arm;
+    reg  [13:0] sample_index;
+    reg  [47:0] pack;
+    reg         draining;
+    reg         drain_arm;
+    reg         reading;
+    reg  [11:0] read_word;
+    reg  [2:0]  current_macro;
+    reg         read_pipe1;
+    reg         read_pipe2;
+    reg         word_valid;
+    reg  [1:0]  serial_index;
+    reg  [15:0] held_sample;
+    reg         first_pending;
+    reg         final_word;
+
+    // CAPTURE DECISIONS
+    // Every flagged sample is a boundary. It ends the open symbol, whose arm becomes full if it holds
+    // all 8,832 samples and is freed otherwise, and starts the next symbol. Samples are taken only
+    // while the AFE-reset indication is clear, so that no symbol starts in the cycle in which that
+    // indication frees the filling arm.
+    wire sample_taken = sample_valid & afe_running & ~input_hold & ~bist_active;
+    wire start_symbol = sample_taken & sample_first;
+    wire append_sample = sample_taken & ~sample_first & symbol_open & ~symbol_complete;
+    wire complete_symbol = append_sample & (sample_index == LAST_SAMPLE);
+    wire filling = symbol_open & ~symbol_dropping;
+    wire end_full = start_symbol & filling & symbol_complete;
+    wire lost_afe = ~afe_running & filling & ~bist_active;
+    wire release_fill = (start_symbol & filling & ~symbol_complete) | lost_afe;
+    wire drain_done = draining & port_last_accept;
+    wire free_a_after = (arm_state_a == FREE) | (release_fill & ~fill_arm) | (drain_done & ~drain_arm);
+    wire free_b_after = (arm_state_b == FREE) | (release_fill & fill_arm) | (drain_done & drain_arm);
+    wire take_a = start_symbol & free_a_after;
+    wire take_b = start_symbol & ~free_a_after & free_b_after;
+    wire drop_symbol = start_symbol & ~free_a_after & ~free_b_after;
+    wire write_word = append_sample & ~symbol_dropping & (sample_index[1:0] == 2'd3);
+    wire [11:0] write_index = sample_index[13:2];
+
+    assign boundary_next = start_symbol;
+
+    // OUTPUT START AND END
+    wire full_a = (arm_state_a == FULL);
+    wire full_b = (arm_state_b == FULL);
+    wire start_output = ~draining & ~output_hold & ~bist_active & (full_a | full_b);
+    wire start_arm = (full_a & full_b) ? older_full_arm : full_b;
+
+    assign queue_push_next = start_output;
+    assign output_idle = ~draining;
+
+    // READ SEQUENCE
+    // The read of the next word is requested when sample 2 of the current word is loaded. Sample 3 is
+    // kept aside then, because the wrapper register is overwritten three cycles later.
+    wire        load_stage = ~out_valid | out_ready;
+    wire        sample_ready = (serial_index == 2'd3) | word_valid;
+    wire        load_sample = reading & load_stage & sample_ready;
+    wire        last_of_word = (serial_index == 2'd3);
+    wire        more_words = (read_word != LAST_WORD);
+    wire        read_next = load_sample & (serial_index == 2'd2) & more_words;
+    wire        last_sample = last_of_word & final_word;
+    wire        read_now = start_output | read_next;
+    wire [11:0] read_index = start_output ? 12'd0 : (read_word + 12'd1);
+    wire        read_arm = start_output ? start_arm : drain_arm;
+    wire [63:0] rdata_arm_a [0:4];
+    wire [63:0] rdata_arm_b [0:4];
+    wire [63:0] current_word = drain_arm ? rdata_arm_b[current_macro] : rdata_arm_a[current_macro];
+    wire [15:0] current_sample = last_of_word ? held_sample : current_word[serial_index*16 +: 16];
+
+    // ARM STATES
+    reg [1:0] arm_next_a;
+    reg [1:0] arm_next_b;
+
+    always @(*) begin
+        arm_next_a = arm_state_a;
+        if (bist_active) begin
+            arm_next_a = FREE;
+        end else if (release_fill & ~fill_arm) begin
+            arm_next_a = FREE;
+        end else if (end_full & ~fill_arm) begin
+            arm_next_a = FULL;
+        end else if (start_output & ~start_arm) begin
+            arm_next_a = DRAINING;
+        end else if (drain_done & ~drain_arm) begin
+            arm_next_a = FREE;
+        end
+        if (take_a) begin
+            arm_next_a = FILLING;
+        end
+    end
+
+    always @(*) begin
+        arm_next_b = arm_state_b;
+        if (bist_active) begin
+            arm_next_b = FREE;
+        end else if (release_fill & fill_arm) begin
+            arm_next_b = FREE;
+        end else if (end_full & fill_arm) begin
+            arm_next_b = FULL;
+        end else if (start_output & start_arm) begin
+            arm_next_b = DRAINING;
+        end else if (drain_done & drain_arm) begin
+            arm_next_b = FREE;
+        end
+        if (take_b) begin
+            arm_next_b = FILLING;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arm_state_a <= FREE;
+            arm_state_b <= FREE;
+            older_full_arm <= 1'b0;
+        end else begin
+            arm_state_a <= arm_next_a;
+            arm_state_b <= arm_next_b;
+            if (end_full & ~full_a & ~full_b) begin
+                older_full_arm <= fill_arm;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_a) begin
+            arm_number_a <= started_number + 16'd1;
+        end
+        if (take_b) begin
+            arm_number_b <= started_number + 16'd1;
+        end
+    end
+
+    // SYMBOL CAPTURE
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_open <= 1'b0;
+            symbol_complete <= 1'b0;
+            symbol_dropping <= 1'b0;
+            fill_arm <= 1'b0;
+            sample_index <= 14'd0;
+            started_number <= 16'd0;
+            symbol_number <= 16'd0;
+            boundary <= 1'b0;
+            store_valid <= 1'b0;
+            store_arm <= 1'b0;
+            drop_pulse <= 1'b0;
+        end else begin
+            boundary <= boundary_next;
+            drop_pulse <= drop_symbol;
+            symbol_number <= started_number;
+            started_number <= started_number + {15'd0, start_symbol};
+            if (boundary_next) begin
+                store_valid <= end_full;
+                store_arm <= fill_arm;
+            end
+
+            if (bist_active) begin
+                symbol_open <= 1'b0;
+            end else if (start_symbol) begin
+                symbol_open <= 1'b1;
+                symbol_complete <= 1'b0;
+                symbol_dropping <= drop_symbol;
+                fill_arm <= take_b;
+                sample_index <= 14'd1;
+            end else begin
+                if (lost_afe) begin
+                    symbol_dropping <= 1'b1;
+                end
+                if (append_sample) begin
+                    sample_index <= sample_index + 14'd1;
+                end
+                if (complete_symbol) begin
+                    symbol_complete <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_symbol | (append_sample & (sample_index[1:0] == 2'd0))) begin
+            pack[15:0] <= sample_data;
+        end else if (append_sample & (sample_index[1:0] == 2'd1)) begin
+            pack[31:16] <= sample_data;
+        end else if (append_sample & (sample_index[1:0] == 2'd2)) begin
+            pack[47:32] <= sample_data;
+        end
+    end
+
+    // OUTPUT SEQUENCE
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            draining <= 1'b0;
+            drain_arm <= 1'b0;
+            reading <= 1'b0;
+            read_word <= 12'd0;
+            current_macro <= 3'd0;
+            read_pipe1 <= 1'b0;
+            read_pipe2 <= 1'b0;
+            word_valid <= 1'b0;
+            serial_index <= 2'd0;
+            first_pending <= 1'b0;
+            final_word <= 1'b0;
+            queue_push <= 1'b0;
+        end else begin
+            queue_push <= start_output;
+            read_pipe1 <= read_now;
+            read_pipe2 <= read_pipe1;
+
+            if (bist_active) begin
+                draining <= 1'b0;
+                reading <= 1'b0;
+            end else if (start_output) begin
+                draining <= 1'b1;
+                drain_arm <= start_arm;
+                reading <= 1'b1;
+                serial_index <= 2'd0;
+                first_pending <= 1'b1;
+                final_word <= 1'b0;
+            end else begin
+                if (drain_done) begin
+                    draining <= 1'b0;
+                end
+                if (load_sample) begin
+                    serial_index <= serial_index + 2'd1;
+                    first_pending <= 1'b0;
+                    if ((serial_index == 2'd2) & ~more_words) begin
+                        final_word <= 1'b1;
+                    end
+                    if (last_sample) begin
+                        reading <= 1'b0;
+                    end
+                end
+            end
+
+            if (read_now) begin
+                read_word <= read_index;
+                current_macro <= read_index[11:9];
+            end
+            if (read_now) begin
+                word_valid <= 1'b0;
+            end else if (read_pipe2) begin
+                word_valid <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_sample & (serial_index == 2'd2)) begin
+            held_sample <= current_word[63:48];
+        end
+    end
+
+    // The stream register is reset so that the output path sees known values from reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_data <= 16'd0;
+            out_first <= 1'b0;
+            out_last <= 1'b0;
+            out_arm <= 1'b0;
+        end else if (bist_active) begin
+            out_valid <= 1'b0;
+        end else if (load_stage) begin
+            out_valid <= load_sample;
+            if (load_sample) begin
+                out_data <= current_sample;
+                out_first <= first_pending;
+                out_last <= last_sample;
+                out_arm <= drain_arm;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_output) begin
+            queue_number <= start_arm ? arm_number_b : arm_number_a;
+        end
+    end
+
+    // MACRO CONTROL
+    // Enables, write flags and addresses come straight from flops decoded a cycle ahead.
+    reg [4:0]  macro_men_a;
+    reg [4:0]  macro_men_b;
+    reg        macro_wen_a;
+    reg        macro_wen_b;
+    reg [8:0]  macro_addr_a;
+    reg [8:0]  macro_addr_b;
+    reg [63:0] macro_wdata;
+
+    wire write_a = write_word & ~fill_arm;
+    wire write_b = write_word & fill_arm;
+    wire read_a = read_now & ~read_arm;
+    wire read_b = read_now & read_arm;
+    wire [4:0] write_select = 5'd1 << write_index[11:9];
+    wire [4:0] read_select = 5'd1 << read_index[11:9];
+
+    // An arm is never written and read in the same cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!(write_a & read_a));
+            assert (!(write_b & read_b));
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            macro_men_a <= 5'd0;
+            macro_men_b <= 5'd0;
+            macro_wen_a <= 1'b0;
+            macro_wen_b <= 1'b0;
+        end else begin
+            macro_men_a <= ({5{write_a}} & write_select) | ({5{read_a}} & read_select);
+            macro_men_b <= ({5{write_b}} & write_select) | ({5{read_b}} & read_select);
+            macro_wen_a <= write_a;
+            macro_wen_b <= write_b;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_a | read_a) begin
+            macro_addr_a <= write_a ? write_index[8:0] : read_index[8:0];
+        end
+        if (write_b | read_b) begin
+            macro_addr_b <= write_b ? write_index[8:0] : read_index[8:0];
+        end
+        if (write_word) begin
+            macro_wdata <= {sample_data, pack};
+        end
+    end
+
+    // ARM CLOCKS
+    reg  arm_enable_a;
+    reg  arm_enable_b;
+    wire arm_clk_a;
+    wire arm_clk_b;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arm_enable_a <= 1'b0;
+            arm_enable_b <= 1'b0;
+        end else begin
+            arm_enable_a <= (arm_next_a != FREE) | (arm_state_a != FREE) | bist_wake;
+            arm_enable_b <= (arm_next_b != FREE) | (arm_state_b != FREE) | bist_wake;
+        end
+    end
+
+    rfc_clock_gate u_arm_gate_a (
+        .clk         (clk),
+        .enable      (arm_enable_a),
+        .test_enable (test_enable),
+        .gated_clk   (arm_clk_a)
+    );
+
+    rfc_clock_gate u_arm_gate_b (
+        .clk         (clk),
+        .enable      (arm_enable_b),
+        .test_enable (test_enable),
+        .gated_clk   (arm_clk_b)
+    );
+
+    // MACROS
+    wire [4:0] fail_a;
+    wire [4:0] fail_b;
+
+    genvar m;
+    generate
+        for (m = 0; m < 5; m = m + 1) begin : g_macro
+            rfc_sram_512x64 u_arm_a (
+                .clk          (arm_clk_a),
+                .bist_clk     (arm_clk_a),
+                .men          (macro_men_a[m]),
+                .wen          (macro_wen_a),
+                .addr         (macro_addr_a),
+                .wdata        (macro_wdata),
+                .wmask        ({64{1'b1}}),
+                .rdata        (rdata_arm_a[m]),
+                .bist_hold    (bist_hold),
+                .bist_en      (bist_en),
+                .bist_men     (bist_men),
+                .bist_wen     (bist_wen),
+                .bist_addr    (bist_addr),
+                .bist_pattern (bist_pattern),
+                .bist_compare (bist_compare),
+                .bist_expect  (bist_expect),
+                .bist_inject  (1'b0),
+                .bist_clear   (bist_clear),
+                .bist_fail    (fail_a[m])
+            );
+
+            rfc_sram_512x64 u_arm_b (
+                .clk          (arm_clk_b),
+                .bist_clk     (arm_clk_b),
+                .men          (macro_men_b[m]),
+                .wen          (macro_wen_b),
+                .addr         (macro_addr_b),
+                .wdata        (macro_wdata),
+                .wmask        ({64{1'b1}}),
+                .rdata        (rdata_arm_b[m]),
+                .bist_hold    (bist_hold),
+                .bist_en      (bist_en),
+                .bist_men     (bist_men),
+                .bist_wen     (bist_wen),
+                .bist_addr    (bist_addr),
+                .bist_pattern (bist_pattern),
+                .bist_compare (bist_compare),
+                .bist_expect  (bist_expect),
+                .bist_inject  (1'b0),
+                .bist_clear   (bist_clear),
+                .bist_fail    (fail_b[m])
+            );
+        end
+    endgenerate
+
+    assign bist_fail = |{fail_a, fail_b};
+
+endmodule

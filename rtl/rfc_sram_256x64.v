@@ -1,0 +1,110 @@
+// Wrapper for one 256x64 single-port SRAM macro with its read register and BIST collar.
+module rfc_sram_256x64 (
+    input  wire          clk,
+    input  wire          bist_clk,
+    input  wire          men,
+    input  wire          wen,
+    input  wire [7:0]    addr,
+    input  wire [63:0]   wdata,
+    input  wire [63:0]   wmask,
+    output reg  [63:0]   rdata,
+    input  wire          bist_hold,
+    input  wire          bist_en,
+    input  wire          bist_men,
+    input  wire          bist_wen,
+    input  wire [8:0]    bist_addr,
+    input  wire          bist_pattern,
+    input  wire          bist_compare,
+    input  wire          bist_expect,
+    input  wire          bist_inject,
+    input  wire          bist_clear,
+    output reg           bist_fail
+);
+
+    // MACRO PINS
+    wire [63:0] macro_dout;
+
+    // The upper half of the BIST address space is outside this macro
+    wire in_range = ~bist_addr[8];
+
+    wire macro_men = men & ~bist_hold;
+    wire macro_ren = ~wen;
+    wire macro_bist_men = bist_men & in_range;
+    wire macro_bist_ren = ~bist_wen;
+    wire [63:0] bist_data = {64{bist_pattern}};
+    wire [63:0] bist_mask = {64{1'b1}};
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_men),
+        .A_WEN       (wen),
+        .A_REN       (macro_ren),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (bist_clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (macro_bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (macro_bist_ren),
+        .A_BIST_ADDR (bist_addr[7:0]),
+        .A_BIST_DIN  (bist_data),
+        .A_BIST_BM   (bist_mask)
+    );
+
+    // READ REGISTER
+    // The macro output goes straight into this register with no logic, because the read leaves little of the cycle.
+    // It also captures BIST reads, so the unit clock must run while BIST runs.
+    wire functional_read = macro_men & macro_ren & ~bist_en;
+    wire bist_read = macro_bist_men & macro_bist_ren & bist_en;
+    reg read_pending;
+
+    always @(posedge clk) begin
+        read_pending <= functional_read | bist_read;
+    end
+
+    always @(posedge clk) begin
+        if (read_pending) begin
+            rdata <= macro_dout;
+        end
+    end
+
+    // BIST COMPARE
+    reg in_range_delay1;
+    reg in_range_delay2;
+    wire [63:0] expected = {64{bist_expect ^ bist_inject}};
+    wire mismatch = |(rdata ^ expected);
+
+    always @(posedge bist_clk) begin
+        in_range_delay1 <= in_range;
+        in_range_delay2 <= in_range_delay1;
+    end
+
+    always @(posedge bist_clk) begin
+        if (bist_clear) begin
+            bist_fail <= 1'b0;
+        end else if (bist_compare & in_range_delay2 & mismatch) begin
+            bist_fail <= 1'b1;
+        end
+    end
+
+    // ENABLE CHECK
+    // No access is allowed in the cycle before or after a change of A_BIST_EN.
+    reg bist_en_previous;
+    reg access_previous;
+    wire access_now = macro_men | macro_bist_men;
+
+    always @(posedge bist_clk) begin
+        bist_en_previous <= bist_en;
+        access_previous <= access_now;
+    end
+
+    always @(posedge bist_clk) begin
+        if (bist_en_previous != bist_en) begin
+            assert (!access_previous && !access_now);
+        end
+    end
+
+endmodule
