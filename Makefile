@@ -1,0 +1,112 @@
+BUILD_DIR ?= build/rfc
+THREADS ?= 4
+CONFIG := signoff/rfc.toml
+
+STAMPS := $(BUILD_DIR)/stamps
+OPENROAD := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
+RTL := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
+STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl finish.tcl)
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard flow/constraints/*.sdc)
+
+.PHONY: all synth floorplan pdn place cts route finish test check-placed check-floorplan early bench clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and the tool version, and is rewritten only when
+# they change, so a stage runs again when the content of its inputs changes and not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one OpenROAD stage script and keeps its log beside the database.
+define openroad_stage
+	$(OPENROAD) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 40 $(BUILD_DIR)/$(1).log; exit 1; }
+endef
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(STAMPS)/synth: flow/synth.tcl design.json $(RTL) FORCE
+	$(call stamp,yosys -V)
+
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth
+	BUILD_DIR=$(BUILD_DIR) TMPDIR=/tmp yosys -c flow/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -n 40 $(BUILD_DIR)/synth.log; exit 1; }
+
+# FLOORPLAN
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
+	$(call openroad_stage,floorplan)
+
+# POWER GRID
+pdn: $(BUILD_DIR)/pdn.odb
+
+$(STAMPS)/pdn: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn
+	$(call openroad_stage,pdn)
+
+# PLACEMENT
+place: $(BUILD_DIR)/placed.odb
+
+$(STAMPS)/place: $(BUILD_DIR)/pdn.odb flow/place.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/placed.odb: $(STAMPS)/place
+	$(call openroad_stage,place)
+
+# CLOCK TREE
+cts: $(BUILD_DIR)/cts.odb
+
+$(STAMPS)/cts: $(BUILD_DIR)/placed.odb flow/cts.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts
+	$(call openroad_stage,cts)
+
+# ROUTING
+route: $(BUILD_DIR)/routed.odb
+
+$(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/routed.odb: $(STAMPS)/route
+	$(call openroad_stage,route)
+
+# FINISHING
+finish: $(BUILD_DIR)/final.odb
+
+$(STAMPS)/finish: $(BUILD_DIR)/routed.odb flow/finish.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/finish
+	$(call openroad_stage,finish)
+
+# CHECKS
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)
+
+# Both modes are checked, even when the first one fails.
+check-placed: $(BUILD_DIR)/placed.odb
+	@status=0; for mode in func shift; do \
+		BUILD_DIR=$(BUILD_DIR) MODE=$$mode openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl || status=1; \
+	done; exit $$status
+
+check-floorplan: $(BUILD_DIR)/placed.odb
+	BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+early: $(BUILD_DIR)/placed.odb
+	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.odb -j $(THREADS)
+
+test: bench check-placed check-floorplan early
+
+clean:
+	rm -rf $(BUILD_DIR)

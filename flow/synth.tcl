@@ -1,0 +1,85 @@
+package require json
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rfc"}]
+file mkdir $build_dir
+
+set handle [open design.json]
+set design [json::json2dict [read $handle]]
+close $handle
+set top [dict get $design top]
+
+# LIBRARIES
+set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+set stat_libs [list -liberty $cell_lib]
+
+yosys read_liberty -lib $cell_lib
+foreach macro [dict get $design macros] {
+    yosys read_liberty -lib $sram_dir/${macro}_slow_1p08V_125C.lib
+    lappend stat_libs -liberty $sram_dir/${macro}_slow_1p08V_125C.lib
+}
+
+# RTL
+set unlisted {}
+foreach file [lsort [glob -nocomplain rtl/*.v]] {
+    if {$file ni [dict get $design files]} {
+        lappend unlisted $file
+    }
+}
+if {[llength $unlisted]} {
+    error "design.json does not list $unlisted"
+}
+
+# The SRAM wrappers hold immediate assertions, which need the SystemVerilog parser and are then dropped.
+foreach file [dict get $design files] {
+    yosys read_verilog -defer -sv $file
+}
+yosys hierarchy -check -top $top
+yosys proc
+yosys chformal -remove
+
+# REGISTER NAMES
+# A register's own wire gets an attribute, so that when flattening merges it with the nets of the
+# ports it drives, the merged net and the flop keep the register's name.
+yosys setattr -set rfc_register 1 t:\$*dff* %x:+\[Q\] w:* %i
+
+# GENERIC SYNTHESIS
+# Carry chains get a Kogge-Stone network, since ripple adders miss the core clock at the slow corner.
+yosys synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+yosys opt_clean -purge
+
+# Latches in the RTL are refused, so that the clock gates stay the only ones.
+yosys select -assert-none t:\$*latch* t:\$_DLATCH*
+
+# CLOCK GATING
+# The test enable SCE is tied low here, and the scan stage connects it to the test enable.
+yosys clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+
+# FLOP NAMES
+# Each flop takes the name of the register bit it drives, so that equivalence matches registers by name.
+yosys splitnets
+yosys rename -wire -move-to-cell t:\$_*DFF*
+
+# FLOPS
+set dont_use {-dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2 -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1}
+yosys dfflibmap -liberty $cell_lib {*}$dont_use
+yosys opt
+yosys setundef -zero
+
+# COMBINATIONAL MAPPING
+# ABC maps for delay against the core clock period and leaves buffering and sizing to placement,
+# where the wires are known. With ABC's own buffering and sizing the placed design was 2 ns slower.
+set period_ps [expr {round([dict get [lindex [dict get $design clocks] 0] period_ns] * 1000)}]
+yosys abc -liberty $cell_lib {*}$dont_use -D $period_ps
+yosys opt_clean -purge
+
+# TIES AND CHECKS
+yosys hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+yosys opt_clean -purge
+yosys check -assert -mapped
+yosys select -assert-none t:sg13g2_dl*
+
+# REPORTS AND NETLIST
+yosys tee -o $build_dir/synth_stat.txt stat {*}$stat_libs
+yosys write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
