@@ -29,7 +29,8 @@ TONE_7050_KHZ = 7.05e6 / 4312.5
 TONE_99_DEGREES = 1653.125
 TONE_SIXTEENTH = 1620.0625
 TONE_OFF_GRID = 1745.3
-HALF_TONE_SET = (1580.5, 1600.5, 1615.5, 1675.5, 1700.5, 1730.5, 1760.5, 1790.5)
+HALF_TONE_POOL = (1580.5, 1600.5, 1615.5, 1675.5, 1700.5, 1730.5, 1760.5, 1790.5, 1595.5, 1690.5, 1715.5, 1775.5)
+HALF_TONE_SET = HALF_TONE_POOL[:rfc.SLOTS]
 
 
 @dataclass
@@ -158,14 +159,18 @@ def feedback_policy(offset=1000, impulse=(), skip=(), at=None, guard=300, option
 
 # RUNS
 
+STRONG_TONES = (TONE_7050_KHZ, TONE_99_DEGREES, TONE_SIXTEENTH, TONE_OFF_GRID)
+
+
 def full_carriers(strong=1500.0, weak=1000.0, seed=7):
-    carriers = [Carrier(tone, strong) for tone in (TONE_7050_KHZ, TONE_99_DEGREES, TONE_SIXTEENTH, TONE_OFF_GRID)]
+    carriers = [Carrier(tone, strong) for tone in STRONG_TONES]
     carriers += [Carrier(tone, weak) for tone in HALF_TONE_SET]
     return spread_phases(carriers, seed)
 
 
-FULL_NOTES = ['twelve carriers for eight slots: 7.0500 MHz (180 degrees a symbol), 99 degrees a symbol,',
-              '1/16 tone off the 1/8 grid and 0.3 tone off it at 1,500, and eight equal carriers at',
+FULL_NOTES = ['%d carriers for %d slots: 7.0500 MHz (180 degrees a symbol), 99 degrees a symbol,'
+              % (len(STRONG_TONES) + len(HALF_TONE_SET), rfc.SLOTS),
+              '1/16 tone off the 1/8 grid and 0.3 tone off it at 1,500, and %d equal carriers at' % len(HALF_TONE_SET),
               'half-tone offsets at 1,000']
 
 
@@ -342,7 +347,9 @@ def case_realign():
 
 def case_config(symbols=6):
     count = symbols * SYMBOL + TAIL
-    # The weak carrier stays under the level at which FREQ_SHIFT = 15 moves a frequency.
+    # FREQ_SHIFT = 15 applies from the refit of symbol 5. The weak carrier is under the level
+    # at which it moves a frequency there, and the strong one meets the step limit in the
+    # refit of symbol 6.
     carriers = spread_phases([Carrier(TONE_7050_KHZ, 1000.0), Carrier(TONE_99_DEGREES, 150.0)], seed=22)
     samples = make_signal(count, carriers, seed=22)
     refit = refit_offset()
@@ -353,7 +360,8 @@ def case_config(symbols=6):
     operating = rfc.CTRL_CANCEL | rfc.CTRL_REPORT
 
     # start-up: reset values, every register written and read back, tables, counters
-    components = (0x20, 0x27, 0x28, 0x2F, 0x30, 0x37, 0x40, 0x47, 0x50, 0x57, 0x58, 0x5F)
+    components = [base + slot for base in (rfc.COMP_FREQ_HI, rfc.COMP_AI, rfc.COMP_AQ, rfc.COMP_FREQ_LO)
+                  for slot in (0, rfc.SLOTS - 1, rfc.SLOTS, 15)]
     words = reads(*range(0x00, 0x0F), *range(0x10, 0x18), *components, 0x0F, 0x60, 0xFF)
     words += rfc.reg_write_packet(rfc.TONE_BASE, [3000, 300, 200, 31, 200, 0xBEEF, 7, 5, 6, 1, 0x1234, 0xFFFF])
     words += reads(*range(rfc.TONE_BASE, rfc.FREQ_SHIFT + 1))
@@ -379,22 +387,23 @@ def case_config(symbols=6):
     # reports off for the boundary that ends symbol 3
     blocks.append(rfc.Block(boundary(3) + 3000, rfc.reg_write_packet(rfc.CTRL, [rfc.CTRL_CANCEL]), 'reports off'))
 
-    # kernel written while the refit of symbol 3 runs: that refit keeps the old table
-    blocks.append(rfc.Block(boundary(3) + refit + 80,
-                            rfc.kernel_write_packet(inverse_entry, [(8192, 0)]) + rfc.mem_read_packet(rfc.TABLE_KERNEL, inverse_entry),
-                            'kernel during refit'))
+    # Gain, an out-of-range kernel half and frequency shift, and the kernel are written
+    # while the refit of symbol 3 runs. That refit keeps the values and the table of its
+    # start, and the kernel write waits for its end. The next refit to run is that of
+    # symbol 5.
+    during = rfc.reg_write_packet(rfc.KERNEL_HALF, [40]) + rfc.reg_write_packet(rfc.GAIN_SHIFT, [1])
+    during += rfc.reg_write_packet(rfc.FREQ_SHIFT, [0x0013])
+    during += rfc.kernel_write_packet(inverse_entry, [(8192, 0)]) + rfc.mem_read_packet(rfc.TABLE_KERNEL, inverse_entry)
+    blocks.append(rfc.Block(boundary(3) + refit + 80, during, 'registers and kernel during refit'))
 
     # table restored, reports on, committed parameters read back
     readback = rfc.kernel_write_packet(inverse_entry, [kernel[inverse_entry]]) + rfc.mem_read_packet(rfc.TABLE_KERNEL, inverse_entry)
     readback += rfc.reg_write_packet(rfc.CTRL, [operating])
-    readback += reads(*range(0x20, 0x2A), 0x30, 0x31, 0x40, 0x41, *range(0x50, 0x5A), rfc.STATUS, rfc.FLOOR_LO,
+    slots = range(rfc.SLOTS + 1)
+    readback += reads(*(rfc.COMP_FREQ_HI + slot for slot in slots), rfc.COMP_AI, rfc.COMP_AI + 1, rfc.COMP_AQ,
+                      rfc.COMP_AQ + 1, *(rfc.COMP_FREQ_LO + slot for slot in slots), rfc.STATUS, rfc.FLOOR_LO,
                       rfc.FLOOR_HI, rfc.MERGED, rfc.SYMBOL)
     blocks.append(rfc.Block(boundary(4) + 2000, readback, 'read-back'))
-
-    # gain and out-of-range kernel half and frequency shift written while the refit of symbol 4 runs
-    during = rfc.reg_write_packet(rfc.KERNEL_HALF, [40]) + rfc.reg_write_packet(rfc.GAIN_SHIFT, [1])
-    during += rfc.reg_write_packet(rfc.FREQ_SHIFT, [0x0013])
-    blocks.append(rfc.Block(boundary(4) + refit + 200, during, 'registers during refit'))
 
     # output settings written during the output of symbol 4 apply from symbol 5
     blocks.append(rfc.Block(boundary(5) + 2000, rfc.reg_write_packet(rfc.FRAME_START, [600, 64]) + rfc.reg_write_packet(rfc.CTRL, [rfc.CTRL_REPORT]),
@@ -402,10 +411,12 @@ def case_config(symbols=6):
     blocks.append(rfc.Block(boundary(6) + 2000, rfc.reg_write_packet(rfc.FRAME_START, [640, WIN_LEN]) + rfc.reg_write_packet(rfc.CTRL, [operating])
                             + reads(rfc.GAIN_SHIFT, rfc.FREQ_SHIFT, rfc.MERGED, rfc.SYMBOL), 'output settings back'))
 
-    # feedback of symbol 2 is being merged when the refit of symbol 4 starts, and the
-    # feedback of symbol 3 arrives while the refit of symbol 5 copies the live model
-    at = {2: boundary(4) + refit - 75, 3: boundary(5) + refit + 40}
-    options = {2: {'allow_refit_inside': True}, 3: {'allow_refit_before': True}}
+    # Feedback of symbol 2 comes after the refit of symbol 4 has started, so that refit
+    # finds MERGED unmoved and does not run. Feedback of symbol 3 arrives while the refit
+    # of symbol 5 copies the live model (age 3), and feedback of symbol 4 is being merged
+    # when the refit of symbol 6 starts, after feedback 3 has moved MERGED.
+    at = {2: boundary(4) + refit + 600, 3: boundary(5) + refit + 40, 4: boundary(6) + refit - 75}
+    options = {3: {'allow_refit_before': True}, 4: {'allow_refit_inside': True}}
     return Case('config', lines_with_gaps(samples), blocks=blocks, policy=feedback_policy(at=at, options=options),
                 notes=['register and table read-back, and the conflict cases of the interface note'])
 
@@ -420,9 +431,13 @@ def case_bist(symbols=7):
     after_bist = reads(rfc.STATUS, rfc.CTRL) + rfc.mem_read_packet(rfc.TABLE_KERNEL, 0) + rfc.mem_read_packet(rfc.TABLE_WINDOW, 5)
     reload = tables() + reads(rfc.STATUS)
     inject = rfc.CTRL_CANCEL | rfc.CTRL_REPORT | rfc.CTRL_BIST | rfc.CTRL_BIST_INJECT
+    # STATUS is read while each request waits for the output symbol, so bist_busy is set
+    # and the response leaves after the run.
     blocks = [rfc.Block(0, start_up(refit_start=refit_start), 'start-up'),
+              rfc.Block(boundary(4) + 2000, reads(rfc.STATUS), 'busy 1'),
               rfc.Block(boundary(5) + 300, after_bist + reload, 'reload 1'),
               rfc.Block(boundary(6) + 2000, rfc.reg_write_packet(rfc.CTRL, [inject]), 'bist inject'),
+              rfc.Block(boundary(6) + 2500, reads(rfc.STATUS), 'busy 2'),
               rfc.Block(boundary(7) + 300, after_bist + rfc.reg_write_packet(rfc.CTRL, [rfc.CTRL_CANCEL | rfc.CTRL_REPORT]) + reload,
                         'reload 2')]
 

@@ -7,7 +7,7 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 # SIZES
-LANES = 4
+LANES = 3
 SLOTS = 2 * LANES
 ENTRIES = 256
 SYMBOL_SAMPLES = 8832
@@ -17,6 +17,7 @@ OUTPUT_CYCLES = 2 * SYMBOL_SAMPLES
 AFE_PERIOD = 120.0 / 35.328
 KERNEL_ENTRIES = 512
 WINDOW_ENTRIES = 256
+COEFFICIENT_MAX = 32767
 QUEUE_DEPTH = 4
 PHASE_MASK = (1 << 24) - 1
 FREQ_UNITS = 2048
@@ -197,6 +198,8 @@ def active_count(slots):
 # OUTPUT PATH
 
 def correct_symbol(samples, slots, cancel, tables_valid, frame_start, win_len, coefficients):
+    # cancel and tables_valid are the values sampled with sample 0 of the symbol. With
+    # tables_valid low the symbol is neither corrected nor stored as prefix nor folded.
     x = np.asarray(samples, dtype=np.int64)
     active = [slot for slot in slots if slot is not None]
     if cancel and tables_valid and active:
@@ -212,7 +215,9 @@ def correct_symbol(samples, slots, cancel, tables_valid, frame_start, win_len, c
         i = np.arange(win_len)
         prefix = x[frame_start - win_len + i]
         end = x[frame_start + FRAME_SAMPLES - win_len + i]
-        c = np.asarray(coefficients[:win_len], dtype=np.int64)
+        # A coefficient is stored and read back as written. One over 32,767 is out of
+        # its range and is clipped where the fold uses it.
+        c = np.minimum(np.asarray(coefficients[:win_len], dtype=np.int64), COEFFICIENT_MAX)
         y[frame_start + FRAME_SAMPLES - win_len + i] = np.clip(end + ((c * (prefix - end)) >> 15), -32768, 32767)
     return y
 
@@ -329,9 +334,12 @@ class RefitResult:
     moved: list = field(default_factory=list)
     frequency: list = field(default_factory=list)
     power_only_hits: int = 0
+    copied_merged: int = 0
     start: float = 0.0
     end: float = 0.0
     end_max: float = 0.0
+    copy_end: float = 0.0
+    copy_end_max: float = 0.0
 
 
 @dataclass
@@ -342,6 +350,8 @@ class Packet:
     number: int = 0
     impulse: bool = False
     position: int = 0
+    smooth_shift: int = 0
+    clip: int = 0
 
 
 # BLOCK STATE
@@ -354,6 +364,7 @@ class Core:
         self.window = [0] * WINDOW_ENTRIES
         self.status_words = []
         self.requests = []
+        self.word_number = 0
         self.reset()
 
     # RESET
@@ -368,6 +379,7 @@ class Core:
         self.window_loaded = False
         self.bist_done = False
         self.bist_fail = False
+        self.bist_busy = False
         self.merged = 0
         self.last_copy_merged = 0
         self.symbol_number = 0
@@ -399,10 +411,14 @@ class Core:
         self.kernel_loaded = False
         self.window_loaded = False
         self.committed = [None] * SLOTS
+        self.bist_busy = False
         self.bist_done = True
         self.bist_fail = inject
 
     # CONFIGURATION IN USE
+    # Every register keeps the 16 bits written, and a value out of range is clipped here,
+    # where it is used: THRESH 0 counts as 1 and MAX_AGE 0 as 1. The same clipped frame
+    # start serves the fold and the rotation of refit step 8.
 
     def tables_valid(self):
         return self.kernel_loaded and self.window_loaded
@@ -460,9 +476,10 @@ class Core:
         if address == CTRL:
             self.registers[CTRL] = value & CTRL_STORED
             if value & CTRL_REALIGN:
-                self.requests.append(('realign', time))
+                self.requests.append(('realign', time, self.word_number))
             if value & CTRL_BIST:
-                self.requests.append(('bist', time))
+                self.requests.append(('bist', time, self.word_number))
+                self.request_bist()
             if value & CTRL_CLEAR_COUNTERS:
                 # MERGED and SYMBOL are wrapping counts used by the refit, not
                 # saturating counters, so clear_counters leaves them alone.
@@ -471,8 +488,16 @@ class Core:
                 self.overruns = 0
                 self.lost_reports = 0
         elif address in READ_WRITE:
-            # The register keeps all 16 bits; out-of-range values are clipped where used.
             self.registers[address] = value & 0xFFFF
+
+    def request_bist(self):
+        # STATUS.bist_busy is set from the request, through the wait for the output
+        # symbol and the status word in flight, until the run ends. A new request
+        # clears bist_done and bist_fail.
+        if not self.bist_busy:
+            self.bist_busy = True
+            self.bist_done = False
+            self.bist_fail = False
 
     def read_register(self, address):
         if address == ID:
@@ -481,7 +506,7 @@ class Core:
             return self.registers[CTRL] & CTRL_STORED
         if address == STATUS:
             return (int(self.tables_valid()) | (int(self.kernel_loaded) << 1) | (int(self.window_loaded) << 2)
-                    | (int(self.bist_done) << 4) | (int(self.bist_fail) << 5)
+                    | (int(self.bist_busy) << 3) | (int(self.bist_done) << 4) | (int(self.bist_fail) << 5)
                     | (active_count(self.committed) << 8))
         if address in READ_WRITE:
             return self.registers[address]
@@ -493,6 +518,7 @@ class Core:
         for base in (COMP_FREQ_HI, COMP_AI, COMP_AQ, COMP_FREQ_LO):
             slot_index = address - base
             if 0 <= slot_index < 16:
+                # A free slot reads zero in all four registers, as do slots beyond SLOTS.
                 if slot_index >= SLOTS or self.committed[slot_index] is None:
                     return 0
                 slot = self.committed[slot_index]
@@ -508,11 +534,15 @@ class Core:
     # PACKET PORT
 
     def receive_words(self, words, time):
-        for word in words:
+        for number, word in enumerate(words):
+            self.word_number = number
             self.receive_word(word, time)
 
     def receive_word(self, word, time):
         if word & 0x80000000:
+            # The cut is counted before the new header acts, and a register read takes
+            # effect a cycle after its header, so a read of PKT_ERRORS includes the
+            # packet that its own header cut.
             if self.packet is not None:
                 self.count_error()
             self.packet = None
@@ -564,7 +594,10 @@ class Core:
         packet = Packet(tag, length, argument)
         if tag == TAG_TONES:
             # An accepted TONES header takes its number even if the packet is cut later;
-            # a rejected one takes none.
+            # a rejected one takes none. If the header takes a number in the cycle in
+            # which an output start adds one, the number is taken first, so a full queue
+            # loses nothing and an empty queue rejects the header. The cases keep the two
+            # apart.
             packet.number = self.queue.popleft()
             packet.impulse = bool(argument & 1)
             self.tones_taken.append((time, packet.number, packet.impulse))
@@ -575,7 +608,13 @@ class Core:
         k = packet.position
         if packet.tag == TAG_TONES:
             if not packet.impulse:
-                self.merge_word(k, word)
+                if k == 0:
+                    # SMOOTH_SHIFT, CLIP_SHIFT and FLOOR_MIN are sampled at the first
+                    # payload word, and the clip uses the floor of that moment. No merge
+                    # ends inside the packet, so it is the floor before the update.
+                    packet.smooth_shift = self.smooth_shift()
+                    packet.clip = min(max(self.floor << self.clip_shift(), self.floor_min()), 0xFFFFFFFF)
+                self.merge_word(packet, k, word)
         elif packet.tag == TAG_REG_WRITE:
             # Consecutive addresses wrap within the 8-bit register space.
             self.write_register((packet.argument + k) & 0xFF, word & 0xFFFF, time)
@@ -598,7 +637,7 @@ class Core:
 
     def complete_packet(self, packet):
         if packet.tag == TAG_TONES and not packet.impulse:
-            self.finish_merge(packet.number)
+            self.finish_merge(packet)
         elif packet.tag == TAG_MEM_WRITE:
             if packet.argument >> 14 == TABLE_KERNEL:
                 self.kernel_loaded = True
@@ -606,23 +645,25 @@ class Core:
                 self.window_loaded = True
 
     def respond(self, time, word):
+        # While a BIST request waits, the status port starts no new word except the
+        # second word of a report already started, and words not yet offered leave after
+        # the run. The order within each kind is kept, and that is all stat.txt fixes.
         self.status_words.append((time, word))
 
     # TONE MODEL
 
-    def merge_word(self, entry, word):
+    def merge_word(self, packet, entry, word):
         value_i = signed15(word >> 15)
         value_q = signed15(word)
         self.live_r[entry] = (value_i, value_q)
         power = value_i * value_i + value_q * value_q
         smoothed = self.live_p[entry]
-        self.live_p[entry] = smoothed + ((power - smoothed) >> self.smooth_shift())
+        self.live_p[entry] = smoothed + ((power - smoothed) >> packet.smooth_shift)
 
-    def finish_merge(self, number):
-        clip = min(max(self.floor << self.clip_shift(), self.floor_min()), 0xFFFFFFFF)
-        self.floor = sum(min(power, clip) for power in self.live_p) >> 8
+    def finish_merge(self, packet):
+        self.floor = sum(min(power, packet.clip) for power in self.live_p) >> 8
         self.merged = (self.merged + 1) & 0xFFFF
-        self.live_symbol = number
+        self.live_symbol = packet.number
 
     # REFIT ENGINE
 
@@ -667,10 +708,15 @@ class Core:
         result = RefitResult(target=target, floor=self.held_floor)
 
         # step 1
+        # MERGED is compared with its value at the end of the last copy. A merge in
+        # progress at the refit start, from a TONES header that is not impulse-flagged
+        # to the floor update after its last word, is waited for and counts as a move,
+        # since the copy that follows takes it in. The model has merged it already.
         if not self.tables_valid() or self.merged == self.last_copy_merged:
             return result
 
         # step 2
+        result.copied_merged = self.last_copy_merged
         self.held_r = list(self.live_r)
         self.held_p = list(self.live_p)
         self.held_floor = self.floor
@@ -702,6 +748,7 @@ class Core:
         update_cycles = 2 * (2 * half + 1) + 9
 
         # steps 5 to 11
+        # A slot is marked for release if the square of its new amplitude is below T.
         marked = set()
         for index in range(SLOTS):
             slot = working[index]
@@ -744,6 +791,7 @@ class Core:
                     break
 
         # steps 12 to 15
+        # The candidates are entries 1 to 254, and a peak is accepted only if M > T.
         while any(slot is None for slot in working):
             result.cycles += SCAN_CYCLES
             excluded = set()
@@ -883,6 +931,10 @@ class Block:
 
 def is_tones(word):
     return (word >> 28) & 7 == TAG_TONES
+
+
+def is_merged_tones(word):
+    return is_tones(word) and not word & 1
 
 
 def is_kernel_access(word):
@@ -1061,6 +1113,8 @@ class Simulation:
         if self.afe_count == SYMBOL_SAMPLES:
             self.afe_count = 0
         arrival = time + CROSSING_CYCLES
+        # Samples are dropped while BIST runs and during the tone-model clear that
+        # follows a core reset or a BIST run.
         if self.bist_active or arrival < self.core_ready:
             if flagged:
                 self.flags.append((arrival, index, False))
@@ -1112,7 +1166,8 @@ class Simulation:
         committed = copy_slots(core.committed)
 
         # Every boundary advances the start phases by a whole symbol's step, also one
-        # that ends a symbol cut short by realignment or an AFE reset.
+        # that ends a symbol cut short by realignment or an AFE reset. A free slot keeps
+        # phase 0, and a new component starts from 0.
         for slot in core.committed:
             if slot is not None:
                 slot.phase = (slot.phase + slot.step()) & PHASE_MASK
@@ -1128,8 +1183,8 @@ class Simulation:
             first = ((KIND_REPORT_FIRST << 29) | ((ended & 0xFFFF) << 13) | (active_count(committed) << 9)
                      | (int(overrun) << 8) | (int(ran) << 7) | (int(stale) << 6) | (int(core.tables_valid()) << 5))
             second = (KIND_REPORT_SECOND << 29) | min(core.held_floor, (1 << 29) - 1)
-            core.status_words.append((time, first))
-            core.status_words.append((time, second))
+            core.respond(time, first)
+            core.respond(time, second)
 
         # new symbol
         core.symbol_number = (ended + 1) & 0xFFFF
@@ -1166,20 +1221,30 @@ class Simulation:
     # REFIT
 
     def on_refit(self, time, epoch, symbol):
+        # The symbol timer restarts at a boundary, so a start scheduled for a symbol that
+        # has ended is dropped. With REFIT_START = 0 the refit starts after the boundary,
+        # for the new symbol. A refit start within a few cycles of a boundary is kept out
+        # of the cases. A refit also starts while a BIST request waits for the output.
         if epoch != self.epoch or symbol != self.core.symbol_number:
             return
         if self.bist_active or time < self.core_ready:
             self.violations.append('refit start at %.0f while the core is unavailable' % time)
             return
         self.instants.append(('refit', time, time))
+
+        # Only a TONES packet that is not impulse-flagged holds off the copy.
         wait = 0.0
+        wait_max = 0.0
         block = self.current_block
-        if block is not None and self.block_busy and block.has(is_tones) and block.end > time:
+        if block is not None and self.block_busy and block.has(is_merged_tones) and block.end > time:
             wait = block.end - time
+            wait_max = max(wait, block.end_max - time)
         result = self.core.run_refit(symbol)
         result.start = time
         result.end = time + wait + result.cycles
         result.end_max = time + wait + 2 * result.cycles + 600
+        result.copy_end = time + wait + COPY_CYCLES
+        result.copy_end_max = time + wait_max + 2 * COPY_CYCLES
         self.pending_refit = result
         self.refits.append(result)
 
@@ -1334,11 +1399,15 @@ class Simulation:
                 block.end += max(0.0, min(stall_end, block.end) - max(stall_start, time))
                 block.end_max += stall_end - max(stall_start, time)
         self.sent_blocks.append(block)
-        for name, when in core.requests:
+        for name, when, number in core.requests:
             if name == 'realign':
                 self.realign_request = when
                 self.realigns.append(when)
             elif name == 'bist':
+                # BIST start flushes the tone input buffer, so words behind the request
+                # would be lost if the run could start at once.
+                if number < len(block.words) - 1 and self.draining is None and not self.bist_active:
+                    self.violations.append('words follow a BIST request at %d that starts at once' % block.index)
                 self.request_bist(when)
         core.requests = []
         if block.feedback_symbol is not None:
@@ -1414,8 +1483,7 @@ class Simulation:
     def request_bist(self, time):
         if self.bist_active or self.bist_requested:
             return
-        self.core.bist_done = False
-        self.core.bist_fail = False
+        self.core.request_bist()
         self.bist_requested = True
         if self.draining is None:
             self.start_bist(time, time)
@@ -1432,6 +1500,21 @@ class Simulation:
         block = self.current_block
         if self.block_busy and block is not None and block.end > time:
             self.violations.append('block at %d in progress when memory BIST starts' % block.index)
+
+        # BIST start acts on the parser like a reset: an open packet is cut without an
+        # error count and the tone input buffer is flushed. The cases send no word near
+        # a BIST start, so the flush drops nothing here.
+        self.core.packet = None
+
+        # A refit in progress is abandoned. If its copy had not ended, MERGED keeps the
+        # comparison value of the copy before it. The cases keep BIST starts away from
+        # copies, since the copy end is only estimated.
+        result = self.pending_refit
+        if result is not None and result.ran:
+            if time <= result.copy_end_max + MARGIN_CYCLES:
+                self.violations.append('memory BIST starts near the copy of the refit of symbol %d' % result.target)
+            if time < result.copy_end:
+                self.core.last_copy_merged = result.copied_merged
         self.schedule(time + BIST_CYCLES, 'bist_end', self.epoch)
 
     def on_bist_end(self, time, epoch):
@@ -1449,6 +1532,8 @@ class Simulation:
         self.draining = None
         self.pending_refit = None
         self.bist_active = False
+
+        # tone_ready stays low from the end of the run through the tone-model clear.
         self.core_ready = time + CLEAR_CYCLES
         self.waiting_for_flag = True
         if self.block_busy and self.current_block is None:
@@ -1485,6 +1570,10 @@ class Simulation:
             for start, start_max, end, end_max in self.unavailable:
                 if start - margin <= time <= start_max + margin or end - margin <= time <= end_max + margin:
                     self.violations.append('flagged sample %d near a reset or BIST edge' % index)
+        boundary_times = [time for kind, time, _ in self.instants if kind == 'boundary']
+        for kind, start, _ in self.instants:
+            if kind == 'refit' and any(abs(start - time) < MARGIN_CYCLES for time in boundary_times):
+                self.violations.append('refit start at %.0f near a boundary' % start)
         for reset in self.resets:
             for output in self.outputs:
                 if output.end - margin <= reset <= output.end_max + margin:

@@ -146,7 +146,7 @@ class LoopTest(unittest.TestCase):
             self.assertLess(max(settled), -30.0)
 
     def test_steady_carriers_do_not_swing(self):
-        tones = [cases.TONE_HALF_TURN, cases.TONE_99_DEGREES] + list(cases.HALF_TONE_SET[:6])
+        tones = [cases.TONE_HALF_TURN, cases.TONE_99_DEGREES] + list(cases.HALF_TONE_SET[:rfc.SLOTS - 2])
         carriers = cases.spread_phases([cases.Carrier(tone, 1500.0) for tone in tones])
         simulation = closed_loop(carriers, 30, seed=33)
         committed = [entry.committed for entry in simulation.boundaries if entry.ended >= 3]
@@ -160,17 +160,18 @@ class LoopTest(unittest.TestCase):
         for carrier in carriers:
             residual = residual_db(simulation, carrier)
             worst.append(max(residual[symbol] for symbol in range(16, 31)))
-        note('eight steady carriers', 'residual symbols 16-30 worst %.1f dB' % max(worst))
+        note('%d steady carriers' % len(tones), 'residual symbols 16-30 worst %.1f dB' % max(worst))
         self.assertLess(max(worst), -25.0)
 
     def test_half_tone_carriers_all_acquired(self):
-        tones = [1575.5, 1595.5, 1615.5, 1635.5, 1655.5, 1675.5, 1695.5, 1715.5]
+        tones = [1575.5, 1595.5, 1615.5, 1635.5, 1655.5, 1675.5, 1695.5, 1715.5, 1735.5, 1755.5, 1775.5, 1795.5]
+        tones = tones[:2 * rfc.LANES]
         carriers = cases.spread_phases([cases.Carrier(tone, 1500.0) for tone in tones], seed=4)
         simulation = closed_loop(carriers, 6, seed=34)
         first = simulation.refits[[result.ran for result in simulation.refits].index(True)]
         self.assertEqual(frequencies(first.slots), sorted(int(freq_word(tone)) for tone in tones))
-        note('eight half-tone carriers', 'all acquired at the first refit, floor %d against a plain power mean %d'
-               % (first.floor, first.mean_power))
+        note('%d half-tone carriers' % len(tones), 'all acquired at the first refit, floor %d against a plain '
+             'power mean %d' % (first.floor, first.mean_power))
 
     def test_peak_is_not_found_twice(self):
         carrier = cases.Carrier(1600.5, 1500.0, phase=1.1, first=5 * SYMBOL)
@@ -325,7 +326,7 @@ class RefitTest(unittest.TestCase):
         core = self.prepared_core()
         strong = rfc.Slot(100, 0, rfc.FREQ_UNITS * 1660, 1000, 0, 0)
         weak = rfc.Slot(50, 0, rfc.FREQ_UNITS * 1610, 10, 0, 0)
-        core.committed = [strong, weak, rfc.replace(weak, entry=150), rfc.replace(strong, entry=200)] + [None] * 4
+        core.committed = [strong, weak, rfc.replace(weak, entry=150), rfc.replace(strong, entry=200)] + [None] * (rfc.SLOTS - 4)
         result = core.run_refit(10)
         self.assertEqual(result.released, [1, 2])
         self.assertEqual(result.moved, [(0, 2)])
@@ -335,14 +336,14 @@ class RefitTest(unittest.TestCase):
         core = self.prepared_core()
         strong = rfc.Slot(100, 0, rfc.FREQ_UNITS * 1660, 1000, 0, 0)
         weak = rfc.Slot(50, 0, rfc.FREQ_UNITS * 1610, 10, 0, 0)
-        core.committed = [weak, strong, rfc.replace(weak, entry=150)] + [None] * 5
+        core.committed = [weak, strong, rfc.replace(weak, entry=150)] + [None] * (rfc.SLOTS - 3)
         result = core.run_refit(10)
         self.assertEqual(result.released, [0, 0])
         self.assertEqual(result.moved, [(2, 0)])
         self.assertEqual([slot.entry if slot else None for slot in result.slots[:4]], [None, 100, None, None])
 
     def test_new_component_fills_half_lane(self):
-        working = [None, None, rfc.Slot(1, 0, 0, 1, 0, 0), None, None, None, None, None]
+        working = [None, None, rfc.Slot(1, 0, 0, 1, 0, 0)] + [None] * (rfc.SLOTS - 3)
         self.assertEqual(rfc.Core.new_slot_index(working), 3)
         working[3] = working[2]
         self.assertEqual(rfc.Core.new_slot_index(working), 0)
@@ -421,8 +422,13 @@ class PacketTest(unittest.TestCase):
         self.assertEqual([core.read_register(address) for address in (rfc.KERNEL_HALF, rfc.FREQ_SHIFT, 0x0F)],
                          [16, rfc.RESET_VALUES[rfc.FREQ_SHIFT], 0])
         core.committed[3] = rfc.Slot(75, -7117, 3348034, -1234, 567, 0)
-        values = [core.read_register(base + slot) for base in (0x20, 0x30, 0x40, 0x50) for slot in (3, 4, 9)]
-        self.assertEqual(values, [0x8000 | 3348034 >> 16, 0, 0, -1234 & 0xFFFF, 0, 0, 567, 0, 0, 3348034 & 0xFFFF, 0, 0])
+        core.committed[rfc.SLOTS - 1] = rfc.Slot(80, 0, 3358720, 5, -6, 0)
+        slots = (3, 4, rfc.SLOTS - 1, rfc.SLOTS, 15)
+        values = [core.read_register(base + slot) for base in (0x20, 0x30, 0x40, 0x50) for slot in slots]
+        self.assertEqual(values, [0x8000 | 3348034 >> 16, 0, 0x8000 | 3358720 >> 16, 0, 0,
+                                  -1234 & 0xFFFF, 0, 5, 0, 0,
+                                  567, 0, -6 & 0xFFFF, 0, 0,
+                                  3348034 & 0xFFFF, 0, 3358720 & 0xFFFF, 0, 0])
 
     def test_cut_packet_keeps_written_words(self):
         core = rfc.Core()
@@ -430,6 +436,100 @@ class PacketTest(unittest.TestCase):
         self.assertEqual(core.pkt_errors, 1)
         self.assertEqual((core.registers[rfc.THRESH], core.registers[rfc.FLOOR_MIN]), (11, 220))
         self.assertEqual(core.status_words, [(0.0, rfc.response_word(0, 0, rfc.CLIP_SHIFT, 2))])
+
+    def test_read_sees_the_cut_by_its_own_header(self):
+        core = rfc.Core()
+        core.receive_words(rfc.reg_write_packet(rfc.THRESH, [11, 220])[:2] + rfc.reg_read_packet(rfc.PKT_ERRORS), 0.0)
+        self.assertEqual(core.status_words, [(0.0, rfc.response_word(0, 0, rfc.PKT_ERRORS, 1))])
+
+    def test_out_of_range_values_are_kept_and_clipped_where_used(self):
+        core = rfc.Core()
+        core.receive_words(rfc.reg_write_packet(rfc.TONE_BASE, [0xFFFF, 0x1234, 300, 0x8000, 0]), 0.0)
+        core.receive_words(rfc.reg_write_packet(rfc.MAX_AGE, [0]) + rfc.reg_write_packet(rfc.FREQ_SHIFT, [16]), 0.0)
+        self.assertEqual([core.read_register(address) for address in (rfc.TONE_BASE, rfc.FRAME_START, rfc.WIN_LEN,
+                                                                      rfc.KERNEL_HALF, rfc.THRESH, rfc.MAX_AGE, rfc.FREQ_SHIFT)],
+                         [0xFFFF, 0x1234, 300, 0x8000, 0, 0, 16])
+        self.assertEqual((core.tone_base(), core.win_len(), core.frame_start(), core.kernel_half(), core.thresh(),
+                          core.max_age(), core.freq_shift()), (3840, 256, 640, 31, 1, 1, 15))
+        core.receive_words(rfc.reg_write_packet(rfc.FRAME_START, [100, 200]), 0.0)
+        self.assertEqual(core.frame_start(), 200)
+
+    def test_window_coefficient_is_clipped_where_used(self):
+        core = rfc.Core()
+        core.receive_words(rfc.window_write_packet(0, [0xFFFF, 40000]) + rfc.mem_read_packet(rfc.TABLE_WINDOW, 0), 0.0)
+        self.assertEqual(core.status_words, [(0.0, rfc.response_word(2, 0, 0, 0xFFFF))])
+        samples = np.zeros(SYMBOL, dtype=np.int64)
+        samples[640 - 2:640] = 30000
+        samples[640 + rfc.FRAME_SAMPLES - 2:640 + rfc.FRAME_SAMPLES] = -30000
+        stored = rfc.correct_symbol(samples, [None] * rfc.SLOTS, True, True, 640, 2, core.window)
+        limit = rfc.correct_symbol(samples, [None] * rfc.SLOTS, True, True, 640, 2, [32767, 32767])
+        self.assertTrue(np.array_equal(stored, limit))
+        self.assertEqual(int(stored[640 + rfc.FRAME_SAMPLES - 1]), 29998)
+
+
+class BistTest(unittest.TestCase):
+
+    def test_busy_while_pending(self):
+        core = rfc.Core()
+        core.bist_done = True
+        core.receive_words(rfc.reg_write_packet(rfc.CTRL, [rfc.CTRL_CANCEL | rfc.CTRL_BIST]) + rfc.reg_read_packet(rfc.STATUS), 0.0)
+        self.assertEqual(core.status_words[-1][1] & 0x38, 0x08)
+        core.end_bist(False)
+        self.assertEqual(core.read_register(rfc.STATUS) & 0x38, 0x10)
+
+    def test_start_cuts_open_packet_without_error(self):
+        simulation = rfc.Simulation([0] * 10)
+        core = simulation.core
+        core.queue.append(5)
+        core.receive_words(rfc.tones_packet([1] * rfc.ENTRIES, [2] * rfc.ENTRIES)[:20], 0.0)
+        self.assertIsNotNone(core.packet)
+        simulation.request_bist(100.0)
+        self.assertTrue(simulation.bist_active)
+        self.assertIsNone(core.packet)
+        core.receive_words(rfc.reg_read_packet(rfc.PKT_ERRORS), 200.0)
+        self.assertEqual(core.pkt_errors, 0)
+
+    def abandoned(self, delay):
+        simulation = rfc.Simulation([0] * 10)
+        core = simulation.core
+        core.receive_words(cases.start_up(), 0.0)
+        core.merged = 3
+        core.last_copy_merged = 2
+        core.symbol_number = 1
+        simulation.on_refit(1000.0, simulation.epoch, 1)
+        self.assertTrue(simulation.pending_refit.ran)
+        self.assertEqual(core.last_copy_merged, 3)
+        simulation.request_bist(1000.0 + delay)
+        return simulation
+
+    def test_refit_abandoned_in_its_copy(self):
+        simulation = self.abandoned(100.0)
+        self.assertEqual(simulation.core.last_copy_merged, 2)
+        self.assertTrue(any('near the copy' in violation for violation in simulation.violations))
+        simulation = self.abandoned(2000.0)
+        self.assertEqual(simulation.core.last_copy_merged, 3)
+        self.assertEqual(simulation.violations, [])
+
+
+# TONE MODEL MERGE
+
+class MergeTest(unittest.TestCase):
+
+    def test_settings_sampled_at_first_word(self):
+        core = rfc.Core()
+        core.floor = 100
+        core.queue.append(1)
+        words = rfc.tones_packet([30] * rfc.ENTRIES, [40] * rfc.ENTRIES)
+        core.receive_words(words[:2], 0.0)
+        core.registers[rfc.SMOOTH_SHIFT] = 0
+        core.registers[rfc.CLIP_SHIFT] = 0
+        core.registers[rfc.FLOOR_MIN] = 0
+        core.floor = 5
+        core.receive_words(words[2:], 0.0)
+        self.assertEqual(core.live_p[0], 2500 >> 3)
+        self.assertEqual(core.live_p[255], 2500 >> 3)
+        self.assertEqual(core.floor, 312)
+        self.assertEqual(core.merged, 1)
 
 
 def tearDownModule():
