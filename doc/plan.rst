@@ -40,6 +40,17 @@ Names and sizes
    * - tone model
      - 256 entries, entry e is tone ``TONE_BASE`` + e
 
+Size
+~~~~
+
+The first synthesis of the complete RTL gave 42,973 cells (0.733 mm2 of standard
+cells) at ``LANES`` = 3 and 49,945 (0.845 mm2) at ``LANES`` = 4, about 7,000 cells a
+lane. ``LANES`` = 3 is the count in the accepted range nearest the planned 31,000
+cells, so the block tracks six components. The count stays above the plan because the
+plan's estimate had no per-arm parameter store and no frequency tracking, and the slow
+corner needs Booth multipliers and Kogge-Stone adders; it is within the ceiling of
+62,000.
+
 Symbol timing
 -------------
 
