@@ -578,24 +578,29 @@ module rfc_tb;
   int       core_reset_length = 0;
   logic     afe_done = 1'b0;
   logic     startup_done = 1'b0;
+  int       power_on_afe_left = POWER_ON_AFE_CYCLES + 1;
 
+  // power-on assertion, between clock edges
   initial begin
     wait (setup_done);
     #1;
-    afe_rst_n <= 1'b0;
-    repeat (POWER_ON_AFE_CYCLES) @(posedge afe_clk);
-    afe_rst_n <= 1'b1;
+    afe_rst_n = 1'b0;
+  end
 
-    // probe in the first cycle after release, as after every AFE reset
-    afe_valid <= 1'b1;
-    afe_data <= PROBE_SAMPLE;
-    @(posedge afe_clk);
-    afe_valid <= 1'b0;
-    wait (startup_done);
-    forever begin
-      @(posedge afe_clk);
+  // The AFE inputs are driven from an always block. Verilator runs a nonblocking assignment
+  // in an initial block as a blocking one, which races the flops that sample these inputs.
+  always @(posedge afe_clk) begin
+    if (power_on_afe_left > 0) begin
+      power_on_afe_left--;
+      if (power_on_afe_left == 1) begin
+        // probe in the first cycle after release, as after every AFE reset
+        afe_rst_n <= 1'b1;
+        afe_valid <= 1'b1;
+        afe_data <= PROBE_SAMPLE;
+      end else if (power_on_afe_left == 0)
+        afe_valid <= 1'b0;
+    end else if (startup_done)
       afe_edge();
-    end
   end
 
   task automatic afe_edge();
