@@ -29,6 +29,8 @@ TONE_7050_KHZ = 7.05e6 / 4312.5
 TONE_99_DEGREES = 1653.125
 TONE_SIXTEENTH = 1620.0625
 TONE_OFF_GRID = 1745.3
+TONE_FIRST_ENTRY = 1560.0
+TONE_LAST_ENTRY = 1815.0
 HALF_TONE_POOL = (1580.5, 1600.5, 1615.5, 1675.5, 1700.5, 1730.5, 1760.5, 1790.5, 1595.5, 1690.5, 1715.5, 1775.5)
 HALF_TONE_SET = HALF_TONE_POOL[:rfc.SLOTS]
 
@@ -206,15 +208,21 @@ def case_idle(symbols=3):
 
 def case_impulse(symbols=7):
     count = symbols * SYMBOL + TAIL
-    carriers = spread_phases([Carrier(1600.0, 1500.0), Carrier(1640.0, 65.0), Carrier(1680.0, 55.0),
+    carriers = spread_phases([Carrier(1600.0, 1500.0), Carrier(1680.0, 55.0),
                               Carrier(1720.0, 1500.0, first=boundary(3))], seed=9)
+    carriers += [Carrier(TONE_FIRST_ENTRY, 700.0), Carrier(TONE_LAST_ENTRY, 700.0)]
     hits = [(boundary(4) + 3000 + k, 25000.0) for k in range(8)]
     samples = make_signal(count, carriers, seed=14, impulses=hits)
+    slots = range(rfc.SLOTS)
+    readback = reads(*(rfc.COMP_FREQ_HI + slot for slot in slots), *(rfc.COMP_AI + slot for slot in slots))
     blocks = [rfc.Block(0, start_up(), 'start-up'),
-              rfc.Block(boundary(7) + 2500, rfc.reg_write_packet(rfc.THRESH, [255]), 'threshold up')]
+              rfc.Block(boundary(7) + 2500, rfc.reg_write_packet(rfc.THRESH, [255]), 'threshold up'),
+              rfc.Block(boundary(8) + 300, readback, 'slots after the release')]
     return Case('impulse', lines_with_gaps(samples), blocks=blocks, policy=feedback_policy(impulse={4}),
                 notes=['impulse in symbol 4, its feedback flagged; THRESH raised before the refit of symbol 7',
-                       'releases the two weak components from different lanes and moves the survivor'])
+                       'releases the weak component in slot 1 and moves the one in slot 2 (even, lane 1) into it,',
+                       'slots read back after that boundary',
+                       'on-grid carriers at model entries 0 and 255, which the search leaves out'])
 
 
 def case_backpressure(symbols=4):
@@ -231,7 +239,8 @@ def case_stall(symbols=7):
     samples = make_signal(count, two_carriers(seed=16), seed=16)
     stall_cycles = 26500
     blocks = [rfc.Block(0, start_up(), 'start-up'),
-              rfc.Block(boundary(5) + 2000, reads(rfc.DROPS, rfc.SYMBOL), 'drops read'),
+              rfc.Block(boundary(5) + 2000, reads(rfc.DROPS, rfc.SYMBOL) + rfc.reg_write_packet(rfc.GAIN_SHIFT, [9]),
+                        'drops read, gain over its range'),
               rfc.Block(boundary(6) + 2000, rfc.reg_write_packet(rfc.MAX_AGE, [0]), 'oldest age 1'),
               rfc.Block(boundary(7) + 2000, rfc.reg_write_packet(rfc.MAX_AGE, [3]), 'oldest age 3')]
     at = {1: boundary(4) + 1000, 2: boundary(4) + 6000}
@@ -239,6 +248,8 @@ def case_stall(symbols=7):
                 blocks=blocks, policy=feedback_policy(at=at),
                 notes=['fft_ready low for %d cycles during the output of symbol 1, symbol 3 dropped' % stall_cycles,
                        'feedback of symbols 1 and 2 reaches the refits of symbols 4 and 5 at age 3',
+                       'GAIN_SHIFT written 9 (used as 7) from the refit of symbol 5, the first after the components',
+                       'are found, so that the update is large',
                        'MAX_AGE written 0 (used as 1) makes the refit of symbol 6 stale'])
 
 
@@ -326,11 +337,19 @@ def case_afe_reset():
     reset_index = boundary(3) + 3000
     count = reset_index + 2 * SYMBOL + TAIL
     samples = make_signal(count, two_carriers(seed=19), seed=19)
+    # The refit of the first symbol after the reset starts 1,000 cycles before its boundary and
+    # finds two components with the widest kernel span. The model's own cycle estimate for it
+    # (1,316) ends past the boundary by more than its margin, so the model counts the overrun
+    # without a forced flag, and the RTL needs more cycles than that estimate.
+    late = rfc.reg_write_packet(rfc.KERNEL_HALF, [31]) + rfc.reg_write_packet(rfc.REFIT_START, [29000])
+    usual = rfc.reg_write_packet(rfc.KERNEL_HALF, [16]) + rfc.reg_write_packet(rfc.REFIT_START, [16000])
     blocks = [rfc.Block(0, start_up(), 'start-up'),
-              rfc.Block(reset_index + SYMBOL + 2000, reads(rfc.DROPS, rfc.SYMBOL), 'counters')]
+              rfc.Block(reset_index + 1500, late, 'late refit'),
+              rfc.Block(reset_index + SYMBOL + 2000, reads(rfc.DROPS, rfc.SYMBOL, rfc.OVERRUNS) + usual, 'counters')]
     return Case('afe_reset', lines_with_gaps(samples, {reset_index: 8}), events=[(reset_index, 'afe_reset', 20)],
                 blocks=blocks, policy=feedback_policy(),
-                notes=['AFE reset 3,000 samples into symbol 3 while symbol 2 is output'])
+                notes=['AFE reset 3,000 samples into symbol 3 while symbol 2 is output',
+                       'refit of symbol 4 started at 29,000 with K = 31 overruns its boundary'])
 
 
 def case_realign():

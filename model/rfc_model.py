@@ -44,6 +44,7 @@ SCAN_CYCLES = 262
 WORD_CYCLES = 2
 PACKET_CYCLES = 3
 MARGIN_CYCLES = 150
+REFIT_START_MAX = 29000
 
 # REGISTER ADDRESSES
 ID = 0x00
@@ -457,7 +458,7 @@ class Core:
         return min(self.registers[FREQ_SHIFT], 15)
 
     def refit_start(self):
-        return self.registers[REFIT_START]
+        return min(self.registers[REFIT_START], REFIT_START_MAX)
 
     # COUNTERS
 
@@ -489,6 +490,8 @@ class Core:
                 self.lost_reports = 0
         elif address in READ_WRITE:
             self.registers[address] = value & 0xFFFF
+            if address == REFIT_START:
+                self.requests.append(('refit_start', time, self.word_number))
 
     def request_bist(self):
         # STATUS.bist_busy is set from the request, through the wait for the output
@@ -991,6 +994,8 @@ class Simulation:
         self.realign_request = None
         self.realigns = []
         self.pending_refit = None
+        self.symbol_origin = None
+        self.refit_armed = False
         self.last_end_max = -1e18
         self.unavailable = []
         self.instants = []
@@ -1204,7 +1209,9 @@ class Simulation:
         self.boundaries.append(BoundaryRecord(time, index, ended, committed, stored_arm is not None, dropped,
                                               report, result))
         self.instants.append(('boundary', time, time))
-        self.schedule(time + core.refit_start(), 'refit', self.epoch, core.symbol_number)
+        self.symbol_origin = time
+        self.refit_armed = True
+        self.schedule(time + core.refit_start(), 'refit', self.epoch, core.symbol_number, core.refit_start())
         self.try_output(time)
 
     def check_arms(self, time):
@@ -1220,13 +1227,18 @@ class Simulation:
 
     # REFIT
 
-    def on_refit(self, time, epoch, symbol):
+    def on_refit(self, time, epoch, symbol, phase):
         # The symbol timer restarts at a boundary, so a start scheduled for a symbol that
         # has ended is dropped. With REFIT_START = 0 the refit starts after the boundary,
         # for the new symbol. A refit start within a few cycles of a boundary is kept out
         # of the cases. A refit also starts while a BIST request waits for the output.
+        # The timer is compared with REFIT_START as it stands, so a start scheduled for a
+        # value written over since is dropped, and a refit starts at most once a symbol.
         if epoch != self.epoch or symbol != self.core.symbol_number:
             return
+        if not self.refit_armed or phase != self.core.refit_start():
+            return
+        self.refit_armed = False
         if self.bist_active or time < self.core_ready:
             self.violations.append('refit start at %.0f while the core is unavailable' % time)
             return
@@ -1409,6 +1421,8 @@ class Simulation:
                 if number < len(block.words) - 1 and self.draining is None and not self.bist_active:
                     self.violations.append('words follow a BIST request at %d that starts at once' % block.index)
                 self.request_bist(when)
+            elif name == 'refit_start':
+                self.move_refit_start(when)
         core.requests = []
         if block.feedback_symbol is not None:
             numbers = [number for _, number, _ in block.taken]
@@ -1426,6 +1440,18 @@ class Simulation:
         self.block_busy = False
         self.current_block = None
         self.try_block(time)
+
+    def move_refit_start(self, time):
+        # A REFIT_START written within a symbol applies to it if the timer has not yet
+        # passed the new value. The cases keep the write away from that instant.
+        if not self.refit_armed or self.symbol_origin is None:
+            return
+        phase = self.core.refit_start()
+        start = self.symbol_origin + phase
+        if abs(start - time) < MARGIN_CYCLES:
+            self.violations.append('REFIT_START written at %.0f near the start it sets' % time)
+        if start > time:
+            self.schedule(start, 'refit', self.epoch, self.core.symbol_number, phase)
 
     # EVENTS
 
@@ -1449,6 +1475,7 @@ class Simulation:
         self.filling = None
         self.draining = None
         self.pending_refit = None
+        self.refit_armed = False
         self.bist_active = False
         self.bist_requested = False
         self.last_end_max = -1e18

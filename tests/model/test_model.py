@@ -348,6 +348,22 @@ class RefitTest(unittest.TestCase):
         working[3] = working[2]
         self.assertEqual(rfc.Core.new_slot_index(working), 0)
 
+    def refit_starts(self, value):
+        # REFIT_START written 1,000 samples (3,400 cycles) into symbol 2
+        blocks = [rfc.Block(0, cases.start_up(), 'start-up'),
+                  rfc.Block(SYMBOL + 1000, rfc.reg_write_packet(rfc.REFIT_START, [value]), 'refit start')]
+        simulation = rfc.Simulation([0] * (2 * SYMBOL + 10), blocks=blocks).run()
+        self.assertEqual(simulation.violations, [])
+        origins = {record.ended + 1: record.time for record in simulation.boundaries}
+        return {result.target: round(result.start - origins[result.target])
+                for result in simulation.refits if result.target <= 2}
+
+    def test_refit_start_follows_a_write_within_the_symbol(self):
+        self.assertEqual(self.refit_starts(16000), {1: 16000, 2: 16000})
+        self.assertEqual(self.refit_starts(29000), {1: 16000, 2: 29000})
+        self.assertEqual(self.refit_starts(40000), {1: 16000, 2: 29000})
+        self.assertEqual(self.refit_starts(1000), {1: 16000})
+
     def test_stale_feedback_is_not_used(self):
         carriers = cases.two_carriers(1000.0, seed=6)
         late = cases.feedback_policy(offset=2 * SYMBOL + 1000)
@@ -496,7 +512,8 @@ class BistTest(unittest.TestCase):
         core.merged = 3
         core.last_copy_merged = 2
         core.symbol_number = 1
-        simulation.on_refit(1000.0, simulation.epoch, 1)
+        simulation.refit_armed = True
+        simulation.on_refit(1000.0, simulation.epoch, 1, core.refit_start())
         self.assertTrue(simulation.pending_refit.ran)
         self.assertEqual(core.last_copy_merged, 3)
         simulation.request_bist(1000.0 + delay)
