@@ -1,5 +1,6 @@
 BUILD_DIR ?= build/rfc
 THREADS ?= 4
+BENCH_THREADS ?= 6
 CONFIG := signoff/rfc.toml
 
 STAMPS := $(BUILD_DIR)/stamps
@@ -92,7 +93,7 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/finish
 
 # CHECKS
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_THREADS)
 
 # Both modes are checked, even when the first one fails.
 check-placed: $(BUILD_DIR)/placed.odb
