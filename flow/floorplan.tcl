@@ -1,0 +1,375 @@
+set stage_input synth.v
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# OUTLINE
+# The box edge is fixed at RTL freeze from the synthesized area at 53% over the L.
+set box_size [expr {[info exists ::env(BOX_UM)] ? $::env(BOX_UM) : 2553.0}]
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite CoreSite] ne "NULL"} {
+    set site [$lib findSite CoreSite]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+
+set half_sites [expr {round(($box_size - 2 * $margin_x) / (2 * $site_width))}]
+set half_rows [expr {round(($box_size - 2 * $margin_y) / (2 * $row_height))}]
+set die_width [expr {2 * $margin_x + 2 * $half_sites * $site_width}]
+set die_height [expr {2 * $margin_y + 2 * $half_rows * $row_height}]
+set notch_x [expr {$margin_x + $half_sites * $site_width}]
+set notch_y [expr {$margin_y + $half_rows * $row_height}]
+set core_right [expr {$die_width - $margin_x}]
+set core_top [expr {$die_height - $margin_y}]
+
+# Rows fill the L only. The notch belongs to the AFE interface block.
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
+  -core_area [list $margin_x $margin_y $core_right $margin_y $core_right $notch_y \
+                $notch_x $notch_y $notch_x $core_top $margin_x $core_top]
+routing_setup
+
+# NOTCH KEEP-OUT
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
+# MACRO GROUPS
+# Instances are found by master and by a pattern on the hierarchical name.
+set macro_groups {
+  arm_a  RM_IHPSG13_1P_512x64_c2_bm_bist *arm_a*
+  arm_b  RM_IHPSG13_1P_512x64_c2_bm_bist *arm_b*
+  tone   RM_IHPSG13_1P_256x64_c2_bm_bist *
+  kernel RM_IHPSG13_1P_512x32_c2_bm_bist *
+  window RM_IHPSG13_1P_256x32_c2_bm_bist *
+}
+set group_sizes {arm_a 5 arm_b 5 tone 2 kernel 1 window 1}
+
+set grouped {}
+foreach {group master pattern} $macro_groups {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set names [lsort -dictionary $names]
+  if {[llength $names] != [dict get $group_sizes $group]} {
+    error "macro group $group: found [llength $names] instances of $master matching $pattern"
+  }
+  dict set macros $group $names
+  lappend grouped {*}$names
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $grouped [$inst getName]] < 0} {
+    error "macro [$inst getName] belongs to no group"
+  }
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# MACRO PLACEMENT
+# Pins sit on the bottom edge in R0 and on the top edge in MX. Stacks start flush with a
+# core edge, the first macro's pins facing away from it, and orientations alternate, so
+# pin edges face each other across a shared channel and the backs meet across a narrow
+# gap. The last macro's pins face the inner corner.
+set pin_channel [expr {16 * $row_height}]
+set back_gap [expr {3 * $row_height}]
+set shared_channel_least 90.0
+set halo 10.0
+
+# Heights and channels are whole rows, so every macro edge that carries pins lies on the
+# row grid and the stacks add up exactly.
+proc slot_height {name} {
+  return [expr {ceil([lindex [macro_size $name] 1] / $::row_height - 1e-6) * $::row_height}]
+}
+
+# An arm's free height is shared out as two parts to the channel of the last macro and
+# three to each shared channel. Two facing macros share their address and write data, so
+# a shared channel carries far less than twice the nets of a single pin edge.
+set arm_height [expr {$core_top - $notch_y}]
+set arm_slot [slot_height [lindex [dict get $macros arm_a] 0]]
+set arm_free [expr {$arm_height - 5 * $arm_slot - 2 * $back_gap}]
+set last_channel [expr {max($pin_channel, [snap_down [expr {$arm_free / 4}] $row_height])}]
+set shared_channel [snap_down [expr {($arm_free - $last_channel) / 2}] $row_height]
+if {$shared_channel < $shared_channel_least} {
+  error "box of $box_size um leaves shared channels of $shared_channel um"
+}
+
+proc place_stack {names x edge direction first_orient shared back_gap} {
+  set orient $first_orient
+  set channels {}
+  foreach name $names {
+    set width [lindex [macro_size $name] 0]
+    set slot [slot_height $name]
+    set kind [expr {(($direction eq "down") == ($orient eq "R0")) ? "shared" : "back"}]
+    set gap [expr {($kind eq "shared") ? $shared : $back_gap}]
+    if {$direction eq "down"} {
+      set y [expr {$edge - $slot}]
+      set next [expr {$y - $gap}]
+      set channel [list $x $next [expr {$x + $width}] $y]
+    } else {
+      set y $edge
+      set next [expr {$y + $slot + $gap}]
+      set channel [list $x [expr {$y + $slot}] [expr {$x + $width}] $next]
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    lappend channels $kind $channel
+    set orient [expr {($orient eq "R0") ? "MX" : "R0"}]
+    set edge $next
+  }
+  return [lrange $channels 0 end-2]
+}
+
+# Arm A: UL, flush left and top, bank 0 lowest facing down into LL.
+set arm_a_top_first [lreverse [dict get $macros arm_a]]
+set channels [place_stack $arm_a_top_first $margin_x $core_top down R0 $shared_channel $back_gap]
+
+# Arm B: LR, flush right and bottom, bank 0 lowest facing up, channels opening left.
+set arm_b_width [lindex [macro_size [lindex [dict get $macros arm_b] 0]] 0]
+set arm_b_x [snap_down [expr {$core_right - $arm_b_width}] $site_width]
+lappend channels {*}[place_stack [dict get $macros arm_b] $arm_b_x $margin_y up MX $shared_channel $back_gap]
+
+# LL: tone pair and kernel along the left edge, below the channel of arm A's lowest macro.
+set stack [concat [dict get $macros tone] [dict get $macros kernel]]
+lappend channels {*}[place_stack $stack $margin_x [expr {$notch_y - $pin_channel}] down R0 $shared_channel $back_gap]
+
+# Window table: LL's right edge, raised above the output pins, pins facing up.
+set output_clearance 150.0
+set window [lindex [dict get $macros window] 0]
+lassign [macro_size $window] window_width window_height
+set window_x [snap_down [expr {$notch_x - $window_width}] $site_width]
+set window_y [expr {$margin_y + round($output_clearance / $row_height) * $row_height}]
+place_macro -macro_name $window -location [list $window_x $window_y] -orientation MX -exact
+
+# HALOS AND CHANNELS
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The placer fills open channels with logic, and global routing then overflows at their
+# mouths, so shared channels and the pin channels of arm A's and arm B's last macros get
+# soft blockages. Buffers from repair may still go there.
+foreach {kind channel} $channels {
+  if {$kind eq "shared"} {
+    create_blockage -region $channel -soft
+  }
+}
+set arm_a_last [$block findInst [lindex [dict get $macros arm_a] 0]]
+set arm_b_last [$block findInst [lindex [dict get $macros arm_b] end]]
+set box_a [$arm_a_last getBBox]
+set box_b [$arm_b_last getBBox]
+create_blockage -soft -region [list $margin_x [expr {$notch_y - $pin_channel}] \
+  [expr {double([$box_a xMax]) / $dbu}] [expr {double([$box_a yMin]) / $dbu}]]
+create_blockage -soft -region [list [expr {double([$box_b xMin]) / $dbu}] \
+  [expr {double([$box_b yMax]) / $dbu}] $core_right $notch_y]
+
+# PINS
+# Vertical layers on horizontal edges and horizontal layers on vertical edges, on the
+# routing tracks, each pin lying inside the L against its edge.
+set pin_length 2.0
+set pin_pitch [expr {10 * $site_width}]
+set group_gap [expr {40 * $site_width}]
+set track_y 0.42
+
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    if {$matched eq ""} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+proc place_row {names x y pitch side} {
+  set index 0
+  foreach name $names {
+    set layer [lindex {Metal2 Metal4} [expr {$index % 2}]]
+    set center_y [expr {($side eq "below") ? $y - $::pin_length / 2 : $y + $::pin_length / 2}]
+    place_pin -pin_name $name -layer $layer -location [list $x $center_y] \
+      -pin_size [list 0.2 $::pin_length]
+    set x [expr {$x + $pitch}]
+    incr index
+  }
+  return $x
+}
+
+# Bottom edge: core clock and reset at the centre of the span, which sits under the
+# centroid of the L so that the tree trunk is short to every quarter.
+set lower_area [expr {($core_right - $margin_x) * ($notch_y - $margin_y)}]
+set upper_area [expr {($notch_x - $margin_x) * ($core_top - $notch_y)}]
+set centre_x [expr {($lower_area * ($margin_x + $core_right) + $upper_area * ($margin_x + $notch_x)) \
+  / (2 * ($lower_area + $upper_area))}]
+set centre_x [snap_down $centre_x $site_width]
+
+set bottom_left [ports {tone_valid tone_data* tone_ready mbist_* scan_en test_mode scan_in*}]
+set bottom_right [ports {scan_out* stat_valid stat_data* stat_ready fft_valid fft_data* fft_ready}]
+set side_length [expr {max([llength $bottom_left], [llength $bottom_right]) * $pin_pitch}]
+set left_pitch [snap_down [expr {$side_length / [llength $bottom_left]}] $site_width]
+set right_pitch [snap_down [expr {$side_length / [llength $bottom_right]}] $site_width]
+set clock_x [expr {$centre_x - $pin_pitch / 2}]
+place_row $bottom_left [expr {$clock_x - $group_gap - [llength $bottom_left] * $left_pitch}] 0 $left_pitch above
+place_row [ports {core_clk core_rst_n}] $clock_x 0 $pin_pitch above
+place_row $bottom_right [expr {$clock_x + $pin_pitch + $group_gap}] 0 $right_pitch above
+
+# Notch edges: sample input on the horizontal edge, AFE clock and reset on the vertical
+# edge, both starting near the inner corner where the capture registers sit.
+set corner_clearance 30.0
+place_row [ports {afe_valid afe_data*}] [snap_down [expr {$notch_x + $corner_clearance}] $site_width] \
+  $notch_y $pin_pitch below
+set y [snap_down [expr {$notch_y + $corner_clearance}] $track_y]
+foreach name [ports {afe_clk afe_rst_n}] layer {Metal3 Metal5} {
+  place_pin -pin_name $name -layer $layer -location [list [expr {$notch_x - $pin_length / 2}] $y] \
+    -pin_size [list $pin_length 0.2]
+  set y [expr {$y + 10 * $track_y}]
+}
+
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no place"
+  }
+}
+
+# SYNTHESIZED AREA
+# The outline is sized from the synthesized netlist, before scan flops replace the flops.
+# The figure stays in the database for the floorplan check.
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+odb::dbDoubleProperty_create $block synthesized_area_um2 [expr {$cell_area + $macro_area}]
+
+# SCAN FLOPS
+# The flops become scan flops here, because scan_replace crashes once the power grid
+# exists. Chains are stitched by location after global placement.
+scan_replace
+
+# Synthesis ties every clock gate's test enable low. The plan drives it from scan_en or
+# test_mode, which keeps gated registers clocked in shift and capture.
+set test_enable_net [odb::dbNet_create $block clock_gate_test_enable]
+set test_enable_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_1] clock_gate_test_enable_or]
+[$test_enable_gate findITerm A] connect [[$block findBTerm scan_en] getNet]
+[$test_enable_gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+[$test_enable_gate findITerm X] connect $test_enable_net
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set sce [$inst findITerm SCE]
+    set old_net [$sce getNet]
+    $sce disconnect
+    $sce connect $test_enable_net
+    incr gates
+    if {$old_net ne "NULL" && [$old_net getITermCount] == 1 && [$old_net getBTermCount] == 0} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "clock gates on test enable: $gates"
+
+# READ REGISTERS
+# A 512-word read leaves about 1 ns of the cycle, so read data goes straight into a flop
+# at the macro pins. Each macro's read registers are placed in the rows beside its pin
+# edge, each near its own pin, and fixed there before global placement.
+set register_rows 3
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] does not go straight to a flop"
+    }
+    set pin [$iterm getBBox]
+    lappend registers [list [[lindex $loads 0] getInst] [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]]
+  }
+
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set first_row [expr {[snap_down [expr {[$box yMin] / double($dbu) - $halo - $margin_y}] $row_height] + $margin_y - $row_height}]
+    set row_step [expr {-$row_height}]
+  } else {
+    set first_row [expr {ceil(([$box yMax] / double($dbu) + $halo - $margin_y) / $row_height - 1e-6) * $row_height + $margin_y}]
+    set row_step $row_height
+  }
+  set row_ends [lrepeat $register_rows [expr {[$box xMin] / double($dbu)}]]
+  foreach register [lsort -real -index 1 $registers] {
+    lassign $register flop pin_x
+    set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+    set wanted [snap_down [expr {$pin_x - $width / 2}] $site_width]
+    set best ""
+    for {set row 0} {$row < $register_rows} {incr row} {
+      set x [expr {max($wanted, [lindex $row_ends $row])}]
+      if {$best eq "" || $x < [lindex $best 1]} {
+        set best [list $row $x]
+      }
+    }
+    lassign $best row x
+    set y [expr {$first_row + $row * $row_step}]
+    set site_row ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] == round($y * $dbu) && [$row_box xMin] <= round($x * $dbu) && [$row_box xMax] >= round(($x + $width) * $dbu)} {
+        set site_row $candidate
+      }
+    }
+    if {$site_row eq ""} {
+      error "no row for [$flop getName] at ($x, $y)"
+    }
+    $flop setOrient [$site_row getOrient]
+    $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $flop setPlacementStatus FIRM
+    lset row_ends $row [expr {$x + $width}]
+  }
+}
+
+# REPORT
+set l_area [expr {$lower_area + $upper_area}]
+set utilization [expr {($cell_area + $macro_area) / $l_area}]
+puts [format "outline: box %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
+puts [format "channels: shared %.2f um, last macro %.2f um, back to back %.2f um" $shared_channel $last_channel $back_gap]
+puts [format "synthesized area: cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area $l_area [expr {100 * $utilization}]]
+puts [format "box for 53%%: %.0f um" [expr {sqrt(($cell_area + $macro_area) / 0.53 / 0.75) + 2 * $margin_x}]]
+
+write_db $build_dir/floorplan.odb
