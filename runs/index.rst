@@ -1,0 +1,81 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2, cells and macros)
+   * - synthesis trial, ``LANES`` = 4, older RTL (Synthesis choices)
+     - placement
+     - -1.83
+     - -111
+     - not run
+     - not run
+     - not run
+     - 2,660,000
+   * - placement A (First placements of the full design)
+     - placement
+     - -1.286
+     - -61.4
+     - not run
+     - not run
+     - not run
+     -
+   * - placement B
+     - placement
+     - -0.292
+     -
+     - not run
+     - not run
+     - not run
+     -
+   * - placement D
+     - global route
+     - -0.136
+     - -0.204
+     - not run
+     - 444
+     - not run
+     -
+   * - placement E
+     - global route
+     - -0.079
+     - -0.227
+     - not run
+     - 234
+     - not run
+     - 2,772,000
+   * - placement F
+     - global route
+     - -0.041
+     - -0.050
+     - not run
+     - 1,171
+     - not run
+     - 2,768,000
+   * - placement G
+     - global route
+     - -0.104
+     - -0.253
+     - not run
+     - 579
+     - not run
+     - 2,768,000
+   * - placement H, ``make place``
+     - global route
+     - -0.002
+     - -0.002
+     - not run
+     - 209
+     - not run
+     - 2,772,372
+
+Records in this folder: Lane count from the first synthesis; Synthesis choices; First
+placements of the full design; Mutants after the first passing bench.

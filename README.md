@@ -1,0 +1,71 @@
+# Weisshorn-RFC
+
+Weisshorn-RFC is the receive RFI canceller of a VDSL2 customer modem chip. It sits
+between the AFE interface and the DMT FFT, fits the amateur-radio ingress inside the
+notched ham bands as a few slowly varying sinusoids from the unused tones that the FFT
+feeds back, and subtracts their reconstruction from each buffered extended symbol
+before the FFT. The block is implemented flat in IHP SG13G2 at 120 MHz, with 14 SRAM
+macros in an L-shaped outline, full scan, memory BIST and clock gating.
+
+LAYOUT_PICTURE
+
+**Status: not signed off.** The RTL passes its bench and the flow reaches global
+placement; clock tree, routing and the whole sign-off run are open (see Open items).
+
+## Targets and results
+
+Figures come from the runs named in the last column; `runs/` has their records.
+Nothing here is signed off: the whole `signoff run` has not been made, because the
+design has not been routed yet.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | placed: worst setup slack -0.002 ns (placement target -0.42 ns); routed: not yet | `make place` (record: First placements of the full design) |
+| output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
+| latency over one extended symbol | 64 core cycles | 25 | bench run `full`, `make bench` |
+| residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
+| worst refit at full load | 11,000 cycles | about 3,700 (6 components, K = 31, estimated from the schedule) | not measured in simulation |
+| cells | 62,000 ceiling (planned 31,000) | 42,973 at `LANES` = 3 | `make synth` (record: Lane count from the first synthesis) |
+| idle standard-cell power | 16% of full load | POWER_IDLE | POWER_RUN |
+| partial-load standard-cell power | 40% of full load | POWER_PARTIAL | POWER_RUN |
+| static IR drop at full load, five taps a rail | 1.6% | not yet (needs a routed design) | |
+| coverage, lines and branches | 90% | 99.1% and 95.7% | `make bench` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (pending) | `make bench` (record: Mutants after the first passing bench) |
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| `doc/` | the plan (specification, floorplan, clocking), the interface note, the design review |
+| `rtl/` | Verilog, one module per file; top `rfc` |
+| `model/` | bit-exact reference model and the generator of the bench cases |
+| `tb/` | self-checking testbench (Verilator) |
+| `tests/cases/` | generated stimulus and expected outputs of the twelve bench runs |
+| `tests/model/` | tests of the reference model's loop |
+| `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/constraints/` holds the SDC by mode |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration; `rfc.limits.toml` holds the specification's limits |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The tools needed are the ones installed on the build machine: Yosys with read_slang,
+OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit
+under `$PDK_ROOT`, and `signoff`, the sign-off command, which judges the design and is
+the only sign-off. Only its verdict SIGNOFF PASS counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs `signoff run signoff/rfc.toml --only lock,design,bench,mutants`, the flow
+through global placement with its gate checks (unconstrained endpoints, constraints
+that match nothing, illegal macros, unconnected supplies), the floorplan check, and
+`signoff run signoff/rfc.toml --early build/rfc/placed.odb`.
+
+Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, each saving a
+database under `build/rfc/` and rerun when the content of its inputs changes.
+
+## Open items
+
+OPEN_ITEMS
