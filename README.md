@@ -56,7 +56,7 @@ the only sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is
 
-    make test
+    make -k -j 3 test
 
 It runs `signoff run signoff/rfc.toml --only lock,design,bench,mutants`, the flow
 through global placement with its gate checks (unconstrained endpoints, constraints
