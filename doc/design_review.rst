@@ -22,112 +22,124 @@ and passes; the state column gives where it stands.
      - high
      - Entries hold the newest complex residual and a smoothed power. Search and floor use the power. Updates turn the residual by the component's phase step and the feedback age.
      - Model test with carriers at 180 and 99 degrees a symbol; bench run ``full``.
-     - open
+     - closed: model tests pass; bench ``full`` bit-exact
    * - R2
      - A registered ``fft_ready`` makes the block decide cycle 1 without knowing whether cycle 0's sample was taken, so a held valid duplicates samples.
      - high
      - ``fft_ready`` and ``stat_ready`` reach only the load enable of a two-entry output buffer. ``tone_ready`` is registered with a two-entry buffer behind the input register.
      - Bench run ``backpressure``: random ready on both outputs and random tone gaps, every sample checked once.
-     - open
+     - closed: bench ``backpressure`` passes
    * - R3
      - A tracked carrier with a zero update still had its full image subtracted, so the search found the negative image and the cancellation swung on and off.
      - medium
      - The whole fitted image of the present residual estimate is subtracted, and the loop gain is applied only to the oscillator update (see S2).
      - Model test with steady carriers, residual bounded after settling; bench run ``full`` bit-exact against the model.
-     - open
+     - closed: model test and bench ``full`` pass
    * - R4
      - Twelve equal carriers half a tone off the grid leave peak over mean at 8.6, so a threshold of 10 times a plain mean floor accepts none.
      - medium
      - The floor averages tone power clipped at a multiple of the previous floor.
      - Model test with 2 x ``LANES`` equal carriers at half-tone offsets, all acquired; bench run ``full``.
-     - open
+     - closed: model test (six carriers at ``LANES`` = 3) and bench ``full`` pass
    * - R5
      - The live-to-held copy and a feedback merge meet on the single-port live macro, so the held copy is torn, and a refit can use one feedback twice.
      - medium
      - Merged-symbol count. The copy runs only between merges with ``tone_ready`` low, and a refit runs only if the count moved.
      - Bench runs ``config`` and ``backpressure`` with feedback and packets at varied phases, bit-exact; RTL assertion that no copy overlaps a merge.
-     - open
+     - closed: bench ``config`` and ``backpressure`` pass; copy and merge assertion in the tone model
    * - R6
      - ``fft_ready`` held low for 13,000 cycles leaves no free arm at the next symbol, and no rule chose between overwrite, overflow or a cut symbol; long stalls also starved a refit that ran after the output.
      - high
      - A symbol that finds no free arm is dropped whole and counted. The refit starts at a fixed symbol-timer phase.
      - Bench run ``stall``: whole symbols only, ``DROPS`` read back, refit on time.
-     - open
+     - closed: bench ``stall`` passes
    * - R7
      - A core reset alone in mid-output restarted the core's sample count at an arbitrary sample, so every later FFT frame was offset.
      - high
      - AFE-side symbol counter that runs through a core reset, 17-bit FIFO word with a first-sample flag, realignment by request and acknowledge.
      - Bench runs ``core_reset``, ``afe_reset`` and ``realign``; crossing check in the whole sign-off run.
-     - open
+     - bench runs pass; crossing check passed on the synthesized and placed netlists, whole run open
    * - R8
      - A core reset ends while the FFT is mid-packet, and the parser takes a tone value as a header, so tone data becomes register writes.
      - high
      - Bit 31 marks a header and is clear in payload words. After a reset, an unknown tag or a bad length the parser drops words up to the next header, writes nothing and counts the event.
      - Bench runs ``malformed`` and ``core_reset``; mutants on the parser.
-     - open
+     - bench runs pass; mutants 23 of 30 (pending)
    * - R9
      - Gate-level runs start memories random or all ones, and the first refit reads a live model that nothing wrote, so netlist runs cannot match the model.
      - medium
      - Both tone macros are cleared after every core reset and after BIST, and the model starts from zero.
      - Sign-off gate simulation from random and all-ones starts; four-state Icarus run with no unknown control output after reset.
-     - open
+     - open: gate simulation needs the whole run; four-state run being written
    * - R10
      - BIST started in mid-traffic switched the macros' internal clock while functional enables were active, and left the kernel and window tables at the background pattern.
      - medium
      - Ports behave as in core reset during BIST. Enables are quiet one cycle either side of each ``A_BIST_EN`` change. Afterwards the arms are discarded, the model cleared, and the tables marked not loaded until reloaded.
      - Bench run ``bist`` in mid-traffic with a pass and an injected fail; RTL assertion on the enables.
-     - open
+     - closed: bench ``bist`` passes; enable assertion in every SRAM wrapper
    * - R11
      - With ``LANES`` = 3 the same idle floor is 20% of full load and partial load 44%; two components left in different lanes cost at least 0.41 of full load.
      - high
      - Components are packed two to a lane, with at most one half-used lane. A per-unit power budget from the first synthesis.
      - Power on idle, partial and full-load activity, placed and then routed; bench run ``partial`` with releases that leave components scattered.
-     - open
+     - open: packing in RTL and model; power not yet measured
    * - R12
      - SRAM inputs need about 1.0 ns of hold at the slow corner; a balanced tree misses by about 0.8 ns on some 3,000 macro input pins.
      - medium
      - Every macro clock pin leaves the tree at least 1.1 ns (slow corner) ahead of its registers.
      - Placed and routed timing at both corners, hold on macro pins reported.
-     - open
+     - open: no clock tree yet
    * - R13
      - Mirroring arm A about the diagonal rotated arm B by 90 degrees, laying its Metal4 supply stripes along the Metal5 straps and its pins against their preferred direction.
      - medium
      - No macro is rotated. Arm B is stacked like arm A against the right edge of LR.
      - Floorplan check in CI for macro orientation; grid and macro checks of the whole sign-off run.
-     - open
+     - floorplan check passes on the placed design; whole run open
    * - S1
      - The floor starts at zero after reset, the clip is a multiple of zero, so the floor stays zero, every noise peak passes the threshold, all slots fill with noise, and idle is never reached. A run of all-zero feedback does the same later.
      - high
      - The clip level is the larger of the floor times 2\ :sup:`CLIP_SHIFT` and ``FLOOR_MIN`` (reset value 16).
      - Model tests from reset and after all-zero feedback; bench run ``idle``.
-     - open
+     - closed: model tests and bench ``idle`` pass
    * - S2
      - The search read the smoothed power, which subtraction leaves unchanged, so it found a fitted carrier again and filled every slot with it; with gain on the image, most of a residual stayed to be found again.
      - high
      - The search metric is the smaller of the smoothed and the present power of the held residual, the whole fitted image is subtracted, and the gain applies only to the oscillator update.
      - Model test that a carrier is not found twice; bench run ``full``.
-     - open
+     - closed: model test and bench ``full`` pass
    * - S3
      - A window-table packet waited for prefix storage, which waited for ``fft_ready``, which an FFT may hold low until ``tone_ready`` rises: both blocks hang.
      - high
      - The output uses the window macro only in the first cycle of each sample slot; packet accesses take the second and never wait for the output.
      - Bench run ``config`` with an FFT whose ``fft_ready`` follows ``tone_ready``.
-     - open
+     - closed: bench ``config`` passes
    * - S4
      - BIST started in mid-symbol withdrew an offered sample and resumed with a new symbol that the FFT, framed by position, took as a continuation.
      - high
      - BIST starts only after the current output symbol and any status word in flight are taken; no new output starts meanwhile.
      - Bench run ``bist`` started in mid-symbol.
-     - open
+     - closed: bench ``bist`` passes
    * - S5
      - Feedback carries no symbol number, so a residual delayed by a stall was turned by the stated delay, not its true age; at 180 degrees a step the correction had the wrong sign.
      - high
      - A queue of output symbol numbers, one taken per feedback symbol (impulse-flagged ones too); the rotation uses the true age, and residuals older than ``MAX_AGE`` are not used. The gain is set for the longest accepted age.
      - Model test with a residual older than ``MAX_AGE``; bench runs ``stall`` and ``backpressure``.
-     - open
+     - closed: model test and bench ``stall`` (age 3 in ``config``) pass
    * - S6
      - The refit committed parameters by the symbol timer while a stalled symbol was still being output, so its tail got the next symbol's waveform and phase.
      - high
      - Parameters and start phase are stored with each arm and loaded when that arm's output starts; the start phase advances at every boundary, dropped symbols included.
      - Model test under a long stall; bench run ``stall``.
-     - open
+     - closed: model test and bench ``stall`` pass
+   * - M1
+     - Found by the reference model. A component's frequency on the 1/8-tone grid leaves a carrier at 7.0500 MHz (tone 1,634.78) drifting 13 degrees a symbol against its oscillator; it was cancelled by 1.8 dB, and a carrier 1/16 tone off the grid was made 2 dB worse.
+     - high
+     - A 23-bit frequency word with a fine offset, a 24-bit phase, and a frequency step in each refit (plan, Refit step 9), with ``FREQ_SHIFT`` = 7 chosen from the model's loop study.
+     - Model tests at 7.0500 MHz and 1/16 tone off the grid, ages 2 and 3, below -30 dB; bench ``full`` with both carriers.
+     - closed: model tests and bench ``full`` pass
+   * - M2
+     - Found by reading the RTL against the interface. While BIST waited for the output symbol, the status port and parser were frozen, so a second register read stalled ``tone_ready``, and an FFT whose ``fft_ready`` follows ``tone_ready`` never let the symbol end.
+     - high
+     - Both ports run until BIST starts, and BIST starts only between packets, with no status word waiting; no word taken is discarded.
+     - Bench ``bist``; a case with a read during the wait is still to be added.
+     - open: the directed case is not written yet
