@@ -141,5 +141,5 @@ and passes; the state column gives where it stands.
      - Found by reading the RTL against the interface. While BIST waited for the output symbol, the status port and parser were frozen, so a second register read stalled ``tone_ready``, and an FFT whose ``fft_ready`` follows ``tone_ready`` never let the symbol end.
      - high
      - Both ports run until BIST starts, and BIST starts only between packets, with no status word waiting; no word taken is discarded.
-     - Bench ``bist``; a case with a read during the wait is still to be added.
-     - open: the directed case is not written yet
+     - Bench ``bist``: five register reads while BIST waits, with ``fft_ready`` following ``tone_ready``; it hangs on the old design.
+     - closed: bench ``bist`` passes

@@ -450,10 +450,13 @@ def case_bist(symbols=7):
     after_bist = reads(rfc.STATUS, rfc.CTRL) + rfc.mem_read_packet(rfc.TABLE_KERNEL, 0) + rfc.mem_read_packet(rfc.TABLE_WINDOW, 5)
     reload = tables() + reads(rfc.STATUS)
     inject = rfc.CTRL_CANCEL | rfc.CTRL_REPORT | rfc.CTRL_BIST | rfc.CTRL_BIST_INJECT
-    # STATUS is read while each request waits for the output symbol, so bist_busy is set
-    # and the response leaves after the run.
+    # Registers are read while each request waits for the output symbol, so STATUS shows
+    # bist_busy. In the first wait the bench ties fft_ready to tone_ready, and the reads
+    # come back to back, so that the output symbol can end only if the status port keeps
+    # taking read responses while the request waits.
+    wait_reads = reads(rfc.STATUS, rfc.SYMBOL, rfc.MERGED, rfc.ID, rfc.STATUS)
     blocks = [rfc.Block(0, start_up(refit_start=refit_start), 'start-up'),
-              rfc.Block(boundary(4) + 2000, reads(rfc.STATUS), 'busy 1'),
+              rfc.Block(boundary(4) + 2000, wait_reads, 'busy 1'),
               rfc.Block(boundary(5) + 300, after_bist + reload, 'reload 1'),
               rfc.Block(boundary(6) + 2000, rfc.reg_write_packet(rfc.CTRL, [inject]), 'bist inject'),
               rfc.Block(boundary(6) + 2500, reads(rfc.STATUS), 'busy 2'),
@@ -467,7 +470,8 @@ def case_bist(symbols=7):
     return Case('bist', lines_with_gaps(samples), events=[(boundary(4) + 1500, 'bist', 0)], blocks=blocks,
                 policy=policy,
                 notes=['memory BIST by mbist_start during the output of symbol 3 (passes)',
-                       'and by CTRL.bist with CTRL.bist_inject during the output of symbol 5 (fails)'])
+                       'and by CTRL.bist with CTRL.bist_inject during the output of symbol 5 (fails)',
+                       'five register reads back to back while the first request waits'])
 
 
 CASE_BUILDERS = {

@@ -103,11 +103,13 @@ module rfc_tb;
   int    seed = 1;
   logic  random_ready = 1'b0;      // backpressure: random fft_ready, stat_ready and tone gaps
   logic  follow_tone_ready = 1'b0; // config: an FFT whose fft_ready follows tone_ready
+  logic  follow_during_bist = 1'b0; // bist: the same from each mbist_start request until mbist_done
+  logic  bist_follow = 1'b0;
   logic  measure_figures = 1'b0;   // full: symbol_cycles and latency figures
   logic  setup_done = 1'b0;
   logic  failed = 1'b0;
 
-  assign fft_ready = fft_ready_drive && (!follow_tone_ready || tone_ready);
+  assign fft_ready = fft_ready_drive && (!(follow_tone_ready || bist_follow) || tone_ready);
 
   // CASE DATA
   int          afe_lines[$];        // sample, or -1 for a cycle with afe_valid low
@@ -487,7 +489,9 @@ module rfc_tb;
   // one cycle of four (at most three in a row), stat_ready low in one of two (at most eight)
   // and leaves one idle cycle in four between tone words (at most three), config ties
   // fft_ready to tone_ready, full prints the figures, and bist needs a passing and a
-  // failing BIST result.
+  // failing BIST result and ties fft_ready to tone_ready from each mbist_start request
+  // until mbist_done rises, so that the wait for the output symbol hangs if a stalled
+  // status port stalls the tone port.
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -497,7 +501,8 @@ module rfc_tb;
       seed = 1;
     case (test_name)
       "full", "partial", "idle", "impulse", "stall", "malformed", "core_reset", "afe_reset",
-      "realign", "bist": ;
+      "realign": ;
+      "bist": follow_during_bist = 1'b1;
       "config": follow_tone_ready = 1'b1;
       "backpressure": random_ready = 1'b1;
       default: fail($sformatf("unknown test \"%s\"", test_name));
@@ -886,6 +891,7 @@ module rfc_tb;
       // A BIST request waits until the symbol being output has been taken whole.
       if (frame_index > 0)
         fail($sformatf("BIST ran while output symbol %0d was sent up to sample %0d", output_symbol, frame_index));
+      bist_follow <= 1'b0;
     end
     done_before = core_rst_n && mbist_done;
   endtask
@@ -970,6 +976,8 @@ module rfc_tb;
         EVENT_BIST: begin
           bist_pulse_left = BIST_REQUEST_CYCLES;
           bist_events++;
+          if (follow_during_bist)
+            bist_follow <= 1'b1;
           if (mbist_done) begin
             expect_done_drop = 1'b1;
             done_drop_deadline = cycle + longint'(BIST_REQUEST_CYCLES) + longint'(DONE_DROP_CYCLES);
