@@ -5,11 +5,12 @@ CONFIG := signoff/rfc.toml
 
 STAMPS := $(BUILD_DIR)/stamps
 OPENROAD := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
+KLAYOUT := BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE)
 RTL := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
 STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl finish.tcl)
-FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) $(wildcard flow/constraints/*.sdc)
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place cts route finish test check-placed check-floorplan early bench clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,6 +92,42 @@ $(STAMPS)/finish: $(BUILD_DIR)/routed.odb flow/finish.tcl $(FLOW_SHARED) FORCE
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish
 	$(call openroad_stage,finish)
 
+# HAND-OFF VIEWS
+# finish writes the netlist (final.v), the DEF and the parasitics of each corner (final_CORNER.spef).
+# The GDS is streamed from the DEF with the kit's cell and SRAM layouts. Each Liberty view and each
+# mode's SDC is written in an OpenROAD session of its own.
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEWS := $(BUILD_DIR)/rfc.lef $(VIEW_CORNERS:%=$(BUILD_DIR)/rfc_%.lib) $(VIEW_MODES:%=$(BUILD_DIR)/rfc_%.sdc)
+
+gds: $(BUILD_DIR)/final.gds
+
+$(STAMPS)/gds: $(BUILD_DIR)/final.odb flow/stream.py FORCE
+	$(call stamp,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds
+	$(KLAYOUT) flow/stream.py > $(BUILD_DIR)/stream.log 2>&1 || { tail -n 40 $(BUILD_DIR)/stream.log; exit 1; }
+
+views: $(BUILD_DIR)/final.gds $(VIEWS)
+
+$(STAMPS)/views: $(BUILD_DIR)/final.odb flow/views.tcl $(wildcard flow/constraints/*.sdc) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/rfc.lef: $(STAMPS)/views
+	VIEW=lef $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_lef.log; exit 1; }
+
+$(BUILD_DIR)/rfc_%.lib: $(STAMPS)/views
+	VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_$*.log; exit 1; }
+
+$(BUILD_DIR)/rfc_%.sdc: $(STAMPS)/views
+	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_$*.log; exit 1; }
+
+# LAYOUT PICTURE
+picture: $(BUILD_DIR)/layout.png
+
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/layout_image.py
+	$(KLAYOUT) flow/layout_image.py > $(BUILD_DIR)/layout_image.log 2>&1 || { tail -n 40 $(BUILD_DIR)/layout_image.log; exit 1; }
+
 # CHECKS
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_THREADS)
@@ -104,6 +141,11 @@ check-placed: $(BUILD_DIR)/placed.odb
 check-floorplan: $(BUILD_DIR)/placed.odb
 	BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
+# Clock latency and skew at registers and macro clock pins, both clocks and corners.
+report-clock: $(BUILD_DIR)/cts.odb
+	STAGE=$(notdir $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/cts.odb)) \
+		$(OPENROAD) scripts/report_clock.tcl
+
 early: $(BUILD_DIR)/placed.odb
 	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.odb -j $(THREADS)
 
@@ -111,3 +153,25 @@ test: bench check-placed check-floorplan early
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure. The power ratios simulate POWER_NETLIST with
+# the bench's idle, partial and full runs, and take its wires from POWER_PARASITICS: the placed
+# database (an estimate from placement) or a SPEF from extraction.
+POWER_NETLIST ?= $(BUILD_DIR)/placed.v
+POWER_PARASITICS ?= $(BUILD_DIR)/placed.odb
+POWER_DIR ?= build/power-ratio
+UTILIZATION_DB ?= $(BUILD_DIR)/placed.odb
+XCHECK_DIR ?= build/xcheck
+
+.PHONY: power-ratio xcheck utilization
+
+power-ratio: $(POWER_PARASITICS)
+	POWER_DIR=$(POWER_DIR) THREADS=$(THREADS) bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_PARASITICS)
+
+xcheck:
+	XCHECK_DIR=$(XCHECK_DIR) bash scripts/xcheck.sh
+
+# The limit is in percent of the L outline, for example make utilization UTILIZATION_LIMIT=60.
+utilization: $(UTILIZATION_DB)
+	DATABASE=$(UTILIZATION_DB) LIMIT_PCT=$(UTILIZATION_LIMIT) openroad -exit -no_init -threads $(THREADS) scripts/utilization.tcl

@@ -4,8 +4,8 @@ module rfc_xcheck_top;
 
     localparam real CORE_HALF_NS = 4.1665;
     localparam real AFE_HALF_NS = 14.153;
-    localparam [31:0] ID_READ = 32'ha000_0000;
-    localparam [31:0] ID_RESPONSE = 32'h2000_5243;
+    localparam [31:0] STATUS_READ = 32'ha000_0002;
+    localparam [15:0] STATUS_RESPONSE = 16'h2002;
     localparam integer RESET_CYCLES = 12;
     localparam integer OUTPUT_SAMPLES = 64;
     localparam integer PHASE_LIMIT_CYCLES = 75000;   // two and a half symbol periods
@@ -81,8 +81,10 @@ module rfc_xcheck_top;
     reg            checking = 1'b0;
     integer        unknowns = 0;
     integer        output_samples = 0;
-    integer        responses = 0;
+    reg            status_seen = 1'b0;
+    reg  [15:0]    status_word = 16'h0000;
     integer        phase_cycles = 0;
+    integer        phase_unknowns = 0;
 
     always @(negedge core_clk) begin
         if (checking) begin
@@ -109,18 +111,60 @@ module rfc_xcheck_top;
         phase_cycles <= phase_cycles + 1;
         if (core_rst_n && fft_valid === 1'b1 && fft_ready)
             output_samples <= output_samples + 1;
-        if (core_rst_n && stat_valid === 1'b1 && stat_ready && stat_data === ID_RESPONSE)
-            responses <= responses + 1;
+        if (core_rst_n && stat_valid === 1'b1 && stat_ready && stat_data[31:16] === STATUS_RESPONSE) begin
+            status_seen <= 1'b1;
+            status_word <= stat_data[15:0];
+        end
     end
 
-    // REGISTER READ
-    task read_id;
+    // START-UP BLOCK
+    // The full-load case's start-up block writes the registers and loads the kernel and window
+    // tables, so that after each reset the window is applied and the output leaves pass-through.
+    reg [31:0]    startup_words [0:4095];
+    integer       startup_length = 0;
+    integer       case_file;
+    integer       scanned;
+    integer       block_index;
+    reg           block_open = 1'b0;
+    reg           block_done = 1'b0;
+    reg [8*64:1]  token;
+    reg [8*256:1] rest_of_line;
+    reg [31:0]    word;
+
+    initial begin
+        case_file = $fopen("tests/cases/full/tone.txt", "r");
+        if (case_file == 0) begin
+            $display("XCHECK FAIL cannot open tests/cases/full/tone.txt");
+            $finish;
+        end
+        while (!block_done && $fscanf(case_file, "%s", token) == 1) begin
+            if (token == "#")
+                scanned = $fgets(rest_of_line, case_file);
+            else if (token == "@") begin
+                scanned = $fscanf(case_file, "%d", block_index);
+                if (block_open || block_index != 0)
+                    block_done = 1'b1;
+                block_open = 1'b1;
+            end else if (block_open && $sscanf(token, "%h", word) == 1 && startup_length < 4096) begin
+                startup_words[startup_length] = word;
+                startup_length = startup_length + 1;
+            end else begin
+                $display("XCHECK FAIL unexpected text %0s in tests/cases/full/tone.txt", token);
+                $finish;
+            end
+        end
+        $fclose(case_file);
+        if (startup_length == 0) begin
+            $display("XCHECK FAIL no start-up block in tests/cases/full/tone.txt");
+            $finish;
+        end
+    end
+
+    // TONE WORDS
+    task send_word(input [31:0] value);
         begin
-            @(posedge core_clk);
-            while (tone_ready !== 1'b1)
-                @(posedge core_clk);
             tone_valid <= 1'b1;
-            tone_data <= ID_READ;
+            tone_data <= value;
             @(posedge core_clk);
             while (tone_ready !== 1'b1)
                 @(posedge core_clk);
@@ -129,28 +173,51 @@ module rfc_xcheck_top;
         end
     endtask
 
+    task load_startup;
+        integer i;
+        begin
+            @(posedge core_clk);
+            while (tone_ready !== 1'b1)
+                @(posedge core_clk);
+            for (i = 0; i < startup_length; i = i + 1)
+                send_word(startup_words[i]);
+        end
+    endtask
+
+    // REGISTER READ
+    task read_status;
+        begin
+            @(posedge core_clk);
+            send_word(STATUS_READ);
+        end
+    endtask
+
     // PHASES
-    // Each reset is released, then the phase lasts until the ID register has been read back and
-    // output samples have been taken, so that data outputs are checked while they are valid.
+    // Each reset is released and the start-up block sent, then the phase lasts until STATUS has
+    // been read back with tables_valid set and output samples have been taken, so that data
+    // outputs are checked while they are valid.
     task settle;
         begin
             output_samples = 0;
-            responses = 0;
+            status_seen = 1'b0;
             phase_cycles = 0;
-            read_id;
-            while ((output_samples < OUTPUT_SAMPLES || responses < 1) && phase_cycles < PHASE_LIMIT_CYCLES)
+            load_startup;
+            read_status;
+            while ((output_samples < OUTPUT_SAMPLES || !status_seen) && phase_cycles < PHASE_LIMIT_CYCLES)
                 @(posedge core_clk);
-            if (output_samples < OUTPUT_SAMPLES || responses < 1) begin
+            if (output_samples < OUTPUT_SAMPLES || !status_seen || status_word[0] !== 1'b1) begin
                 unknowns = unknowns + 1;
-                $display("XCHECK no traffic after %0s: %0d output samples, %0d read responses in %0d cycles",
-                         phase, output_samples, responses, phase_cycles);
+                $display("XCHECK no traffic after %0s: %0d output samples, STATUS %0s %h, in %0d cycles",
+                         phase, output_samples, status_seen ? "read" : "not read", status_word, phase_cycles);
             end else
-                $display("XCHECK %0s: first output after %0d cycles, no unknown output", phase, phase_cycles);
+                $display("XCHECK %0s: tables loaded and %0d samples out within %0d cycles, %0d unknown outputs",
+                         phase, OUTPUT_SAMPLES, phase_cycles, unknowns - phase_unknowns);
         end
     endtask
 
     task pulse_reset(input core, input afe);
         begin
+            phase_unknowns = unknowns;
             @(posedge core_clk);
             #(1.1);
             if (core)

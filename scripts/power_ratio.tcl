@@ -1,0 +1,348 @@
+set netlist $::env(NETLIST)
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
+set activity_dir $::env(ACTIVITY_DIR)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/constraints/func.sdc"}]
+set scope rfc_power_top/bench/dut
+set workloads {idle partial full}
+set least_annotated_pct 95.0
+set limits {idle 0.16 partial 0.40}
+set failures {}
+
+proc fail {message} {
+    puts "FAIL power_ratio: $message"
+    lappend ::failures $message
+}
+
+proc stop {message} {
+    puts "FAIL power_ratio: $message"
+    exit 1
+}
+
+foreach file [list $netlist $sdc] {
+    if {![file readable $file]} {
+        stop "cannot read $file"
+    }
+}
+
+# VIEWS
+# Slow corner only, for cells and macros alike.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+read_liberty $ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $macro_masters {
+    read_liberty $ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# DESIGN
+# A placed database gives wire estimates from placement, a SPEF gives extracted wires, and a bare
+# netlist is taken with pin loads only.
+if {[file extension $parasitics] eq ".odb"} {
+    read_db $parasitics
+} else {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach master $macro_masters {
+        read_lef $ref/sg13g2_sram/lef/$master.lef
+    }
+    read_verilog $netlist
+    link_design rfc
+}
+read_sdc $sdc
+switch -- [file extension $parasitics] {
+    .odb {
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+        set wires "placement estimate from $parasitics"
+    }
+    .spef {
+        read_spef $parasitics
+        set wires "extracted, $parasitics"
+    }
+    "" {
+        set wires "none, pin loads only"
+    }
+    default {
+        stop "parasitics must be a .odb or a .spef file, not $parasitics"
+    }
+}
+set block [ord::get_db_block]
+
+# CLOCK NETWORK
+# Every cell that the clock ports reach before a flip-flop or a macro is clock network: the clock
+# gates and any buffer or inverter of the tree.
+proc is_sequential {master} {
+    return [regexp {^sg13g2_s?df|^sg13g2_dl} [$master getName]]
+}
+
+set clock_cells {}
+set frontier {}
+foreach port {core_clk afe_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        stop "no clock port $port"
+    }
+    lappend frontier [$bterm getNet]
+}
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_sequential $master] || [dict exists $clock_cells [$inst getName]]} {
+            continue
+        }
+        dict set clock_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+            }
+        }
+    }
+}
+
+# UNITS
+# A register or macro belongs to the unit in its name. A gate that synthesis or repair left
+# without a hierarchical name goes to the unit whose cells take most of its output.
+set unit_patterns {
+    {^u_output_path\.u_bank\.lanes\[(\d+)\]}  "lane %s"
+    {^u_output_path\.}                        "output path"
+    {^u_refit_engine\.}                       "refit engine"
+    {^u_tone_model\.}                         "tone model"
+    {^u_sample_buffer\.g_macro\[\d+\]\.u_arm_a\.} "buffer arm A"
+    {^u_sample_buffer\.g_macro\[\d+\]\.u_arm_b\.} "buffer arm B"
+    {^u_sample_buffer\.}                      "buffer control"
+    {^u_packet_port\.}                        "packet port"
+    {^u_registers\.}                          "registers"
+    {^u_tone_input\.}                         "tone input"
+    {^u_status_port\.}                        "status port"
+    {^u_mbist\.}                              "memory BIST"
+    {^u_afe_capture\.}                        "AFE capture"
+    {^u_symbol_timer\.}                       "symbol timer"
+}
+
+# Names left by synthesis (_123_) and by repair or tie insertion carry no hierarchy.
+proc named_unit {name} {
+    foreach {pattern unit} $::unit_patterns {
+        set index ""
+        if {[regexp $pattern $name match index]} {
+            return [format $unit $index]
+        }
+    }
+    if {[regexp {^_\d+_$|^(place|fanout|rebuffer|split|input|output|wire|load_slew|max_cap|hold|clkbuf|clkload|delaybuf|net|antenna|ANTENNA)} $name]} {
+        return ""
+    }
+    return "top level"
+}
+
+proc load_units {inst} {
+    set units {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend units [$load getInst]
+            }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+            lappend units "top level"
+        }
+    }
+    return $units
+}
+
+# The database keeps the brackets of hierarchical names escaped.
+set unit_of {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $clock_cells $name]} {
+        dict set unit_of $name "clock network"
+    } elseif {[set unit [named_unit [string map {\\[ [ \\] ]} $name]]] ne ""} {
+        dict set unit_of $name $unit
+    }
+}
+
+# Gates are resolved from their loads backwards, with an explicit stack since chains can be long.
+set visiting {}
+foreach inst [$block getInsts] {
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set current [lindex $stack end]
+        set name [$current getName]
+        if {[dict exists $unit_of $name]} {
+            set stack [lrange $stack 0 end-1]
+            continue
+        }
+        set waiting {}
+        set votes {}
+        foreach load [load_units $current] {
+            if {$load eq "top level"} {
+                dict incr votes "top level"
+            } elseif {[dict exists $unit_of [$load getName]]} {
+                dict incr votes [dict get $unit_of [$load getName]]
+            } elseif {![dict exists $visiting [$load getName]]} {
+                lappend waiting $load
+            }
+        }
+        if {[llength $waiting] && ![dict exists $visiting $name]} {
+            dict set visiting $name 1
+            lappend stack {*}$waiting
+            continue
+        }
+        set best "top level"
+        set most 0
+        foreach unit [lsort [dict keys $votes]] {
+            if {[dict get $votes $unit] > $most} {
+                set best $unit
+                set most [dict get $votes $unit]
+            }
+        }
+        dict set unit_of $name $best
+        set stack [lrange $stack 0 end-1]
+    }
+}
+
+# ACTIVITY AND POWER
+# Each file must carry the activity of most pins itself, since a pin that it leaves out would
+# keep the activity of the workload read before it.
+proc pin_count {} {
+    sta::redirect_string_begin
+    report_activity_annotation
+    set text [sta::redirect_string_end]
+    set total 0
+    foreach line [split [string trim $text] "\n"] {
+        if {![regexp {^\s*([a-z ]+?)\s+(\d+)\s*$} $line match source count]} {
+            stop "unparsed line in the activity annotation report: $line"
+        }
+        incr total $count
+    }
+    return $total
+}
+
+array set keys {}
+set scene [sta::parse_scene keys]
+set units [lsort -unique [dict values $unit_of]]
+set pins [pin_count]
+
+foreach workload $workloads {
+    set file $activity_dir/$workload.saif
+    if {![file readable $file]} {
+        stop "cannot read $file"
+    }
+    sta::redirect_string_begin
+    set status [catch {read_saif -scope $scope $file} message]
+    set text [sta::redirect_string_end]
+    if {$status} {
+        stop "$workload: read_saif failed: $message"
+    }
+    if {![regexp {Annotated (\d+) pin activities} $text match annotated]} {
+        stop "$workload: read_saif reported no annotation: [string trim $text]"
+    }
+    set annotated_pct [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
+    dict set coverage $workload [format "%d of %d pins, %.1f%%" $annotated $pins $annotated_pct]
+    if {$annotated_pct < $least_annotated_pct} {
+        fail "$workload: activity on [format %.1f $annotated_pct]% of the pins, below $least_annotated_pct%"
+    }
+
+    foreach unit $units {
+        dict set power $workload $unit 0.0
+        dict set macro_power $workload $unit 0.0
+    }
+    dict set power $workload macros 0.0
+    dict set power $workload cells 0.0
+    foreach inst [sta::network_leaf_instances] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        set unit [dict get $unit_of [$db_inst getName]]
+        set total_power [lindex [sta::instance_power $inst $scene] 3]
+        if {![string is double -strict $total_power]} {
+            stop "no power figure for [$db_inst getName]"
+        }
+        if {[[$db_inst getMaster] isBlock]} {
+            dict set macro_power $workload $unit [expr {[dict get $macro_power $workload $unit] + $total_power}]
+            dict set power $workload macros [expr {[dict get $power $workload macros] + $total_power}]
+        } else {
+            dict set power $workload $unit [expr {[dict get $power $workload $unit] + $total_power}]
+            dict set power $workload cells [expr {[dict get $power $workload cells] + $total_power}]
+        }
+    }
+
+    # The units must add up to the design's own total.
+    set design_total [lindex [sta::design_power $scene] 3]
+    set summed [expr {[dict get $power $workload cells] + [dict get $power $workload macros]}]
+    if {$design_total <= 0.0 || abs($summed - $design_total) > 1e-3 * $design_total} {
+        stop "$workload: instances add up to $summed W, the design to $design_total W"
+    }
+}
+
+# REPORT
+proc mw {watts} {
+    return [format "%8.3f" [expr {$watts * 1e3}]]
+}
+
+puts ""
+puts "netlist      $netlist"
+puts "wires        $wires"
+puts "corner       slow_1p08V_125C, mode func ($sdc)"
+foreach workload $workloads {
+    puts [format "%-12s %s, %s" $workload "$activity_dir/$workload.saif" [dict get $coverage $workload]]
+}
+puts ""
+puts [format "%-22s %8s %8s %8s   (mW)" "standard cells" idle partial full]
+foreach unit $units {
+    set row [format "%-22s" $unit]
+    foreach workload $workloads {
+        append row " [mw [dict get $power $workload $unit]]"
+    }
+    puts $row
+}
+set row [format "%-22s" "total"]
+foreach workload $workloads {
+    append row " [mw [dict get $power $workload cells]]"
+}
+puts $row
+puts ""
+puts [format "%-22s %8s %8s %8s   (mW)" "macros" idle partial full]
+foreach unit $units {
+    if {[dict get $macro_power full $unit] == 0.0} {
+        continue
+    }
+    set row [format "%-22s" $unit]
+    foreach workload $workloads {
+        append row " [mw [dict get $macro_power $workload $unit]]"
+    }
+    puts $row
+}
+set row [format "%-22s" "total"]
+foreach workload $workloads {
+    append row " [mw [dict get $power $workload macros]]"
+}
+puts $row
+puts ""
+
+# RATIOS
+set full [dict get $power full cells]
+if {$full <= 0.0} {
+    stop "no standard-cell power at full load"
+}
+foreach {workload limit} $limits {
+    set ratio [expr {[dict get $power $workload cells] / $full}]
+    puts [format "%-8s/ full   %.3f   (limit %.2f)" $workload $ratio $limit]
+    if {$ratio > $limit} {
+        fail "$workload / full is [format %.3f $ratio], above $limit"
+    }
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "PASS power_ratio"
