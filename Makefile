@@ -175,3 +175,11 @@ xcheck:
 # The limit is in percent of the L outline, for example make utilization UTILIZATION_LIMIT=60.
 utilization: $(UTILIZATION_DB)
 	DATABASE=$(UTILIZATION_DB) LIMIT_PCT=$(UTILIZATION_LIMIT) openroad -exit -no_init -threads $(THREADS) scripts/utilization.tcl
+
+# PLACEMENT PICTURE
+# The README's picture until a routed layout exists.
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb
+	echo 'read_db $(BUILD_DIR)/placed.odb; write_def $(BUILD_DIR)/placed.def' | openroad -exit -no_init > $(BUILD_DIR)/placed_def.log 2>&1
+
+picture-placed: $(BUILD_DIR)/placed.def flow/placement_image.py
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) flow/placement_image.py

@@ -7,7 +7,12 @@ feeds back, and subtracts their reconstruction from each buffered extended symbo
 before the FFT. The block is implemented flat in IHP SG13G2 at 120 MHz, with 14 SRAM
 macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
-LAYOUT_PICTURE
+![Placed block](doc/images/placement.png)
+
+The placed block from `make place` (picture by `make picture-placed`): the two buffer
+arms of five 512x64 macros against the left and right edges, the tone, kernel and
+window macros in the lower-left quarter, the logic between them, and the AFE
+interface's quarter (upper right) blocked on every layer. No routed layout exists yet.
 
 **Status: not signed off.** The RTL passes its bench and the flow reaches global
 placement; clock tree, routing and the whole sign-off run are open (see Open items).
@@ -26,8 +31,8 @@ design has not been routed yet.
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | about 3,700 (6 components, K = 31, estimated from the schedule) | not measured in simulation |
 | cells | 62,000 ceiling (planned 31,000) | 42,973 at `LANES` = 3 | `make synth` (record: Lane count from the first synthesis) |
-| idle standard-cell power | 16% of full load | POWER_IDLE | POWER_RUN |
-| partial-load standard-cell power | 40% of full load | POWER_PARTIAL | POWER_RUN |
+| idle standard-cell power | 16% of full load | 0.280 (placed netlist, no clock tree; pending) | `make power-ratio` (record: First power estimate) |
+| partial-load standard-cell power | 40% of full load | 0.518 (placed netlist, no clock tree; pending) | `make power-ratio` (record: First power estimate) |
 | static IR drop at full load, five taps a rail | 1.6% | not yet (needs a routed design) | |
 | coverage, lines and branches | 90% | 99.1% and 95.7% | `make bench` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (pending) | `make bench` (record: Mutants after the first passing bench) |
@@ -68,4 +73,24 @@ database under `build/rfc/` and rerun when the content of its inputs changes.
 
 ## Open items
 
-OPEN_ITEMS
+Each miss of a limit stands in `signoff/pending` with its figure.
+
+- The design is not routed, so the whole `signoff run` (timing with parasitics at both
+  corners, power, IR drop, DRC, LVS, equivalence, gate simulation) has not been made.
+  Clock-tree and routing scripts are being brought up; global routing of the placed
+  design still overflows (209 at the mouths of arm B's channels).
+- Power: idle is 0.280 and partial load 0.518 of full-load standard-cell power on the
+  placed netlist (limits 0.16 and 0.40). The sample stream's own logic (buffer control,
+  window and subtract pipeline, AFE capture) is a floor of about 3.1 mW against 2.7 mW
+  a lane; it needs finer gating.
+- Mutants: 23 of 30 caught (bar 26); the ten survivors change no port output in any run
+  that the specification allows.
+- The placed worst path is the arm read-word select fanning out over both arms
+  (-0.002 ns); registering it at each arm would remove it. The SDC sets no maximum
+  transition yet, so placement repair leaves slow edges on long nets.
+- The refit's worst-case cycle count is estimated from its schedule, not measured.
+- The model shows these weaknesses of the method: with feedback three symbols old,
+  strong carriers off the eighth-tone grid can leave short-lived spurious components
+  beside them; at one refit in four symbols an off-grid carrier is tracked slowly
+  (-10 to -27 dB after 96 symbols); a component's tone entry never moves, so a carrier
+  drifting more than half a tone is found again at the next entry.
