@@ -965,6 +965,7 @@ module rfc_refit_engine #(
     rfc_sram_512x32 u_kernel (
         .clk          (clk),
         .bist_clk     (bist_clk),
+        .rst_n        (rst_n),
         .men          (kernel_men),
         .wen          (kernel_wen),
         .addr         (kernel_address),

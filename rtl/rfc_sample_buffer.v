@@ -431,6 +431,7 @@ module rfc_sample_buffer (
             rfc_sram_512x64 u_arm_a (
                 .clk          (arm_clk_a),
                 .bist_clk     (arm_clk_a),
+                .rst_n        (rst_n),
                 .men          (macro_men_a[m]),
                 .wen          (macro_wen_a),
                 .addr         (macro_addr_a),
@@ -453,6 +454,7 @@ module rfc_sample_buffer (
             rfc_sram_512x64 u_arm_b (
                 .clk          (arm_clk_b),
                 .bist_clk     (arm_clk_b),
+                .rst_n        (rst_n),
                 .men          (macro_men_b[m]),
                 .wen          (macro_wen_b),
                 .addr         (macro_addr_b),

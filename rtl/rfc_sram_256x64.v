@@ -2,6 +2,7 @@
 module rfc_sram_256x64 (
     input  wire          clk,
     input  wire          bist_clk,
+    input  wire          rst_n,
     input  wire          men,
     input  wire          wen,
     input  wire [7:0]    addr,
@@ -92,17 +93,23 @@ module rfc_sram_256x64 (
 
     // ENABLE CHECK
     // No access is allowed in the cycle before or after a change of A_BIST_EN.
+    // The check is reset and idle in reset, so that values from before reset are never judged.
     reg bist_en_previous;
     reg access_previous;
     wire access_now = macro_men | macro_bist_men;
 
-    always @(posedge bist_clk) begin
-        bist_en_previous <= bist_en;
-        access_previous <= access_now;
+    always @(posedge bist_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_en_previous <= 1'b0;
+            access_previous <= 1'b0;
+        end else begin
+            bist_en_previous <= bist_en;
+            access_previous <= access_now;
+        end
     end
 
     always @(posedge bist_clk) begin
-        if (bist_en_previous != bist_en) begin
+        if (rst_n && bist_en_previous != bist_en) begin
             assert (!access_previous && !access_now);
         end
     end

@@ -435,6 +435,7 @@ module rfc_tone_model (
     rfc_sram_256x64 u_live (
         .clk          (clk),
         .bist_clk     (bist_clk),
+        .rst_n        (rst_n),
         .men          (live_men),
         .wen          (live_wen),
         .addr         (live_addr),
@@ -467,6 +468,7 @@ module rfc_tone_model (
     rfc_sram_256x64 u_held (
         .clk          (clk),
         .bist_clk     (bist_clk),
+        .rst_n        (rst_n),
         .men          (held_macro_men),
         .wen          (held_macro_wen),
         .addr         (held_macro_addr),

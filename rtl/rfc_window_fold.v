@@ -146,6 +146,7 @@ module rfc_window_fold (
   rfc_sram_256x32 u_sram (
     .clk          (clk),
     .bist_clk     (clk),
+    .rst_n        (rst_n),
     .men          (macro_men),
     .wen          (macro_wen),
     .addr         (macro_addr),

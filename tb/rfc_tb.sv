@@ -30,9 +30,12 @@ module rfc_tb;
   logic        afe_clk = 1'b0;
   logic        power_on = 1'b0;
   logic        core_release = 1'b0;
+  logic        core_pulse = 1'b0;      // power-on release of core_rst_n, see POWER-ON PULSES
+  logic        afe_pulse = 1'b0;       // the same for afe_rst_n
+  logic        pulses_done = 1'b0;
   int          core_reset_fired = 0;
   int          core_reset_served = 0;
-  wire         core_rst_n = (core_release || !power_on) && (core_reset_fired == core_reset_served);
+  wire         core_rst_n = ((core_release || !power_on) && (core_reset_fired == core_reset_served)) || core_pulse;
   logic        afe_rst_n = 1'b1;
   logic        afe_valid = 1'b0;
   logic [15:0] afe_data = 16'h0000;
@@ -59,7 +62,7 @@ module rfc_tb;
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .afe_clk     (afe_clk),
-    .afe_rst_n   (afe_rst_n),
+    .afe_rst_n   (afe_rst_n || afe_pulse),
     .afe_valid   (afe_valid),
     .afe_data    (afe_data),
     .fft_valid   (fft_valid),
@@ -537,6 +540,37 @@ module rfc_tb;
     power_on = 1'b1;
   end
 
+  // POWER-ON PULSES
+  // A run that starts from random values can start a synchronized reset low. The simulator then
+  // applies it only at clock edges, which flops behind a closed clock gate never see, while the
+  // level holds them in silicon. So each reset is released for two edges of its synchronizer's
+  // clock and asserted again, and every synchronized reset falls: core alone, AFE alone, then both
+  // for the FIFO resets. The core runs a few cycles only in the last pulse, from a clean state.
+  initial begin
+    wait (setup_done);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    core_pulse = 1'b1;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    core_pulse = 1'b0;
+
+    @(negedge afe_clk);
+    afe_pulse = 1'b1;
+    repeat (2) @(posedge afe_clk);
+    @(negedge afe_clk);
+    afe_pulse = 1'b0;
+
+    @(negedge afe_clk);
+    core_pulse = 1'b1;
+    afe_pulse = 1'b1;
+    repeat (2) @(posedge afe_clk);
+    @(negedge afe_clk);
+    core_pulse = 1'b0;
+    afe_pulse = 1'b0;
+    pulses_done = 1'b1;
+  end
+
   // CLOCKS
   realtime core_high_ns;
   realtime core_low_ns;
@@ -595,7 +629,7 @@ module rfc_tb;
   // The AFE inputs are driven from an always block. Verilator runs a nonblocking assignment
   // in an initial block as a blocking one, which races the flops that sample these inputs.
   always @(posedge afe_clk) begin
-    if (power_on_afe_left > 0) begin
+    if (pulses_done && power_on_afe_left > 0) begin
       power_on_afe_left--;
       if (power_on_afe_left == 1) begin
         // probe in the first cycle after release, as after every AFE reset
@@ -734,7 +768,7 @@ module rfc_tb;
     if (!core_rst_n)
       report_second_due = 1'b0;
     release_now = 1'b0;
-    if (in_reset) begin
+    if (in_reset && pulses_done) begin
       if (reset_left > 0)
         reset_left--;
       if (reset_left == 0) begin
