@@ -511,3 +511,54 @@ edge, each onto that rail's nearest TopMetal1 strap. Those points are the supply
 for IR analysis. The limit is a static drop of 2% at 1.25 times full-load power, which is
 1.6% (17.3 mV of the 1.08 V slow-corner supply) at full-load power, shared by nothing
 else since the block is flat.
+
+Power budget
+------------
+
+Both ratios are taken against full load, every lane's two components with a refit
+every symbol. With ``LANES`` = 3, a lane in use costs L and the rest of the block a
+floor F that runs in every workload, because every sample is buffered, corrected,
+windowed and output. Idle is then F / (F + 3L) and partial load, two components packed
+into one lane with a refit every fourth symbol, (F + L) / (F + 3L). Partial load at
+40% needs F <= L / 3, and then idle is at most 10%, within its 16%.
+
+The first estimate, from the bench's three workloads simulated on the placed netlist
+(run record: First power estimate), gave L = 2.7 mW and F = 3.1 mW, so idle is 0.28
+and partial load 0.52. The budget per unit that meets both limits is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - measured at placement (mW, idle)
+     - budget (mW, idle)
+   * - lanes, all three, idle
+     - 0.17
+     - 0.2
+   * - buffer control and both arms
+     - 0.90
+     - 0.25
+   * - output path without lanes (subtract, window, queue)
+     - 0.65
+     - 0.15
+   * - AFE capture and FIFO
+     - 0.39
+     - 0.15
+   * - refit engine and tone model, idle
+     - 0.17
+     - 0.1
+   * - ports, registers, symbol timer, BIST
+     - 0.59
+     - 0.1
+   * - clock gates and tree
+     - 0.28
+     - not yet known
+   * - floor F
+     - 3.1
+     - about 0.9
+
+Meeting it needs the stream units gated far more finely than now: the subtractor and
+sum tree only while a lane is active, the window pipeline only in its prefix and
+frame-end ranges, the arm control's packing and address registers only on the cycles
+that move a word, and the port and register flops only when they change. This is the
+main open item of the design.
