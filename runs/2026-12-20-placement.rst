@@ -46,6 +46,10 @@ larger box, E to H the current RTL (``LANES`` = 3).
      - wider channel split, timing- and routability-driven
      - -0.002 / -0.002
      - 209
+   * - I
+     - run H's flow on the RTL with the wrapper check reset (42,851 cells, three fewer)
+     - -0.564 / -1.291
+     - not run
 
 Cause and fix. In run A the read registers of arm B drifted about 0.8 mm from their
 macro's pins, so each 512-word read (6.5 ns to its data) had seven buffers to cross
@@ -63,6 +67,21 @@ ending at ``u_sample_buffer.out_data[9]`` with -0.002 ns. Registering the arm re
 select at each arm's mouth would remove it; that is an RTL change left for the next
 pass. The overflow of 209 sits at the mouths of arm B's channels (x 1,700 to 1,900 um,
 y 700 to 900 um) and has not been taken through detailed routing.
+
+Run I is the CI run of the landed commit, from a clean checkout. Its netlist differs
+from run H's by three cells, and placement moved enough to expose a path that run H
+hid: ``u_mbist.bist_expect`` to the BIST compare of arm A's second macro
+(``u_sample_buffer.g_macro[1].u_arm_a.bist_fail``), where a ``nand3_1`` drives
+0.16 pF with a 2.19 ns edge (1.75 ns of delay, and 1.17 ns in the next gate). The
+cells' Liberty allows edges up to 2.5 ns, and the SDC sets no tighter limit, so
+neither repair step buffered the net. The next worst endpoints are -0.346 and
+-0.278 ns in the same kind of net and in the tone model's clipped power sum. Run I
+misses the placement target of -0.42 ns; it is the figure that stands.
+
+The fix is a maximum transition of 1.0 ns in the SDC, which makes repair buffer such
+nets, and a register stage on the BIST compare data at each wrapper. A trial with the
+limit was started and had not finished its timing repair after 25 minutes, so the
+change was not landed.
 
 Unchecked here: hold (no clock tree yet), slew (the SDC sets no maximum transition, so
 repair leaves 1 to 2 ns on some nets, and a few SRAM inputs are 5 to 40 ps over their

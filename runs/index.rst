@@ -76,6 +76,14 @@ Runs
      - 209
      - not run
      - 2,772,372
+   * - placement I, CI of the landed commit
+     - placement
+     - -0.564
+     - -1.291
+     - not run
+     - not run
+     - not run
+     - 2,773,822
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench.

@@ -14,7 +14,7 @@ arms of five 512x64 macros against the left and right edges, the tone, kernel an
 window macros in the lower-left quarter, the logic between them, and the AFE
 interface's quarter (upper right) blocked on every layer. No routed layout exists yet.
 
-**Status: not signed off.** The RTL passes its bench and the flow reaches global
+**Status: not signed off.** The RTL passes its bench and the flow reaches
 placement; clock tree, routing and the whole sign-off run are open (see Open items).
 
 ## Targets and results
@@ -25,7 +25,7 @@ design has not been routed yet.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | placed: worst setup slack -0.002 ns (placement target -0.42 ns); routed: not yet | `make place` (record: First placements of the full design) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0; at placement -0.42 ns | placed: worst setup slack -0.564 ns (run I; run H of a netlist three cells different gave -0.002 ns); routed: not yet | `make place` in CI (record: First placements of the full design) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 25 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
@@ -85,9 +85,10 @@ Each miss of a limit stands in `signoff/pending` with its figure.
   a lane; it needs finer gating.
 - Mutants: 23 of 30 caught (bar 26); the ten survivors change no port output in any run
   that the specification allows.
-- The placed worst path is the arm read-word select fanning out over both arms
-  (-0.002 ns); registering it at each arm would remove it. The SDC sets no maximum
-  transition yet, so placement repair leaves slow edges on long nets.
+- Placement misses its target: -0.564 ns against -0.42 ns, on a BIST compare net
+  that a weak gate drives with a 2.2 ns edge. The SDC sets no maximum transition, so
+  repair leaves such nets unbuffered; a limit of 1.0 ns is the next change, with a
+  register stage on the BIST compare and on the arm read-word select.
 - The refit's worst-case cycle count is estimated from its schedule, not measured.
 - The model shows these weaknesses of the method: with feedback three symbols old,
   strong carriers off the eighth-tone grid can leave short-lived spurious components
