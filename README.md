@@ -68,6 +68,11 @@ through global placement with its gate checks (unconstrained endpoints, constrai
 that match nothing, illegal macros, unconnected supplies), the floorplan check, and
 `signoff run signoff/rfc.toml --early build/rfc/placed.odb`.
 
+The reference model's own tests run with `python3 tests/model/test_model.py` (about 20 s),
+and `python3 model/make_cases.py` regenerates the bench cases and replays them.
+`make xcheck` (four-state reset check in Icarus), `make power-ratio` and
+`make utilization UTILIZATION_LIMIT=60` are the project's own checks.
+
 Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, each saving a
 database under `build/rfc/` and rerun when the content of its inputs changes.
 
