@@ -50,6 +50,10 @@ larger box, E to H the current RTL (``LANES`` = 3).
      - run H's flow on the RTL with the wrapper check reset (42,851 cells, three fewer)
      - -0.564 / -1.291
      - not run
+   * - J
+     - maximum transition of 1.0 ns in the SDC
+     - -0.009 / -0.015
+     - not run
 
 Cause and fix. In run A the read registers of arm B drifted about 0.8 mm from their
 macro's pins, so each 512-word read (6.5 ns to its data) had seven buffers to cross
@@ -76,12 +80,17 @@ hid: ``u_mbist.bist_expect`` to the BIST compare of arm A's second macro
 cells' Liberty allows edges up to 2.5 ns, and the SDC sets no tighter limit, so
 neither repair step buffered the net. The next worst endpoints are -0.346 and
 -0.278 ns in the same kind of net and in the tone model's clipped power sum. Run I
-misses the placement target of -0.42 ns; it is the figure that stands.
+missed the placement target of -0.42 ns.
 
-The fix is a maximum transition of 1.0 ns in the SDC, which makes repair buffer such
-nets, and a register stage on the BIST compare data at each wrapper. A trial with the
-limit was started and had not finished its timing repair after 25 minutes, so the
-change was not landed.
+Run J adds a maximum transition of 1.0 ns to the SDC, which makes repair buffer such
+nets: repair found 638 slew violations and inserted 913 buffers in 647 nets, and timing
+repair then removed 9,774 buffers and inserted 7,913. Its worst path is logic-bound,
+from ``u_refit_engine.select_swapped_b`` through the complex multiply's first stage to
+``u_refit_engine.u_multiply.first_high[23]`` (-0.009 ns), and two more endpoints of
+the same stage miss by 5 and 1 ps. The design has 57,954 cells after repair (2,795,671
+um2 with the macros). The place stage took about 30 minutes instead of 15, because of
+the slew repairs. A register stage on the BIST compare data at each wrapper is still
+worth adding.
 
 Unchecked here: hold (no clock tree yet), slew (the SDC sets no maximum transition, so
 repair leaves 1 to 2 ns on some nets, and a few SRAM inputs are 5 to 40 ps over their

@@ -76,7 +76,7 @@ Runs
      - 209
      - not run
      - 2,772,372
-   * - placement I, CI of the landed commit
+   * - placement I, CI of a clean checkout
      - placement
      - -0.564
      - -1.291
@@ -84,6 +84,14 @@ Runs
      - not run
      - not run
      - 2,773,822
+   * - placement J, transition limit in the SDC
+     - placement
+     - -0.009
+     - -0.015
+     - not run
+     - not run
+     - not run
+     - 2,795,671
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench.

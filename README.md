@@ -25,7 +25,7 @@ design has not been routed yet.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0; at placement -0.42 ns | placed: worst setup slack -0.564 ns (run I; run H of a netlist three cells different gave -0.002 ns); routed: not yet | `make place` in CI (record: First placements of the full design) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0; at placement -0.42 ns | placed: worst setup slack -0.009 ns (run J); routed: not yet | `make place` (record: First placements of the full design) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 25 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
@@ -90,10 +90,10 @@ Each miss of a limit stands in `signoff/pending` with its figure.
   a lane; it needs finer gating.
 - Mutants: 23 of 30 caught (bar 26); the ten survivors change no port output in any run
   that the specification allows.
-- Placement misses its target: -0.564 ns against -0.42 ns, on a BIST compare net
-  that a weak gate drives with a 2.2 ns edge. The SDC sets no maximum transition, so
-  repair leaves such nets unbuffered; a limit of 1.0 ns is the next change, with a
-  register stage on the BIST compare and on the arm read-word select.
+- Placement is within its target (-0.009 ns against -0.42 ns) but not yet positive:
+  the refit's complex-multiply first stage is logic-bound, and placement results move
+  by half a nanosecond between netlists a few cells apart (runs H to J). The place
+  stage takes about 30 minutes.
 - The refit's worst-case cycle count is estimated from its schedule, not measured.
 - The model shows these weaknesses of the method: with feedback three symbols old,
   strong carriers off the eighth-tone grid can leave short-lived spurious components
