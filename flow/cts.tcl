@@ -1,0 +1,489 @@
+set stage_input placed.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start [clock seconds]
+
+proc master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# New cells are numbered past the names already in use.
+proc new_name {prefix} {
+  while {[[ord::get_db_block] findInst "${prefix}_$::name_counter"] ne "NULL"} {
+    incr ::name_counter
+  }
+  return "${prefix}_$::name_counter"
+}
+set name_counter 0
+
+# Puts a new cell of the given master between a net's driver and the given loads.
+proc insert_cell {net loads master_name prefix {place ""}} {
+  set block [ord::get_db_block]
+  set name [new_name $prefix]
+  set inst [odb::dbInst_create $block [master $master_name] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  if {$place eq "" && [driver_of $net] ne ""} {
+    set place [location [[driver_of $net] getInst]]
+  } elseif {$place eq ""} {
+    set place [location [[lindex $loads 0] getInst]]
+  }
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# CONSTRAINTS
+# As in placement, the scan controls are left free so that repair also sees the shift paths.
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/constraints/func.sdc"}]
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ROOT GATES AT THE CLOCK ENTRY
+# Each unit's root gate (the cell inside rfc_clock_gate) sits in the rows just above the
+# core_clk pin.
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_bottom [[$block getCoreArea] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *.u_gate [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
+if {[llength $root_gates] == 0} {
+  error "no root clock gates found"
+}
+set column 0
+foreach gate $root_gates {
+  set x [expr {$entry_x + ($column % 8 - 4) * 12 * $dbu}]
+  set y [expr {$core_bottom + (3 + $column / 8) * $row_height}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr column
+}
+set entry_place [list $entry_x [expr {$core_bottom + $row_height}]]
+
+# MACRO CLOCK PINS
+# The SRAM clock pins leave the balanced tree: each unit's macros get their own copy of the
+# unit's root gate at the clock entry, fed ahead of every register, so that a macro clocks
+# its inputs well before the registers around it change them (about 1 ns of input hold).
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set gate [[driver_of $net] getInst]
+    if {[lsearch -exact $root_gates $gate] < 0 || [[$gate findITerm CLK] getNet] ne $port_net} {
+      error "[$inst getName]/$pin is not clocked by a root gate on core_clk"
+    }
+    $iterm disconnect
+    dict lappend memory_gates [$gate getName] $iterm
+  }
+}
+
+# ENTRY BUFFERS
+# The core_clk pin drives three buffers: one for the root gates, one for the copies that clock
+# the macros, and one for the registers and register-group gates on the ungated clock.
+set gate_loads {}
+set register_loads {}
+foreach load [loads_of $port_net] {
+  if {[lsearch -exact $root_gates [$load getInst]] >= 0} {
+    lappend gate_loads $load
+  } else {
+    lappend register_loads $load
+  }
+}
+lassign $entry_place x y
+set gate_buffer [insert_cell $port_net $gate_loads sg13g2_buf_16 clock_entry $entry_place]
+set register_buffer [insert_cell $port_net $register_loads sg13g2_buf_16 clock_entry [list [expr {$x + 24 * $dbu}] $y]]
+set memory_buffer [insert_cell $port_net {} sg13g2_buf_8 clock_entry [list [expr {$x - 24 * $dbu}] $y]]
+set gate_net [[$gate_buffer findITerm X] getNet]
+set memory_net [[$memory_buffer findITerm X] getNet]
+
+# Copies of the root gates for the macros, on the same enable and test enable.
+set memory_nets {}
+dict for {gate_name pins} $memory_gates {
+  set gate [$block findInst $gate_name]
+  set copy [odb::dbInst_create $block [master sg13g2_slgcp_1] "${gate_name}_memory"]
+  set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_memory"]
+  $net setSigType CLOCK
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm CLK] connect $memory_net
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [$gate getLocation] x y
+  $copy setLocation $x [expr {$y + 2 * $row_height}]
+  $copy setPlacementStatus PLACED
+  lappend memory_nets $net
+}
+
+# Each gate at the entry drives its tree through a strong buffer beside it, since the gate
+# itself is weak and its tree starts far away. A root gate that feeds other root gates (the
+# output gate feeds the lane gates) drives those directly, so that they stay at the entry too.
+set entry_nets [list $port_net $gate_net $memory_net]
+foreach gate [concat $root_gates [lmap name [dict keys $memory_gates] {$block findInst "${name}_memory"}]] {
+  set net [[$gate findITerm GCLK] getNet]
+  set others {}
+  foreach load [loads_of $net] {
+    if {[lsearch -exact $root_gates [$load getInst]] < 0} {
+      lappend others $load
+    }
+  }
+  insert_cell $net $others sg13g2_buf_16 clock_entry [location $gate]
+  lappend entry_nets $net
+}
+detailed_placement
+
+# TREE NETS
+# Every clock net below the entry gets a tree of its own, gates at the entry and gates of
+# register groups alike, and the afe_clk tree is built from its pin.
+set tree_nets {}
+set pending [list [[$block findBTerm afe_clk] getNet]]
+foreach net $entry_nets {
+  foreach load [loads_of $net] {
+    set output [[$load getInst] findITerm [expr {[[$load getMTerm] getName] eq "CLK" ? "GCLK" : "X"}]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [lsearch -exact $entry_nets [$output getNet]] < 0} {
+      lappend pending [$output getNet]
+    }
+  }
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[lsearch -exact $tree_nets $net] >= 0} {
+    continue
+  }
+  lappend tree_nets $net
+  foreach load [loads_of $net] {
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_slgcp_1" && [[$load getMTerm] getName] eq "CLK"} {
+      lappend pending [[[$load getInst] findITerm GCLK] getNet]
+    }
+  }
+}
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
+puts "clock entry: [llength $root_gates] root gates, [llength $memory_nets] macro gates, [llength $tree_nets] tree nets"
+
+# CLOCK TREE
+# The liberty fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+# The tree builder moves the driver of each tree to the tree's root, so the cells at the
+# entry go back there afterwards, and their long wires to the roots are buffered.
+set entry_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clock_entry_* [$inst getName]] || [string match *.u_gate [$inst getName]] \
+      || [string match *.u_gate_memory [$inst getName]]} {
+    lappend entry_cells $inst [$inst getLocation]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_names " "] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150 \
+  -no_insertion_delay -apply_ndr none
+foreach {inst place} $entry_cells {
+  $inst setLocation {*}$place
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# LATENCY BALANCING
+# Each tree is built on its own, so registers behind fewer gate levels or nearer the entry
+# clock early. Delay is added where a whole branch is early, and at the leaves for the rest,
+# until every register of a clock has the latency of the latest (slow corner, late, rising).
+# A gate's delay goes ahead of it, so that its enable keeps as much of the cycle as it can.
+# A pass works from one timing of all registers, and the next pass times them again and
+# adds what is still missing.
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"}]
+}
+
+# The net that a clock load drives onward, or "" for a sink.
+proc clock_output {iterm} {
+  set inst [$iterm getInst]
+  set name [[$inst getMaster] getName]
+  if {$name eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+    return [[$inst findITerm X] getNet]
+  }
+  return ""
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach load [loads_of $net] {
+    if {[is_register_clock $load]} {
+      lappend sinks $load
+    } else {
+      set output [clock_output $load]
+      if {$output ne "" && $output ne "NULL"} {
+        lappend sinks {*}[clock_sinks $output]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc pin_latency {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {$path eq "NULL" ? "" : [$path arrival] * 1e9}]
+}
+
+proc time_sinks {sinks} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  array unset ::latency
+  set latencies {}
+  foreach sink $sinks {
+    set latency [pin_latency $sink]
+    if {$latency ne ""} {
+      set ::latency($sink) $latency
+      lappend latencies $latency
+    }
+  }
+  set latencies [lsort -real $latencies]
+  return [list [lindex $latencies 0] [lindex $latencies end]]
+}
+
+# The least extra delay that a register under the load needs, or "" if none is under it.
+proc load_need {iterm target} {
+  if {[is_register_clock $iterm]} {
+    return [expr {[info exists ::latency($iterm)] ? $target - $::latency($iterm) : ""}]
+  }
+  set output [clock_output $iterm]
+  if {$output eq "" || $output eq "NULL"} {
+    return ""
+  }
+  return [net_need $output $target]
+}
+
+proc net_need {net target} {
+  set least ""
+  foreach load [loads_of $net] {
+    set need [load_need $load $target]
+    if {$need ne "" && ($least eq "" || $need < $least)} {
+      set least $need
+    }
+  }
+  return $least
+}
+
+# Delay cells for a delay at the slow corner, a buffer that drives the loads coming last.
+# A short delay for a few loads is one buffer.
+proc add_delay {net loads delay} {
+  set leaves 1
+  foreach load $loads {
+    if {![is_register_clock $load]} {
+      set leaves 0
+    }
+  }
+  if {$delay < 0.4 && $leaves && [llength $loads] <= 8} {
+    insert_cell $net $loads sg13g2_buf_4 clock_delay
+    incr ::delay_cells
+    return 0.17
+  }
+  set last [insert_cell $net $loads sg13g2_buf_8 clock_delay]
+  set added 0.14
+  set first $last
+  foreach {master step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.095} {
+    while {$delay - $added >= $step - 0.04} {
+      set first [insert_cell $net [list [$first findITerm A]] $master clock_delay]
+      set added [expr {$added + $step}]
+      incr ::delay_cells
+    }
+  }
+  incr ::delay_cells
+  return $added
+}
+
+proc balance {net target added least} {
+  set need [net_need $net $target]
+  if {$need ne "" && $need - $added >= $least} {
+    set loads [loads_of $net]
+    set added [expr {$added + [add_delay $net $loads [expr {$need - $added}]]}]
+    set net [[lindex $loads 0] getNet]
+  }
+  set early {}
+  set need ""
+  foreach load [loads_of $net] {
+    if {[is_register_clock $load]} {
+      set extra [load_need $load $target]
+      if {$extra ne "" && $extra - $added >= $least} {
+        lappend early $load
+        set need [expr {$need eq "" ? $extra : min($need, $extra)}]
+      }
+    } else {
+      set output [clock_output $load]
+      if {$output eq "" || $output eq "NULL"} {
+        continue
+      }
+      set extra [net_need $output $target]
+      if {[[[$load getInst] getMaster] getName] eq "sg13g2_slgcp_1" && $extra ne "" && $extra - $added >= $least} {
+        balance $output $target [expr {$added + [add_delay $net [list $load] [expr {$extra - $added}]]}] $least
+      } else {
+        balance $output $target $added $least
+      }
+    }
+  }
+  if {[llength $early] > 0} {
+    add_delay $net $early [expr {$need - $added}]
+  }
+}
+
+set delay_cells 0
+foreach clock_name {core_clk afe_clk} {
+  set root [[$block findBTerm $clock_name] getNet]
+  set sinks [clock_sinks $root]
+  lassign [time_sinks $sinks] earliest latest
+  puts [format "%s: %d registers, latency %.3f to %.3f ns" $clock_name [llength $sinks] $earliest $latest]
+  foreach least {0.3 0.15 0.1} {
+    balance $root $latest 0 $least
+    lassign [time_sinks $sinks] earliest latest
+    puts [format "%s: latency %.3f to %.3f ns after a pass, %d delay cells in all" $clock_name $earliest $latest $delay_cells]
+  }
+}
+
+# MACRO CLOCK OFFSET
+# Every macro clock pin must lead the earliest core_clk register by at least 1.1 ns at the
+# slow corner (about half as much at the fast corner), and 1.5 ns leaves a margin for repair.
+# Where one does not, delay cells go ahead of the root gates and the ungated buffer, the
+# registers' side of the entry, one at a time.
+proc macro_latest {} {
+  set latest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin {A_CLK A_BIST_CLK} {
+        set latest [expr {max($latest, [pin_latency [$inst findITerm $pin]])}]
+      }
+    }
+  }
+  return $latest
+}
+
+set least_lead 1.5
+set core_sinks [clock_sinks $port_net]
+set register_side [list [$gate_buffer findITerm A] [$register_buffer findITerm A]]
+set side_net $port_net
+while 1 {
+  lassign [time_sinks $core_sinks] earliest latest
+  set lead [expr {$earliest - [macro_latest]}]
+  puts [format "core_clk: registers %.3f to %.3f ns, macro clock pins lead by %.3f ns" $earliest $latest $lead]
+  if {$lead >= $least_lead} {
+    break
+  }
+  set cell [insert_cell $side_net $register_side sg13g2_dlygate4sd1_1 clock_delay $entry_place]
+  set side_net [[$cell findITerm X] getNet]
+}
+puts "clock tree balanced: [expr {[clock seconds] - $start}] s"
+detailed_placement
+
+# TIMING REPAIR
+# Port delays count from the mean register latency once the tree is built, so the
+# constraints are read again.
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s corner: worst setup slack %.3f ns, total %.3f ns, worst hold slack %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_slack "clock tree"
+
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100 -max_passes 5
+
+# Setup repair can string long chains of rebuffer cells on a side path, which then fail
+# themselves. The chains are removed and setup repaired again without new buffering.
+set chained {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    set loads [loads_of [[$inst findITerm X] getNet]]
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "rebuffer chains: [llength $chained] cells removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -max_passes 5 -skip_buffering
+}
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "timing repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# REPORTS
+estimate_parasitics -placement
+report_slack "clock tree after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap input_pin fanout} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap input_pin fanout} -digits 3
+puts "clock tree stage: [expr {[clock seconds] - $start}] s"
+
+write_db $build_dir/cts.odb
