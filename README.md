@@ -73,6 +73,10 @@ and `python3 model/make_cases.py` regenerates the bench cases and replays them.
 `make xcheck` (four-state reset check in Icarus), `make power-ratio` and
 `make utilization UTILIZATION_LIMIT=60` are the project's own checks.
 
+From a clean checkout the test command took 38 minutes on the 15-core build machine,
+about 30 of them in the place stage, whose slew and timing repair is the part to
+shorten.
+
 Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, each saving a
 database under `build/rfc/` and rerun when the content of its inputs changes.
 
