@@ -4,13 +4,13 @@ BENCH_THREADS ?= 6
 CONFIG := signoff/rfc.toml
 
 STAMPS := $(BUILD_DIR)/stamps
-OPENROAD := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
+OPENROAD = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
 KLAYOUT := BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE)
 RTL := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
-STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl finish.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl groute.tcl route.tcl finish.tcl)
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place cts route finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,10 +74,24 @@ $(STAMPS)/cts: $(BUILD_DIR)/placed.odb flow/cts.tcl $(FLOW_SHARED) FORCE
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts)
 
+# GLOBAL ROUTE
+groute: $(BUILD_DIR)/groute.odb
+
+$(STAMPS)/groute: $(BUILD_DIR)/cts.odb flow/groute.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/groute.odb: $(STAMPS)/groute
+	$(call openroad_stage,groute)
+
 # ROUTING
+# Repair on global-route parasitics, antennas, fill and detailed routing. The router's result
+# depends on its thread count, so both routing stages always run on ROUTE_THREADS.
+ROUTE_THREADS := 8
 route: $(BUILD_DIR)/routed.odb
 
-$(STAMPS)/route: $(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_SHARED) FORCE
+$(BUILD_DIR)/groute.odb $(BUILD_DIR)/routed.odb: THREADS = $(ROUTE_THREADS)
+
+$(STAMPS)/route: $(BUILD_DIR)/groute.odb flow/route.tcl $(FLOW_SHARED) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD_DIR)/routed.odb: $(STAMPS)/route
@@ -149,7 +163,7 @@ report-clock: $(BUILD_DIR)/cts.odb
 early: $(BUILD_DIR)/placed.odb
 	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.odb -j $(THREADS)
 
-test: bench check-placed check-floorplan early
+test: bench check-placed check-floorplan early scan-shift
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -164,7 +178,19 @@ POWER_DIR ?= build/power-ratio
 UTILIZATION_DB ?= $(BUILD_DIR)/placed.odb
 XCHECK_DIR ?= build/xcheck
 
-.PHONY: power-ratio xcheck utilization
+SCAN_NETLIST ?= $(BUILD_DIR)/placed.v
+SCAN_DIR ?= build/scan-shift
+SCAN_SIMULATOR ?= verilator
+
+.PHONY: power-ratio xcheck utilization scan-shift
+
+# The place and finish stages write their netlists beside their databases.
+$(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.odb ;
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb ;
+
+# Scan shift through every chain of SCAN_NETLIST. SCAN_SIMULATOR=icarus runs it four-state.
+scan-shift: $(SCAN_NETLIST)
+	SCAN_DIR=$(SCAN_DIR) SCAN_SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(THREADS) bash scripts/scan_shift.sh $(SCAN_NETLIST)
 
 power-ratio: $(POWER_PARASITICS)
 	POWER_DIR=$(POWER_DIR) THREADS=$(THREADS) bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_PARASITICS)

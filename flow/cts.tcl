@@ -47,7 +47,7 @@ proc insert_cell {net loads master_name prefix {place ""}} {
   set block [ord::get_db_block]
   set name [new_name $prefix]
   set inst [odb::dbInst_create $block [master $master_name] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -450,7 +450,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack "clock tree"
 
+# The clock gates moved to their registers, which stretched the test-enable nets to them
+# past the transition limit, so slew, capacitance and fanout are repaired first.
 set cells_before [llength [$block getInsts]]
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
 
 # Setup repair can string long chains of rebuffer cells on a side path, which then fail

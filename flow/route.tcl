@@ -1,4 +1,4 @@
-set stage_input cts.odb
+set stage_input groute.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -23,30 +23,52 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# Signals and clocks use Metal2 to Metal5 (setup), with Metal1 for pin access only. Global
-# routing stops with an error on any overflow left after its congestion iterations.
-# Metal3 and Metal5 carry the macro buses out of the arms' shared channels, and their mouths
-# overflowed at the derating that placement uses, so both are derated less here.
+# The global routes of the previous stage give the parasitics. Repair in the session that
+# routed them legalized all 65,000 cells again and again and had not finished in 35
+# minutes; from the saved routes it takes minutes. The layer adjustments are those of
+# the global route stage, for the second global route below.
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal5 0.05
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
-puts "global route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack "global route"
 
 # REPAIR
-# Setup and hold at both corners on global-route parasitics, setup by sizing and pin swaps
-# only, since new buffers at this stage strand long rebuffer chains. Cells that repair adds
-# or resizes are legalized and their nets routed again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5 -skip_buffering
+# Setup and hold at both corners on global-route parasitics. Routes around the macros are
+# far longer than placement estimated, so long wires are buffered first (at most 400 um).
+# Setup repair can string long chains of rebuffer cells on a side path, which then fail
+# themselves, so the chains are removed and setup is repaired again without new buffers.
+# The repaired design is legalized and routed globally again as a whole.
+set cells_before [llength [$block getInsts]]
+repair_design -max_wire_length 400
+puts "repair_design: [expr {[clock seconds] - $start}] s"
+repair_timing -setup -repair_tns 100 -max_passes 5
+set chained {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "rebuffer chains: [llength $chained] cells removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  repair_timing -setup -repair_tns 100 -max_passes 5 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+check_placement -verbose
+puts "repair added [expr {[llength [$block getInsts]] - $cells_before}] cells: [expr {[clock seconds] - $start}] s"
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "repair: [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
@@ -63,15 +85,16 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -drc_report_iter_step 10 -verbose 1
+# The layers are those of the global route (Metal2 to Metal5, Metal1 for pin access). The
+# database is kept before this step so that the step alone can be run again.
+write_db $build_dir/route_global.odb
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 
 # Antennas that the detailed routes still break get diodes and a second detailed route.
 if {[check_antennas -report_file $build_dir/route_antennas.rpt] > 0} {
   repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   check_antennas -report_file $build_dir/route_antennas.rpt
 }
 global_connect

@@ -61,7 +61,8 @@ if {$view eq "sdc"} {
 
 # ABSTRACT
 # Each used layer is blocked over the L, and an OVERLAP outline gives the L itself, so that
-# the notch stays free for the AFE interface block.
+# the notch stays free for the AFE interface block. TopMetal2 belongs to the chip and stays
+# open over the block (only the notch's keep-out is on it).
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/rfc.lef.full
   set die [$block getDieArea]
@@ -88,18 +89,26 @@ if {$view eq "lef"} {
   foreach line [split $text "\n"] {
     if {[string trim $line] eq "OBS"} {
       set obstructions 1
+      set chip_layer 0
       lappend lines $line "    LAYER OVERLAP ;" \
         "     RECT  0 0 [microns [$die xMax]] [microns $notch_y] ;" \
         "     RECT  0 [microns $notch_y] [microns $notch_x] [microns [$die yMax]] ;"
+      continue
+    }
+    if {[string trim $line] eq "END" && $obstructions} {
+      set obstructions 0
+      set chip_layer 0
+    }
+    if {$obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set chip_layer [expr {$layer eq "TopMetal2"}]
+    }
+    if {$obstructions && $chip_layer} {
       continue
     }
     if {$obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
       lappend lines "${indent}RECT  $x0 $y0 $x1 [microns $notch_y] ;" \
         "${indent}RECT  $x0 [microns $notch_y] [microns $notch_x] $y1 ;"
       continue
-    }
-    if {[string trim $line] eq "END"} {
-      set obstructions 0
     }
     lappend lines $line
   }
