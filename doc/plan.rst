@@ -470,11 +470,37 @@ interface sits. We call the quarters LL (lower left), UL (upper left) and LR (lo
 right).
 
 Sizing. The macros take 10 x 150,103 + 2 x 93,181 + 79,720 + 49,488 = 1.817 mm2. The
-cells were estimated at 0.70 mm2 (31,000 cells at about 22 um2). At a starting
-utilization of 53% over the L, the L takes (0.70 + 1.817) / 0.53 = 4.75 mm2, three
-quarters of a square box of side sqrt(4.75 / 0.75) = 2,517 um. The first floorplan
-uses a 2,520 um box, so each quarter is 1,260 um square. The outline is fixed at RTL
-freeze from the synthesized area by the same rule.
+first estimate put the cells at 0.70 mm2 (31,000 cells at about 22 um2), and a starting
+utilization of 53% over the L then gave a box of sqrt((0.70 + 1.817) / 0.53 / 0.75) =
+2,517 um.
+
+Outline at RTL freeze. The synthesized netlist of the frozen RTL (``make synth``) has
+731,985 um2 of standard cells and 1,816,593 um2 of macros, 2,548,578 um2 in all. At
+53% this needs a core L of 4,808,638 um2, three quarters of a square of side
+2,532 um. The core sits 21 sites (10.08 um) in from the left and right edges and three
+rows (11.34 um) in from the top and bottom for the pins, so the box is 2,532 + 2 x 10.08
+= 2,553 um, rounded to whole sites and rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box (width x height)
+     - 2,552.64 x 2,555.28 um
+   * - notch (upper-right quarter) from
+     - (1,276.32, 1,277.64) um to the box's upper-right corner
+   * - area of the L outline
+     - 4,892,032 um2
+   * - area of the core's L
+     - 4,810,319 um2
+   * - cells and macros over the core's L
+     - 53.0%
+   * - cells and macros over the outline's L
+     - 52.1%
+
+The floorplan stage prints these figures (``build/rfc/floorplan.log``: outline,
+synthesized area, box for 53%).
 
 Arms. Five 512x64 macros stack to 5 x 191.34 = 957 um, which leaves about 300 um of the
 quarter's height for channels. Each arm is stacked in pairs whose pin edges face across a
@@ -511,6 +537,31 @@ edge, each onto that rail's nearest TopMetal1 strap. Those points are the supply
 for IR analysis. The limit is a static drop of 2% at 1.25 times full-load power, which is
 1.6% (17.3 mV of the 1.08 V slow-corner supply) at full-load power, shared by nothing
 else since the block is flat.
+
+For the frozen outline the taps land on these TopMetal1 points (um), which the power grid
+stage computes and writes to ``build/rfc/taps.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD
+     - VSS
+   * - 10%
+     - (66.780, 2,044.488)
+     - (28.980, 2,044.488)
+   * - 30%
+     - (66.780, 1,022.904)
+     - (28.980, 1,022.904)
+   * - 50%
+     - (66.780, 13.120)
+     - (28.980, 12.710)
+   * - 70%
+     - (1,049.580, 13.120)
+     - (1,011.780, 12.710)
+   * - 90%
+     - (2,032.380, 13.120)
+     - (2,070.180, 13.120)
 
 Power budget
 ------------

@@ -77,3 +77,14 @@ reason = "scan chains are stitched and the clock gates' test enables connected i
 # POWER
 [power]
 mode = "func"
+# Full load is the bench's full run: three lanes with both components each and a refit every
+# symbol period. The window is its fifth to eighth symbol periods of the AFE stream (8,832
+# samples of 28.306 ns each, counted from the first sample), as in the own power ratios.
+workload = "full"
+from_ns = 1021000
+to_ns = 2020800
+# Five taps per rail from the chip's TopMetal2, each onto the rail's nearest TopMetal1 strap, at
+# 10, 30, 50, 70 and 90% of the path from the top-left corner down the left edge and along the
+# bottom edge. The power grid stage computes them for the box of 2,553 um (build/rfc/taps.txt).
+sources.VDD = [["TopMetal1", 66.780, 2044.488], ["TopMetal1", 66.780, 1022.904], ["TopMetal1", 66.780, 13.120], ["TopMetal1", 1049.580, 13.120], ["TopMetal1", 2032.380, 13.120]]
+sources.VSS = [["TopMetal1", 28.980, 2044.488], ["TopMetal1", 28.980, 1022.904], ["TopMetal1", 28.980, 12.710], ["TopMetal1", 1011.780, 12.710], ["TopMetal1", 2070.180, 13.120]]
