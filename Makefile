@@ -177,6 +177,7 @@ POWER_PARASITICS ?= $(BUILD_DIR)/placed.odb
 POWER_DIR ?= build/power-ratio
 UTILIZATION_DB ?= $(BUILD_DIR)/placed.odb
 XCHECK_DIR ?= build/xcheck
+XCHECK_NETLIST ?=
 
 SCAN_NETLIST ?= $(BUILD_DIR)/placed.v
 SCAN_DIR ?= build/scan-shift
@@ -195,8 +196,9 @@ scan-shift: $(SCAN_NETLIST)
 power-ratio: $(POWER_PARASITICS)
 	POWER_DIR=$(POWER_DIR) THREADS=$(THREADS) bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_PARASITICS)
 
-xcheck:
-	XCHECK_DIR=$(XCHECK_DIR) bash scripts/xcheck.sh
+# Four-state reset check of the RTL, or of XCHECK_NETLIST when it is set.
+xcheck: $(XCHECK_NETLIST)
+	XCHECK_DIR=$(XCHECK_DIR) bash scripts/xcheck.sh $(XCHECK_NETLIST)
 
 # The limit is in percent of the L outline, for example make utilization UTILIZATION_LIMIT=60.
 utilization: $(UTILIZATION_DB)

@@ -10,6 +10,10 @@ module rfc_xcheck_top;
     localparam integer OUTPUT_SAMPLES = 64;
     localparam integer PHASE_LIMIT_CYCLES = 75000;   // two and a half symbol periods
 
+    // In a scanned netlist scan_out shows the last flop of each chain, which can be a data flop
+    // without reset, so the netlist run sets this to 0 and leaves scan_out out of the check.
+    parameter CHECK_SCAN_OUT = 1;
+
     // PORTS
     reg         core_clk = 1'b0;
     reg         afe_clk = 1'b0;
@@ -85,10 +89,11 @@ module rfc_xcheck_top;
     reg  [15:0]    status_word = 16'h0000;
     integer        phase_cycles = 0;
     integer        phase_unknowns = 0;
+    wire [7:0]     scan_out_checked = CHECK_SCAN_OUT ? scan_out : 8'h00;
 
     always @(negedge core_clk) begin
         if (checking) begin
-            if (^{fft_valid, tone_ready, stat_valid, mbist_done, mbist_fail, scan_out} === 1'bx) begin
+            if (^{fft_valid, tone_ready, stat_valid, mbist_done, mbist_fail, scan_out_checked} === 1'bx) begin
                 unknowns = unknowns + 1;
                 if (unknowns <= 10)
                     $display("XCHECK unknown control output after %0s at %0t: fft_valid %b tone_ready %b stat_valid %b mbist_done %b mbist_fail %b scan_out %b",
