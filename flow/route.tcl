@@ -23,14 +23,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The global routes of the previous stage give the parasitics. Repair in the session that
-# routed them legalized all 65,000 cells again and again and had not finished in 35
-# minutes; from the saved routes it takes minutes. The layer adjustments are those of
-# the global route stage, for the second global route below.
+# The global routes of the previous stage give the parasitics. Each net that repair then
+# changes is estimated from its placement: with global-route parasitics, every repeater
+# rerouted the whole grid incrementally, and repair had not finished in 35 minutes (it
+# takes under a minute so). The layer adjustments are those of the global route stage,
+# for the second global route below.
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 estimate_parasitics -global_routing
 report_slack "global route"
+est::set_parasitics_src placement
 
 # REPAIR
 # Setup and hold at both corners on global-route parasitics. Routes around the macros are
