@@ -7,7 +7,7 @@ STAMPS := $(BUILD_DIR)/stamps
 OPENROAD = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
 KLAYOUT := BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE)
 RTL := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
-STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl groute.tcl route.tcl finish.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl groute.tcl route.tcl detail.tcl finish.tcl)
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/constraints/*.sdc)
 
 .PHONY: all synth floorplan pdn place cts groute route finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
@@ -84,18 +84,27 @@ $(BUILD_DIR)/groute.odb: $(STAMPS)/groute
 	$(call openroad_stage,groute)
 
 # ROUTING
-# Repair on global-route parasitics, antennas, fill and detailed routing. The router's result
-# depends on its thread count, so both routing stages always run on ROUTE_THREADS.
+# Repair on global-route parasitics, antennas at global route and fill (route_global.odb),
+# then detailed routing (routed.odb). The router's result depends on its thread count, so
+# the routing stages always run on ROUTE_THREADS and detailed routing on DETAIL_THREADS.
 ROUTE_THREADS := 8
+DETAIL_THREADS := 14
 route: $(BUILD_DIR)/routed.odb
 
-$(BUILD_DIR)/groute.odb $(BUILD_DIR)/routed.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/groute.odb $(BUILD_DIR)/route_global.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD_DIR)/routed.odb: private THREADS = $(DETAIL_THREADS)
 
 $(STAMPS)/route: $(BUILD_DIR)/groute.odb flow/route.tcl $(FLOW_SHARED) FORCE
 	$(call stamp,openroad -version)
 
-$(BUILD_DIR)/routed.odb: $(STAMPS)/route
+$(BUILD_DIR)/route_global.odb: $(STAMPS)/route
 	$(call openroad_stage,route)
+
+$(STAMPS)/detail: $(BUILD_DIR)/route_global.odb flow/detail.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/routed.odb: $(STAMPS)/detail
+	$(call openroad_stage,detail)
 
 # FINISHING
 finish: $(BUILD_DIR)/final.odb

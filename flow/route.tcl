@@ -86,37 +86,5 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# DETAILED ROUTE
-# The layers are those of the global route (Metal2 to Metal5, Metal1 for pin access). The
-# database is kept before this step so that the step alone can be run again.
+# DATABASE
 write_db $build_dir/route_global.odb
-detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-puts "detailed route: [expr {[clock seconds] - $start}] s"
-
-# Antennas that the detailed routes still break get diodes and a second detailed route.
-if {[check_antennas -report_file $build_dir/route_antennas.rpt] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  check_antennas -report_file $build_dir/route_antennas.rpt
-}
-global_connect
-
-# REPORTS
-set violations 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set report [open $build_dir/route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "detailed route violations: $violations"
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
-report_design_area
-puts "routing: [expr {[clock seconds] - $start}] s"
-
-write_db $build_dir/routed.odb
