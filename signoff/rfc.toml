@@ -67,6 +67,12 @@ from = ["core_rst_n", "afe_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset ports bypass the synchronizers and reach the registers' resets directly"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["stat_data[31]"]
+reason = "bit 31 of every status word is 0: the three word kinds are tagged 001, 010 and 011 in bits 31:29 (interface note, Status words)"
+
 # TEST INSERTION
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -80,7 +86,7 @@ mode = "func"
 # Full load is the bench's full run: three lanes with both components each and a refit every
 # symbol period. The window is its fifth to eighth symbol periods of the AFE stream (8,832
 # samples of 28.306 ns each, counted from the first sample), as in the own power ratios.
-workload = "full"
+workload = "test=full"
 from_ns = 1021000
 to_ns = 2020800
 # Five taps per rail from the chip's TopMetal2, each onto the rail's nearest TopMetal1 strap, at
@@ -88,3 +94,9 @@ to_ns = 2020800
 # bottom edge. The power grid stage computes them for the box of 2,553 um (build/rfc/taps.txt).
 sources.VDD = [["TopMetal1", 66.780, 2044.488], ["TopMetal1", 66.780, 1022.904], ["TopMetal1", 66.780, 13.120], ["TopMetal1", 1049.580, 13.120], ["TopMetal1", 2032.380, 13.120]]
 sources.VSS = [["TopMetal1", 28.980, 2044.488], ["TopMetal1", 28.980, 1022.904], ["TopMetal1", 28.980, 12.710], ["TopMetal1", 1011.780, 12.710], ["TopMetal1", 2070.180, 13.120]]
+
+# DECKS
+# The kit's extra rules are left out, as a release of a block over 10,000 cells leaves them
+# out: with them, a die of this size takes over an hour.
+[decks]
+extra_rules = false
