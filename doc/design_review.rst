@@ -58,7 +58,7 @@ and passes; the state column gives where it stands.
      - high
      - AFE-side symbol counter that runs through a core reset, 17-bit FIFO word with a first-sample flag, realignment by request and acknowledge.
      - Bench runs ``core_reset``, ``afe_reset`` and ``realign``; crossing check in the whole sign-off run.
-     - bench runs pass; crossing check passed on the synthesized and placed netlists, whole run open
+     - closed: bench runs pass; the whole sign-off run's crossing check passed on the routed netlist (run record: First layout of the full design)
    * - R8
      - A core reset ends while the FFT is mid-packet, and the parser takes a tone value as a header, so tone data becomes register writes.
      - high
@@ -70,7 +70,7 @@ and passes; the state column gives where it stands.
      - medium
      - Both tone macros are cleared after every core reset and after BIST, and the model starts from zero.
      - Sign-off gate simulation from random and all-ones starts; four-state Icarus run with no unknown control output after reset.
-     - open: gate simulation needs the whole run; four-state run being written
+     - closed: the whole sign-off run's gate simulation passed every bench run on the synthesized and the routed netlist from three random starts and from all ones (24 items); the four-state Icarus run passes on the RTL and on the routed netlist (run record: First layout of the full design)
    * - R10
      - BIST started in mid-traffic switched the macros' internal clock while functional enables were active, and left the kernel and window tables at the background pattern.
      - medium
@@ -82,19 +82,19 @@ and passes; the state column gives where it stands.
      - high
      - Components are packed two to a lane, with at most one half-used lane. A per-unit power budget from the first synthesis.
      - Power on idle, partial and full-load activity, placed and then routed; bench run ``partial`` with releases that leave components scattered.
-     - open: packing in RTL and model; power not yet measured
+     - open: packing in RTL and model; on the routed netlist idle is 0.470 and partial load 0.635 of full load, the clock tree taking about 5.9 mW of every workload (run record: First layout of the full design)
    * - R12
      - SRAM inputs need about 1.0 ns of hold at the slow corner; a balanced tree misses by about 0.8 ns on some 3,000 macro input pins.
      - medium
      - Every macro clock pin leaves the tree at least 1.1 ns (slow corner) ahead of its registers.
      - Placed and routed timing at both corners, hold on macro pins reported.
-     - open: no clock tree yet
+     - closed for the first layout: every macro clock pin leads the registers around it by at least 1.514 ns at the slow corner with extracted wires (``make report-clock``), and the whole run's hold slack is 0.036 ns at the fast corner; the tree's balancing delay cells cost about 2.5 mW (run record: First layout of the full design)
    * - R13
      - Mirroring arm A about the diagonal rotated arm B by 90 degrees, laying its Metal4 supply stripes along the Metal5 straps and its pins against their preferred direction.
      - medium
      - No macro is rotated. Arm B is stacked like arm A against the right edge of LR.
      - Floorplan check in CI for macro orientation; grid and macro checks of the whole sign-off run.
-     - floorplan check passes on the placed design; whole run open
+     - closed: floorplan check passes on the placed design; the whole sign-off run's grid and macro checks pass on the routed design (run record: First layout of the full design)
    * - S1
      - The floor starts at zero after reset, the clip is a multiple of zero, so the floor stays zero, every noise peak passes the threshold, all slots fill with noise, and idle is never reached. A run of all-zero feedback does the same later.
      - high
