@@ -214,7 +214,7 @@ utilization: $(UTILIZATION_DB)
 	DATABASE=$(UTILIZATION_DB) LIMIT_PCT=$(UTILIZATION_LIMIT) openroad -exit -no_init -threads $(THREADS) scripts/utilization.tcl
 
 # PLACEMENT PICTURE
-# The README's picture until a routed layout exists.
+# A picture of the placed design, for placement experiments.
 $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb
 	echo 'read_db $(BUILD_DIR)/placed.odb; write_def $(BUILD_DIR)/placed.def' | openroad -exit -no_init > $(BUILD_DIR)/placed_def.log 2>&1
 

@@ -93,5 +93,15 @@ Runs
      - not run
      - 2,795,671
 
+   * - first layout (First layout of the full design)
+     - whole sign-off run
+     - -2.322
+     - -117.3
+     - 0.053
+     - 0
+     - 0 (router and the kit's deck)
+     - 3,006,007
+
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
-placements of the full design; Mutants after the first passing bench.
+placements of the full design; Mutants after the first passing bench; First power
+estimate; First layout of the full design.

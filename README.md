@@ -7,33 +7,46 @@ feeds back, and subtracts their reconstruction from each buffered extended symbo
 before the FFT. The block is implemented flat in IHP SG13G2 at 120 MHz, with 14 SRAM
 macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
-![Placed block](doc/images/placement.png)
+![Routed block](doc/images/layout.png)
 
-The placed block from `make place` (picture by `make picture-placed`): the two buffer
-arms of five 512x64 macros against the left and right edges, the tone, kernel and
-window macros in the lower-left quarter, the logic between them, and the AFE
-interface's quarter (upper right) blocked on every layer. No routed layout exists yet.
+The routed block from the first layout run (`make route`, `make finish`, then `make gds`
+and `make picture`; run record: First layout of the full design): the two buffer arms
+of five 512x64 macros against the left and right edges, the tone, kernel and window
+macros in the lower-left quarter, the logic between them, and the AFE interface's
+quarter (upper right) left empty.
 
-**Status: not signed off.** The RTL passes its bench and the flow reaches
-placement; clock tree, routing and the whole sign-off run are open (see Open items).
+**Status: not signed off.** The RTL is frozen (see RTL freeze). The first layout routes
+with no routing violations, passes the kit's DRC deck (without its extra rules), LVS, equivalence and gate
+simulation, and the whole `signoff run` on it fails on timing,
+transitions, antennas, partial parasitics of the output ports, and power and IR drop,
+which could not run; each miss stands in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit 19f42fe (the last change to `rtl/` and
+`design.json`), which is the RTL of the first layout run. From here on an RTL change needs a reason from a report, a review or a failing test, and
+its commit names it. The outline is fixed from the synthesized area at 53% over the L
+(plan, Floorplan): a bounding box of 2,552.64 x 2,555.28 um less its upper-right quarter
+from (1,276.32, 1,277.64) um, an L of 4,892,032 um2. The five TopMetal2 tap points per
+rail are listed in the plan (Power grid).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has their records.
-Nothing here is signed off: the whole `signoff run` has not been made, because the
-design has not been routed yet.
+Nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0; at placement -0.42 ns | placed: worst setup slack -0.009 ns (run J); routed: not yet | `make place` (record: First placements of the full design) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | routed: worst setup slack -2.322 ns (162 endpoints); worst hold slack 0.053 ns | whole `signoff run` (record: First layout of the full design) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
-| latency over one extended symbol | 64 core cycles | 25 | bench run `full`, `make bench` |
+| latency over one extended symbol | 64 core cycles | 26 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | about 3,700 (6 components, K = 31, estimated from the schedule) | not measured in simulation |
-| cells | 62,000 ceiling (planned 31,000) | 42,973 at `LANES` = 3 | `make synth` (record: Lane count from the first synthesis) |
-| idle standard-cell power | 16% of full load | 0.280 (placed netlist, no clock tree; pending) | `make power-ratio` (record: First power estimate) |
-| partial-load standard-cell power | 40% of full load | 0.518 (placed netlist, no clock tree; pending) | `make power-ratio` (record: First power estimate) |
-| static IR drop at full load, five taps a rail | 1.6% | not yet (needs a routed design) | |
+| cells | 62,000 ceiling (planned 31,000) | 42,837 synthesized (signoff's count), 67,415 placed and routed without fill | whole `signoff run`; `make utilization` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.514 ns at the least, extracted | `make report-clock` on the routed design |
+| idle standard-cell power | 16% of full load | 0.470 on the routed netlist (pending) | `make power-ratio` (record: First layout of the full design) |
+| partial-load standard-cell power | 40% of full load | 0.635 on the routed netlist (pending) | `make power-ratio` (record: First layout of the full design) |
+| static IR drop at full load, five taps a rail | 1.6% | not measured: signoff's power and IR checks stop on the port registers' names (pending) | whole `signoff run` |
 | coverage, lines and branches | 90% | 99.1% and 95.7% | `make bench` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (pending) | `make bench` (record: Mutants after the first passing bench) |
 
@@ -63,41 +76,63 @@ The test command, which CI runs through `.ci/run`, is
 
     make -k -j 3 test
 
-It runs `signoff run signoff/rfc.toml --only lock,design,bench,mutants`, the flow
-through global placement with its gate checks (unconstrained endpoints, constraints
-that match nothing, illegal macros, unconnected supplies), the floorplan check, and
-`signoff run signoff/rfc.toml --early build/rfc/placed.odb`.
+It runs `signoff run signoff/rfc.toml --only lock,design,bench,mutants,coverage`, the flow
+through placement with its gate checks (unconstrained endpoints, constraints that match
+nothing, illegal macros, unconnected supplies), the floorplan check,
+`signoff run signoff/rfc.toml --early build/rfc/placed.odb`, and the scan shift check on
+the placed netlist.
 
 The reference model's own tests run with `python3 tests/model/test_model.py` (about 20 s),
 and `python3 model/make_cases.py` regenerates the bench cases and replays them.
-`make xcheck` (four-state reset check in Icarus), `make power-ratio` and
-`make utilization UTILIZATION_LIMIT=60` are the project's own checks.
 
-From a clean checkout the test command took 38 minutes on the 15-core build machine,
-about 30 of them in the place stage, whose slew and timing repair is the part to
-shorten.
+The project's own checks, for what the sign-off command does not measure (each of the
+first four was shown to fail on a bad input; the last is a report):
 
-Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, each saving a
-database under `build/rfc/` and rerun when the content of its inputs changes.
+| target | what it checks |
+|---|---|
+| `make scan-shift SCAN_NETLIST=...` | traces the eight chains in a netlist and shifts zeros, ones and a random pattern through them (Verilator; `SCAN_SIMULATOR=icarus` for four states) |
+| `make xcheck` (`XCHECK_NETLIST=...` for a netlist) | four-state Icarus run: no control output unknown after power-on, core reset, AFE reset and both |
+| `make power-ratio POWER_NETLIST=... POWER_PARASITICS=...` | idle and partial-load standard-cell power as shares of full load, from the bench's three workloads |
+| `make utilization UTILIZATION_DB=... UTILIZATION_LIMIT=...` | cells and macros over the L |
+| `make report-clock` | clock latency and skew at the registers, and each macro clock pin's lead over the registers around it |
+
+From a clean checkout the test command took 35 minutes on the 15-core build machine,
+about 30 of them in the place stage.
+
+Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
+`make groute`, `make route` (repair on global-route parasitics, antennas, fill, then
+detailed routing), `make finish` (database, DEF, netlist and SPEF per corner), each saving
+a database under `build/rfc/` and rerun when the content of its inputs changes. Then
+`make gds` streams the GDS with KLayout, `make views` writes the hand-off views (LEF with
+the L outline, Liberty per corner each in its own session, SDC by mode) and
+`make picture` the layout picture. The routing stages run on 8 threads and detailed
+routing on 14, whatever THREADS says, so that their results repeat.
 
 ## Open items
 
-Each miss of a limit stands in `signoff/pending` with its figure.
+Each miss of a limit stands in `signoff/pending` with its figure; the run record First
+layout of the full design has the details.
 
-- The design is not routed, so the whole `signoff run` (timing with parasitics at both
-  corners, power, IR drop, DRC, LVS, equivalence, gate simulation) has not been made.
-  Clock-tree and routing scripts are being brought up; global routing of the placed
-  design still overflows (209 at the mouths of arm B's channels).
-- Power: idle is 0.280 and partial load 0.518 of full-load standard-cell power on the
-  placed netlist (limits 0.16 and 0.40). The sample stream's own logic (buffer control,
-  window and subtract pipeline, AFE capture) is a floor of about 3.1 mW against 2.7 mW
-  a lane; it needs finer gating.
+- Timing: the routed design misses setup by 2.322 ns at the slow corner (162 endpoints),
+  on the tone model's read data into the refit's complex multiply and on long routes
+  around the macros; scan_out[6] misses its output budget in mode func by 0.858 ns. Hold
+  is met at both corners.
+- Transitions and capacitance: 549 pins over at the slow corner, most around the tone
+  model's two macros, whose shared pin channel the placer filled with logic. Soft
+  blockages over that channel, or a wider one, come next.
+- Antennas: 45 nets over the ratio after detailed routing; diodes need room that the fill
+  cells took, so the repair is to be a stage on the routed database.
+- Output registers carry their port's name (stat_data[8] and so on), so 35 nets lose
+  their parasitics in signoff's SPEF, and signoff's power and IR checks stop. The
+  registers are to be renamed in synthesis; until then IR drop is not measured.
+- Power: idle 0.470 and partial load 0.635 of full load on the routed netlist (limits
+  0.16 and 0.40). The clock tree takes about 5.9 mW of every workload, 2.5 mW of it in
+  1,235 delay cells that balance the separately built trees; the tree has to be balanced
+  as it is built. The sample stream's own logic still needs finer gating.
+- Utilization over the L is 61.45% after routing, above the 60% that the own check was
+  given; the design routed with no violations at that density.
 - Mutants: 23 of 30 caught (bar 26); the ten survivors change no port output in any run
   that the specification allows.
-- Placement is within its target (-0.009 ns against -0.42 ns) but not yet positive:
-  the refit's complex-multiply first stage is logic-bound, and placement results move
-  by half a nanosecond between netlists a few cells apart (runs H to J). The place
-  stage takes about 30 minutes.
 - The refit's worst-case cycle count is estimated from its schedule, not measured.
 - The model shows these weaknesses of the method: with feedback three symbols old,
   strong carriers off the eighth-tone grid can leave short-lived spurious components
