@@ -129,6 +129,11 @@ and macros without fill (47% of the box).
 
 The least macro clock lead is 1.514 ns at the slow corner (R12 asks for 1.1 ns).
 
+Hand-off views: ``make views`` (174 s on 2 threads) wrote the LEF (a block of 2,552.64 by
+2,555.28 um whose OVERLAP layer gives the L), a Liberty model for each of the slow and fast
+corners, each in an OpenROAD session of its own (130 pins, 190 timing arcs), and the SDC of
+modes ``func`` and ``shift``. They were not read back by any tool here.
+
 Own checks on the routed design
 -------------------------------
 
