@@ -9,6 +9,16 @@ stage on 8, the detail stage on 14. Timing figures are at the slow corner (1.08 
 for setup and the fast corner (1.32 V, -40 C) for hold, mode ``func`` with the scan
 controls left free, as the flow repairs them.
 
+RTL freeze
+----------
+
+The RTL is frozen with this run: it stands as at commit 19f42fe, the last change to the
+RTL files and design.json, which is the RTL that this layout was made from. Later RTL
+changes need a reason from a report, a review or a failing test. The outline is fixed
+from that RTL's synthesized area at 53% over the L (plan, Floorplan): a box of
+2,552.64 x 2,555.28 um less its upper-right quarter from (1,276.32, 1,277.64) um, an L
+of 4,892,032 um2, with the taps of the plan's Power grid section.
+
 Clock tree
 ----------
 

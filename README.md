@@ -24,8 +24,8 @@ which could not run; each miss stands in `signoff/pending`.
 ## RTL freeze
 
 The RTL is frozen as it stands since commit 19f42fe (the last change to `rtl/` and
-`design.json`), which is the RTL of the first layout run. From here on an RTL change needs a reason from a report, a review or a failing test, and
-its commit names it. The outline is fixed from the synthesized area at 53% over the L
+`design.json`), which is the RTL of the first layout run. From here on an RTL change
+needs a reason from a report, a review or a failing test, and its commit names it. The outline is fixed from the synthesized area at 53% over the L
 (plan, Floorplan): a bounding box of 2,552.64 x 2,555.28 um less its upper-right quarter
 from (1,276.32, 1,277.64) um, an L of 4,892,032 um2. The five TopMetal2 tap points per
 rail are listed in the plan (Power grid).
@@ -60,6 +60,7 @@ Nothing here is signed off.
 | `tb/` | self-checking testbench (Verilator) |
 | `tests/cases/` | generated stimulus and expected outputs of the twelve bench runs |
 | `tests/model/` | tests of the reference model's loop |
+| `tests/scan/`, `tests/xcheck/`, `tests/power/` | harnesses of the scan shift, four-state reset and power ratio checks |
 | `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/constraints/` holds the SDC by mode |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration; `rfc.limits.toml` holds the specification's limits |
