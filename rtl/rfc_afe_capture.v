@@ -83,8 +83,11 @@ module rfc_afe_capture (
 
     // SYMBOL COUNTER
     // It is reset by the AFE reset alone and keeps counting through a core reset.
+    // A symbol is 69 times 128 samples, so the lower seven bits wrap at its end by themselves and the
+    // upper seven bits load only once in 128 samples.
     reg  [13:0] symbol_count;
     wire        first_sample = realign_pending | (symbol_count == 14'd0);
+    wire        count_carry = (symbol_count[6:0] == 7'h7F);
 
     always @(posedge afe_clk or negedge afe_rst_n) begin
         if (!afe_rst_n) begin
@@ -92,10 +95,11 @@ module rfc_afe_capture (
         end else if (port_valid) begin
             if (first_sample) begin
                 symbol_count <= 14'd1;
-            end else if (symbol_count == LAST_SAMPLE) begin
-                symbol_count <= 14'd0;
             end else begin
-                symbol_count <= symbol_count + 14'd1;
+                symbol_count[6:0] <= symbol_count[6:0] + 7'd1;
+                if (count_carry) begin
+                    symbol_count[13:7] <= (symbol_count == LAST_SAMPLE) ? 7'd0 : symbol_count[13:7] + 7'd1;
+                end
             end
         end
     end

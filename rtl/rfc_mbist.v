@@ -66,6 +66,14 @@ module rfc_mbist (
     // Units keep their clocks from the cycle before the run until the cycle after it
     assign wake = start_ready | active;
 
+    // RUN FLAGS
+    // The flags load only around a request or a run, as one gated group. Their next values are written
+    // as logic, since a hold in each would give each flop an enable of its own.
+    wire finish = (state == FINISH);
+    wire take_request = request & ~pending & ~active;
+    wire end_run = ~take_request & ~start_ready & finish;
+    wire run_update = request | pending | active | end_pulse | finish;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
@@ -73,20 +81,12 @@ module rfc_mbist (
             end_pulse <= 1'b0;
             done <= 1'b0;
             fail <= 1'b0;
-        end else begin
-            end_pulse <= (state == FINISH);
-            if (request & ~pending & ~active) begin
-                pending <= 1'b1;
-                done <= 1'b0;
-                fail <= 1'b0;
-            end else if (start_ready) begin
-                pending <= 1'b0;
-                active <= 1'b1;
-            end else if (state == FINISH) begin
-                active <= 1'b0;
-                done <= 1'b1;
-                fail <= bist_fail;
-            end
+        end else if (run_update) begin
+            end_pulse <= finish;
+            pending <= take_request | (pending & ~start_ready);
+            active <= (~take_request & start_ready) | (active & ~take_request & ~start_ready & ~finish);
+            done <= ~take_request & (done | end_run);
+            fail <= ~take_request & ((end_run & bist_fail) | (~end_run & fail));
         end
     end
 

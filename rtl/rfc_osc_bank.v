@@ -14,40 +14,30 @@ module rfc_osc_bank #(
   input  wire [80*SLOTS-1:0] params,            // parameters of that symbol, from the cycle after its accept
   input  wire                sum_symbol_start,  // sample 0 reaches the sum in the next cycle
   output wire [21:0]         sum_word,          // oscillator sum in carry-save form, sum_word + carry_word
-  output wire [21:0]         carry_word         // both in the sixth and seventh cycles after the accept
+  output wire [21:0]         carry_word,        // both in the sixth and seventh cycles after the accept
+  output wire                sum_used           // a lane adds to the sum of this symbol
 );
 
-  // LANE ACTIVITY
+  // LANE ACTIVITY AND PARAMETER LOAD
   // symbol_active follows the symbol whose samples enter the lanes; sum_active follows the symbol at the sum.
+  // Each lane has its own load strobe, which also keeps lanes that the symbol does not use from loading.
+  // These bits load only at a symbol start or to end a strobe, as one gated group. Their next values are
+  // written as logic, since a hold in each would give each flop an enable of its own.
   reg [LANES-1:0] symbol_active;
   reg [LANES-1:0] sum_active;
+  reg [LANES-1:0] lane_load;
   reg [LANES-1:0] lane_enable;
   wire [LANES-1:0] offered_lanes;
+  wire activity_update = accept_first | sum_symbol_start | (lane_load != {LANES{1'b0}});
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_active <= {LANES{1'b0}};
-    end else if (accept_first) begin
-      symbol_active <= offered_lanes;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       sum_active <= {LANES{1'b0}};
-    end else if (sum_symbol_start) begin
-      sum_active <= symbol_active;
-    end
-  end
-
-  // PARAMETER LOAD
-  // Each lane has its own load strobe, which also keeps lanes that the symbol does not use from loading.
-  reg [LANES-1:0] lane_load;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       lane_load <= {LANES{1'b0}};
-    end else begin
+    end else if (activity_update) begin
+      symbol_active <= ({LANES{accept_first}} & offered_lanes) | ({LANES{~accept_first}} & symbol_active);
+      sum_active <= ({LANES{sum_symbol_start}} & symbol_active) | ({LANES{~sum_symbol_start}} & sum_active);
       lane_load <= {LANES{accept_first}} & offered_lanes;
     end
   end
@@ -83,11 +73,13 @@ module rfc_osc_bank #(
         .gated_clk   (lane_clk)
       );
 
+      // The slot select and step reach a lane only while its clock runs, because they would otherwise
+      // keep switching its multiplier inputs and the latches of its register gates.
       rfc_osc_lane u_lane (
         .clk          (lane_clk),
         .rst_n        (rst_n),
-        .second_cycle (second_cycle),
-        .step         (step),
+        .second_cycle (second_cycle & lane_enable[lane]),
+        .step         (step & lane_enable[lane]),
         .load         (lane_load[lane]),
         .even_params  (params[80*(2*lane) +: 80]),
         .odd_params   (params[80*(2*lane+1) +: 80]),
@@ -114,5 +106,6 @@ module rfc_osc_bank #(
 
   assign sum_word = reduced_sum[LANES-1];
   assign carry_word = reduced_carry[LANES-1];
+  assign sum_used = |sum_active;
 
 endmodule

@@ -129,10 +129,8 @@ module rfc_output_path #(
   reg        last_5;
   reg        cancel_2;
   reg        cancel_3;
-  reg [15:0] sample_1;
-  reg [15:0] sample_2;
-  reg [15:0] sample_3;
   reg [21:0] difference_4;
+  reg        plain_4;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,15 +161,49 @@ module rfc_output_path #(
       last_5 <= last_4;
       cancel_2 <= cancel;
       cancel_3 <= cancel_2;
-      sample_1 <= in_data;
-      sample_2 <= sample_1;
-      sample_3 <= sample_2;
     end
   end
+
+  // SAMPLE DELAY
+  // Stages 1 to 3 keep their samples in three registers written in turn, so that a sample is written
+  // once rather than shifted twice. The register whose turn comes next holds the stage 3 sample.
+  reg [2:0]  delay_turn;
+  reg [15:0] delay_0;
+  reg [15:0] delay_1;
+  reg [15:0] delay_2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_turn <= 3'b001;
+    end else if (!second_cycle) begin
+      delay_turn <= {delay_turn[1:0], delay_turn[2]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept & delay_turn[0]) begin
+      delay_0 <= in_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept & delay_turn[1]) begin
+      delay_1 <= in_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (accept & delay_turn[2]) begin
+      delay_2 <= in_data;
+    end
+  end
+
+  wire [15:0] sample_3 = ({16{delay_turn[0]}} & delay_0) | ({16{delay_turn[1]}} & delay_1) | ({16{delay_turn[2]}} & delay_2);
 
   // OSCILLATORS
   wire [21:0] oscillator_sum;
   wire [21:0] oscillator_carry;
+  wire        oscillator_used;
 
   rfc_osc_bank #(
     .LANES (LANES),
@@ -188,17 +220,21 @@ module rfc_output_path #(
     .params           (params),
     .sum_symbol_start (valid_2 & first_2 & ~second_cycle),
     .sum_word         (oscillator_sum),
-    .carry_word       (oscillator_carry)
+    .carry_word       (oscillator_carry),
+    .sum_used         (oscillator_used)
   );
 
   // SUBTRACT
   // x - S is x + ~sum + ~carry + 2; one 1 enters as the free carry bit, the other as the carry input.
+  // With no lane in use the sum is zero and x passes, so the sample is kept out of the subtractor then.
   wire [21:0] sample_extended = {{6{sample_3[15]}}, sample_3};
+  wire        subtract = cancel_3 & oscillator_used;
+  wire [21:0] subtract_input = sample_extended & {22{subtract}};
   wire [21:0] difference_sum;
   wire [21:0] difference_carry;
 
   rfc_carry_save #(.WIDTH(22)) u_subtract (
-    .a     (sample_extended),
+    .a     (subtract_input),
     .b     (~oscillator_sum),
     .c     (~oscillator_carry),
     .sum   (difference_sum),
@@ -207,9 +243,18 @@ module rfc_output_path #(
 
   wire [21:0] difference = difference_sum + {difference_carry[21:1], 1'b1} + 22'd1;
 
+  // Without a subtraction the register holds x itself, so its upper bits keep their value and the
+  // window is told that the sample fits.
   always @(posedge clk) begin
     if (!second_cycle) begin
-      difference_4 <= cancel_3 ? difference : sample_extended;
+      difference_4[15:0] <= subtract ? difference[15:0] : sample_3;
+      plain_4 <= ~subtract;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!second_cycle & subtract) begin
+      difference_4[21:16] <= difference[21:16];
     end
   end
 
@@ -226,6 +271,7 @@ module rfc_output_path #(
     .frame_start    (frame_start),
     .win_len        (win_len),
     .difference     (difference_4),
+    .plain_sample   (plain_4),
     .folded         (folded),
     .window_request (window_request),
     .window_write   (window_write),

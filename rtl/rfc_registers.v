@@ -95,12 +95,6 @@ module rfc_registers #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cancel_bit <= 1'b1;
-            report_bit <= 1'b1;
-            inject_bit <= 1'b0;
-            realign_pulse <= 1'b0;
-            bist_request <= 1'b0;
-            clear_counters <= 1'b0;
             tone_base_value <= 16'd1560;
             frame_start_value <= 16'd640;
             win_len_value <= 16'd0;
@@ -114,14 +108,6 @@ module rfc_registers #(
             refit_start_value <= 16'd16000;
             freq_shift_value <= 16'd7;
         end else begin
-            realign_pulse <= ctrl_write & write_data[2];
-            bist_request <= ctrl_write & write_data[3];
-            clear_counters <= ctrl_write & write_data[4];
-            if (ctrl_write) begin
-                cancel_bit <= write_data[0];
-                report_bit <= write_data[1];
-                inject_bit <= write_data[5];
-            end
             if (write) begin
                 case (address)
                     ADDRESS_TONE_BASE: tone_base_value <= write_data;
@@ -163,20 +149,34 @@ module rfc_registers #(
     assign refit_phase = (refit_start_value > 16'd29000) ? 16'd29000 : refit_start_value;
     assign freq_shift = (freq_shift_value > 16'd15) ? 4'd15 : freq_shift_value[3:0];
 
-    // TABLE FLAGS
-    reg kernel_loaded_bit;
-    reg window_loaded_bit;
+    // CONTROL BITS AND TABLE FLAGS
+    // These flops load together only when a CTRL write, a command pulse or a table event comes, so that
+    // synthesis gates their clock as one group. Their next values are written as logic, since a hold
+    // in each would give each flop an enable of its own.
+    reg  kernel_loaded_bit;
+    reg  window_loaded_bit;
+    wire control_update = ctrl_write | realign_pulse | bist_request | clear_counters
+                        | kernel_loaded_pulse | window_loaded_pulse | tables_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            cancel_bit <= 1'b1;
+            report_bit <= 1'b1;
+            inject_bit <= 1'b0;
+            realign_pulse <= 1'b0;
+            bist_request <= 1'b0;
+            clear_counters <= 1'b0;
             kernel_loaded_bit <= 1'b0;
             window_loaded_bit <= 1'b0;
-        end else if (tables_clear) begin
-            kernel_loaded_bit <= 1'b0;
-            window_loaded_bit <= 1'b0;
-        end else begin
-            kernel_loaded_bit <= kernel_loaded_bit | kernel_loaded_pulse;
-            window_loaded_bit <= window_loaded_bit | window_loaded_pulse;
+        end else if (control_update) begin
+            realign_pulse <= ctrl_write & write_data[2];
+            bist_request <= ctrl_write & write_data[3];
+            clear_counters <= ctrl_write & write_data[4];
+            cancel_bit <= (ctrl_write & write_data[0]) | (~ctrl_write & cancel_bit);
+            report_bit <= (ctrl_write & write_data[1]) | (~ctrl_write & report_bit);
+            inject_bit <= (ctrl_write & write_data[5]) | (~ctrl_write & inject_bit);
+            kernel_loaded_bit <= ~tables_clear & (kernel_loaded_bit | kernel_loaded_pulse);
+            window_loaded_bit <= ~tables_clear & (window_loaded_bit | window_loaded_pulse);
         end
     end
 
@@ -203,7 +203,9 @@ module rfc_registers #(
             overruns <= 16'd0;
             lost_reports <= 16'd0;
         end else begin
-            packet_errors <= packet_errors_next;
+            if (error_increment != 2'd0) begin
+                packet_errors <= packet_errors_next;
+            end
             if (drop_pulse & (drops != 16'hFFFF)) begin
                 drops <= drops + 16'd1;
             end

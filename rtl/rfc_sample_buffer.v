@@ -65,7 +65,6 @@ module rfc_sample_buffer (
     reg         symbol_dropping;
     reg         fill_arm;
     reg  [13:0] sample_index;
-    reg  [47:0] pack;
     reg         draining;
     reg         drain_arm;
     reg         reading;
@@ -196,67 +195,89 @@ module rfc_sample_buffer (
     // SYMBOL CAPTURE
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            symbol_open <= 1'b0;
-            symbol_complete <= 1'b0;
-            symbol_dropping <= 1'b0;
-            fill_arm <= 1'b0;
             sample_index <= 14'd0;
             started_number <= 16'd0;
             symbol_number <= 16'd0;
-            boundary <= 1'b0;
-            store_valid <= 1'b0;
-            store_arm <= 1'b0;
-            drop_pulse <= 1'b0;
         end else begin
-            boundary <= boundary_next;
-            drop_pulse <= drop_symbol;
-            symbol_number <= started_number;
-            started_number <= started_number + {15'd0, start_symbol};
-            if (boundary_next) begin
-                store_valid <= end_full;
-                store_arm <= fill_arm;
+            if (boundary) begin
+                symbol_number <= started_number;
+            end
+            if (start_symbol) begin
+                started_number <= started_number + 16'd1;
             end
 
-            if (bist_active) begin
-                symbol_open <= 1'b0;
-            end else if (start_symbol) begin
-                symbol_open <= 1'b1;
-                symbol_complete <= 1'b0;
-                symbol_dropping <= drop_symbol;
-                fill_arm <= take_b;
-                sample_index <= 14'd1;
-            end else begin
-                if (lost_afe) begin
-                    symbol_dropping <= 1'b1;
-                end
-                if (append_sample) begin
-                    sample_index <= sample_index + 14'd1;
-                end
-                if (complete_symbol) begin
-                    symbol_complete <= 1'b1;
+            // The upper ten bits of the index load only when the lower four wrap
+            if (!bist_active) begin
+                if (start_symbol) begin
+                    sample_index <= 14'd1;
+                end else begin
+                    if (append_sample) begin
+                        sample_index[3:0] <= sample_index[3:0] + 4'd1;
+                    end
+                    if (append_sample & (sample_index[3:0] == 4'hF)) begin
+                        sample_index[13:4] <= sample_index[13:4] + 10'd1;
+                    end
                 end
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (start_symbol | (append_sample & (sample_index[1:0] == 2'd0))) begin
-            pack[15:0] <= sample_data;
-        end else if (append_sample & (sample_index[1:0] == 2'd1)) begin
-            pack[31:16] <= sample_data;
-        end else if (append_sample & (sample_index[1:0] == 2'd2)) begin
-            pack[47:32] <= sample_data;
+    // CAPTURE FLAGS
+    // The flags load only in a cycle with a sample, a BIST run, a lost AFE or a pulse to end, as one
+    // gated group. Their next values are written as logic, since a hold in each would give each flop
+    // an enable of its own.
+    wire capture_update = sample_valid | bist_active | lost_afe | boundary | drop_pulse;
+    wire open_start = ~bist_active & start_symbol;
+    wire open_keep = ~bist_active & ~start_symbol;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_open <= 1'b0;
+            symbol_complete <= 1'b0;
+            symbol_dropping <= 1'b0;
+            fill_arm <= 1'b0;
+            boundary <= 1'b0;
+            store_valid <= 1'b0;
+            store_arm <= 1'b0;
+            drop_pulse <= 1'b0;
+        end else if (capture_update) begin
+            boundary <= boundary_next;
+            drop_pulse <= drop_symbol;
+            store_valid <= (boundary_next & end_full) | (~boundary_next & store_valid);
+            store_arm <= (boundary_next & fill_arm) | (~boundary_next & store_arm);
+            symbol_open <= ~bist_active & (start_symbol | symbol_open);
+            symbol_complete <= (bist_active & symbol_complete) | (open_keep & (symbol_complete | complete_symbol));
+            symbol_dropping <= (bist_active & symbol_dropping) | (open_start & drop_symbol)
+                             | (open_keep & (symbol_dropping | lost_afe));
+            fill_arm <= (open_start & take_b) | (~open_start & fill_arm);
         end
     end
 
     // OUTPUT SEQUENCE
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_word <= 12'd0;
+            current_macro <= 3'd0;
+        end else if (read_now) begin
+            read_word <= read_index;
+            current_macro <= read_index[11:9];
+        end
+    end
+
+    // The sequence flags load only from the start of an output until its last sample has left, as one
+    // gated group. Their next values are written as logic, since a hold in each would give each flop an
+    // enable of its own.
+    wire sequence_update = start_output | draining | reading | read_pipe1 | read_pipe2 | queue_push | out_valid;
+    wire sequence_start = ~bist_active & start_output;
+    wire sequence_step = ~bist_active & ~start_output & load_sample;
+    wire sequence_keep = ~sequence_start & ~sequence_step;
+    wire out_load = ~bist_active & load_stage;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             draining <= 1'b0;
             drain_arm <= 1'b0;
             reading <= 1'b0;
-            read_word <= 12'd0;
-            current_macro <= 3'd0;
             read_pipe1 <= 1'b0;
             read_pipe2 <= 1'b0;
             word_valid <= 1'b0;
@@ -264,46 +285,19 @@ module rfc_sample_buffer (
             first_pending <= 1'b0;
             final_word <= 1'b0;
             queue_push <= 1'b0;
-        end else begin
+            out_valid <= 1'b0;
+        end else if (sequence_update) begin
             queue_push <= start_output;
             read_pipe1 <= read_now;
             read_pipe2 <= read_pipe1;
-
-            if (bist_active) begin
-                draining <= 1'b0;
-                reading <= 1'b0;
-            end else if (start_output) begin
-                draining <= 1'b1;
-                drain_arm <= start_arm;
-                reading <= 1'b1;
-                serial_index <= 2'd0;
-                first_pending <= 1'b1;
-                final_word <= 1'b0;
-            end else begin
-                if (drain_done) begin
-                    draining <= 1'b0;
-                end
-                if (load_sample) begin
-                    serial_index <= serial_index + 2'd1;
-                    first_pending <= 1'b0;
-                    if ((serial_index == 2'd2) & ~more_words) begin
-                        final_word <= 1'b1;
-                    end
-                    if (last_sample) begin
-                        reading <= 1'b0;
-                    end
-                end
-            end
-
-            if (read_now) begin
-                read_word <= read_index;
-                current_macro <= read_index[11:9];
-            end
-            if (read_now) begin
-                word_valid <= 1'b0;
-            end else if (read_pipe2) begin
-                word_valid <= 1'b1;
-            end
+            word_valid <= ~read_now & (read_pipe2 | word_valid);
+            draining <= sequence_start | (~bist_active & ~start_output & draining & ~drain_done);
+            drain_arm <= (sequence_start & start_arm) | (~sequence_start & drain_arm);
+            reading <= sequence_start | (~bist_active & ~start_output & reading & ~(load_sample & last_sample));
+            serial_index <= ({2{sequence_step}} & (serial_index + 2'd1)) | ({2{sequence_keep}} & serial_index);
+            first_pending <= sequence_start | (sequence_keep & first_pending);
+            final_word <= (sequence_step & (serial_index == 2'd2) & ~more_words) | (~sequence_start & final_word);
+            out_valid <= (out_load & load_sample) | (~bist_active & ~load_stage & out_valid);
         end
     end
 
@@ -316,21 +310,15 @@ module rfc_sample_buffer (
     // The stream register is reset so that the output path sees known values from reset
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
             out_data <= 16'd0;
             out_first <= 1'b0;
             out_last <= 1'b0;
             out_arm <= 1'b0;
-        end else if (bist_active) begin
-            out_valid <= 1'b0;
-        end else if (load_stage) begin
-            out_valid <= load_sample;
-            if (load_sample) begin
-                out_data <= current_sample;
-                out_first <= first_pending;
-                out_last <= last_sample;
-                out_arm <= drain_arm;
-            end
+        end else if (out_load & load_sample) begin
+            out_data <= current_sample;
+            out_first <= first_pending;
+            out_last <= last_sample;
+            out_arm <= drain_arm;
         end
     end
 
@@ -365,13 +353,16 @@ module rfc_sample_buffer (
         end
     end
 
+    // The strobes load only around an access; a write flag is never set without its enable.
+    wire macro_update = write_word | read_now | (macro_men_a != 5'd0) | (macro_men_b != 5'd0);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             macro_men_a <= 5'd0;
             macro_men_b <= 5'd0;
             macro_wen_a <= 1'b0;
             macro_wen_b <= 1'b0;
-        end else begin
+        end else if (macro_update) begin
             macro_men_a <= ({5{write_a}} & write_select) | ({5{read_a}} & read_select);
             macro_men_b <= ({5{write_b}} & write_select) | ({5{read_b}} & read_select);
             macro_wen_a <= write_a;
@@ -386,24 +377,43 @@ module rfc_sample_buffer (
         if (write_b | read_b) begin
             macro_addr_b <= write_b ? write_index[8:0] : read_index[8:0];
         end
+    end
+
+    // WORD PACKING
+    // Each sample goes straight into its quarter of the write data. Samples reach the core at least two
+    // cycles apart, so the next word's first sample lands only after the macro has taken the word.
+    always @(posedge clk) begin
+        if (start_symbol | (append_sample & (sample_index[1:0] == 2'd0))) begin
+            macro_wdata[15:0] <= sample_data;
+        end
+        if (append_sample & (sample_index[1:0] == 2'd1)) begin
+            macro_wdata[31:16] <= sample_data;
+        end
+        if (append_sample & (sample_index[1:0] == 2'd2)) begin
+            macro_wdata[47:32] <= sample_data;
+        end
         if (write_word) begin
-            macro_wdata <= {sample_data, pack};
+            macro_wdata[63:48] <= sample_data;
         end
     end
 
     // ARM CLOCKS
+    // An arm is clocked in the cycle of each access and in the cycle after a read, when its wrapper
+    // captures the data and clears its read flag, and all through memory BIST.
     reg  arm_enable_a;
     reg  arm_enable_b;
     wire arm_clk_a;
     wire arm_clk_b;
+    wire read_capture_a = (macro_men_a != 5'd0) & ~macro_wen_a;
+    wire read_capture_b = (macro_men_b != 5'd0) & ~macro_wen_b;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arm_enable_a <= 1'b0;
             arm_enable_b <= 1'b0;
         end else begin
-            arm_enable_a <= (arm_next_a != FREE) | (arm_state_a != FREE) | bist_wake;
-            arm_enable_b <= (arm_next_b != FREE) | (arm_state_b != FREE) | bist_wake;
+            arm_enable_a <= write_a | read_a | read_capture_a | bist_wake;
+            arm_enable_b <= write_b | read_b | read_capture_b | bist_wake;
         end
     end
 
@@ -422,8 +432,12 @@ module rfc_sample_buffer (
     );
 
     // MACROS
-    wire [4:0] fail_a;
-    wire [4:0] fail_b;
+    // The write data reaches only the arm being filled, so that the long data nets of the other arm
+    // keep still. The filling arm changes only with a first sample, after the last word's write.
+    wire [4:0]  fail_a;
+    wire [4:0]  fail_b;
+    wire [63:0] wdata_a = macro_wdata & {64{~fill_arm}};
+    wire [63:0] wdata_b = macro_wdata & {64{fill_arm}};
 
     genvar m;
     generate
@@ -435,7 +449,7 @@ module rfc_sample_buffer (
                 .men          (macro_men_a[m]),
                 .wen          (macro_wen_a),
                 .addr         (macro_addr_a),
-                .wdata        (macro_wdata),
+                .wdata        (wdata_a),
                 .wmask        ({64{1'b1}}),
                 .rdata        (rdata_arm_a[m]),
                 .bist_hold    (bist_hold),
@@ -458,7 +472,7 @@ module rfc_sample_buffer (
                 .men          (macro_men_b[m]),
                 .wen          (macro_wen_b),
                 .addr         (macro_addr_b),
-                .wdata        (macro_wdata),
+                .wdata        (wdata_b),
                 .wmask        ({64{1'b1}}),
                 .rdata        (rdata_arm_b[m]),
                 .bist_hold    (bist_hold),

@@ -59,27 +59,22 @@ module rfc_status_port (
 
     assign response_ready = buffer_ready & offer_response;
 
+    // The four flags load only while a report or a response is about, as one gated group. Their next
+    // values are written as logic, since a hold in each would give each flop an enable of its own.
+    wire load_second = buffer_ready & offer_second;
+    wire flags_update = new_report | report_pending | second_pending | response_valid | lost_report_pulse;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             report_pending <= 1'b0;
             second_pending <= 1'b0;
             report_turn <= 1'b0;
             lost_report_pulse <= 1'b0;
-        end else begin
+        end else if (flags_update) begin
             lost_report_pulse <= new_report & report_pending & ~load_report;
-            if (new_report) begin
-                report_pending <= 1'b1;
-            end else if (load_report) begin
-                report_pending <= 1'b0;
-            end
-            if (load_report) begin
-                second_pending <= 1'b1;
-                report_turn <= 1'b0;
-            end else if (buffer_ready & offer_second) begin
-                second_pending <= 1'b0;
-            end else if (response_ready) begin
-                report_turn <= 1'b1;
-            end
+            report_pending <= new_report | (report_pending & ~load_report);
+            second_pending <= load_report | (second_pending & ~load_second);
+            report_turn <= ~load_report & ((~load_second & response_ready) | report_turn);
         end
     end
 

@@ -19,8 +19,11 @@ module rfc_symbol_timer (
 
     // SYMBOL TIMER
     // The timer stops at its largest value, and a refit starts at most once per symbol.
+    // Its upper twelve bits load only when the lower four wrap, so that they take one clock in sixteen.
     reg [15:0] timer;
     reg        refit_armed;
+    wire       timer_running = (timer != 16'hFFFF);
+    wire       timer_carry = timer_running & (timer[3:0] == 4'hF);
 
     assign refit_start_next = refit_armed & ~symbol_start & ~refit_hold & (timer == refit_phase);
 
@@ -35,8 +38,11 @@ module rfc_symbol_timer (
                 timer <= 16'd0;
                 refit_armed <= 1'b1;
             end else begin
-                if (timer != 16'hFFFF) begin
-                    timer <= timer + 16'd1;
+                if (timer_running) begin
+                    timer[3:0] <= timer[3:0] + 4'd1;
+                end
+                if (timer_carry) begin
+                    timer[15:4] <= timer[15:4] + 12'd1;
                 end
                 if (refit_start_next) begin
                     refit_armed <= 1'b0;

@@ -26,8 +26,9 @@ module rfc_tone_input (
         end
     end
 
+    // The register loads only with a word, so that idle input cycles leave its clock gated
     always @(posedge clk) begin
-        if (tone_ready) begin
+        if (incoming) begin
             port_data <= tone_data;
         end
     end

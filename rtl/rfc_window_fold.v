@@ -9,6 +9,7 @@ module rfc_window_fold (
   input  wire [9:0]  frame_start,
   input  wire [8:0]  win_len,
   input  wire [21:0] difference,       // x - S before saturation, or x, held in the seventh and eighth cycles after the accept
+  input  wire        plain_sample,     // with difference: bits 15:0 hold x and the upper bits are stale
   output wire [15:0] folded,           // output sample, in the ninth cycle after the accept
   // PACKET ACCESS
   input  wire        window_request,
@@ -57,11 +58,15 @@ module rfc_window_fold (
   reg [13:0] count;
   reg        counted;
 
+  // The upper ten bits load only when the lower four wrap or a symbol starts
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 14'd0;
     end else if (sample_accept) begin
-      count <= sample_first ? 14'd0 : count + 14'd1;
+      count[3:0] <= sample_first ? 4'd0 : count[3:0] + 4'd1;
+      if (sample_first | (count[3:0] == 4'hF)) begin
+        count[13:4] <= sample_first ? 10'd0 : count[13:4] + 10'd1;
+      end
     end
   end
 
@@ -82,7 +87,7 @@ module rfc_window_fold (
 
   // SATURATION
   // The corrected sample x' is saturated here, in the cycle where it is stored and folded.
-  wire in_range = (difference[21:15] == 7'h00) | (difference[21:15] == 7'h7f);
+  wire in_range = plain_sample | (difference[21:15] == 7'h00) | (difference[21:15] == 7'h7f);
   wire [15:0] corrected = in_range ? difference[15:0] : (difference[21] ? 16'h8000 : 16'h7fff);
 
   // SAMPLE STAGES
@@ -119,12 +124,28 @@ module rfc_window_fold (
     end
   end
 
+  // An entry index is carried only for prefix and frame-end samples, the only ones that reach the macro.
   always @(posedge clk) begin
     if (!second_cycle) begin
-      index_2 <= offset[7:0];
-      index_3 <= index_2;
-      index_4 <= index_3;
       corrected_5 <= corrected;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!second_cycle & (is_prefix | is_frame_end)) begin
+      index_2 <= offset[7:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!second_cycle & (prefix_2 | frame_end_2)) begin
+      index_3 <= index_2;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!second_cycle & (prefix_3 | frame_end_3)) begin
+      index_4 <= index_3;
     end
   end
 
@@ -173,8 +194,10 @@ module rfc_window_fold (
   // Entry bits 15:0 hold p(i) and bits 31:16 the coefficient c(i), an unsigned Q1.15 value.
   // p(i) - x' is formed for the unsaturated sample and for both limits, and the saturation only selects.
   // The coefficient is encoded into radix-4 digits as it is read, so the next cycle holds only the partial products.
+  // The sample enters the fold arithmetic only for frame-end samples, so that the adders keep still for the others.
+  wire [15:0] fold_input = difference[15:0] & {16{frame_end_4}};
   wire [16:0] stored = {macro_rdata[15], macro_rdata[15:0]};
-  wire [16:0] minus_sample = stored - {difference[15], difference[15:0]};
+  wire [16:0] minus_sample = stored - {fold_input[15], fold_input};
   wire [16:0] minus_maximum = stored - 17'd32767;
   wire [16:0] minus_minimum = stored + 17'd32768;
   // A coefficient written above 32,767 is clipped to it here, where it is used.
@@ -256,7 +279,8 @@ module rfc_window_fold (
   // The sample is added in units of 2^15 before the shift, which gives the same result as adding it after.
   wire [33:0] low_extended = {{7{product_low[26]}}, product_low};
   wire [33:0] high_extended = {product_high, 10'd0};
-  wire [33:0] sample_scaled = {{3{corrected_5[15]}}, corrected_5, 15'd0};
+  wire [15:0] fold_sample = corrected_5 & {16{frame_end_5}};
+  wire [33:0] sample_scaled = {{3{fold_sample[15]}}, fold_sample, 15'd0};
   wire [33:0] total_sum;
   wire [33:0] total_carry;
 
