@@ -61,6 +61,37 @@ yosys clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
 yosys splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
 
+# A flop that drives an output port directly takes the port's name, and a SPEF node such as
+# stat_data[8]:8 (net stat_data[8], node 8) then reads as pin 8 of that flop: extraction of the
+# port nets stays partial and the power analysis stops. Such flops are renamed PORT_reg[BIT].
+proc list_names {selection} {
+    set file [file join $::build_dir select_list.txt]
+    yosys tee -q -o $file select -list $selection
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    file delete $file
+    set names {}
+    foreach line $lines {
+        if {[string match "$::top/*" $line]} {
+            lappend names [string range $line [string length $::top/] end]
+        }
+    }
+    return $names
+}
+set ports [list_names x:*]
+set cells [list_names c:*]
+set renamed 0
+yosys cd $top
+foreach cell $cells {
+    if {[regexp {^([^\[]+)(\[[0-9]+\])?$} $cell -> base bit] && $base in $ports} {
+        yosys rename $cell ${base}_reg$bit
+        incr renamed
+    }
+}
+yosys cd ..
+puts "flops renamed from port names: $renamed"
+
 # FLOPS
 set dont_use {-dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2 -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1}
 yosys dfflibmap -liberty $cell_lib {*}$dont_use
