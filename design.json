@@ -13,6 +13,7 @@
     "rtl/rfc_sine_table.v",
     "rtl/rfc_complex_multiply.v",
     "rtl/rfc_carry_save.v",
+    "rtl/rfc_carry_save_multiply.v",
     "rtl/rfc_out_buffer.v",
     "rtl/rfc_symbol_timer.v",
     "rtl/rfc_sample_buffer.v",

@@ -12,45 +12,65 @@ module rfc_complex_multiply (
 );
 
     // OPERANDS
-    // A 16x16 product with its operand multiplexers does not leave margin in one cycle at the slow
-    // corner, so each product is split on the low and high byte of b and the halves are added in
-    // the second stage.
+    // A 16x16 product with its operand multiplexers and a carry-propagate adder missed the core
+    // clock at the slow corner (first layout: -2.322 ns from the held tone model's read data),
+    // so the first stage keeps each product in carry-save form and the second stage does all
+    // the carry propagation.
     wire signed [15:0] first_b = part ? b_q : b_i;
     wire signed [15:0] second_b = part ? b_i : b_q;
-    wire signed [8:0]  first_b_low = {1'b0, first_b[7:0]};
-    wire signed [7:0]  first_b_high = first_b[15:8];
-    wire signed [8:0]  second_b_low = {1'b0, second_b[7:0]};
-    wire signed [7:0]  second_b_high = second_b[15:8];
+    wire        [32:0] first_sum_next;
+    wire        [32:0] first_carry_next;
+    wire        [32:0] second_sum_next;
+    wire        [32:0] second_carry_next;
+
+    rfc_carry_save_multiply #(
+        .A_WIDTH (16),
+        .B_WIDTH (16),
+        .WIDTH   (33)
+    ) u_first (
+        .a     (a_i),
+        .b     (first_b),
+        .sum   (first_sum_next),
+        .carry (first_carry_next)
+    );
+
+    rfc_carry_save_multiply #(
+        .A_WIDTH (16),
+        .B_WIDTH (16),
+        .WIDTH   (33)
+    ) u_second (
+        .a     (a_q),
+        .b     (second_b),
+        .sum   (second_sum_next),
+        .carry (second_carry_next)
+    );
 
     // STAGE 1
-    reg  signed [24:0] first_low;
-    reg  signed [23:0] first_high;
-    reg  signed [24:0] second_low;
-    reg  signed [23:0] second_high;
-    reg                product_part;
+    reg  [32:0] first_sum;
+    reg  [32:0] first_carry;
+    reg  [32:0] second_sum;
+    reg  [32:0] second_carry;
+    reg         product_part;
 
     always @(posedge clk) begin
         if (enable) begin
-            first_low <= a_i * first_b_low;
-            first_high <= a_i * first_b_high;
-            second_low <= a_q * second_b_low;
-            second_high <= a_q * second_b_high;
+            first_sum <= first_sum_next;
+            first_carry <= first_carry_next;
+            second_sum <= second_sum_next;
+            second_carry <= second_carry_next;
             product_part <= part;
         end
     end
 
     // STAGE 2
-    wire signed [32:0] first_high_shifted = {first_high[23], first_high, 8'd0};
-    wire signed [32:0] first_low_extended = {{8{first_low[24]}}, first_low};
-    wire signed [32:0] second_high_shifted = {second_high[23], second_high, 8'd0};
-    wire signed [32:0] second_low_extended = {{8{second_low[24]}}, second_low};
-
+    // Each product is its sum word plus its carry word modulo 2^33, which holds the sum or
+    // difference of two 16x16 products exactly.
     always @(posedge clk) begin
         if (enable & product_part) begin
-            product_q <= first_high_shifted + first_low_extended + second_high_shifted + second_low_extended;
+            product_q <= first_sum + first_carry + second_sum + second_carry;
         end
         if (enable & ~product_part) begin
-            product_i <= first_high_shifted + first_low_extended - second_high_shifted - second_low_extended;
+            product_i <= first_sum + first_carry - second_sum - second_carry;
         end
     end
 

@@ -258,21 +258,34 @@ module rfc_tone_model (
     end
 
     // SQUARES
-    // One split multiplier squares I in phase 1 and Q in phase 0. Tone values have 15 bits, so the
-    // high part is taken modulo 2^21 and the square modulo 2^29, which holds every square exactly.
+    // One multiplier squares I in phase 1 and Q in phase 0. Tone values have 15 bits, so the
+    // square is taken modulo 2^29, which holds every square exactly. The product is kept in
+    // carry-save form for a cycle, since a split product with its adder missed the core clock
+    // at the slow corner after placement (-0.096 ns, first layout's placement).
     wire signed [14:0] square_operand = phase ? stage_a_i[14:0] : stage_a_q[14:0];
-    wire signed [8:0]  square_operand_low = {1'b0, square_operand[7:0]};
-    wire signed [6:0]  square_operand_high = square_operand[14:8];
-    reg  signed [22:0] square_low;
-    reg  signed [20:0] square_high;
+    wire        [28:0] square_sum_next;
+    wire        [28:0] square_carry_next;
+    reg         [28:0] square_sum;
+    reg         [28:0] square_carry;
     reg         [28:0] square_i;
     reg         [28:0] square_q;
-    wire        [28:0] square_full = {square_high, 8'd0} + {{6{square_low[22]}}, square_low};
+    wire        [28:0] square_full = square_sum + square_carry;
+
+    rfc_carry_save_multiply #(
+        .A_WIDTH (15),
+        .B_WIDTH (15),
+        .WIDTH   (29)
+    ) u_square (
+        .a     (square_operand),
+        .b     (square_operand),
+        .sum   (square_sum_next),
+        .carry (square_carry_next)
+    );
 
     always @(posedge clk) begin
         if (merge_open | pipe_busy) begin
-            square_low <= square_operand * square_operand_low;
-            square_high <= square_operand * square_operand_high;
+            square_sum <= square_sum_next;
+            square_carry <= square_carry_next;
             if (phase) begin
                 square_q <= square_full;
             end else begin
