@@ -241,7 +241,10 @@ puts "clock tree: [expr {[clock seconds] - $start}] s"
 # Each tree is built on its own, so registers behind fewer gate levels or nearer the entry
 # clock early. Delay is added where a whole branch is early, and at the leaves for the rest,
 # until every register of a clock has the latency of the latest (slow corner, late, rising).
-# A gate's delay goes ahead of it, so that its enable keeps as much of the cycle as it can.
+# A gate's delay goes behind it, where it stops with its registers' clock; ahead of it, it
+# runs in every cycle. The first layout put it ahead, and its 1,235 delay cells took 2.5 mW
+# at idle (run record: First layout of the full design). A gate's enable now has that much
+# less of the cycle.
 # A pass works from one timing of all registers, and the next pass times them again and
 # adds what is still missing.
 proc is_register_clock {iterm} {
@@ -371,12 +374,7 @@ proc balance {net target added least} {
       if {$output eq "" || $output eq "NULL"} {
         continue
       }
-      set extra [net_need $output $target]
-      if {[[[$load getInst] getMaster] getName] eq "sg13g2_slgcp_1" && $extra ne "" && $extra - $added >= $least} {
-        balance $output $target [expr {$added + [add_delay $net [list $load] [expr {$extra - $added}]]}] $least
-      } else {
-        balance $output $target $added $least
-      }
+      balance $output $target $added $least
     }
   }
   if {[llength $early] > 0} {

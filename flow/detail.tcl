@@ -11,11 +11,29 @@ puts "detailed route: [expr {[clock seconds] - $start}] s"
 global_connect
 
 # ANTENNAS
-# Diodes placed after detailed routing found no room between the filler cells, and the
-# stage stopped with the routes unsaved. What the detailed routes still break is reported
-# here and repaired by a later stage on the routed database.
+# What the detailed routes still break gets diodes and is routed again, at most three
+# rounds. The filler cells leave no room for the diodes, so they come out first and go
+# back once the antennas are clean or the rounds are spent (in the first layout, diodes
+# placed between the filler cells stopped the stage with DPL-0036).
 set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
 puts "antenna violations after detailed route: $antenna_nets nets"
+set round 0
+if {$antenna_nets > 0} {
+  remove_fillers
+  while {$antenna_nets > 0 && $round < 3} {
+    incr round
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
+    puts "antenna violations after repair round $round: $antenna_nets nets, [expr {[clock seconds] - $start}] s"
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
 
 # REPORTS
 set violations 0

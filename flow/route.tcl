@@ -70,13 +70,32 @@ puts "repair added [expr {[llength [$block getInsts]] - $cells_before}] cells: [
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route after repair"
+
+# A second round on the new global routes: in the first layout the worst setup slack was
+# still -1.843 ns after one round, and extraction took it to -2.322 ns, so setup is
+# repaired with a margin of 0.3 ns for extraction.
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  est::set_parasitics_src placement
+  set cells_before [llength [$block getInsts]]
+  repair_design -max_wire_length 400
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 5 -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  check_placement -verbose
+  puts "second repair added [expr {[llength [$block getInsts]] - $cells_before}] cells: [expr {[clock seconds] - $start}] s"
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_repair2.rpt -verbose
+  estimate_parasitics -global_routing
+  report_slack "global route after the second repair"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pin fanout} -digits 3
 puts "repair: [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
 # Diodes go in before the filler, and their nets are routed again.
 global_route -start_incremental
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_route -end_incremental -congestion_report_file $build_dir/congestion_antenna.rpt
 check_placement -verbose
 
