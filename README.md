@@ -25,7 +25,16 @@ which could not run; each miss stands in `signoff/pending`.
 
 The RTL is frozen as it stands since commit 19f42fe (the last change to `rtl/` and
 `design.json`), which is the RTL of the first layout run. From here on an RTL change
-needs a reason from a report, a review or a failing test, and its commit names it. The outline is fixed from the synthesized area at 53% over the L
+needs a reason from a report, a review or a failing test, and its commit names it.
+
+Changes since the freeze, each with the report that asked for it:
+
+| commit | change | reason |
+|---|---|---|
+| 7d5d0d2 | registers load only when their data changes (23 load enables and gated groups) | own power report on the first layout: idle 0.470 and partial load 0.635 of full load, against 0.16 and 0.40 |
+| eef1115 | the refit's complex multiply and the tone model's square keep their products in carry-save form for a cycle (new unit `rfc_carry_save_multiply`) | sign-off slack on the first layout: setup -2.322 ns into the refit multiply; placement -0.104 ns inside it |
+
+The outline is fixed from the synthesized area at 53% over the L
 (plan, Floorplan): a bounding box of 2,552.64 x 2,555.28 um less its upper-right quarter
 from (1,276.32, 1,277.64) um, an L of 4,892,032 um2. The five TopMetal2 tap points per
 rail are listed in the plan (Power grid).
