@@ -7,10 +7,10 @@ STAMPS := $(BUILD_DIR)/stamps
 OPENROAD = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
 KLAYOUT := BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE)
 RTL := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
-STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl groute.tcl route.tcl detail.tcl finish.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl groute.tcl route.tcl detail.tcl extract.tcl eco.tcl finish.tcl)
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place cts groute route finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
+.PHONY: all synth floorplan pdn place cts groute route eco finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,10 +106,25 @@ $(STAMPS)/detail: $(BUILD_DIR)/route_global.odb flow/detail.tcl $(FLOW_SHARED) F
 $(BUILD_DIR)/routed.odb: $(STAMPS)/detail
 	$(call openroad_stage,detail)
 
+# TIMING ECO
+# The routed database is extracted in a session of its own, and what it still misses is
+# repaired on those parasitics and routed again (eco.odb); with nothing to repair, eco.odb
+# is routed.odb. Detailed routing here runs on DETAIL_THREADS too.
+eco: $(BUILD_DIR)/eco.odb
+
+$(BUILD_DIR)/eco.odb: private THREADS = $(DETAIL_THREADS)
+
+$(STAMPS)/eco: $(BUILD_DIR)/routed.odb flow/extract.tcl flow/eco.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco
+	$(call openroad_stage,extract)
+	$(call openroad_stage,eco)
+
 # FINISHING
 finish: $(BUILD_DIR)/final.odb
 
-$(STAMPS)/finish: $(BUILD_DIR)/routed.odb flow/finish.tcl $(FLOW_SHARED) FORCE
+$(STAMPS)/finish: $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_SHARED) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish

@@ -1,4 +1,4 @@
-set stage_input routed.odb
+set stage_input eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]

@@ -1,0 +1,155 @@
+set stage_input routed.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set start [clock seconds]
+set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# TIMING ECO ON THE ROUTED DATABASE
+# The routed design's parasitics come from flow/extract.tcl, run on routed.odb just before
+# this script (extraction in this session would drop the router's patches from the
+# database that it writes). What the design still misses at the slow corner (setup,
+# transition, capacitance) and the fast corner (hold) is repaired on those parasitics. The
+# repair's new and resized cells are legalized, the wires of each net on a cell that was
+# added, resized or moved are taken out, and those nets are routed again, globally and
+# in detail, with the nets of any router violation left by the detail stage. With nothing
+# to repair the database passes through.
+
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/routed_$corner.spef
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s corner: worst setup slack %.3f ns, total %.3f ns, worst hold slack %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc violations {} {
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+
+report_corners "routed, extracted"
+
+# Nets in the detail stage's last router violations are routed again too.
+set drc_nets {}
+set report [open $build_dir/route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "*srcs:*" $line]} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[lsearch -exact $drc_nets $name] < 0} {
+        lappend drc_nets $name
+      }
+    }
+  }
+}
+close $report
+puts "nets in router violations: [llength $drc_nets] ([join $drc_nets {, }])"
+
+if {[violations] || [llength $drc_nets] > 0} {
+  # Cells as they stand before the repair, by name: master and location.
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  est::set_parasitics_src placement
+  set cells_before [llength [$block getInsts]]
+  # New nets are estimated from their placement, which read short around the macros in the
+  # route stage (transitions of 1.0 to 1.45 ns at tone-model macro pins with a limit of
+  # 0.6 ns after two rounds), so slew and capacitance are repaired with a margin of 20%.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.05
+
+  # New and resized cells are legalized; a neighbour that moves has its nets routed again
+  # below. (With every other cell locked, legalization left resized flops over their
+  # neighbours: DPL-0033.)
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  puts "repair on extracted wires: [llength $changed] new or resized cells, [expr {[llength [$block getInsts]] - $cells_before}] added"
+
+  # Every net on a pin of a new, resized or moved cell loses its wires and is routed again.
+  array set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [lindex $before($name) 1] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        set nets([$net getName]) $net
+      }
+    }
+  }
+  foreach name $drc_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      set nets($name) $net
+    }
+  }
+  foreach {name net} [array get nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets to route again: [array size nets]"
+  # Global routing gives the new nets their guides. It runs on the whole design: incremental
+  # global routing (global_route -start_incremental ahead of the repair) stopped the repair
+  # with GRT-0703 on this database. Nets that keep their wires keep them in detailed routing.
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_eco.rpt
+  detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+  puts "antenna violations after the ECO route: $antenna_nets nets"
+  if {$antenna_nets > 0} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+    puts "antenna violations after a repair round: $antenna_nets nets"
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+  if {![design_is_routed]} {
+    error "design has unrouted nets after the ECO"
+  }
+  set violations 0
+  set report [open $build_dir/eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  puts "detailed route violations after the ECO: $violations"
+  puts "eco stage: [expr {[clock seconds] - $start}] s"
+  write_db $build_dir/eco.odb
+} else {
+  puts "nothing to repair: routed.odb passes through"
+  file copy -force $build_dir/routed.odb $build_dir/eco.odb
+}
