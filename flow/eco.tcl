@@ -59,10 +59,21 @@ close $report
 puts "nets in router violations: [llength $drc_nets] ([join $drc_nets {, }])"
 
 if {[violations] || [llength $drc_nets] > 0} {
-  # Cells as they stand before the repair, by name: master and location.
+  # Cells as they stand before the repair, by name: master and location; and each net's pins.
   array set before {}
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+  }
+  array set pins_before {}
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
   }
 
   remove_fillers
@@ -85,11 +96,50 @@ if {[violations] || [llength $drc_nets] > 0} {
       lappend changed $inst
     }
   }
+  # Port pins on the L's inner edges reach 2 um into the top row of cells, and a cell whose
+  # pin lay under one shorted its own Metal2 access with the port (detail stage: net20080
+  # against afe_data[7], left by 64 router iterations). The row sites under each such port
+  # pin, and half a micron beside it, get fixed fill cells, so that legalization moves the
+  # cells there aside. Supply pins, which cover the straps, are left out.
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round(0.5 * $dbu)}]
+  set fill_master [[ord::get_db] findMaster sg13g2_fill_1]
+  set site_width [$fill_master getWidth]
+  set pin_fills 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x0 [expr {[$box xMin] - $clearance}]
+        set x1 [expr {[$box xMax] + $clearance}]
+        foreach row [$block getRows] {
+          set row_box [$row getBBox]
+          if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]
+              || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+            continue
+          }
+          set origin [$row_box xMin]
+          set first [expr {$origin + (max($x0, $origin) - $origin) / $site_width * $site_width}]
+          for {set x $first} {$x < min($x1, [$row_box xMax])} {incr x $site_width} {
+            set fill [odb::dbInst_create $block $fill_master "eco_pin_fill_$pin_fills"]
+            $fill setOrient [$row getOrient]
+            $fill setLocation $x [$row_box yMin]
+            $fill setPlacementStatus FIRM
+            incr pin_fills
+          }
+        }
+      }
+    }
+  }
+  puts "fixed fill cells under port pins: $pin_fills"
   detailed_placement
   check_placement -verbose
   puts "repair on extracted wires: [llength $changed] new or resized cells, [expr {[llength [$block getInsts]] - $cells_before}] added"
 
-  # Every net on a pin of a new, resized or moved cell loses its wires and is routed again.
+  # Every net on a pin of a new, resized or moved cell, and every net whose pins changed,
+  # loses its wires and is routed again (DRT-0206 otherwise: 17 nets with a pin unvisited).
   array set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -102,6 +152,16 @@ if {[violations] || [llength $drc_nets] > 0} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         set nets([$net getName]) $net
       }
+    }
+  }
+  # Nets whose pins changed without a cell changing: pin swaps, removed buffers.
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+      set nets($name) $net
     }
   }
   foreach name $drc_nets {
