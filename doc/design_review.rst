@@ -82,13 +82,13 @@ and passes; the state column gives where it stands.
      - high
      - Components are packed two to a lane, with at most one half-used lane. A per-unit power budget from the first synthesis.
      - Power on idle, partial and full-load activity, placed and then routed; bench run ``partial`` with releases that leave components scattered.
-     - open: packing in RTL and model; on the routed netlist idle is 0.470 and partial load 0.635 of full load, the clock tree taking about 5.9 mW of every workload (run record: First layout of the full design)
+     - open: packing in RTL and model; on the second routed netlist idle is 0.330 and partial load 0.545 of full load (first: 0.470 and 0.635), the flow's clock tree and repair cells taking 2.68 mW of the 5.81 mW at idle (run record: Second layout of the full design)
    * - R12
      - SRAM inputs need about 1.0 ns of hold at the slow corner; a balanced tree misses by about 0.8 ns on some 3,000 macro input pins.
      - medium
      - Every macro clock pin leaves the tree at least 1.1 ns (slow corner) ahead of its registers.
      - Placed and routed timing at both corners, hold on macro pins reported.
-     - closed for the first layout: every macro clock pin leads the registers around it by at least 1.514 ns at the slow corner with extracted wires (``make report-clock``), and the whole run's hold slack is 0.036 ns at the fast corner; the tree's balancing delay cells cost about 2.5 mW (run record: First layout of the full design)
+     - closed for both layouts: every macro clock pin leads the registers around it by at least 1.514 ns (first layout) and 1.625 ns (second) at the slow corner with extracted wires (``make report-clock``), and hold is met at the fast corner in each whole run (run records: First layout of the full design; Second layout of the full design)
    * - R13
      - Mirroring arm A about the diagonal rotated arm B by 90 degrees, laying its Metal4 supply stripes along the Metal5 straps and its pins against their preferred direction.
      - medium
