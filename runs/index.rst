@@ -101,7 +101,15 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 3,006,007
+   * - second layout (Second layout of the full design)
+     - whole sign-off run
+     - -0.525
+     - -1.513
+     - 0.047
+     - 0
+     - 0 (router and the kit's deck)
+     - 3,007,150
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
-estimate; First layout of the full design.
+estimate; First layout of the full design; Second layout of the full design.

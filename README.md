@@ -9,17 +9,18 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from the first layout run (`make route`, `make finish`, then `make gds`
-and `make picture`; run record: First layout of the full design): the two buffer arms
-of five 512x64 macros against the left and right edges, the tone, kernel and window
-macros in the lower-left quarter, the logic between them, and the AFE interface's
-quarter (upper right) left empty.
+The routed block from the second layout run (`make views picture`; run record: Second
+layout of the full design): the two buffer arms of five 512x64 macros against the left
+and right edges, the tone, kernel and window macros in the lower-left quarter, the logic
+between them, and the AFE interface's quarter (upper right) left empty.
 
-**Status: not signed off.** The RTL is frozen (see RTL freeze). The first layout routes
-with no routing violations, passes the kit's DRC deck (without its extra rules), LVS, equivalence and gate
-simulation, and the whole `signoff run` on it fails on timing,
-transitions, antennas, partial parasitics of the output ports, and power and IR drop,
-which could not run; each miss stands in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see RTL freeze). The second layout
+(run record: Second layout of the full design) misses setup by 0.525 ns at the slow
+corner on 5 endpoints, leaves 241 pins over the transition limit and 2 nets over the
+antenna ratio, and misses the idle and partial-load power ratios. Its whole `signoff run`
+passed 22 checks, among them DRC (without the kit's extra rules), LVS, equivalence, gate
+simulation, power and IR drop (0.51%), and ended SIGNOFF FAIL. Each miss stands in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -46,16 +47,16 @@ Nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | routed: worst setup slack -2.322 ns (162 endpoints); worst hold slack 0.053 ns | whole `signoff run` (record: First layout of the full design) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | routed: worst setup slack -0.525 ns (5 endpoints, -1.513 ns in all); hold met at both corners (+0.047 ns at the fast corner) | whole `signoff run` (record: Second layout of the full design) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 26 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | about 3,700 (6 components, K = 31, estimated from the schedule) | not measured in simulation |
-| cells | 62,000 ceiling (planned 31,000) | 42,837 synthesized (signoff's count), 67,415 placed and routed without fill | whole `signoff run`; `make utilization` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.514 ns at the least, extracted | `make report-clock` on the routed design |
-| idle standard-cell power | 16% of full load | 0.470 on the routed netlist (pending) | `make power-ratio` (record: First layout of the full design) |
-| partial-load standard-cell power | 40% of full load | 0.635 on the routed netlist (pending) | `make power-ratio` (record: First layout of the full design) |
-| static IR drop at full load, five taps a rail | 1.6% | not measured: signoff's power and IR checks stop on the port registers' names (pending) | whole `signoff run` |
+| cells | 62,000 ceiling (planned 31,000) | 43,663 synthesized (signoff's count), 67,604 placed and routed without fill | whole `signoff run` (record: Second layout of the full design); `make utilization` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.625 ns at the least, extracted | `make report-clock` on the routed design (record: Second layout of the full design) |
+| idle standard-cell power | 16% of full load | 0.330 on the routed netlist (pending) | `make power-ratio` (record: Second layout of the full design) |
+| partial-load standard-cell power | 40% of full load | 0.545 on the routed netlist (pending) | `make power-ratio` (record: Second layout of the full design) |
+| static IR drop at full load, five taps a rail | 1.6% | 0.51% on VDD and 0.36% on VSS at 17.8 mW of full-load power | whole `signoff run` (record: Second layout of the full design) |
 | coverage, lines and branches | 90% | 99.1% and 95.7% | `make bench` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (pending) | `make bench` (record: Mutants after the first passing bench) |
 
@@ -106,40 +107,41 @@ first four was shown to fail on a bad input; the last is a report):
 | `make utilization UTILIZATION_DB=... UTILIZATION_LIMIT=...` | cells and macros over the L |
 | `make report-clock` | clock latency and skew at the registers, and each macro clock pin's lead over the registers around it |
 
-From a clean checkout the test command took 35 minutes on the 15-core build machine,
-about 30 of them in the place stage.
+From a clean checkout `.ci/run` took 31 minutes on the 15-core build machine (at commit
+1c66cdb, with a routing run beside it), most of them in the place stage.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
-`make groute`, `make route` (repair on global-route parasitics, antennas, fill, then
-detailed routing), `make finish` (database, DEF, netlist and SPEF per corner), each saving
+`make groute`, `make route` (repair on global-route parasitics in two rounds, antennas,
+fill, then detailed routing with antenna rounds), `make eco` (extraction of the routed
+database, then repair of what it still misses and routing of the changed nets),
+`make finish` (database, DEF, netlist and SPEF per corner), each saving
 a database under `build/rfc/` and rerun when the content of its inputs changes. Then
 `make gds` streams the GDS with KLayout, `make views` writes the hand-off views (LEF with
 the L outline, Liberty per corner each in its own session, SDC by mode) and
 `make picture` the layout picture. The routing stages run on 8 threads and detailed
-routing on 14, whatever THREADS says, so that their results repeat.
+routing and the ECO on 14, whatever THREADS says, so that their results repeat.
 
 ## Open items
 
-Each miss of a limit stands in `signoff/pending` with its figure; the run record First
+Each miss of a limit stands in `signoff/pending` with its figure; the run record Second
 layout of the full design has the details.
 
-- Timing: the routed design misses setup by 2.322 ns at the slow corner (162 endpoints),
-  on the tone model's read data into the refit's complex multiply and on long routes
-  around the macros; scan_out[6] misses its output budget in mode func by 0.858 ns. Hold
-  is met at both corners.
-- Transitions and capacitance: 549 pins over at the slow corner, most around the tone
-  model's two macros, whose shared pin channel the placer filled with logic. Soft
-  blockages over that channel, or a wider one, come next.
-- Antennas: 45 nets over the ratio after detailed routing; diodes need room that the fill
-  cells took, so the repair is to be a stage on the routed database.
-- Output registers carry their port's name (stat_data[8] and so on), so 35 nets lose
-  their parasitics in signoff's SPEF, and signoff's power and IR checks stop. The
-  registers are to be renamed in synthesis; until then IR drop is not measured.
-- Power: idle 0.470 and partial load 0.635 of full load on the routed netlist (limits
-  0.16 and 0.40). The clock tree takes about 5.9 mW of every workload, 2.5 mW of it in
-  1,235 delay cells that balance the separately built trees; the tree has to be balanced
-  as it is built. The sample stream's own logic still needs finer gating.
-- Utilization over the L is 61.45% after routing, above the 60% that the own check was
+- Timing: the routed design misses setup by 0.525 ns at the slow corner on 5 endpoints,
+  all on the sample buffer's read multiplexer, which joins ten macros from the upper-left
+  arm to the lower-right one into one register; a register stage per arm is the next
+  step, as an RTL change with that report as its reason.
+- Transitions: 241 pins over the limit at the slow corner, most at the tone model's two
+  macros, whose pin edges face one shared channel; repair buffers there are placed from
+  estimates that read short, and the timing ECO's 20% margin did not hold them. The
+  floorplan of those two macros has to change (pins towards open logic).
+- Antennas: 2 nets over the ratio after the timing ECO (208 and 350 against 200); a
+  second repair round in the ECO stage, or diodes at the macro pins, comes next.
+- Port pins on the L's inner edges reach into the top row of cells; the ECO stage puts
+  fixed fill under them, and the floorplan should keep those sites free from the start.
+- Power: idle 0.330 and partial load 0.545 of full load on the routed netlist (limits
+  0.16 and 0.40). The flow's top-level cells, mostly the clock tree and its balancing
+  delay, take 2.68 mW of the 5.81 mW at idle; the tree has to get smaller.
+- Utilization over the L is 61.47% after routing, above the 60% that the own check was
   given; the design routed with no violations at that density.
 - Mutants: 23 of 30 caught (bar 26); the ten survivors change no port output in any run
   that the specification allows.
