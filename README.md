@@ -18,9 +18,11 @@ between them, and the AFE interface's quarter (upper right) left empty.
 (run record: Second layout of the full design) misses setup by 0.525 ns at the slow
 corner on 5 endpoints, leaves 241 pins over the transition limit and 2 nets over the
 antenna ratio, and misses the idle and partial-load power ratios. Its whole `signoff run`
-passed 22 checks, among them DRC (without the kit's extra rules), LVS, equivalence, gate
-simulation, power and IR drop (0.51%), and ended SIGNOFF FAIL. Each miss stands in
-`signoff/pending`.
+passed 22 checks, among them DRC (without the kit's extra rules), LVS, equivalence and
+gate simulation, and ended SIGNOFF FAIL. Power (17.8 mW) and IR drop (0.51%) were
+measured for the first time; they and the parasitics check failed only on pending rows
+left from the first layout, which are now removed, and that run was not repeated. Each
+miss stands in `signoff/pending`.
 
 ## RTL freeze
 
