@@ -117,8 +117,10 @@ Whole sign-off run
 Run: ``signoff run signoff/rfc.toml -j 11 --record`` on ``final.odb`` and ``final.gds``
 (signoff 1.6d), with the power-ratio, scan-shift and four-state runs beside it. Verdict:
 SIGNOFF FAIL, 22 checks passed, in about 48 minutes; power, ir and parasitics failed only
-on their pending rows from the first layout, which are now removed, and the run was not
-repeated after that. The figures went to ``runs/signoff.csv``.
+on their pending rows from the first layout, which are now removed. Run again alone with
+the rows removed (``signoff run signoff/rfc.toml --only parasitics,power,ir -j 4 --out
+/var/cache/rfc-pwr``, 752 s), all three passed: parasitics 3 of 3, power 4 of 4, ir 2 of
+2. The figures of the whole run went to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,8 @@ antenna ratio, and misses the idle and partial-load power ratios. Its whole `sig
 passed 22 checks, among them DRC (without the kit's extra rules), LVS, equivalence and
 gate simulation, and ended SIGNOFF FAIL. Power (17.8 mW) and IR drop (0.51%) were
 measured for the first time; they and the parasitics check failed only on pending rows
-left from the first layout, which are now removed, and that run was not repeated. Each
-miss stands in `signoff/pending`.
+left from the first layout, and with those rows removed all three passed when run
+again alone. Each miss stands in `signoff/pending`.
 
 ## RTL freeze
 
