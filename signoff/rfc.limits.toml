@@ -84,3 +84,9 @@ max = 17664
 [[goal]]
 figure = "bench_latency_over_symbol_cycles"
 max = 64
+
+# Outline frozen with the RTL: bounding box 2,552.64 x 2,555.28 um, upper-right quarter
+# from (1,276.32, 1,277.64) um belonging to the AFE interface block.
+[[goal]]
+figure = "die_area_um2"
+max = 6523000
