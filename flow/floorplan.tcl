@@ -146,9 +146,17 @@ set arm_b_width [lindex [macro_size [lindex [dict get $macros arm_b] 0]] 0]
 set arm_b_x [snap_down [expr {$core_right - $arm_b_width}] $site_width]
 lappend channels {*}[place_stack [dict get $macros arm_b] $arm_b_x $margin_y up MX $shared_channel $back_gap]
 
-# LL: tone pair and kernel along the left edge, below the channel of arm A's lowest macro.
-set stack [concat [dict get $macros tone] [dict get $macros kernel]]
-lappend channels {*}[place_stack $stack $margin_x [expr {$notch_y - $pin_channel}] down R0 $shared_channel $back_gap]
+# LL: tone pair and kernel along the left edge, below the channel of arm A's lowest macro,
+# all with pins down. Each pin edge faces the back of the macro below it across a channel
+# of its own that opens to the logic on the right, because the two tone macros' pins
+# facing one channel left the BIST and address nets there with slow edges.
+set ll_channel [snap_down 150.0 $row_height]
+set edge [expr {$notch_y - $pin_channel}]
+foreach name [concat [dict get $macros tone] [dict get $macros kernel]] {
+  set y [expr {$edge - [slot_height $name]}]
+  place_macro -macro_name $name -location [list $margin_x $y] -orientation R0 -exact
+  set edge [expr {$y - $ll_channel}]
+}
 
 # Window table: LL's right edge, raised above the output pins, pins facing up.
 set output_clearance 150.0
@@ -252,6 +260,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The pins on the notch edges reach into the last row, so no cell is placed under them.
+# Supply ports have no pins yet and are left out.
+set pin_keepout 1.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x_low [expr {double([$box xMin]) / $dbu}]
+    set y_low [expr {double([$box yMin]) / $dbu}]
+    set x_high [expr {double([$box xMax]) / $dbu}]
+    set y_high [expr {double([$box yMax]) / $dbu}]
+    if {$x_high > $margin_x && $x_low < $core_right && $y_high > $margin_y && $y_low < $core_top} {
+      create_blockage -region [list [expr {$x_low - $pin_keepout}] [expr {$y_low - $pin_keepout}] \
+        [expr {$x_high + $pin_keepout}] [expr {$y_high + $pin_keepout}]]
+    }
+  }
+}
+
 # SYNTHESIZED AREA
 # The outline is sized from the synthesized netlist, before scan flops replace the flops.
 # The figure stays in the database for the floorplan check.
@@ -273,13 +301,9 @@ odb::dbDoubleProperty_create $block synthesized_area_um2 [expr {$cell_area + $ma
 # exists. Chains are stitched by location after global placement.
 scan_replace
 
-# Synthesis ties every clock gate's test enable low. The plan drives it from scan_en or
-# test_mode, which keeps gated registers clocked in shift and capture.
-set test_enable_net [odb::dbNet_create $block clock_gate_test_enable]
-set test_enable_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_1] clock_gate_test_enable_or]
-[$test_enable_gate findITerm A] connect [[$block findBTerm scan_en] getNet]
-[$test_enable_gate findITerm B] connect [[$block findBTerm test_mode] getNet]
-[$test_enable_gate findITerm X] connect $test_enable_net
+# Synthesis ties every clock gate's test enable low. The plan drives it from scan_en alone,
+# so that capture with test_mode set still tests the gates' own enables.
+set test_enable_net [[$block findBTerm scan_en] getNet]
 set gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {

@@ -24,7 +24,7 @@ set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set top_signal_layer Metal5
 set top_supply_layer TopMetal1
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk afe_clk}
-set test_enable_ports {scan_en test_mode}
+set test_enable_ports {scan_en}
 
 set failures 0
 proc check {ok message} {
@@ -501,7 +501,9 @@ foreach inst [$block getInsts] {
   incr gates
   set from [source [$inst findITerm SCE]]
   set ports {}
-  if {$from ne "" && ![string match *dbBTerm* $from]} {
+  if {$from ne "" && [string match *dbBTerm* $from]} {
+    lappend ports [$from getName]
+  } elseif {$from ne ""} {
     foreach iterm [[$from getInst] getITerms] {
       if {[$iterm isInputSignal]} {
         set input [source $iterm]
