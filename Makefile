@@ -7,10 +7,10 @@ STAMPS := $(BUILD_DIR)/stamps
 OPENROAD = BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
 KLAYOUT := BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE)
 RTL := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
-STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl place.tcl cts.tcl groute.tcl route.tcl detail.tcl extract.tcl eco.tcl finish.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,synth.tcl floorplan.tcl pdn.tcl gplace.tcl place.tcl cts.tcl groute.tcl route.tcl detail.tcl extract.tcl eco.tcl finish.tcl)
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place cts groute route eco finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
+.PHONY: all synth floorplan pdn gplace place cts groute route eco finish gds views picture report-clock test check-placed check-floorplan early bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -56,10 +56,21 @@ $(STAMPS)/pdn: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SHARED) FORCE
 $(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn
 	$(call openroad_stage,pdn)
 
+# GLOBAL PLACEMENT AND SCAN
+# Global placement and scan stitching by location (gplaced.odb), which CI checks, then
+# repair and legal placement (placed.odb).
+gplace: $(BUILD_DIR)/gplaced.odb
+
+$(STAMPS)/gplace: $(BUILD_DIR)/pdn.odb flow/gplace.tcl $(FLOW_SHARED) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD_DIR)/gplaced.odb: $(STAMPS)/gplace
+	$(call openroad_stage,gplace)
+
 # PLACEMENT
 place: $(BUILD_DIR)/placed.odb
 
-$(STAMPS)/place: $(BUILD_DIR)/pdn.odb flow/place.tcl $(FLOW_SHARED) FORCE
+$(STAMPS)/place: $(BUILD_DIR)/gplaced.odb flow/place.tcl $(FLOW_SHARED) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD_DIR)/placed.odb: $(STAMPS)/place
@@ -170,27 +181,71 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/layout_image.py
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_THREADS)
 
+# The placement checks and the early run take the globally placed database by default, as
+# CI does; CHECK_DB=$(BUILD_DIR)/placed.odb checks the legal placement.
+CHECK_DB ?= $(BUILD_DIR)/gplaced.odb
+
 # Both modes are checked, even when the first one fails.
-check-placed: $(BUILD_DIR)/placed.odb
+check-placed: $(CHECK_DB)
 	@status=0; for mode in func shift; do \
-		BUILD_DIR=$(BUILD_DIR) MODE=$$mode openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl || status=1; \
+		BUILD_DIR=$(BUILD_DIR) DATABASE=$(CHECK_DB) MODE=$$mode openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl || status=1; \
 	done; exit $$status
 
-check-floorplan: $(BUILD_DIR)/placed.odb
-	BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+check-floorplan: $(CHECK_DB)
+	BUILD_DIR=$(BUILD_DIR) PLACED_DB=$(CHECK_DB) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Clock latency and skew at registers and macro clock pins, both clocks and corners.
 report-clock: $(BUILD_DIR)/cts.odb
 	STAGE=$(notdir $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/cts.odb)) \
 		$(OPENROAD) scripts/report_clock.tcl
 
-early: $(BUILD_DIR)/placed.odb
-	signoff run $(CONFIG) --early $(BUILD_DIR)/placed.odb -j $(THREADS)
+early: $(CHECK_DB)
+	signoff run $(CONFIG) --early $(CHECK_DB) -j $(THREADS)
 
 test: bench check-placed check-floorplan early scan-shift
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# SIGN-OFF
+# Builds the flow through GDS and the hand-off views, runs the whole sign-off run and then the
+# project's own checks on the final netlist, each to the end, and fails if any of them fails.
+SIGNOFF_JOBS ?= 11
+SIGNOFF_OUT ?= build/signoff/rfc
+OWN_CHECKS := signoff-scan-shift signoff-xcheck-rtl signoff-xcheck-netlist signoff-power-ratio \
+	signoff-utilization signoff-report-clock
+
+.PHONY: signoff signoff-run $(OWN_CHECKS)
+
+signoff: views picture
+	@status=0; for target in signoff-run $(OWN_CHECKS); do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "== $$target FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+signoff-run:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+signoff-scan-shift: $(BUILD_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v SCAN_DIR=build/scan-shift-final
+
+signoff-xcheck-rtl:
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST= XCHECK_DIR=build/xcheck-rtl
+
+signoff-xcheck-netlist: $(BUILD_DIR)/final.v
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD_DIR)/final.v XCHECK_DIR=build/xcheck-final
+
+signoff-power-ratio: $(BUILD_DIR)/final.v
+	$(MAKE) --no-print-directory power-ratio POWER_NETLIST=$(BUILD_DIR)/final.v \
+		POWER_PARASITICS=$(BUILD_DIR)/final_slow.spef POWER_DIR=build/power-ratio-final
+
+signoff-utilization: $(BUILD_DIR)/final.odb
+	$(MAKE) --no-print-directory utilization UTILIZATION_DB=$(BUILD_DIR)/final.odb UTILIZATION_LIMIT=60
+
+signoff-report-clock: $(BUILD_DIR)/final.odb
+	$(MAKE) --no-print-directory report-clock
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure. The power ratios simulate POWER_NETLIST with
@@ -203,14 +258,16 @@ UTILIZATION_DB ?= $(BUILD_DIR)/placed.odb
 XCHECK_DIR ?= build/xcheck
 XCHECK_NETLIST ?=
 
-SCAN_NETLIST ?= $(BUILD_DIR)/placed.v
+SCAN_NETLIST ?= $(BUILD_DIR)/gplaced.v
 SCAN_DIR ?= build/scan-shift
 SCAN_SIMULATOR ?= verilator
 
 .PHONY: power-ratio xcheck utilization scan-shift
 
-# The place and finish stages write their netlists beside their databases.
+# The placement and finish stages write their netlists beside their databases.
+$(BUILD_DIR)/gplaced.v: $(BUILD_DIR)/gplaced.odb ;
 $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.odb ;
+$(BUILD_DIR)/cts.v: $(BUILD_DIR)/cts.odb ;
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb ;
 
 # Scan shift through every chain of SCAN_NETLIST. SCAN_SIMULATOR=icarus runs it four-state.
@@ -235,3 +292,24 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb
 
 picture-placed: $(BUILD_DIR)/placed.def flow/placement_image.py
 	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) flow/placement_image.py
+
+# HAND-OFF CHECKS
+# The views are read back as the chip reads them: the abstract in OpenROAD, each corner's model
+# in OpenSTA, each mode's constraints alone with the netlist, and a top that holds only the
+# block, timed in each mode at each corner. VIEWS_DAMAGE=NAME first puts one fault from the list
+# in scripts/check_views.sh into copies of the views, and the check must then fail.
+VIEWS_CHECK_DIR ?= $(BUILD_DIR)/check-views
+VIEWS_DAMAGE ?=
+REPORTS_DIR ?= $(BUILD_DIR)/reports
+
+.PHONY: check-views reports
+
+$(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef: $(BUILD_DIR)/final.odb ;
+
+check-views: $(VIEWS) $(BUILD_DIR)/final.v
+	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DAMAGE=$(VIEWS_DAMAGE) THREADS=$(THREADS) bash scripts/check_views.sh $(BUILD_DIR)
+
+# Setup and hold of both modes at both corners, power of the bench's idle, partial and full runs
+# with the activity of each, and static IR drop per rail at full load from the taps.
+reports: $(BUILD_DIR)/final.v $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef
+	REPORTS_DIR=$(REPORTS_DIR) THREADS=$(THREADS) bash scripts/reports.sh $(BUILD_DIR)
