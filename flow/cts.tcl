@@ -488,3 +488,4 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format full_cloc
 puts "clock tree stage: [expr {[clock seconds] - $start}] s"
 
 write_db $build_dir/cts.odb
+write_verilog $build_dir/cts.v

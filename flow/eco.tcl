@@ -96,44 +96,6 @@ if {[violations] || [llength $drc_nets] > 0} {
       lappend changed $inst
     }
   }
-  # Port pins on the L's inner edges reach 2 um into the top row of cells, and a cell whose
-  # pin lay under one shorted its own Metal2 access with the port (detail stage: net20080
-  # against afe_data[7], left by 64 router iterations). The row sites under each such port
-  # pin, and half a micron beside it, get fixed fill cells, so that legalization moves the
-  # cells there aside. Supply pins, which cover the straps, are left out.
-  set dbu [$block getDbUnitsPerMicron]
-  set clearance [expr {round(0.5 * $dbu)}]
-  set fill_master [[ord::get_db] findMaster sg13g2_fill_1]
-  set site_width [$fill_master getWidth]
-  set pin_fills 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x0 [expr {[$box xMin] - $clearance}]
-        set x1 [expr {[$box xMax] + $clearance}]
-        foreach row [$block getRows] {
-          set row_box [$row getBBox]
-          if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]
-              || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
-            continue
-          }
-          set origin [$row_box xMin]
-          set first [expr {$origin + (max($x0, $origin) - $origin) / $site_width * $site_width}]
-          for {set x $first} {$x < min($x1, [$row_box xMax])} {incr x $site_width} {
-            set fill [odb::dbInst_create $block $fill_master "eco_pin_fill_$pin_fills"]
-            $fill setOrient [$row getOrient]
-            $fill setLocation $x [$row_box yMin]
-            $fill setPlacementStatus FIRM
-            incr pin_fills
-          }
-        }
-      }
-    }
-  }
-  puts "fixed fill cells under port pins: $pin_fills"
   detailed_placement
   check_placement -verbose
   puts "repair on extracted wires: [llength $changed] new or resized cells, [expr {[llength [$block getInsts]] - $cells_before}] added"
@@ -184,13 +146,16 @@ if {[violations] || [llength $drc_nets] > 0} {
   detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
   puts "antenna violations after the ECO route: $antenna_nets nets"
-  if {$antenna_nets > 0} {
+  # One round left two nets over the ratio in the second layout, so rounds repeat, up to three.
+  set round 0
+  while {$antenna_nets > 0 && $round < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     detailed_placement
     global_connect
     detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
     set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
-    puts "antenna violations after a repair round: $antenna_nets nets"
+    incr round
+    puts "antenna violations after repair round $round: $antenna_nets nets"
   }
   filler_placement $fill_masters
   global_connect

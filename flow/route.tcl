@@ -41,7 +41,7 @@ est::set_parasitics_src placement
 # themselves, so the chains are removed and setup is repaired again without new buffers.
 # The repaired design is legalized and routed globally again as a whole.
 set cells_before [llength [$block getInsts]]
-repair_design -max_wire_length 400
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 repair_timing -setup -repair_tns 100 -max_passes 5
 set chained {}
@@ -77,7 +77,7 @@ report_slack "global route after repair"
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
   est::set_parasitics_src placement
   set cells_before [llength [$block getInsts]]
-  repair_design -max_wire_length 400
+  repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 5 -skip_gate_cloning
   repair_timing -hold -hold_margin 0.1
   detailed_placement

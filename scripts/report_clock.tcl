@@ -141,4 +141,16 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 puts ""
-puts [format "least macro lead at the slow corner: %.3f ns (at least 1.1 ns wanted)" $least_lead]
+# VERDICT
+# The plan places every macro clock pin at least 1.1 ns ahead of the registers around it.
+set lead_wanted 1.1
+if {$least_lead eq ""} {
+  puts "FAIL report_clock: no macro clock lead measured"
+  exit 1
+}
+puts [format "least macro lead at the slow corner: %.3f ns (at least %.1f ns wanted)" $least_lead $lead_wanted]
+if {$least_lead < $lead_wanted} {
+  puts "FAIL report_clock: least macro lead [format %.3f $least_lead] ns"
+  exit 1
+}
+puts "PASS report_clock"
