@@ -143,3 +143,61 @@ and passes; the state column gives where it stands.
      - Both ports run until BIST starts, and BIST starts only between packets, with no status word waiting; no word taken is discarded.
      - Bench ``bist``: five register reads while BIST waits, with ``fft_ready`` following ``tone_ready``; it hangs on the old design.
      - closed: bench ``bist`` passes
+
+Closure changes
+---------------
+
+The arm read register and the load-following clock gates (plan, Sample buffer and output
+and Clock gating) change the architecture, so the changed plan sections were read the
+same way before their RTL was written, by a reviewer who had no part in them and had
+only the requirements and those sections. The arm register held in every case worked
+(output start, steady output, stalls of one to three cycles at each sample of a word,
+the macro change from word 511 to 512, the last word, the arm switch); the faults are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - C1
+     - A window pipeline clocked only while the entering sample is in range keeps the symbol's last sample (F = 640, W = 64) for good, so the arm is never freed; an out-of-range sample through a shorter bypass overtakes the one before it.
+     - high
+     - Each sample carries an in-range flag down the pipeline, stages load their arithmetic behind a flagged sample, and every sample takes the same number of stages.
+     - Bench runs at several frame starts and window lengths; an RTL assertion that samples leave the window in order.
+     - open
+   * - C2
+     - The budget's units summed to 0.95 mW of floor against the 0.9 mW that partial load allows, before the clock tree; gating that helps only idle does not move the binding ratio.
+     - medium
+     - The budget is set per unit at idle, partial and full load and sums to both limits (plan, Power budget).
+     - Power ratios on the routed netlist, by unit and workload.
+     - open
+   * - C3
+     - With the gates' test enable from ``scan_en`` or ``test_mode``, capture forces every gate on, and BIST clocked every wrapper in every cycle, so a stuck gate enable passes both.
+     - medium
+     - Test enable from ``scan_en`` alone; a wrapper register is clocked only after a read of its own macro, BIST reads included.
+     - Floorplan check (every gate's test enable from ``scan_en``); BIST bench runs with a fault in each macro. No ATPG run exists to count the enables as detected.
+     - open
+   * - C4
+     - Read enables decoded from the symbol timer would read the next word early under a stall of ``fft_ready``; one more register in the request path costs a cycle a word (19,872 cycles a symbol).
+     - medium
+     - Reads come from the output word counter on the transfer of sample 2, through exactly one register to the macro; the arm register selects the wrapper that loaded, not the word counter.
+     - Bench run ``backpressure`` (random ``fft_ready``); bench figure of cycles a symbol; RTL assertion that exactly one wrapper of the draining arm loaded before the arm register.
+     - open
+   * - C5
+     - The budget's text gated the packing register only on the cycles that move a word, which would lose samples 0 to 2 of each word.
+     - low
+     - Each 16-bit quarter loads with its own sample, as the RTL already does; the text was corrected.
+     - Every bench run compares each sample.
+     - closed: bench passes
+   * - C6
+     - Partial load assumes both components in one lane; slots 1 and 2 left after slot 0 is freed would take two lanes.
+     - low
+     - None needed: the refit's release rule (plan, Refit) moves the active slot of a half-used lane into the freed slot. The reviewer had not been given that section.
+     - Bench run ``full`` and the partial-load run.
+     - closed: no fault

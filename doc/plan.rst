@@ -93,15 +93,26 @@ The output of a full arm starts as soon as no other arm drains. Its samples leav
 input order, one every two cycles at most. Each passes the subtractor and the window
 fold (below) and enters the two-entry FFT output buffer.
 
+Read data reaches the output in three registers. The wrapper register at the macro pins
+captures the word in the cycle after the macro's read. In the next cycle each arm
+selects its own macro's wrapper register into an arm read register placed beside its own
+stack, and only the draining arm's register loads. The two arm registers join in the
+output sample register near the subtractor, so no path crosses the L within one cycle
+and the select of ten 64-bit words never spans both arms. The next word is requested when
+sample 2 of the present word leaves, as before; with one sample every two cycles the arm
+register holds the new word in the cycle in which its sample 0 is due, and sample 3 of
+the present word is kept aside as before. The first sample of an output is one cycle
+later than without the arm register.
+
 Latency
 ~~~~~~~
 
 The first sample of a symbol waits longest: it is output only after the next symbol's
 first sample has arrived, 8,832 sample periods (30,000 core cycles) after it.
 Add the crossing (two synchronizer stages and the FIFO read, about 4 cycles), the
-packing of the last word and its write (2 cycles), the buffer read and wrapper register
-(2 cycles), the subtractor and window pipeline and the output buffer (about 8 cycles),
-and the first output sample leaves about 30,016 cycles after it arrived, 16 over one
+packing of the last word and its write (2 cycles), the buffer read, wrapper register
+and arm register (3 cycles), the subtractor and window pipeline and the output buffer (about 8 cycles),
+and the first output sample leaves about 30,017 cycles after it arrived, 17 over one
 extended symbol of 30,000 cycles. The limit is 64. Later samples of the symbol wait
 less, because the output runs faster than the input.
 
@@ -410,8 +421,29 @@ fold, each buffer arm's write and read side, packet port, BIST) has a root gate 
 core clock entry, driven by an enable flop beside it, so that the enable path does not
 lose the unit's insertion delay. The enables are decoded from symbol timing one cycle
 ahead. Register groups inside a unit are gated by Yosys ``clockgate``. All gates are
-``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en`` or
-``test_mode``.
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en`` alone, so
+that a capture cycle in ``test_mode`` clocks each group by its own enable and scan tests
+the enables too.
+
+The gates follow the loads, not the units, wherever a group of registers loads in few
+cycles:
+
+- every register bank is clocked only in the cycles in which it loads;
+- the window's multiply pipeline runs only for samples in the prefix and frame-end
+  ranges: each sample carries an in-range flag down the pipeline, each stage's
+  arithmetic registers load only behind a flagged sample, and every sample takes the
+  same number of stages, so that order is kept and the last sample of a symbol drains;
+- the subtractor and the sum tree run only while at least one lane is active, and
+  otherwise the sample passes through unchanged, as it does with ``CTRL.cancel`` clear;
+- each macro's wrapper register is clocked only in the cycle after a read of its own
+  macro, functional or BIST, and each arm read register only in the cycle after one of
+  its arm's wrapper registers loaded, selecting the wrapper that loaded;
+- the packing register loads each 16-bit quarter with its own sample.
+
+A gate costs about as much as a few flops, so a group of fewer than about eight flops
+that loads in most cycles keeps a plain enable. The clock tree for these gates has a
+short ungated trunk, and any balancing delay is one chain ahead of a gate rather than
+many cells behind it at the leaves.
 
 Full scan uses 8 chains: chains 0 to 6 hold ``core_clk`` flops and chain 7
 ``afe_clk`` flops. In ``test_mode`` the reset synchronizers are bypassed by the reset
@@ -458,9 +490,12 @@ slow corner (0.4 ns at the fast one). Every macro clock pin is therefore placed 
 input hold and adds 1.1 ns to the read margin, while the paths into the macro keep
 8.333 - 1.1 - 0.25 = about 7 ns.
 
-Chip enables are decoded from symbol timing, so that a macro is enabled only in the
+Chip enables are decoded from the word counters, so that a macro is enabled only in the
 cycles in which it is accessed: an arm's five macros see one write every four samples
-while filling and one read every four output samples while draining, each to one macro.
+while filling (from the input sample counter) and one read every four output samples
+while draining (from the output word counter, on the transfer of sample 2), each to one
+macro. Each enable passes exactly one register on its way to the macro, since the read
+request has no cycle to spare at one sample every two cycles.
 
 Floorplan
 ---------
@@ -574,42 +609,93 @@ into one lane with a refit every fourth symbol, (F + L) / (F + 3L). Partial load
 40% needs F <= L / 3, and then idle is at most 10%, within its 16%.
 
 The first estimate, from the bench's three workloads simulated on the placed netlist
-(run record: First power estimate), gave L = 2.7 mW and F = 3.1 mW, so idle is 0.28
-and partial load 0.52. The budget per unit that meets both limits is:
+(run record: First power estimate), gave L = 2.7 mW and F = 3.1 mW, so idle was 0.28
+and partial load 0.52. The partial-load ratio binds: one active lane costs about 3.3 mW
+with its branch of the tree, so partial load at most 0.40 leaves the rest of the block
+about 1.8 mW in that workload, and idle then falls well within 0.16.
+
+The budget per unit below sums to both limits. The measured columns are the routed
+netlist of the second layout (run record: Second layout of the full design), in mW at
+the slow corner, where "flow cells" are every cell that the flow inserted (clock tree,
+balancing delay, repair buffers and ties) and "clock gates" the gate cells of the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - measured at placement (mW, idle)
-     - budget (mW, idle)
-   * - lanes, all three, idle
-     - 0.17
-     - 0.2
+     - measured idle
+     - measured partial
+     - measured full
+     - budget idle
+     - budget partial
+     - budget full
+   * - lanes, all three
+     - 0.056
+     - 3.341
+     - 9.666
+     - 0.05
+     - 3.30
+     - 9.60
    * - buffer control and both arms
-     - 0.90
-     - 0.25
+     - 0.956
+     - 0.967
+     - 0.978
+     - 0.30
+     - 0.30
+     - 0.35
    * - output path without lanes (subtract, window, queue)
-     - 0.65
-     - 0.15
+     - 0.860
+     - 0.982
+     - 0.990
+     - 0.25
+     - 0.30
+     - 0.35
    * - AFE capture and FIFO
-     - 0.39
+     - 0.430
+     - 0.429
+     - 0.429
      - 0.15
-   * - refit engine and tone model, idle
-     - 0.17
-     - 0.1
-   * - ports, registers, symbol timer, BIST
-     - 0.59
-     - 0.1
-   * - clock gates and tree
-     - 0.28
-     - not yet known
-   * - floor F
-     - 3.1
-     - about 0.9
+     - 0.15
+     - 0.15
+   * - clock gates
+     - 0.341
+     - 0.339
+     - 0.348
+     - 0.10
+     - 0.12
+     - 0.15
+   * - refit engine, tone model, ports, registers, timer, BIST
+     - 0.481
+     - 0.323
+     - 0.565
+     - 0.15
+     - 0.18
+     - 0.55
+   * - flow cells
+     - 2.680
+     - 3.202
+     - 4.596
+     - 0.60
+     - 0.75
+     - 1.80
+   * - total
+     - 5.804
+     - 9.583
+     - 17.572
+     - 1.60
+     - 5.10
+     - 12.95
+   * - share of full load
+     - 0.330
+     - 0.545
+     - 1
+     - 0.124
+     - 0.394
+     - 1
 
-Meeting it needs the stream units gated far more finely than now: the subtractor and
-sum tree only while a lane is active, the window pipeline only in its prefix and
-frame-end ranges, the arm control's packing and address registers only on the cycles
-that move a word, and the port and register flops only when they change. This is the
-main open item of the design.
+The flow cells take the largest cut: a clock tree whose always-running part is a short
+trunk, leaves sized by load, balancing delay as one chain ahead of a gate rather than
+many cells at its leaves, and insertion near 2 ns. The stream units need the gating of Clock gating above,
+which follows the loads of each register group rather than the unit. Full load is the
+specification's, with every lane's two components and a refit every symbol, and no
+activity or cell is added anywhere to move a ratio.
