@@ -132,6 +132,14 @@ module rfc_output_path #(
   reg [21:0] difference_4;
   reg        plain_4;
 
+  // The stage flags change only around the start and end of a symbol and around a gap in the samples,
+  // so they load only in a first cycle in which one of them changes, as one gated group.
+  wire valid_change = (accept ^ valid_1) | (valid_1 ^ valid_2) | (valid_2 ^ valid_3) | (valid_3 ^ valid_4) | (valid_4 ^ valid_5);
+  wire first_change = (accept & in_first) | first_1 | first_2;
+  wire last_change = (in_last ^ last_1) | (last_1 ^ last_2) | (last_2 ^ last_3) | (last_3 ^ last_4) | (last_4 ^ last_5);
+  wire cancel_change = (cancel ^ cancel_2) | (cancel_2 ^ cancel_3);
+  wire flags_update = ~second_cycle & (valid_change | first_change | last_change | cancel_change);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
@@ -141,7 +149,14 @@ module rfc_output_path #(
       valid_5 <= 1'b0;
       first_1 <= 1'b0;
       first_2 <= 1'b0;
-    end else if (!second_cycle) begin
+      last_1 <= 1'b0;
+      last_2 <= 1'b0;
+      last_3 <= 1'b0;
+      last_4 <= 1'b0;
+      last_5 <= 1'b0;
+      cancel_2 <= 1'b0;
+      cancel_3 <= 1'b0;
+    end else if (flags_update) begin
       valid_1 <= accept;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
@@ -149,11 +164,6 @@ module rfc_output_path #(
       valid_5 <= valid_4;
       first_1 <= accept & in_first;
       first_2 <= first_1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!second_cycle) begin
       last_1 <= in_last;
       last_2 <= last_1;
       last_3 <= last_2;

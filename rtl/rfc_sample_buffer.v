@@ -69,9 +69,9 @@ module rfc_sample_buffer (
     reg         drain_arm;
     reg         reading;
     reg  [11:0] read_word;
-    reg  [2:0]  current_macro;
     reg         read_pipe1;
     reg         read_pipe2;
+    reg         read_pipe3;
     reg         word_valid;
     reg  [1:0]  serial_index;
     reg  [15:0] held_sample;
@@ -113,7 +113,7 @@ module rfc_sample_buffer (
 
     // READ SEQUENCE
     // The read of the next word is requested when sample 2 of the current word is loaded. Sample 3 is
-    // kept aside then, because the wrapper register is overwritten three cycles later.
+    // kept aside then, because the arm read register is overwritten four cycles later.
     wire        load_stage = ~out_valid | out_ready;
     wire        sample_ready = (serial_index == 2'd3) | word_valid;
     wire        load_sample = reading & load_stage & sample_ready;
@@ -126,60 +126,46 @@ module rfc_sample_buffer (
     wire        read_arm = start_output ? start_arm : drain_arm;
     wire [63:0] rdata_arm_a [0:4];
     wire [63:0] rdata_arm_b [0:4];
-    wire [63:0] current_word = drain_arm ? rdata_arm_b[current_macro] : rdata_arm_a[current_macro];
+    reg  [63:0] arm_read_a;
+    reg  [63:0] arm_read_b;
+    wire [63:0] current_word = drain_arm ? arm_read_b : arm_read_a;
     wire [15:0] current_sample = last_of_word ? held_sample : current_word[serial_index*16 +: 16];
 
     // ARM STATES
-    reg [1:0] arm_next_a;
-    reg [1:0] arm_next_b;
+    // The next states are written as logic, in the order of precedence of the events, since a hold
+    // in each would give each flop an enable of its own.
+    wire release_a = release_fill & ~fill_arm;
+    wire release_b = release_fill & fill_arm;
+    wire end_full_a = end_full & ~fill_arm;
+    wire end_full_b = end_full & fill_arm;
+    wire start_a = start_output & ~start_arm;
+    wire start_b = start_output & start_arm;
+    wire done_a = drain_done & ~drain_arm;
+    wire done_b = drain_done & drain_arm;
+    wire to_full_a = ~release_a & end_full_a;
+    wire to_full_b = ~release_b & end_full_b;
+    wire to_drain_a = ~release_a & ~end_full_a & start_a;
+    wire to_drain_b = ~release_b & ~end_full_b & start_b;
+    wire keep_a = ~release_a & ~end_full_a & ~start_a & ~done_a;
+    wire keep_b = ~release_b & ~end_full_b & ~start_b & ~done_b;
+    wire [1:0] event_next_a = ({2{to_full_a}} & FULL) | ({2{to_drain_a}} & DRAINING) | ({2{keep_a}} & arm_state_a);
+    wire [1:0] event_next_b = ({2{to_full_b}} & FULL) | ({2{to_drain_b}} & DRAINING) | ({2{keep_b}} & arm_state_b);
+    wire [1:0] arm_next_a = ({2{take_a}} & FILLING) | ({2{~take_a & ~bist_active}} & event_next_a);
+    wire [1:0] arm_next_b = ({2{take_b}} & FILLING) | ({2{~take_b & ~bist_active}} & event_next_b);
+    wire older_set = end_full & ~full_a & ~full_b;
 
-    always @(*) begin
-        arm_next_a = arm_state_a;
-        if (bist_active) begin
-            arm_next_a = FREE;
-        end else if (release_fill & ~fill_arm) begin
-            arm_next_a = FREE;
-        end else if (end_full & ~fill_arm) begin
-            arm_next_a = FULL;
-        end else if (start_output & ~start_arm) begin
-            arm_next_a = DRAINING;
-        end else if (drain_done & ~drain_arm) begin
-            arm_next_a = FREE;
-        end
-        if (take_a) begin
-            arm_next_a = FILLING;
-        end
-    end
-
-    always @(*) begin
-        arm_next_b = arm_state_b;
-        if (bist_active) begin
-            arm_next_b = FREE;
-        end else if (release_fill & fill_arm) begin
-            arm_next_b = FREE;
-        end else if (end_full & fill_arm) begin
-            arm_next_b = FULL;
-        end else if (start_output & start_arm) begin
-            arm_next_b = DRAINING;
-        end else if (drain_done & drain_arm) begin
-            arm_next_b = FREE;
-        end
-        if (take_b) begin
-            arm_next_b = FILLING;
-        end
-    end
+    // The arm states load only at the events that move them, as one gated group
+    wire arm_update = bist_active | start_symbol | release_fill | end_full | start_output | drain_done;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arm_state_a <= FREE;
             arm_state_b <= FREE;
             older_full_arm <= 1'b0;
-        end else begin
+        end else if (arm_update) begin
             arm_state_a <= arm_next_a;
             arm_state_b <= arm_next_b;
-            if (end_full & ~full_a & ~full_b) begin
-                older_full_arm <= fill_arm;
-            end
+            older_full_arm <= (older_set & fill_arm) | (~older_set & older_full_arm);
         end
     end
 
@@ -257,17 +243,16 @@ module rfc_sample_buffer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= 12'd0;
-            current_macro <= 3'd0;
         end else if (read_now) begin
             read_word <= read_index;
-            current_macro <= read_index[11:9];
         end
     end
 
-    // The sequence flags load only from the start of an output until its last sample has left, as one
-    // gated group. Their next values are written as logic, since a hold in each would give each flop an
-    // enable of its own.
-    wire sequence_update = start_output | draining | reading | read_pipe1 | read_pipe2 | queue_push | out_valid;
+    // The sequence flags load only in a cycle in which one of them can change, as one gated group. Their
+    // next values are written as logic, since a hold in each would give each flop an enable of its own.
+    wire sequence_pipe = read_pipe1 | read_pipe2 | read_pipe3 | queue_push;
+    wire sequence_stop = drain_done | (bist_active & (draining | reading | out_valid));
+    wire sequence_update = start_output | load_sample | (out_valid & out_ready) | sequence_pipe | sequence_stop;
     wire sequence_start = ~bist_active & start_output;
     wire sequence_step = ~bist_active & ~start_output & load_sample;
     wire sequence_keep = ~sequence_start & ~sequence_step;
@@ -280,6 +265,7 @@ module rfc_sample_buffer (
             reading <= 1'b0;
             read_pipe1 <= 1'b0;
             read_pipe2 <= 1'b0;
+            read_pipe3 <= 1'b0;
             word_valid <= 1'b0;
             serial_index <= 2'd0;
             first_pending <= 1'b0;
@@ -290,7 +276,8 @@ module rfc_sample_buffer (
             queue_push <= start_output;
             read_pipe1 <= read_now;
             read_pipe2 <= read_pipe1;
-            word_valid <= ~read_now & (read_pipe2 | word_valid);
+            read_pipe3 <= read_pipe2;
+            word_valid <= ~read_now & (read_pipe3 | word_valid);
             draining <= sequence_start | (~bist_active & ~start_output & draining & ~drain_done);
             drain_arm <= (sequence_start & start_arm) | (~sequence_start & drain_arm);
             reading <= sequence_start | (~bist_active & ~start_output & reading & ~(load_sample & last_sample));
@@ -436,6 +423,8 @@ module rfc_sample_buffer (
     // keep still. The filling arm changes only with a first sample, after the last word's write.
     wire [4:0]  fail_a;
     wire [4:0]  fail_b;
+    wire [4:0]  rdata_load_a;
+    wire [4:0]  rdata_load_b;
     wire [63:0] wdata_a = macro_wdata & {64{~fill_arm}};
     wire [63:0] wdata_b = macro_wdata & {64{fill_arm}};
 
@@ -452,6 +441,7 @@ module rfc_sample_buffer (
                 .wdata        (wdata_a),
                 .wmask        ({64{1'b1}}),
                 .rdata        (rdata_arm_a[m]),
+                .rdata_load   (rdata_load_a[m]),
                 .bist_hold    (bist_hold),
                 .bist_en      (bist_en),
                 .bist_men     (bist_men),
@@ -475,6 +465,7 @@ module rfc_sample_buffer (
                 .wdata        (wdata_b),
                 .wmask        ({64{1'b1}}),
                 .rdata        (rdata_arm_b[m]),
+                .rdata_load   (rdata_load_b[m]),
                 .bist_hold    (bist_hold),
                 .bist_en      (bist_en),
                 .bist_men     (bist_men),
@@ -491,5 +482,55 @@ module rfc_sample_buffer (
     endgenerate
 
     assign bist_fail = |{fail_a, fail_b};
+
+    // ARM READ REGISTERS
+    // Each arm selects the wrapper register that loaded in the previous cycle into its own register
+    // beside its stack, so that one 64-bit word at a time travels from an arm to the output register.
+    reg  [4:0]  loaded_a;
+    reg  [4:0]  loaded_b;
+    wire        arm_load_a = read_pipe3 & ~drain_arm;
+    wire        arm_load_b = read_pipe3 & drain_arm;
+    wire [63:0] selected_a = ({64{loaded_a[0]}} & rdata_arm_a[0]) | ({64{loaded_a[1]}} & rdata_arm_a[1])
+                           | ({64{loaded_a[2]}} & rdata_arm_a[2]) | ({64{loaded_a[3]}} & rdata_arm_a[3])
+                           | ({64{loaded_a[4]}} & rdata_arm_a[4]);
+    wire [63:0] selected_b = ({64{loaded_b[0]}} & rdata_arm_b[0]) | ({64{loaded_b[1]}} & rdata_arm_b[1])
+                           | ({64{loaded_b[2]}} & rdata_arm_b[2]) | ({64{loaded_b[3]}} & rdata_arm_b[3])
+                           | ({64{loaded_b[4]}} & rdata_arm_b[4]);
+
+    always @(posedge arm_clk_a or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded_a <= 5'd0;
+        end else begin
+            loaded_a <= rdata_load_a;
+        end
+    end
+
+    always @(posedge arm_clk_b or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded_b <= 5'd0;
+        end else begin
+            loaded_b <= rdata_load_b;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (arm_load_a) begin
+            arm_read_a <= selected_a;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (arm_load_b) begin
+            arm_read_b <= selected_b;
+        end
+    end
+
+    // Exactly one wrapper of the draining arm loaded in the cycle before its arm register loads
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!arm_load_a || ((loaded_a != 5'd0) && ((loaded_a & (loaded_a - 5'd1)) == 5'd0)));
+            assert (!arm_load_b || ((loaded_b != 5'd0) && ((loaded_b & (loaded_b - 5'd1)) == 5'd0)));
+        end
+    end
 
 endmodule

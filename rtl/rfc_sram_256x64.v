@@ -62,8 +62,12 @@ module rfc_sram_256x64 (
     wire bist_read = macro_bist_men & macro_bist_ren & bist_en;
     reg read_pending;
 
-    always @(posedge clk) begin
-        read_pending <= functional_read | bist_read;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= functional_read | bist_read;
+        end
     end
 
     always @(posedge clk) begin

@@ -9,6 +9,7 @@ module rfc_sram_512x64 (
     input  wire [63:0]   wdata,
     input  wire [63:0]   wmask,
     output reg  [63:0]   rdata,
+    output wire          rdata_load,       // the read register loads at the end of this cycle
     input  wire          bist_hold,
     input  wire          bist_en,
     input  wire          bist_men,
@@ -59,8 +60,14 @@ module rfc_sram_512x64 (
     wire bist_read = macro_bist_men & macro_bist_ren & bist_en;
     reg read_pending;
 
-    always @(posedge clk) begin
-        read_pending <= functional_read | bist_read;
+    assign rdata_load = read_pending;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= functional_read | bist_read;
+        end
     end
 
     always @(posedge clk) begin
