@@ -36,7 +36,7 @@ Changes since the freeze, each with the report that asked for it:
 |---|---|---|
 | 7d5d0d2 | registers load only when their data changes (23 load enables and gated groups) | own power report on the first layout: idle 0.470 and partial load 0.635 of full load, against 0.16 and 0.40 |
 | eef1115 | the refit's complex multiply and the tone model's square keep their products in carry-save form for a cycle (new unit `rfc_carry_save_multiply`) | sign-off slack on the first layout: setup -2.322 ns into the refit multiply; placement -0.104 ns inside it |
-| (this commit) | each buffer arm selects the wrapper register that loaded into an arm read register, and the two arm registers join at the output register; arm states, sequence flags and output-path stage flags load only on their events; wrapper read-enable flops are reset | sign-off slack on the second layout: setup -0.525 ns on 5 endpoints, `u_sample_buffer.current_macro[2]` to `u_sample_buffer.out_data[3]` through the read multiplexer of all ten buffer macros; own power report on the second layout: idle 0.330 and partial load 0.545 of full load |
+| 34e3343 | each buffer arm selects the wrapper register that loaded into an arm read register, and the two arm registers join at the output register; arm states, sequence flags and output-path stage flags load only on their events; wrapper read-enable flops are reset | sign-off slack on the second layout: setup -0.525 ns on 5 endpoints, `u_sample_buffer.current_macro[2]` to `u_sample_buffer.out_data[3]` through the read multiplexer of all ten buffer macros; own power report on the second layout: idle 0.330 and partial load 0.545 of full load |
 
 The outline is fixed from the synthesized area at 53% over the L
 (plan, Floorplan): a bounding box of 2,552.64 x 2,555.28 um less its upper-right quarter
@@ -90,11 +90,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make -k -j 3 test
 
-It runs `signoff run signoff/rfc.toml --only lock,design,bench,mutants,coverage`, the flow
-through placement with its gate checks (unconstrained endpoints, constraints that match
-nothing, illegal macros, unconnected supplies), the floorplan check,
-`signoff run signoff/rfc.toml --early build/rfc/placed.odb`, and the scan shift check on
-the placed netlist.
+It runs `signoff run signoff/rfc.toml --only lock,design,bench,mutants,coverage`, and the
+flow through global placement and scan stitching (`build/rfc/gplaced.odb`) with its gate
+checks (unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), the floorplan check, `signoff run signoff/rfc.toml --early` on that
+database and the scan shift check on its netlist. `make place` and the stages after it
+are left out of CI.
+
+Sign-off is `make signoff`: from a clean checkout it builds synthesis through GDS, the
+hand-off views and the layout picture, runs the whole `signoff run`, and then the own
+checks below on the final netlist (scan shift, the four-state reset check on the RTL and
+on the netlist, both power ratios with extracted wires, utilization over the L at 60%,
+and the clock report with the macro clock lead). It runs each to the end and fails if
+any of them fails or cannot run.
 
 The reference model's own tests run with `python3 tests/model/test_model.py` (about 20 s),
 and `python3 model/make_cases.py` regenerates the bench cases and replays them.
