@@ -73,43 +73,6 @@ switch -- [file extension $parasitics] {
 }
 set block [ord::get_db_block]
 
-# CLOCK NETWORK
-# Every cell that the clock ports reach before a flip-flop or a macro is clock network: the clock
-# gates and any buffer or inverter of the tree.
-proc is_sequential {master} {
-    return [regexp {^sg13g2_s?df|^sg13g2_dl} [$master getName]]
-}
-
-set clock_cells {}
-set frontier {}
-foreach port {core_clk afe_clk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-        stop "no clock port $port"
-    }
-    lappend frontier [$bterm getNet]
-}
-while {[llength $frontier]} {
-    set net [lindex $frontier end]
-    set frontier [lrange $frontier 0 end-1]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [is_sequential $master] || [dict exists $clock_cells [$inst getName]]} {
-            continue
-        }
-        dict set clock_cells [$inst getName] 1
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend frontier [$output getNet]
-            }
-        }
-    }
-}
-
 # UNITS
 # A register or macro belongs to the unit in its name. A gate that synthesis or repair left
 # without a hierarchical name goes to the unit whose cells take most of its output.
@@ -142,6 +105,87 @@ proc named_unit {name} {
         return ""
     }
     return "top level"
+}
+
+# CLOCK NETWORK
+# Every cell that the clock ports reach before a flip-flop or a macro is clock network: the clock
+# gates and any buffer or inverter of the tree.
+proc is_sequential {master} {
+    return [regexp {^sg13g2_s?df|^sg13g2_dl[hl]} [$master getName]]
+}
+
+proc clock_kind {master_name} {
+    switch -glob -- $master_name {
+        sg13g2_slgcp* { return "clock gates" }
+        sg13g2_dlygate* { return "delay cells" }
+        default { return "buffers" }
+    }
+}
+
+
+# A clock gate belongs to the unit in its name, or else to the unit of the first register
+# below it.
+proc gate_unit {gate} {
+    set unit [named_unit [string map {\\[ [ \\] ]} [$gate getName]]]
+    if {$unit ne "" && $unit ne "top level"} {
+        return $unit
+    }
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_sequential [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+                return [named_unit [string map {\\[ [ \\] ]} [$inst getName]]]
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return "no register"
+}
+
+# Each clock cell is also given the group that it clocks: the unit of the nearest clock gate
+# above it, or the ungated trunk of its clock port.
+set clock_cells {}
+set frontier {}
+foreach port {core_clk afe_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        stop "no clock port $port"
+    }
+    lappend frontier [list [$bterm getNet] "$port trunk"]
+}
+while {[llength $frontier]} {
+    lassign [lindex $frontier end] net domain
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_sequential $master] || [dict exists $clock_cells [$inst getName]]} {
+            continue
+        }
+        set below $domain
+        if {[string match sg13g2_slgcp* [$master getName]]} {
+            set below "gated, [gate_unit $inst]"
+        }
+        dict set clock_cells [$inst getName] [list $domain [clock_kind [$master getName]]]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [list [$output getNet] $below]
+            }
+        }
+    }
 }
 
 proc load_units {inst} {
@@ -235,6 +279,7 @@ set scene [sta::parse_scene keys]
 set units [lsort -unique [dict values $unit_of]]
 set pins [pin_count]
 
+set clock_power {}
 foreach workload $workloads {
     set file $activity_dir/$workload.saif
     if {![file readable $file]} {
@@ -267,6 +312,11 @@ foreach workload $workloads {
         set total_power [lindex [sta::instance_power $inst $scene] 3]
         if {![string is double -strict $total_power]} {
             stop "no power figure for [$db_inst getName]"
+        }
+        if {[dict exists $clock_cells [$db_inst getName]]} {
+            lassign [dict get $clock_cells [$db_inst getName]] domain kind
+            dict set clock_power $workload "$domain|$kind" \
+                [expr {([dict exists $clock_power $workload "$domain|$kind"] ? [dict get $clock_power $workload "$domain|$kind"] : 0.0) + $total_power}]
         }
         if {[[$db_inst getMaster] isBlock]} {
             dict set macro_power $workload $unit [expr {[dict get $macro_power $workload $unit] + $total_power}]
@@ -328,6 +378,16 @@ foreach workload $workloads {
     append row " [mw [dict get $power $workload macros]]"
 }
 puts $row
+puts ""
+puts [format "%-46s %8s %8s %8s   (mW)" "clock network, by group clocked and kind" idle partial full]
+foreach key [lsort [dict keys [dict get $clock_power full]]] {
+    lassign [split $key |] domain kind
+    set row [format "%-46s" "[string range $domain 0 29], $kind"]
+    foreach workload $workloads {
+        append row " [mw [expr {[dict exists $clock_power $workload $key] ? [dict get $clock_power $workload $key] : 0.0}]]"
+    }
+    puts $row
+}
 puts ""
 
 # RATIOS
