@@ -13,9 +13,21 @@ module rfc_tb;
   localparam int DONE_DROP_CYCLES = 20;
   localparam int TONE_WAIT_CYCLES = 60000;
   localparam int QUIET_CYCLES = 2000;
+  localparam int LISTED_BIST_CYCLES = 12000;         // per run of faults.txt, for the watchdog
   localparam logic [31:0] ORPHAN_WORD = 32'h0000_5a5a;   // payload word, bit 31 clear
   localparam logic [15:0] PROBE_SAMPLE = 16'h5a5a;
   localparam logic [31:0] REG_READ_HEADER = 32'ha000_0000;
+  localparam int REFIT_LIMIT_CYCLES = 11000;
+  localparam int REFIT_START_RESET = 16000;
+  localparam int REFIT_START_MAX = 29000;
+  localparam int PROBE_DELAY_CYCLES = 64;
+  localparam int PROBE_ENTRY = 421;                    // kernel entry that no case reads
+  localparam logic [31:0] PROBE_HEADER = 32'hc000_4000 | 32'(PROBE_ENTRY);
+  localparam int SLOTS = 6;
+  localparam logic [31:0] TONES_HEADER = 32'h8100_0000;
+  localparam logic [31:0] FLAT_TONE_WORD = 32'h1f40_0000;     // I = 16,000, Q = 0
+  localparam int WORST_FLOOR = 65535;
+  localparam int WORST_THRESH = 255;
 
   localparam int EVENT_CORE_RESET = 0;
   localparam int EVENT_AFE_RESET = 1;
@@ -109,6 +121,8 @@ module rfc_tb;
   logic  follow_during_bist = 1'b0; // bist: the same from each mbist_start request until mbist_done
   logic  bist_follow = 1'b0;
   logic  measure_figures = 1'b0;   // full: symbol_cycles and latency figures
+  logic  refit_probe = 1'b0;       // most runs: refit_cycles figure, see REFIT PROBE
+  logic  worst_refit = 1'b0;       // full: worst_refit_cycles figure, see WORST-CASE REFIT
   logic  setup_done = 1'b0;
   logic  failed = 1'b0;
 
@@ -134,6 +148,11 @@ module rfc_tb;
   string       expect_key[$];
   longint      expect_value[$];
   int          own_read_expect[$];   // expect entry of each read that the bench adds at the end
+  int          listed_run[$];        // faults.txt: BIST runs that the bench adds at the end
+  string       listed_macro[$];
+  int          listed_address[$];
+  int          listed_bit[$];
+  int          listed_value[$];
   realtime     capture_time[];
 
   // FAILURE
@@ -471,6 +490,82 @@ module rfc_tb;
     $fclose(handle);
   endtask
 
+  // MACROS
+  // Wrapper paths under the top, as faults.txt names them, with each macro's words and bits
+  function automatic logic macro_size(string macro, output int words, output int bits);
+    words = 0;
+    bits = 0;
+    for (int m = 0; m < 5; m++)
+      if (macro == $sformatf("u_sample_buffer.g_macro[%0d].u_arm_a", m)
+          || macro == $sformatf("u_sample_buffer.g_macro[%0d].u_arm_b", m)) begin
+        words = 512;
+        bits = 64;
+      end
+    case (macro)
+      "u_tone_model.u_live", "u_tone_model.u_held": begin
+        words = 256;
+        bits = 64;
+      end
+      "u_refit_engine.u_kernel": begin
+        words = 512;
+        bits = 32;
+      end
+      "u_output_path.u_window.u_sram": begin
+        words = 256;
+        bits = 32;
+      end
+      default: ;
+    endcase
+    return words > 0;
+  endfunction
+
+  // Each line of faults.txt is one BIST run that the bench requests after the case's own
+  // outputs and reads: its number counted from the start of the run, and a macro with the
+  // address, bit and value of one stuck bit, or "none". The SRAM models of tb/ read the same
+  // file. A run with a stuck bit must end with mbist_fail, a run without one must pass.
+  task automatic load_faults();
+    int handle = open_case("faults.txt", 1'b0);
+    int number = 0;
+    string text;
+    string_list tokens;
+    longint values[4];
+    int words;
+    int bits;
+    if (handle == 0)
+      return;
+    while (next_line(handle, number, text)) begin
+      if (text.len() == 0 || text[0] == "#")
+        continue;
+      tokens = split(text);
+      if (tokens.size() != 5 || !parse_decimal(tokens[0], values[0]) || !parse_decimal(tokens[2], values[1])
+          || !parse_decimal(tokens[3], values[2]) || !parse_decimal(tokens[4], values[3])) begin
+        bad_line("faults.txt", number, text, "not \"<BIST run> <macro or none> <address> <bit> <0 or 1>\"");
+        return;
+      end
+      if (listed_run.size() > 0 ? values[0] != longint'(listed_run[listed_run.size() - 1]) + 1 : values[0] < 1) begin
+        bad_line("faults.txt", number, text, "BIST runs are not numbered one after another");
+        return;
+      end
+      if (tokens[1] != "none") begin
+        if (!macro_size(tokens[1], words, bits)) begin
+          bad_line("faults.txt", number, text, "no such macro");
+          return;
+        end
+        if (values[1] < 0 || values[1] >= words || values[2] < 0 || values[2] >= bits
+            || values[3] < 0 || values[3] > 1) begin
+          bad_line("faults.txt", number, text, "address, bit or value outside the macro");
+          return;
+        end
+      end
+      listed_run.push_back(int'(values[0]));
+      listed_macro.push_back(tokens[1]);
+      listed_address.push_back(int'(values[1]));
+      listed_bit.push_back(int'(values[2]));
+      listed_value.push_back(int'(values[3]));
+    end
+    $fclose(handle);
+  endtask
+
   // The bench ends every run by reading each register that expect.txt names, in one block
   // sent after all expected outputs have arrived.
   task automatic add_final_reads();
@@ -491,10 +586,12 @@ module rfc_tb;
   // Runs differ only in their case files, except that backpressure drives fft_ready low in
   // one cycle of four (at most three in a row), stat_ready low in one of two (at most eight)
   // and leaves one idle cycle in four between tone words (at most three), config ties
-  // fft_ready to tone_ready, full prints the figures, and bist needs a passing and a
-  // failing BIST result and ties fft_ready to tone_ready from each mbist_start request
-  // until mbist_done rises, so that the wait for the output symbol hangs if a stalled
-  // status port stalls the tone port.
+  // fft_ready to tone_ready, full prints the figures and ends with the worst-case refit, and
+  // bist needs a passing and a failing BIST result and ties fft_ready to tone_ready from each
+  // mbist_start request until mbist_done rises, so that the wait for the output symbol hangs
+  // if a stalled status port stalls the tone port. Runs with a continuous AFE stream and no
+  // BIST or deliberate refit conflict probe every refit, and a run with faults.txt ends with
+  // the BIST runs that it lists.
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -511,6 +608,8 @@ module rfc_tb;
       default: fail($sformatf("unknown test \"%s\"", test_name));
     endcase
     measure_figures = test_name == "full";
+    refit_probe = test_name inside {"full", "partial", "idle", "impulse", "backpressure", "stall", "core_reset"};
+    worst_refit = test_name == "full";
     case_dir = {"tests/cases/", test_name, "/"};
     random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
     if (random_state == 0)
@@ -522,6 +621,7 @@ module rfc_tb;
     if (!failed) load_fft();
     if (!failed) load_stat();
     if (!failed) load_expect();
+    if (!failed) load_faults();
     if (!failed) begin
       add_final_reads();
       capture_time = new[afe_sample_total];
@@ -546,6 +646,8 @@ module rfc_tb;
   // level holds them in silicon. So each reset is released for two edges of its synchronizer's
   // clock and asserted again, and every synchronized reset falls: core alone, AFE alone, then both
   // for the FIFO resets. The core runs a few cycles only in the last pulse, from a clean state.
+  // The bench reads the FFT, status and BIST ports only after the pulses, since a flop behind a
+  // synchronized reset that started low keeps its random value until a clock edge.
   initial begin
     wait (setup_done);
     @(posedge core_clk);
@@ -644,8 +746,11 @@ module rfc_tb;
 
   task automatic afe_edge();
     // capture of the sample driven at the previous edge
-    if (capture_due)
+    if (capture_due) begin
       capture_time[driven_index] = $realtime;
+      if (refit_probe && driven_index % SYMBOL_SAMPLES == 0)
+        schedule_probe();
+    end
     capture_due = 1'b0;
 
     if (afe_reset_left > 0) begin
@@ -720,6 +825,12 @@ module rfc_tb;
   logic     done_before = 1'b0;
   int       bist_pass_count = 0;
   int       bist_fail_count = 0;
+  int       own_bist_requests = 0;   // requests of the listed runs, served with the events
+  logic     last_bist_fail = 1'b0;
+  int       case_bist_runs = 0;      // results before the listed runs, for expect.txt
+  int       case_bist_fail_runs = 0;
+  int       case_output_symbols = 0;
+  int       case_reports = 0;
 
   int       output_symbol = 0;       // next expected symbol of fft.txt
   int       frame_index = 0;
@@ -765,8 +876,15 @@ module rfc_tb;
       mismatch_sample = -1;
       mismatch_unlisted = 1'b0;
     end
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       report_second_due = 1'b0;
+      refit_start_register = REFIT_START_RESET;
+      track_left = 0;
+      probe_times.delete();
+      probe_boundary_times.delete();
+      probe_presenting = 1'b0;
+      probe_outstanding = 1'b0;
+    end
     release_now = 1'b0;
     if (in_reset && pulses_done) begin
       if (reset_left > 0)
@@ -794,7 +912,7 @@ module rfc_tb;
     logic [15:0] expected;
     if (frame_index > 0 && !fft_ready)
       symbol_ready_high = 1'b0;
-    if (!(core_rst_n && fft_valid && fft_ready))
+    if (!(pulses_done && core_rst_n && fft_valid && fft_ready))
       return;
 
     if (frame_index == 0) begin
@@ -818,6 +936,8 @@ module rfc_tb;
       end
       if (measure_figures)
         measure_latency();
+    end else if (tail_active) begin
+      // outputs after the case are not judged
     end else if (mismatch_sample < 0) begin
       mismatch_sample = frame_index;
       mismatch_got = fft_data;
@@ -832,7 +952,7 @@ module rfc_tb;
     if (frame_index == SYMBOL_SAMPLES) begin
       if (mismatch_sample >= 0)
         fft_mismatch_fail();
-      if (symbol_ready_high) begin
+      if (symbol_ready_high && output_symbol < fft_symbol_number.size()) begin
         measured_symbols++;
         if (int'(cycle - symbol_first_cycle) + 2 > worst_symbol_cycles)
           worst_symbol_cycles = int'(cycle - symbol_first_cycle) + 2;
@@ -861,13 +981,15 @@ module rfc_tb;
   task automatic receive_status();
     logic [31:0] word;
     logic [31:0] expected;
-    if (!(core_rst_n && stat_valid && stat_ready))
+    if (!(pulses_done && core_rst_n && stat_valid && stat_ready))
       return;
     word = stat_data;
     case (word[31:29])
       3'b001: begin
         if (report_second_due)
           fail($sformatf("read response %08h between the two words of a report", word));
+        else if (probe_outstanding && word[28:27] == 2'd1 && word[25:16] == 10'(PROBE_ENTRY))
+          receive_probe(word);
         else if (responses_received < expected_responses.size()) begin
           expected = expected_responses[responses_received];
           if (word !== expected)
@@ -876,6 +998,10 @@ module rfc_tb;
         end else if (own_responses_received < own_read_expect.size()) begin
           check_own_response(word);
           own_responses_received++;
+        end else if (tail_active && tail_values.size() < tail_reads.size()) begin
+          if (word[28:16] !== 13'(tail_reads[tail_values.size()]))
+            fail($sformatf("read response %08h for register %02h", word, tail_reads[tail_values.size()]));
+          tail_values.push_back(word[15:0]);
         end else
           fail($sformatf("read response %08h beyond the %0d expected", word, expected_responses.size()));
       end
@@ -883,7 +1009,11 @@ module rfc_tb;
         if (word[29] != report_second_due)
           fail($sformatf("report word %08h out of pairing (%s word expected)", word,
                          report_second_due ? "second" : "first"));
-        else if (report_words_received >= expected_reports.size())
+        else if (tail_active && report_words_received >= expected_reports.size()) begin
+          receive_tail_report(word);
+          report_words_received++;
+          report_second_due = !report_second_due;
+        end else if (report_words_received >= expected_reports.size())
           fail($sformatf("report word %08h beyond the %0d expected", word, expected_reports.size()));
         else begin
           expected = expected_reports[report_words_received];
@@ -917,11 +1047,12 @@ module rfc_tb;
       expect_done_drop = 1'b0;
     if (expect_done_drop && cycle > done_drop_deadline)
       fail("mbist_done still high after a new BIST request");
-    if (core_rst_n && mbist_done && !done_before) begin
+    if (pulses_done && core_rst_n && mbist_done && !done_before) begin
       if (mbist_fail)
         bist_fail_count++;
       else
         bist_pass_count++;
+      last_bist_fail = mbist_fail;
       // A BIST request waits until the symbol being output has been taken whole.
       if (frame_index > 0)
         fail($sformatf("BIST ran while output symbol %0d was sent up to sample %0d", output_symbol, frame_index));
@@ -932,7 +1063,7 @@ module rfc_tb;
 
   // TONE FEEDBACK
   function automatic logic block_eligible(int block);
-    if (block >= file_blocks)
+    if (block_at[block] < 0)
       return final_reads_enabled;
     if (block < startup_blocks)
       return 1'b1;
@@ -944,7 +1075,11 @@ module rfc_tb;
     if (tone_presenting && tone_valid && tone_ready && core_rst_n) begin
       if (tone_is_orphan)
         tone_is_orphan = 1'b0;
-      else begin
+      else if (probe_presenting) begin
+        probe_presenting = 1'b0;
+        probe_outstanding = 1'b1;
+      end else begin
+        track_packet(tone_data);
         word_pointer++;
         if (word_pointer == block_length[block_pointer]) begin
           block_pointer++;
@@ -982,6 +1117,14 @@ module rfc_tb;
       return;
     end
 
+    if (probe_now()) begin
+      tone_presenting = 1'b1;
+      probe_presenting = 1'b1;
+      tone_valid <= 1'b1;
+      tone_data <= PROBE_HEADER;
+      return;
+    end
+
     idle = cycle < tone_hold_until || block_pointer >= block_at.size() || !block_eligible(block_pointer);
     if (!idle && random_ready && tone_gap_run < 3 && next_random() % 4 == 0) begin
       tone_gap_run++;
@@ -997,6 +1140,248 @@ module rfc_tb;
     tone_data <= tone_words[block_first[block_pointer] + word_pointer];
   endtask
 
+  // WORST-CASE REFIT
+  // After the full run's case, with six components active, the bench sets a kernel span of
+  // 31, a fixed floor of 65,535 (FLOOR_MIN with CLIP_SHIFT and SMOOTH_SHIFT 0), THRESH 255 and
+  // GAIN_SHIFT 7, and continues the AFE stream with zeros for two symbols. Every TONES packet
+  // of that tail carries I = 16,000 on every entry. The refit of the second tail symbol then
+  // moves each amplitude by at most 256 in each part, so that all six stay below the
+  // threshold T of 255 x 65,535 and are released, and it finds six new components, whose
+  // metric 16,000^2 is above T. Read-back before and after shows it: every slot is active
+  // both times, with an amplitude under 2,800 before, and after it a squared amplitude of at
+  // least T and a frequency word on the grid of new components (a multiple of 256). Outputs
+  // of the tail are not judged.
+  logic        tail_active = 1'b0;
+  int          tail_reads[$];
+  logic [15:0] tail_values[$];
+  int          tail_target_symbol = 0;
+  logic        tail_report_seen = 1'b0;
+  int          tail_refits = 0;
+  int          worst_refit_cycles = 0;
+
+  task automatic add_block(int at, logic [31:0] words[$]);
+    block_at.push_back(at);
+    block_first.push_back(tone_words.size());
+    block_length.push_back(words.size());
+    foreach (words[i])
+      tone_words.push_back(words[i]);
+  endtask
+
+  // COMP_FREQ_HI, COMP_AI, COMP_AQ and COMP_FREQ_LO of every slot
+  task automatic read_slots(int at);
+    logic [31:0] words[$];
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int base = 'h20; base <= 'h50; base += 'h10) begin
+        words.push_back(REG_READ_HEADER | 32'(base + slot));
+        tail_reads.push_back(base + slot);
+      end
+    add_block(at, words);
+  endtask
+
+  task automatic wait_tail(int values, string what);
+    int waited = 0;
+    while (!failed && (tail_values.size() < values || block_pointer < block_at.size())) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4 * EXTENDED_SYMBOL_CYCLES) begin
+        fail($sformatf("worst-case refit: %s not read back", what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint squared(logic [15:0] value_i, logic [15:0] value_q);
+    return longint'(signed'(value_i)) ** 2 + longint'(signed'(value_q)) ** 2;
+  endfunction
+
+  task automatic run_worst_refit();
+    logic [31:0] words[$];
+    int queued;
+    int next_flag;
+    int tail_end;
+    int first_after;
+    longint power;
+    longint threshold = longint'(WORST_THRESH) * longint'(WORST_FLOOR);
+
+    // numbers of output symbols still waiting for feedback, and the next boundary
+    queued = case_output_symbols;
+    foreach (tone_words[i])
+      if (tone_words[i][31:28] == 4'h8)
+        queued--;
+    queued = queued > 3 ? 3 : queued;
+    next_flag = ((samples_driven + SYMBOL_SAMPLES - 1) / SYMBOL_SAMPLES) * SYMBOL_SAMPLES;
+    tail_target_symbol = next_flag / SYMBOL_SAMPLES + 1;
+    tail_end = next_flag + SYMBOL_SAMPLES + 1300;
+    tail_active = 1'b1;
+
+    // slots at the end of the case
+    read_slots(samples_driven);
+    wait_tail(4 * SLOTS, "slots before the tail");
+    for (int slot = 0; slot < SLOTS && !failed; slot++) begin
+      if (!tail_values[4 * slot][15])
+        fail($sformatf("worst-case refit: slot %0d is free at the end of the case", slot));
+      power = squared(tail_values[4 * slot + 1], tail_values[4 * slot + 2]);
+      if (power >= 64'd2800 * 64'd2800)
+        fail($sformatf("worst-case refit: slot %0d has a squared amplitude of %0d before the tail", slot, power));
+    end
+    if (failed)
+      return;
+    first_after = tail_values.size();
+
+    // KERNEL_HALF to GAIN_SHIFT, feedback of every queued output symbol, read-back after the commit
+    words = '{32'h9006_0006, 32'd31, 32'(WORST_THRESH), 32'(WORST_FLOOR), 32'd0, 32'd0, 32'd7};
+    add_block(samples_driven, words);
+    words = '{TONES_HEADER};
+    for (int entry = 0; entry < 256; entry++)
+      words.push_back(FLAT_TONE_WORD);
+    for (int i = 0; i <= queued; i++)
+      add_block(next_flag + 1000, words);
+    read_slots(next_flag + SYMBOL_SAMPLES + 300);
+
+    // zeros up to the read-back
+    for (int i = afe_sample_total; i < tail_end; i++)
+      afe_lines.push_back(0);
+    capture_time = new[tail_end](capture_time);
+    for (int i = afe_sample_total; i < tail_end; i++)
+      capture_time[i] = -1.0;
+    afe_sample_total = tail_end;
+    afe_done = 1'b0;
+
+    wait_tail(8 * SLOTS, "slots after the tail");
+    if (failed)
+      return;
+    if (!tail_report_seen)
+      fail($sformatf("worst-case refit: no report of symbol %0d", tail_target_symbol));
+    if (tail_refits != 1)
+      fail($sformatf("worst-case refit: %0d refits measured in the tail, not one", tail_refits));
+    for (int slot = 0; slot < SLOTS && !failed; slot++) begin
+      int base = first_after + 4 * slot;
+      power = squared(tail_values[base + 1], tail_values[base + 2]);
+      if (!tail_values[base][15] || power < threshold || tail_values[base + 3][7:0] != 8'd0)
+        fail($sformatf("worst-case refit: slot %0d not a new component (%s, squared amplitude %0d, frequency %02h%04h)",
+                       slot, tail_values[base][15] ? "active" : "free", power, tail_values[base][6:0],
+                       tail_values[base + 3]));
+    end
+    if (!failed)
+      $display("rfc_tb: worst-case refit of symbol %0d: six slots updated, released and found again with K = 31",
+               tail_target_symbol);
+  endtask
+
+  task automatic receive_tail_report(logic [31:0] word);
+    if (word[29] || word[28:13] != 16'(tail_target_symbol))
+      return;
+    tail_report_seen = 1'b1;
+    if (word[12:9] != 4'(SLOTS) || word[8] || !word[7] || word[6])
+      fail($sformatf("worst-case refit: report %08h of symbol %0d, not six components from a refit that ran in time",
+                     word, tail_target_symbol));
+  endtask
+
+  // REFIT PROBE
+  // The refit's end is seen at the ports through a kernel MEM_READ, which waits with tone_ready
+  // low until the refit ends. In a run with a continuous AFE stream and no AFE reset the sample
+  // 8,832 x k carries the first-sample flag. From its capture at the AFE input the bench counts
+  // REFIT_START core cycles to the refit start, and offers the read PROBE_DELAY_CYCLES later. The
+  // measure runs to the read response, so it includes the crossing of the flagged sample and the
+  // read, about ten cycles more than the refit itself. A refit that does not run answers at once.
+  // A refit is left unprobed when a case block is due before the limit, so that no block waits.
+  int          refit_start_register = REFIT_START_RESET;
+  logic [7:0]  track_tag = 8'd0;
+  int          track_left = 0;
+  int          track_index = 0;
+  logic [15:0] track_argument = 16'd0;
+  logic [15:0] probe_kernel_i = 16'd0;
+  logic [15:0] probe_kernel_q = 16'd0;
+  logic        probe_kernel_known = 1'b0;
+  realtime     probe_times[$];           // refit start times, estimated
+  realtime     probe_boundary_times[$];  // the boundary after each
+  realtime     probe_start = 0.0;
+  realtime     probe_boundary = 0.0;
+  logic        probe_presenting = 1'b0;
+  logic        probe_outstanding = 1'b0;
+  int          refits_measured = 0;
+  int          probes_skipped = 0;
+  int          refit_cycles_worst = 0;
+
+  // Register writes and kernel writes of the tone stream, as far as the probe needs them
+  task automatic track_packet(logic [31:0] word);
+    int length;
+    if (word[31]) begin
+      track_tag = 8'(word[30:28]);
+      length = int'(word[27:16]);
+      track_argument = word[15:0];
+      track_index = 0;
+      track_left = 0;
+      if (track_tag == 1 && length >= 1 && length <= 64 && word[15:8] == 8'd0)
+        track_left = length;
+      if (track_tag == 3 && word[15:14] == 2'd1 && length >= 2 && length <= 1024 && length % 2 == 0
+          && int'(word[9:0]) + length / 2 <= 512)
+        track_left = length;
+      return;
+    end
+    if (track_left == 0)
+      return;
+    if (track_tag == 1 && ((int'(track_argument[7:0]) + track_index) & 255) == 'h0d)
+      refit_start_register = int'(word[15:0]);
+    if (track_tag == 3 && int'(track_argument[9:0]) + track_index / 2 == PROBE_ENTRY) begin
+      if (track_index % 2 == 0)
+        probe_kernel_i = word[15:0];
+      else begin
+        probe_kernel_q = word[15:0];
+        probe_kernel_known = 1'b1;
+      end
+    end
+    track_index++;
+    track_left--;
+  endtask
+
+  task automatic schedule_probe();
+    int refit_start = refit_start_register > REFIT_START_MAX ? REFIT_START_MAX : refit_start_register;
+    probe_times.push_back($realtime + real'(refit_start) * core_period_ns);
+    probe_boundary_times.push_back($realtime + real'(SYMBOL_SAMPLES) * AFE_PERIOD_NS);
+  endtask
+
+  function automatic logic probe_now();
+    int window_samples = $rtoi($ceil(real'(REFIT_LIMIT_CYCLES) * core_period_ns / AFE_PERIOD_NS));
+    if (probe_times.size() == 0 || $realtime < probe_times[0] + real'(PROBE_DELAY_CYCLES) * core_period_ns)
+      return 1'b0;
+    probe_start = probe_times.pop_front();
+    probe_boundary = probe_boundary_times.pop_front();
+    if (afe_done || probe_outstanding || word_pointer != 0 || !startup_done
+        || (block_pointer < block_at.size() && block_at[block_pointer] >= 0
+            && block_at[block_pointer] <= samples_driven + window_samples)) begin
+      probes_skipped++;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic receive_probe(logic [31:0] word);
+    int cycles;
+    if (word[26]) begin
+      cycles = $rtoi($ceil(($realtime - probe_start) / core_period_ns));
+      refits_measured++;
+      if (tail_active) begin
+        tail_refits++;
+        worst_refit_cycles = cycles;
+      end else if (cycles > refit_cycles_worst)
+        refit_cycles_worst = cycles;
+      $display("rfc_tb: refit from %0.0f ns answered after %0d cycles", probe_start, cycles);
+      if (cycles > REFIT_LIMIT_CYCLES)
+        fail($sformatf("refit from %0.0f ns still running after %0d cycles (limit %0d)", probe_start, cycles,
+                       REFIT_LIMIT_CYCLES));
+      if ($realtime >= probe_boundary)
+        fail($sformatf("refit from %0.0f ns still running at the next boundary", probe_start));
+      if (probe_kernel_known && word[15:0] !== probe_kernel_i)
+        fail($sformatf("kernel entry %0d read during a refit: I half %04h, written %04h", PROBE_ENTRY,
+                       word[15:0], probe_kernel_i));
+    end else begin
+      if (probe_kernel_known && word[15:0] !== probe_kernel_q)
+        fail($sformatf("kernel entry %0d read during a refit: Q half %04h, written %04h", PROBE_ENTRY,
+                       word[15:0], probe_kernel_q));
+      probe_outstanding = 1'b0;
+    end
+  endtask
+
   // EVENTS AND READY INPUTS
   task automatic serve_events();
     while (events_served < events_fired) begin
@@ -1007,19 +1392,26 @@ module rfc_tb;
             stall_left = argument;
         EVENT_TONE_STALL:
           tone_hold_until = cycle + longint'(argument);
-        EVENT_BIST: begin
-          bist_pulse_left = BIST_REQUEST_CYCLES;
-          bist_events++;
-          if (follow_during_bist)
-            bist_follow <= 1'b1;
-          if (mbist_done) begin
-            expect_done_drop = 1'b1;
-            done_drop_deadline = cycle + longint'(BIST_REQUEST_CYCLES) + longint'(DONE_DROP_CYCLES);
-          end
-        end
+        EVENT_BIST:
+          request_bist();
         default: ;
       endcase
       events_served++;
+    end
+    if (own_bist_requests > 0) begin
+      request_bist();
+      own_bist_requests--;
+    end
+  endtask
+
+  task automatic request_bist();
+    bist_pulse_left = BIST_REQUEST_CYCLES;
+    bist_events++;
+    if (follow_during_bist)
+      bist_follow <= 1'b1;
+    if (mbist_done) begin
+      expect_done_drop = 1'b1;
+      done_drop_deadline = cycle + longint'(BIST_REQUEST_CYCLES) + longint'(DONE_DROP_CYCLES);
     end
   endtask
 
@@ -1063,7 +1455,7 @@ module rfc_tb;
 
   function automatic logic inputs_finished();
     return afe_done && events_fired == event_index.size() && events_served == events_fired
-        && block_pointer >= file_blocks && !tone_presenting;
+        && block_pointer >= file_blocks && !tone_presenting && !probe_outstanding;
   endfunction
 
   function automatic logic outputs_finished();
@@ -1080,23 +1472,58 @@ module rfc_tb;
     while (own_responses_received < own_read_expect.size() || block_pointer < block_at.size())
       repeat (16) @(posedge core_clk);
     repeat (QUIET_CYCLES) @(posedge core_clk);
+    if (!outputs_finished())
+      fail($sformatf("output after the expected end: %s", progress()));
+    case_bist_runs = bist_pass_count + bist_fail_count;
+    case_bist_fail_runs = bist_fail_count;
+    case_output_symbols = output_symbol;
+    case_reports = report_words_received / 2;
+    if (!failed) run_listed_bist();
+    if (!failed && worst_refit) run_worst_refit();
     finish_run();
   end
 
+  // LISTED BIST RUNS
+  // The request goes out once the previous run's result has been seen, and mbist_done must
+  // fall and rise again for each run.
+  task automatic run_listed_bist();
+    int results;
+    if (listed_run.size() == 0)
+      return;
+    if (listed_run[0] != case_bist_runs + 1) begin
+      fail($sformatf("faults.txt begins at BIST run %0d, but the case ended after %0d BIST runs",
+                     listed_run[0], case_bist_runs));
+      return;
+    end
+    foreach (listed_run[i]) begin
+      results = bist_pass_count + bist_fail_count;
+      own_bist_requests++;
+      while (bist_pass_count + bist_fail_count == results)
+        @(posedge core_clk);
+      if (last_bist_fail !== (listed_macro[i] != "none")) begin
+        if (listed_macro[i] == "none")
+          fail($sformatf("BIST run %0d with no stuck bit ended with mbist_fail high", listed_run[i]));
+        else
+          fail($sformatf("BIST run %0d ended with mbist_fail low, with bit %0d of %s address %0d stuck at %0d",
+                         listed_run[i], listed_bit[i], listed_macro[i], listed_address[i], listed_value[i]));
+        return;
+      end
+      $display("rfc_tb: BIST run %0d, stuck bit in %s: mbist_fail %b", listed_run[i], listed_macro[i], last_bist_fail);
+    end
+  endtask
+
   task automatic finish_run();
     longint measured;
-    if (!outputs_finished())
-      fail($sformatf("output after the expected end: %s", progress()));
     foreach (expect_key[i]) begin
       if (register_address(expect_key[i]) >= 0)
         continue;
       case (expect_key[i])
-        "output_symbols":    measured = longint'(output_symbol);
+        "output_symbols":    measured = longint'(case_output_symbols);
         "discarded_symbols": measured = longint'(discarded_symbols);
-        "reports":           measured = longint'(report_words_received) / 2;
+        "reports":           measured = longint'(case_reports);
         "read_responses":    measured = longint'(responses_received);
-        "bist_runs":         measured = longint'(bist_pass_count) + longint'(bist_fail_count);
-        "bist_fail_runs":    measured = longint'(bist_fail_count);
+        "bist_runs":         measured = longint'(case_bist_runs);
+        "bist_fail_runs":    measured = longint'(case_bist_fail_runs);
         default:             measured = -1;
       endcase
       if (measured != expect_value[i])
@@ -1115,6 +1542,15 @@ module rfc_tb;
       $display("FIGURE latency_over_symbol_cycles %0d",
                $rtoi($ceil(worst_latency_cycles - real'(EXTENDED_SYMBOL_CYCLES))));
     end
+    if (refit_probe) begin
+      if (refits_measured == 0)
+        fail("no refit was measured");
+      $display("rfc_tb: %0d refits measured, %0d not probed (a tone block due, or the AFE stream ended)",
+               refits_measured, probes_skipped);
+      $display("FIGURE refit_cycles %0d", refit_cycles_worst);
+    end
+    if (worst_refit)
+      $display("FIGURE worst_refit_cycles %0d", worst_refit_cycles);
     if (!failed && !rule_violation) begin
       $display("rfc_tb: %0d output symbols, %0d discarded at a reset, %0d read responses, %0d reports, %0d BIST results",
                output_symbol, discarded_symbols, responses_received, report_words_received / 2,
@@ -1137,6 +1573,9 @@ module rfc_tb;
         default:         limit_ns += real'(event_argument[i]) * core_period_ns;
       endcase
     end
+    limit_ns += real'(listed_run.size() * LISTED_BIST_CYCLES) * core_period_ns;
+    if (worst_refit)
+      limit_ns += real'(3 * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
     #(limit_ns);
     fail($sformatf("watchdog after %0.0f ns: %s", limit_ns, progress()));
   end
