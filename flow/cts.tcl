@@ -99,6 +99,28 @@ foreach gate $root_gates {
   $gate setPlacementStatus PLACED
   incr column
 }
+
+# Each root gate's enable flop goes beside its gate, so that the enable reaches the gate early
+# in the cycle; buffers between them go along.
+set enable_flops 0
+foreach gate $root_gates {
+  lassign [$gate getLocation] x y
+  set net [[$gate findITerm GATE] getNet]
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+    if {!$flop && ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      break
+    }
+    $inst setLocation $x [expr {$y + 6 * $row_height}]
+    if {$flop} {
+      incr enable_flops
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+puts "enable flops beside their root gates: $enable_flops of [llength $root_gates]"
 set entry_place [list $entry_x [expr {$core_bottom + $row_height}]]
 
 # MACRO CLOCK PINS
@@ -214,7 +236,10 @@ puts "clock entry: [llength $root_gates] root gates, [llength $memory_nets] macr
 # CLOCK TREE
 # The liberty fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
 # The tree builder moves the driver of each tree to the tree's root, so the cells at the
-# entry go back there afterwards, and their long wires to the roots are buffered.
+# entry go back there afterwards, and their long wires to the roots are buffered. Levels are
+# balanced across the register-group gates as each tree is built: on the placement of the
+# second layout's RTL that left 999 balancing delay cells where 1,325 were needed without it,
+# and 1,135 repair cells after the tree where there had been 1,353.
 set entry_cells {}
 foreach inst [$block getInsts] {
   if {[string match clock_entry_* [$inst getName]] || [string match *.u_gate [$inst getName]] \
@@ -225,7 +250,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150 \
-  -no_insertion_delay -apply_ndr none
+  -balance_levels -apply_ndr none
 foreach {inst place} $entry_cells {
   $inst setLocation {*}$place
 }
