@@ -152,10 +152,12 @@ lappend channels {*}[place_stack [dict get $macros arm_b] $arm_b_x $margin_y up 
 # facing one channel left the BIST and address nets there with slow edges.
 set ll_channel [snap_down 150.0 $row_height]
 set edge [expr {$notch_y - $pin_channel}]
+set ll_channels {}
 foreach name [concat [dict get $macros tone] [dict get $macros kernel]] {
   set y [expr {$edge - [slot_height $name]}]
   place_macro -macro_name $name -location [list $margin_x $y] -orientation R0 -exact
   set edge [expr {$y - $ll_channel}]
+  lappend ll_channels [list $margin_x $edge [expr {$margin_x + [lindex [macro_size $name] 0]}] $y]
 }
 
 # Window table: LL's right edge, raised above the output pins, pins facing up.
@@ -176,6 +178,12 @@ foreach {kind channel} $channels {
   if {$kind eq "shared"} {
     create_blockage -region $channel -soft
   }
+}
+# The channels under the two tone macros too: with logic in them, global routing overflowed
+# 635 times over the held macro and at the channels' mouths. The kernel's pins face the open
+# logic below it.
+foreach channel [lrange $ll_channels 0 1] {
+  create_blockage -region $channel -soft
 }
 set arm_a_last [$block findInst [lindex [dict get $macros arm_a] 0]]
 set arm_b_last [$block findInst [lindex [dict get $macros arm_b] end]]

@@ -182,6 +182,10 @@ foreach chain $chains {
   if {$tied ne "NULL" && [$tied getITermCount] == 1 && [$tied getBTermCount] == 0} {
     odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
     odb::dbNet_destroy $tied
+  } elseif {$tied ne "NULL" && [$tied getName] eq [$scan_out getName]} {
+    # Synthesis shares one tie cell among constant nets, so the tie net keeps other loads, and
+    # under the port's name it would clash with the port in the netlist.
+    $tied rename "scan_out_${chain_index}_tie"
   }
   puts "scan chain $chain_index: [llength $chain] flops on [lindex $chain 0 1]"
   incr chain_index
