@@ -109,7 +109,24 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 3,007,150
+   * - clock tree D, second layout's RTL (Clock tree and floorplan trials for closure)
+     - clock tree
+     - +0.059
+     - 0
+     - 0.069
+     - not run
+     - not run
+     -
+   * - arm-register RTL, open tone channels (Clock tree and floorplan trials for closure)
+     - global route
+     - +0.001 (after the tree)
+     - 0
+     - 0.068
+     - 635
+     - not run
+     -
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
-estimate; First layout of the full design; Second layout of the full design.
+estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
+trials for closure.
