@@ -306,7 +306,7 @@ REPORTS_DIR ?= $(BUILD_DIR)/reports
 
 $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef: $(BUILD_DIR)/final.odb ;
 
-check-views: $(VIEWS) $(BUILD_DIR)/final.v
+check-views: $(VIEWS) $(BUILD_DIR)/final.v $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef
 	VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DAMAGE=$(VIEWS_DAMAGE) THREADS=$(THREADS) bash scripts/check_views.sh $(BUILD_DIR)
 
 # Setup and hold of both modes at both corners, power of the bench's idle, partial and full runs

@@ -38,7 +38,28 @@ if {$view eq "liberty"} {
   read_spef $build_dir/final_$corner.spef
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name rfc_$corner -cell_name rfc $build_dir/rfc_$corner.lib
+  write_timing_model -library_name rfc_$corner -cell_name rfc $build_dir/rfc_$corner.lib.model
+
+  # The model writes the supplies as signal inputs, so they become supply pins on the
+  # library's own voltage, as the abstract has them.
+  set input [open $build_dir/rfc_$corner.lib.model]
+  set text [read $input]
+  close $input
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+    error "no nominal voltage in the timing model"
+  }
+  set supplies {VDD primary_power VSS primary_ground}
+  foreach {name type} $supplies {
+    set pattern "pin\\(\"$name\"\\) \\{\[^\}\]*\\}"
+    if {[regsub $pattern $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }" text] != 1} {
+      error "no supply pin $name in the timing model"
+    }
+  }
+  regsub {(nom_voltage\s*:\s*[0-9.]+\s*;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+  set output [open $build_dir/rfc_$corner.lib w]
+  puts -nonewline $output $text
+  close $output
+  file delete $build_dir/rfc_$corner.lib.model
   exit
 }
 

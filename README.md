@@ -107,8 +107,7 @@ any of them fails or cannot run.
 The reference model's own tests run with `python3 tests/model/test_model.py` (about 20 s),
 and `python3 model/make_cases.py` regenerates the bench cases and replays them.
 
-The project's own checks, for what the sign-off command does not measure (each of the
-first four was shown to fail on a bad input; the last is a report):
+The project's own checks, for what the sign-off command does not measure (each was shown to fail on a bad input, except `make reports`, which is a report):
 
 | target | what it checks |
 |---|---|
@@ -116,7 +115,9 @@ first four was shown to fail on a bad input; the last is a report):
 | `make xcheck` (`XCHECK_NETLIST=...` for a netlist) | four-state Icarus run: no control output unknown after power-on, core reset, AFE reset and both |
 | `make power-ratio POWER_NETLIST=... POWER_PARASITICS=...` | idle and partial-load standard-cell power as shares of full load, from the bench's three workloads |
 | `make utilization UTILIZATION_DB=... UTILIZATION_LIMIT=...` | cells and macros over the L |
-| `make report-clock` | clock latency and skew at the registers, and each macro clock pin's lead over the registers around it |
+| `make report-clock` | clock latency and skew at the registers, and each macro clock pin's lead over the registers around it; fails below 1.1 ns of lead |
+| `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
+| `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 
 From a clean checkout `.ci/run` took 31 minutes on the 15-core build machine (at commit
 1c66cdb, with a routing run beside it), most of them in the place stage.
