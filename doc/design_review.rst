@@ -169,8 +169,8 @@ below.
      - A window pipeline clocked only while the entering sample is in range keeps the symbol's last sample (F = 640, W = 64) for good, so the arm is never freed; an out-of-range sample through a shorter bypass overtakes the one before it.
      - high
      - Each sample carries an in-range flag down the pipeline, stages load their arithmetic behind a flagged sample, and every sample takes the same number of stages.
-     - Bench runs at several frame starts and window lengths; an RTL assertion that samples leave the window in order.
-     - open: the RTL was not changed, since its window pipeline already tags frame-end samples stage by stage and passes the rest through a bypass of the same depth; the bench runs at these frame starts and window lengths and the order assertion are not written
+     - Bench run ``config``: symbols at F/W of 640/64, 600/32, 1/1, 300/0 and 256/256 against the model; in every run, a check that each symbol's output starts within 64 cycles of its boundary and that unsubtracted samples leave in input order.
+     - closed: bench passes; each check failed on a wrong expectation and on scratch RTL with the two faults of the finding. The RTL was not changed: its window stages advance for every sample.
    * - C2
      - The budget's units summed to 0.95 mW of floor against the 0.9 mW that partial load allows, before the clock tree; gating that helps only idle does not move the binding ratio.
      - medium

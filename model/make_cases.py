@@ -364,7 +364,7 @@ def case_realign():
                 notes=['realignment 6,500 samples into symbol 2; no sample is taken while the request crosses'])
 
 
-def case_config(symbols=6):
+def case_config(symbols=10):
     count = symbols * SYMBOL + TAIL
     # FREQ_SHIFT = 15 applies from the refit of symbol 5. The weak carrier is under the level
     # at which it moves a frequency there, and the strong one meets the step limit in the
@@ -424,11 +424,26 @@ def case_config(symbols=6):
                       rfc.FLOOR_HI, rfc.MERGED, rfc.SYMBOL)
     blocks.append(rfc.Block(boundary(4) + 2000, readback, 'read-back'))
 
-    # output settings written during the output of symbol 4 apply from symbol 5
-    blocks.append(rfc.Block(boundary(5) + 2000, rfc.reg_write_packet(rfc.FRAME_START, [600, 64]) + rfc.reg_write_packet(rfc.CTRL, [rfc.CTRL_REPORT]),
-                            'output settings'))
-    blocks.append(rfc.Block(boundary(6) + 2000, rfc.reg_write_packet(rfc.FRAME_START, [640, WIN_LEN]) + rfc.reg_write_packet(rfc.CTRL, [operating])
-                            + reads(rfc.GAIN_SHIFT, rfc.FREQ_SHIFT, rfc.MERGED, rfc.SYMBOL), 'output settings back'))
+    # OUTPUT SETTINGS
+    # Each is written during the output of the symbol before the one that it applies to.
+    # Symbols 5, 6 and 9 go out without the subtraction, so that every sample outside the
+    # frame end equals its input. F = 640, W = 64 puts the last sample of the symbol in the
+    # frame end and the last prefix sample before an out-of-range one; F = 600, W = 32 ends
+    # the frame end at sample 8,791. W = 1 at F = 1 stores sample 0 and folds it onto sample
+    # 8,192 with a large coefficient, and W = 256 uses every entry of a new table, written
+    # while W = 0 leaves the fold off.
+    plain = rfc.CTRL_REPORT
+    windows = [
+        (5, 640, 64, plain, []),
+        (6, 600, 32, plain, []),
+        (7, 1, 1, operating, rfc.window_write_packet(0, [24000])),
+        (8, 300, 0, operating, []),
+        (9, 256, 256, plain, rfc.window_write_packet(0, rfc.window_coefficients(256))),
+        (10, 640, WIN_LEN, operating, reads(rfc.GAIN_SHIFT, rfc.FREQ_SHIFT, rfc.MERGED, rfc.SYMBOL)),
+    ]
+    for symbol, frame_start, win_len, ctrl, more in windows:
+        words = rfc.reg_write_packet(rfc.FRAME_START, [frame_start, win_len]) + rfc.reg_write_packet(rfc.CTRL, [ctrl])
+        blocks.append(rfc.Block(boundary(symbol) + 2000, words + more, 'output settings of symbol %d' % symbol))
 
     # Feedback of symbol 2 comes after the refit of symbol 4 has started, so that refit
     # finds MERGED unmoved and does not run. Feedback of symbol 3 arrives while the refit
@@ -437,7 +452,8 @@ def case_config(symbols=6):
     at = {2: boundary(4) + refit + 600, 3: boundary(5) + refit + 40, 4: boundary(6) + refit - 75}
     options = {3: {'allow_refit_before': True}, 4: {'allow_refit_inside': True}}
     return Case('config', lines_with_gaps(samples), blocks=blocks, policy=feedback_policy(at=at, options=options),
-                notes=['register and table read-back, and the conflict cases of the interface note'])
+                notes=['register and table read-back, and the conflict cases of the interface note',
+                       'window settings F/W of symbols 5 to 10: 640/64, 600/32, 1/1, 300/0, 256/256, 640/128'])
 
 
 def case_bist(symbols=7):
@@ -522,7 +538,9 @@ def write_case(case, simulation, folder):
     fft_lines = []
     for output in simulation.outputs:
         if output.complete:
-            fft_lines.append('# symbol %d' % output.symbol)
+            subtract = output.cancel and output.tables_valid and any(slot is not None for slot in output.params)
+            fft_lines.append('# symbol %d first_sample %d frame_start %d win_len %d fold %d subtract %d' % (
+                output.symbol, output.first_sample, output.frame_start, output.win_len, output.tables_valid, subtract))
             fft_lines.extend(hex16(int(value)) for value in output.corrected)
     write('fft.txt', fft_lines)
 

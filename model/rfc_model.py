@@ -895,6 +895,7 @@ class Output:
     values_i: np.ndarray = None
     values_q: np.ndarray = None
     tone_base: int = 0
+    first_sample: int = 0
     complete: bool = False
     cut: bool = False
     feedback_index: int = None
@@ -1298,7 +1299,8 @@ class Simulation:
             region=self.ready_span(start, 2 * region_samples),
             end=self.ready_span(start, OUTPUT_CYCLES + OUTPUT_TAIL_CYCLES),
             end_max=self.ready_span(start_max, OUTPUT_CYCLES * self.output_slowdown + OUTPUT_TAIL_CYCLES),
-            samples=np.array(self.samples[arm.start_sample:arm.start_sample + SYMBOL_SAMPLES], dtype=np.int64))
+            samples=np.array(self.samples[arm.start_sample:arm.start_sample + SYMBOL_SAMPLES], dtype=np.int64),
+            first_sample=arm.start_sample)
         output.region_max = self.ready_span(start_max, 2 * (frame_start + FRAME_SAMPLES) * self.output_slowdown)
         arm.state = 'draining'
         arm.output = output

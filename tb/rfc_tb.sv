@@ -6,6 +6,7 @@ module rfc_tb;
   localparam real AFE_PERIOD_NS = 28.306;
   localparam real AFE_PHASE_NS = 17.494;              // 28.306 ns times the golden ratio's fraction
   localparam int SYMBOL_SAMPLES = 8832;
+  localparam int FRAME_SAMPLES = 8192;
   localparam int EXTENDED_SYMBOL_CYCLES = 30000;
   localparam int POWER_ON_CORE_CYCLES = 16;
   localparam int POWER_ON_AFE_CYCLES = 8;
@@ -21,6 +22,8 @@ module rfc_tb;
   localparam int REFIT_START_RESET = 16000;
   localparam int REFIT_START_MAX = 29000;
   localparam int PROBE_DELAY_CYCLES = 64;
+  localparam int START_LIMIT_CYCLES = 64;             // the latency limit's margin over one extended symbol
+  localparam int ORDER_SEARCH = 8;
   localparam int PROBE_ENTRY = 421;                    // kernel entry that no case reads
   localparam logic [31:0] PROBE_HEADER = 32'hc000_4000 | 32'(PROBE_ENTRY);
   localparam int SLOTS = 6;
@@ -130,6 +133,7 @@ module rfc_tb;
 
   // CASE DATA
   int          afe_lines[$];        // sample, or -1 for a cycle with afe_valid low
+  logic [15:0] afe_samples[$];      // samples alone, by their index in the stream
   int          afe_sample_total = 0;
   int          block_at[$];
   int          block_first[$];
@@ -142,6 +146,11 @@ module rfc_tb;
   int          event_argument[$];
   int          core_reset_events = 0;
   int          fft_symbol_number[$];
+  int          fft_first_sample[$];  // AFE sample index of each expected symbol's sample 0
+  int          fft_frame_start[$];   // FRAME_START and WIN_LEN as sampled at its output start
+  int          fft_win_len[$];
+  logic        fft_fold[$];          // tables_valid at its output start
+  logic        fft_subtract[$];      // an oscillator sum was subtracted
   logic [15:0] fft_samples[$];
   logic [31:0] expected_responses[$];
   logic [31:0] expected_reports[$];
@@ -312,6 +321,7 @@ module rfc_tb;
         return;
       end
       afe_lines.push_back(int'(value[15:0]));
+      afe_samples.push_back(value[15:0]);
       afe_sample_total++;
     end
     $fclose(handle);
@@ -400,6 +410,9 @@ module rfc_tb;
     $fclose(handle);
   endtask
 
+  // A symbol line gives the symbol number, the AFE sample index of its sample 0, and the
+  // output settings that the model sampled at its output start:
+  // "# symbol N first_sample S frame_start F win_len W fold 0|1 subtract 0|1".
   task automatic load_fft();
     int handle = open_case("fft.txt", 1'b1);
     int number = 0;
@@ -407,6 +420,7 @@ module rfc_tb;
     string_list tokens;
     logic [31:0] value;
     longint symbol;
+    longint fields[5];
     if (handle == 0)
       return;
     while (next_line(handle, number, text)) begin
@@ -415,8 +429,17 @@ module rfc_tb;
       if (text[0] == "#") begin
         tokens = split(text.substr(1, text.len() - 1));
         if (tokens.size() > 0 && tokens[0] == "symbol") begin
-          if (tokens.size() != 2 || !parse_decimal(tokens[1], symbol)) begin
-            bad_line("fft.txt", number, text, "symbol line is not \"# symbol <number>\"");
+          if (tokens.size() != 12 || !parse_decimal(tokens[1], symbol) || tokens[2] != "first_sample"
+              || tokens[4] != "frame_start" || tokens[6] != "win_len" || tokens[8] != "fold" || tokens[10] != "subtract"
+              || !parse_decimal(tokens[3], fields[0]) || !parse_decimal(tokens[5], fields[1])
+              || !parse_decimal(tokens[7], fields[2]) || !parse_decimal(tokens[9], fields[3])
+              || !parse_decimal(tokens[11], fields[4])) begin
+            bad_line("fft.txt", number, text, "symbol line is not \"# symbol N first_sample S frame_start F win_len W fold B subtract B\"");
+            return;
+          end
+          if (fields[0] < 0 || fields[1] < fields[2] || fields[1] > 640 || fields[2] < 0 || fields[2] > 256
+              || fields[3] < 0 || fields[3] > 1 || fields[4] < 0 || fields[4] > 1) begin
+            bad_line("fft.txt", number, text, "symbol settings out of range");
             return;
           end
           if (fft_samples.size() != fft_symbol_number.size() * SYMBOL_SAMPLES) begin
@@ -424,6 +447,11 @@ module rfc_tb;
             return;
           end
           fft_symbol_number.push_back(int'(symbol));
+          fft_first_sample.push_back(int'(fields[0]));
+          fft_frame_start.push_back(int'(fields[1]));
+          fft_win_len.push_back(int'(fields[2]));
+          fft_fold.push_back(fields[3] == 1);
+          fft_subtract.push_back(fields[4] == 1);
         end
         continue;
       end
@@ -436,6 +464,10 @@ module rfc_tb;
     $fclose(handle);
     if (fft_samples.size() != fft_symbol_number.size() * SYMBOL_SAMPLES)
       fail($sformatf("%sfft.txt: last symbol does not hold 8832 samples", case_dir));
+    foreach (fft_first_sample[i])
+      if (fft_first_sample[i] + SYMBOL_SAMPLES > afe_sample_total)
+        fail($sformatf("%sfft.txt: symbol %0d runs past the %0d AFE samples", case_dir, fft_symbol_number[i],
+                       afe_sample_total));
   endtask
 
   task automatic load_stat();
@@ -622,6 +654,10 @@ module rfc_tb;
     if (!failed) load_stat();
     if (!failed) load_expect();
     if (!failed) load_faults();
+    start_check = core_reset_events == 0 && listed_run.size() == 0;
+    foreach (event_kind[i])
+      if (event_kind[i] == EVENT_BIST)
+        start_check = 1'b0;
     if (!failed) begin
       add_final_reads();
       capture_time = new[afe_sample_total];
@@ -839,6 +875,15 @@ module rfc_tb;
   logic [15:0] mismatch_got;
   logic [15:0] mismatch_expected;
   logic     mismatch_unlisted = 1'b0;
+  logic     mismatch_order = 1'b0;       // the sample is not its own AFE sample
+  int       mismatch_source = 0;         // offset of the AFE sample that it equals, or 0
+  int       order_checked_samples = 0;
+  int       order_checked_symbols = 0;
+  logic     start_check = 1'b0;
+  int       start_wait = 0;
+  logic     start_due = 1'b0;
+  int       start_wait_worst = 0;
+  int       starts_checked = 0;
   longint unsigned symbol_first_cycle = 0;
   longint unsigned last_handshake_cycle = 0;
   logic     symbol_ready_high = 1'b0;
@@ -856,6 +901,7 @@ module rfc_tb;
     cycle++;
     core_reset_control();
     receive_fft();
+    check_start();
     receive_status();
     watch_bist();
     send_tone();
@@ -875,6 +921,7 @@ module rfc_tb;
       frame_index = 0;
       mismatch_sample = -1;
       mismatch_unlisted = 1'b0;
+      mismatch_order = 1'b0;
     end
     if (!core_rst_n) begin
       report_second_due = 1'b0;
@@ -899,7 +946,15 @@ module rfc_tb;
 
   // FFT OUTPUT
   function automatic void fft_mismatch_fail();
-    if (mismatch_unlisted)
+    if (mismatch_order && mismatch_source != 0)
+      fail($sformatf("fft symbol %0d (output symbol %0d) sample %0d: out of order, got %04h, which is input sample %0d of the symbol",
+                     fft_symbol_number[output_symbol], output_symbol, mismatch_sample, mismatch_got,
+                     mismatch_sample + mismatch_source));
+    else if (mismatch_order)
+      fail($sformatf("fft symbol %0d (output symbol %0d) sample %0d: got %04h, not its input sample %04h, with no subtraction and outside the frame end",
+                     fft_symbol_number[output_symbol], output_symbol, mismatch_sample, mismatch_got,
+                     mismatch_expected));
+    else if (mismatch_unlisted)
       fail($sformatf("fft output symbol %0d sample %0d: got %04h after the %0d expected symbols",
                      output_symbol, mismatch_sample, mismatch_got, fft_symbol_number.size()));
     else
@@ -928,6 +983,7 @@ module rfc_tb;
     last_handshake_cycle = cycle;
 
     if (output_symbol < fft_symbol_number.size()) begin
+      check_order();
       expected = fft_samples[output_symbol * SYMBOL_SAMPLES + frame_index];
       if (fft_data !== expected && mismatch_sample < 0) begin
         mismatch_sample = frame_index;
@@ -952,6 +1008,8 @@ module rfc_tb;
     if (frame_index == SYMBOL_SAMPLES) begin
       if (mismatch_sample >= 0)
         fft_mismatch_fail();
+      if (output_symbol < fft_symbol_number.size() && !fft_subtract[output_symbol])
+        order_checked_symbols++;
       if (symbol_ready_high && output_symbol < fft_symbol_number.size()) begin
         measured_symbols++;
         if (int'(cycle - symbol_first_cycle) + 2 > worst_symbol_cycles)
@@ -960,6 +1018,63 @@ module rfc_tb;
       output_symbol++;
       frame_index = 0;
     end
+  endtask
+
+  // ORDER AND START
+  // In a symbol without subtraction every sample outside the frame end must be its own
+  // input sample, whatever the model says, so a sample that overtakes another in the window
+  // pipeline shows here as the input of a neighbour.
+  function automatic logic in_frame_end(int symbol, int index);
+    int first = fft_frame_start[symbol] + FRAME_SAMPLES - fft_win_len[symbol];
+    return fft_fold[symbol] && index >= first && index < first + fft_win_len[symbol];
+  endfunction
+
+  task automatic check_order();
+    int first = fft_first_sample[output_symbol];
+    if (fft_subtract[output_symbol] || in_frame_end(output_symbol, frame_index))
+      return;
+    order_checked_samples++;
+    if (fft_data === afe_samples[first + frame_index] || mismatch_sample >= 0)
+      return;
+    mismatch_sample = frame_index;
+    mismatch_got = fft_data;
+    mismatch_expected = afe_samples[first + frame_index];
+    mismatch_order = 1'b1;
+    mismatch_source = 0;
+    for (int offset = 1; offset <= ORDER_SEARCH && mismatch_source == 0; offset++)
+      for (int sign = -1; sign <= 1; sign += 2) begin
+        int index = frame_index + sign * offset;
+        if (mismatch_source == 0 && first + index >= 0 && first + index < afe_sample_total
+            && fft_data === afe_samples[first + index])
+          mismatch_source = sign * offset;
+      end
+  endtask
+
+  // The first sample of every expected symbol must leave within START_LIMIT_CYCLES cycles
+  // with fft_ready high after the later of two events: the capture of the flagged sample
+  // that ends the symbol, and the last sample of the symbol before it. A symbol whose last
+  // sample stays in the window pipeline never frees its arm, and the next one then waits.
+  // Runs with a core reset or BIST leave this out, because both hold the output back.
+  task automatic check_start();
+    int boundary_index;
+    if (!start_check || !core_rst_n || output_symbol >= fft_symbol_number.size() || frame_index != 0) begin
+      start_wait = 0;
+      start_due = 1'b0;
+      return;
+    end
+    boundary_index = fft_first_sample[output_symbol] + SYMBOL_SAMPLES;
+    if (boundary_index >= afe_sample_total || capture_time[boundary_index] < 0.0)
+      return;
+    if (!start_due)
+      starts_checked++;
+    start_due = 1'b1;
+    if (fft_ready)
+      start_wait++;
+    if (start_wait > start_wait_worst)
+      start_wait_worst = start_wait;
+    if (start_wait > START_LIMIT_CYCLES)
+      fail($sformatf("fft symbol %0d (output symbol %0d) not started %0d cycles with fft_ready high after its boundary (AFE sample %0d) and the end of the symbol before",
+                     fft_symbol_number[output_symbol], output_symbol, START_LIMIT_CYCLES, boundary_index));
   endtask
 
   // In the sustained run every symbol follows the first with no gap, so output symbol n
@@ -1551,6 +1666,11 @@ module rfc_tb;
     end
     if (worst_refit)
       $display("FIGURE worst_refit_cycles %0d", worst_refit_cycles);
+    $display("rfc_tb: %0d samples of %0d symbols without subtraction matched their input samples",
+             order_checked_samples, order_checked_symbols);
+    if (start_check)
+      $display("rfc_tb: %0d output starts checked, at most %0d cycles with fft_ready high after their boundary or the symbol before",
+               starts_checked, start_wait_worst);
     if (!failed && !rule_violation) begin
       $display("rfc_tb: %0d output symbols, %0d discarded at a reset, %0d read responses, %0d reports, %0d BIST results",
                output_symbol, discarded_symbols, responses_received, report_words_received / 2,
