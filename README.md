@@ -52,16 +52,16 @@ Nothing here is signed off.
 |---|---|---|---|
 | core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | routed: worst setup slack -0.525 ns (5 endpoints, -1.513 ns in all); hold met at both corners (+0.047 ns at the fast corner) | whole `signoff run` (record: Second layout of the full design) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
-| latency over one extended symbol | 64 core cycles | 26 | bench run `full`, `make bench` |
+| latency over one extended symbol | 64 core cycles | 27 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
-| worst refit at full load | 11,000 cycles | about 3,700 (6 components, K = 31, estimated from the schedule) | not measured in simulation |
+| worst refit at full load | 11,000 cycles | 2,571 at full load; 3,560 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
 | cells | 62,000 ceiling (planned 31,000) | 43,663 synthesized (signoff's count), 67,604 placed and routed without fill | whole `signoff run` (record: Second layout of the full design); `make utilization` |
 | macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.625 ns at the least, extracted | `make report-clock` on the routed design (record: Second layout of the full design) |
 | idle standard-cell power | 16% of full load | 0.330 on the routed netlist (pending) | `make power-ratio` (record: Second layout of the full design) |
 | partial-load standard-cell power | 40% of full load | 0.545 on the routed netlist (pending) | `make power-ratio` (record: Second layout of the full design) |
 | static IR drop at full load, five taps a rail | 1.6% | 0.51% on VDD and 0.36% on VSS at 17.8 mW of full-load power | whole `signoff run` (record: Second layout of the full design) |
-| coverage, lines and branches | 90% | 99.1% and 95.7% | `make bench` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 23 of 30, 17 of 20 (pending) | `make bench` (record: Mutants after the first passing bench) |
+| coverage, lines and branches | 90% | 99.62% and 97.09% | `make bench` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (pending) | `make bench` (record: Mutants after the first passing bench, section on stuck bits) |
 
 ## Layout of the repository
 
