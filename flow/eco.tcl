@@ -20,6 +20,21 @@ read_sdc flow/constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
+# WIRE ESTIMATE AGAINST EXTRACTION
+# New nets of the repair are estimated from placement, and in the second layout the repair's
+# estimate (-0.072 ns) fell far short of what extraction then read (-0.525 ns). The extraction
+# stage compares every routed net's extracted wire capacitance with its placement estimate,
+# and the estimate's resistance and capacitance per micron are scaled by the ratio of the sums.
+set scale_file [open $build_dir/wire_scale.txt]
+set wire_scale [string trim [read $scale_file]]
+close $scale_file
+if {![string is double -strict $wire_scale] || $wire_scale <= 0} {
+  error "no wire scale in $build_dir/wire_scale.txt"
+}
+puts [format "placement wire estimate scaled by %.3f" [expr {max(1.0, $wire_scale)}]]
+set_wire_rc -signal -resistance [expr {2.07259e-3 * max(1.0, $wire_scale)}] \
+  -capacitance [expr {1.73072e-4 * max(1.0, $wire_scale)}]
+
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/routed_$corner.spef
 }
@@ -43,40 +58,6 @@ proc violations {} {
 
 report_corners "routed, extracted"
 
-# WIRE ESTIMATE AGAINST EXTRACTION
-# New nets of the repair are estimated from placement, and in the second layout the repair's
-# estimate (-0.072 ns) fell far short of what extraction then read (-0.525 ns). The signal
-# wire capacitance of every routed net is compared with its placement estimate, and the
-# estimate's resistance and capacitance per micron are scaled by the ratio of the sums.
-set slow_scene [sta::find_scene slow]
-array set extracted {}
-foreach net [get_nets -hierarchical *] {
-  set extracted([get_full_name $net]) [$net wire_capacitance $slow_scene max]
-}
-estimate_parasitics -placement
-set extracted_sum 0.0
-set estimated_sum 0.0
-set ratios {}
-foreach net [get_nets -hierarchical *] {
-  set name [get_full_name $net]
-  set estimate [$net wire_capacitance $slow_scene max]
-  if {[info exists extracted($name)] && $estimate > 1e-15 && ![$net is_power] && ![$net is_ground]} {
-    set extracted_sum [expr {$extracted_sum + $extracted($name)}]
-    set estimated_sum [expr {$estimated_sum + $estimate}]
-    lappend ratios [expr {$extracted($name) / $estimate}]
-  }
-}
-set ratios [lsort -real $ratios]
-set count [llength $ratios]
-set wire_scale [expr {$extracted_sum / $estimated_sum}]
-puts [format "extracted over estimated wire capacitance: %.3f in sum over %d nets, median %.3f, 90th percentile %.3f" \
-  $wire_scale $count [lindex $ratios [expr {$count / 2}]] [lindex $ratios [expr {$count * 9 / 10}]]]
-array unset extracted
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/routed_$corner.spef
-}
-set_wire_rc -signal -resistance [expr {2.07259e-3 * max(1.0, $wire_scale)}] \
-  -capacitance [expr {1.73072e-4 * max(1.0, $wire_scale)}]
 
 # Nets in the detail stage's last router violations are routed again too.
 set drc_nets {}
