@@ -158,7 +158,11 @@ if {[violations] || [llength $drc_nets] > 0} {
   # Global routing gives the new nets their guides. It runs on the whole design: incremental
   # global routing (global_route -start_incremental ahead of the repair) stopped the repair
   # with GRT-0703 on this database. Nets that keep their wires keep them in detailed routing.
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_eco.rpt
+  # On the release run's database this global route ended with congestion (GRT-0116), while
+  # the nets that keep their wires keep them anyway; the changed nets take its guides as
+  # they are, and detailed routing has to clear what they cross.
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_eco.rpt \
+    -allow_congestion
   detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
   puts "antenna violations after the ECO route: $antenna_nets nets"
