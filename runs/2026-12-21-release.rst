@@ -1,0 +1,62 @@
+Release run of the closure flow
+===============================
+
+``make signoff THREADS=8`` in a clean clone of commit c976c07 with an empty ``build/``
+(a link to a new folder under /var/cache), started at 14:25. It builds synthesis to GDS
+and the hand-off views, runs the whole ``signoff run`` and then the own checks. The RTL
+is that of commit 34e3343 (arm read registers, README, RTL freeze). Timing figures are
+at the slow corner for setup and the fast corner for hold, mode ``func`` with the scan
+controls left free, as the flow repairs them.
+
+The run stopped twice in the ECO stage, and was continued each time in the same clone
+after a fast-forward to the commit that fixed the stage, so that the stages up to
+detailed routing were kept (their inputs' content had not changed):
+
+- at 17:05 with EST-0104 (inconsistent parasitics state), from the wire-scale comparison
+  that the stage made after reading the extracted parasitics; continued from commit
+  62b8b43, which makes the comparison in the extraction session;
+- at 17:25 with GRT-0116, global routing of the repaired database ending with
+  congestion; continued from commit cfebc6c, which lets that global route leave
+  congestion to detailed routing.
+
+Between c976c07 and cfebc6c the stages through detailed routing, the RTL and the
+constraints are unchanged; the bench gained the window checks of review C1, and
+``flow/views.tcl`` writes the Liberty supplies as supply pins. This is therefore not
+one uninterrupted ``make signoff`` from a clean checkout of one commit.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - about 2 min
+     - 43,752 cells, 2,561,223 um2 with the macros; 213 clock gates
+   * - global placement and scan
+     - 764 s
+     - 156 cells moved out of the notch; chains of 1,091 (0 to 5), 1,087 (6) and 190
+       (7, ``afe_clk``) flops
+   * - placement
+     - 968 s
+     - setup +0.005 ns on estimated wires; 1,228 tie cells
+   * - clock tree
+     - about 6 min
+     - ``core_clk`` registers 1.338 to 3.263 ns before balancing, 3.965 to 4.233 ns
+       after, 675 delay cells, 6 of 10 enable flops beside their gates; macro clock pins
+       lead by 1.695 ns; after repair (1,211 cells) setup -0.023 ns, hold +0.066 ns
+   * - global route
+     - 566 s
+     - no overflow (the tone channels' soft blockages); setup -0.908 ns (total
+       -119.3 ns), hold -0.290 ns at the fast corner
+   * - route stage
+     - 675 s to the end of repair
+     - first round 3,077 cells, -0.987 ns (total -34.1 ns); second round 593 cells,
+       -1.084 ns (total -9.4 ns), hold +0.016 ns
+   * - detailed routing
+     - 5,433 s
+     - no router violation; antennas 57 nets after routing, 3 after the first round,
+       0 after the second

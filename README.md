@@ -12,17 +12,19 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 The routed block from the second layout run (`make views picture`; run record: Second
 layout of the full design): the two buffer arms of five 512x64 macros against the left
 and right edges, the tone, kernel and window macros in the lower-left quarter, the logic
-between them, and the AFE interface's quarter (upper right) left empty.
+between them, and the AFE interface's quarter (upper right) left empty. The release run
+moved the tone and kernel macros (plan, Floorplan); its picture replaces this one once
+the run has finished.
 
-**Status: not signed off.** The RTL is frozen (see RTL freeze). The second layout
-(run record: Second layout of the full design) misses setup by 0.525 ns at the slow
-corner on 5 endpoints, leaves 241 pins over the transition limit and 2 nets over the
-antenna ratio, and misses the idle and partial-load power ratios. Its whole `signoff run`
-passed 22 checks, among them DRC (without the kit's extra rules), LVS, equivalence and
-gate simulation, and ended SIGNOFF FAIL. Power (17.8 mW) and IR drop (0.51%) were
-measured for the first time; they and the parasitics check failed only on pending rows
-left from the first layout, and with those rows removed all three passed when run
-again alone. Each miss stands in `signoff/pending`.
+**Status: not signed off.** The release run of the closure flow (`make signoff` in a
+clean clone; run record: Release run of the closure flow) stopped twice in its ECO
+stage and was continued from the fixing commits; its routed database (before the ECO)
+has no router violation and no antenna violation, and misses setup by 1.293 ns at the
+slow corner on extracted wires, on the paths from `u_sample_buffer.fill_arm` through the
+write-data gating into the arm macros' data pins. Its whole `signoff run` and own checks
+had not finished when this was written. The mutants (25 of 30, bar 26) and both power
+ratios are still open, and each miss of the second layout stands in `signoff/pending`
+until the release run's figures replace it.
 
 ## RTL freeze
 
@@ -50,7 +52,7 @@ Nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | routed: worst setup slack -0.525 ns (5 endpoints, -1.513 ns in all); hold met at both corners (+0.047 ns at the fast corner) | whole `signoff run` (record: Second layout of the full design) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | release run, routed before the ECO: -1.293 ns (-34.9 ns in all) on extracted wires, hold +0.009 ns at the fast corner; second layout after its ECO: -0.525 ns, hold +0.047 ns | ECO stage's extraction (record: Release run of the closure flow); whole `signoff run` (record: Second layout of the full design) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 27 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
@@ -67,7 +69,7 @@ Nothing here is signed off.
 
 | path | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), the interface note, the design review |
+| `doc/` | the plan (specification, floorplan, clocking), the interface note, the integration notes for the chip team, the design review |
 | `rtl/` | Verilog, one module per file; top `rfc` |
 | `model/` | bit-exact reference model and the generator of the bench cases |
 | `tb/` | self-checking testbench (Verilator) |
@@ -119,10 +121,12 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 
-From a clean checkout `.ci/run` took 31 minutes on the 15-core build machine (at commit
-1c66cdb, with a routing run beside it), most of them in the place stage.
+From a clean clone with an empty HOME, `.ci/run` took 15 minutes on the 15-core build
+machine (commit 0e21231, at low priority beside a layout run), most of them in global
+placement and the mutants.
 
-Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
+Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
+scan stitching), `make place` (repair and legal placement), `make cts`,
 `make groute`, `make route` (repair on global-route parasitics in two rounds, antennas,
 fill, then detailed routing with antenna rounds), `make eco` (extraction of the routed
 database, then repair of what it still misses and routing of the changed nets),
@@ -135,29 +139,42 @@ routing and the ECO on 14, whatever THREADS says, so that their results repeat.
 
 ## Open items
 
-Each miss of a limit stands in `signoff/pending` with its figure; the run record Second
-layout of the full design has the details.
+Each miss of a limit stands in `signoff/pending` with its figure and cause. The closure
+work since the second layout, by class:
 
-- Timing: the routed design misses setup by 0.525 ns at the slow corner on 5 endpoints,
-  all on the sample buffer's read multiplexer, which joins ten macros from the upper-left
-  arm to the lower-right one into one register; a register stage per arm is the next
-  step, as an RTL change with that report as its reason.
-- Transitions: 241 pins over the limit at the slow corner, most at the tone model's two
-  macros, whose pin edges face one shared channel; repair buffers there are placed from
-  estimates that read short, and the timing ECO's 20% margin did not hold them. The
-  floorplan of those two macros has to change (pins towards open logic).
-- Antennas: 2 nets over the ratio after the timing ECO (208 and 350 against 200); a
-  second repair round in the ECO stage, or diodes at the macro pins, comes next.
-- Port pins on the L's inner edges reach into the top row of cells; the ECO stage puts
-  fixed fill under them, and the floorplan should keep those sites free from the start.
-- Power: idle 0.330 and partial load 0.545 of full load on the routed netlist (limits
-  0.16 and 0.40). The flow's top-level cells, mostly the clock tree and its balancing
-  delay, take 2.68 mW of the 5.81 mW at idle; the tree has to get smaller.
-- Utilization over the L is 61.47% after routing, above the 60% that the own check was
-  given; the design routed with no violations at that density.
-- Mutants: 23 of 30 caught (bar 26); the ten survivors change no port output in any run
-  that the specification allows.
-- The refit's worst-case cycle count is estimated from its schedule, not measured.
+- Setup: the read multiplexer across the L is gone (arm read registers, commit
+  34e3343). The release run's routed database misses by 1.293 ns on extracted wires
+  (placement +0.005 ns, global route -0.908 ns) on a new class of path: `fill_arm` gates
+  the 64 bits of write data to both arms through a buffer tree across the L, and the arm
+  macros' clock pins lead the late registers by up to 2.8 ns, which the path into a
+  macro loses. The ECO's repair could not close it. Registering each arm's gated write
+  data beside its stack is the next RTL step. Extraction reads 1.374 times the placement
+  estimate of wire capacitance (median 1.226 over 59,492 nets), and the ECO now scales
+  its estimates by that ratio.
+- Transitions: the tone macros now face channels of their own (plan, Floorplan), and
+  route-stage repair keeps 20% slew and capacitance margins. At global route the worst
+  pins were still the live tone macro's write-mask pins (limit 0.38 ns); the routed
+  database had 180 pins over their slew, capacitance or fanout limits before the ECO
+  (OpenROAD's report at the slow corner).
+- Antennas: none after detailed routing; the ECO's own route left 27 nets, which the
+  stage now reports instead of repairing (run record: Release run of the closure flow).
+- Port pins over the rows: closed; placement blockages under the notch-edge pins from
+  the floorplan on, and the ECO's fill workaround is gone.
+- Power: idle 0.330 and partial load 0.545 of full load on the second layout's routed
+  netlist (limits 0.16 and 0.40). Three attempts (run record: Clock tree and floorplan
+  trials for closure): four clock trees (balanced levels kept: a quarter fewer delay
+  cells, 0.53 mW less at full load, idle unchanged), RTL gating of the arm states and the
+  sequence and stage flags (no change on the synthesized estimate, since the arm
+  registers cost what the gating saved), and shared tie cells. The ungated clock trunk
+  alone takes about 1 mW at idle against the plan's 0.6 mW for all flow cells.
+- Utilization over the L was 61.47% after routing in the second layout (own limit 60%);
+  the release run has about 4,600 fewer tie cells.
+- Mutants: 25 of 30 caught (bar 26); the five survivors change no port output that the
+  specification allows (run record: Mutants after the first passing bench).
+- Cells added by the flow (release run, `scripts/cell_report.tcl`): placement 9,147
+  buffers, about 7,000 of them kept by timing-driven global placement; the clock tree
+  3,849 buffers and 1,255 delay cells with its repair; the route stage 3,211 buffers,
+  460 hold delay cells and 135 diodes. Global placement's kept buffers were not changed.
 - The model shows these weaknesses of the method: with feedback three symbols old,
   strong carriers off the eighth-tone grid can leave short-lived spurious components
   beside them; at one refit in four symbols an off-grid carrier is tracked slowly
