@@ -125,8 +125,16 @@ Runs
      - 635
      - not run
      -
+   * - release run, routed database before the ECO (Release run of the closure flow)
+     - detailed routing, extracted
+     - -1.293
+     - -34.859
+     - 0.009
+     - 0
+     - 0 (router)
+     -
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
-trials for closure.
+trials for closure; Release run of the closure flow.
