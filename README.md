@@ -9,12 +9,12 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from the second layout run (`make views picture`; run record: Second
-layout of the full design): the two buffer arms of five 512x64 macros against the left
-and right edges, the tone, kernel and window macros in the lower-left quarter, the logic
-between them, and the AFE interface's quarter (upper right) left empty. The release run
-moved the tone and kernel macros (plan, Floorplan); its picture replaces this one once
-the run has finished.
+The routed block from the release run (`make signoff`; run record: Release run of the
+closure flow): the two buffer arms of five 512x64 macros against the left and right
+edges, the two tone macros and the kernel macro down the left edge of the lower-left
+quarter with their pins down, each facing a channel of its own, the window macro above
+the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
+left empty.
 
 **Status: not signed off.** The release run of the closure flow (`make signoff` in a
 clean clone; run record: Release run of the closure flow) stopped twice in its ECO
