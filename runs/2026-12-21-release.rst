@@ -60,3 +60,21 @@ Stages
      - 5,433 s
      - no router violation; antennas 57 nets after routing, 3 after the first round,
        0 after the second
+   * - extraction and ECO
+     - 1,423 s for the ECO session
+     - extracted setup -1.293 ns (total -34.9 ns) from ``u_sample_buffer.fill_arm``
+       through the write-data gating into ``g_macro[0].u_arm_b`` A_DIN[51], the macro's
+       clock 2.77 ns ahead of the launching register; hold +0.009 ns. Extracted over
+       estimated wire capacitance 1.374 in sum over 59,492 nets (median 1.226, 90th
+       percentile 1.538), applied to the repair's estimates. Repair: 221 new or resized
+       cells (103 added, 5 for hold), and RSZ-0062: not all setup violations repaired.
+       1,312 nets routed again with the global route's congestion allowed; no router
+       violation after it; 27 antenna nets, reported and not repaired
+   * - finish
+     - about 3 min
+     - setup -0.508 ns (total -5.222 ns) at the slow corner, hold +0.006 ns at the fast
+       corner, on the finish stage's own extraction
+
+The tone and kernel macros' channels routed with no overflow at global routing once they
+were soft-blocked (the trial without the blockages overflowed 635 times; run record:
+Clock tree and floorplan trials for closure).
