@@ -78,3 +78,17 @@ Stages
 The tone and kernel macros' channels routed with no overflow at global routing once they
 were soft-blocked (the trial without the blockages overflowed 635 times; run record:
 Clock tree and floorplan trials for closure).
+
+Whole sign-off run (in progress when this was written)
+------------------------------------------------------
+
+The first checks of the run's ``signoff run``: lock, design, size, bench (16 of 16),
+placement and structure pass. ``grid`` fails: 1,336 supply pins and shapes on VDD are
+cut off, the cells of the top row of the lower-right quarter under the notch's
+horizontal edge (y 1,273.86 to 1,277.64 um, for example the AFE input buffers
+``input20820`` to ``input20812`` at x 1,307.5 to 1,326.7 um), whose Metal1 rail at the
+core's inner edge reaches no strap (PSM-0038). That row has to be kept empty from the
+floorplan on, or its rail joined to the grid; neither was tried. ``antenna`` is open
+with the 27 nets that the ECO's own route left (pending row). ``make check-views`` on
+the release views was running beside it; its first sessions (abstract, both Liberty
+views, the functional SDC and the top at the fast corner) passed.

@@ -21,8 +21,12 @@ clean clone; run record: Release run of the closure flow) stopped twice in its E
 stage and was continued from the fixing commits; its routed database (before the ECO)
 has no router violation and no antenna violation, and misses setup by 1.293 ns at the
 slow corner on extracted wires, on the paths from `u_sample_buffer.fill_arm` through the
-write-data gating into the arm macros' data pins. Its whole `signoff run` and own checks
-had not finished when this was written. The mutants (25 of 30, bar 26) and both power
+write-data gating into the arm macros' data pins. After its ECO the finish
+stage reads setup -0.508 ns (-5.2 ns in all) and hold +0.006 ns at the fast corner. Its
+whole `signoff run` had not finished when this was written; of its first checks, the
+grid check fails on the top row of the lower-right quarter under the notch, whose VDD
+rail reaches no strap (1,336 pins cut off), and the antenna check is open with 27 nets
+left by the ECO's own route. The mutants (25 of 30, bar 26) and both power
 ratios are still open, and each miss of the second layout stands in `signoff/pending`
 until the release run's figures replace it.
 
