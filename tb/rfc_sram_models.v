@@ -56,7 +56,8 @@ module rfc_sram_model #(
     logic stuck = 1'b0;
 
     // A netlist names the instance with an escaped identifier, so backslashes and spaces are
-    // dropped before the instance path is compared.
+    // dropped before the instance path is compared. A flattened netlist may also prefix the
+    // name (u_u_sample_buffer...), so the wrapper's path is matched anywhere in the path.
     function automatic string plain_path(string path);
         string result = "";
         for (int i = 0; i < path.len(); i++)
@@ -88,7 +89,7 @@ module rfc_sram_model #(
                 while ($fgets(line, handle) != 0) begin
                     if ($sscanf(line, "%d %s %d %d %d", run, macro, location, bit_index, value) != 5)
                         continue;
-                    if (!contains(path, {".", macro, ".u_macro."}))
+                    if (!contains(path, {macro, ".u_macro."}))
                         continue;
                     fault_run.push_back(run);
                     fault_address.push_back(location);
