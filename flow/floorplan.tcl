@@ -46,6 +46,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 
+# The lower-right quarter's top row has its VDD rail on the notch's edge, where the grid
+# places no via under the keep-out, so the row stays empty. In the release run its cells
+# were cut off from VDD (grid and LVS: 1,336 pins).
+create_blockage -region [list $notch_x [expr {$notch_y - $row_height}] $core_right $notch_y]
+
 # MACRO GROUPS
 # Instances are found by master and by a pattern on the hierarchical name.
 set macro_groups {
