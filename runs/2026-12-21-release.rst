@@ -92,3 +92,58 @@ floorplan on, or its rail joined to the grid; neither was tried. ``antenna`` is 
 with the 27 nets that the ECO's own route left (pending row). ``make check-views`` on
 the release views was running beside it; its first sessions (abstract, both Liberty
 views, the functional SDC and the top at the fast corner) passed.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rfc.toml -j 11`` (signoff 1.6d) inside ``make signoff``, from about
+18:40 to 19:22. Verdict SIGNOFF FAIL with 20 checks passed, among them DRC (the kit's
+deck without its extra rules), routing, equivalence, rtl, crossings, macros, parasitics,
+power (17.884 mW at full load), sdc, constrained and corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - grid, lvs, ir
+     - fail: 1,336 VDD pins and shapes cut off; VDD in 18 pieces; IR drop on VDD not
+       computed (VSS passes)
+     - the lower-right quarter's top row has its VDD rail on the notch's edge, where the
+       grid places no via under the keep-out; the floorplan now keeps that row empty
+       (commit b03172b), not yet through a layout run
+   * - gatesim
+     - fail: the bist run on both netlists (22 of 24 items)
+     - the bench's SRAM model did not find the flattened netlist's macro names
+       (u_u_sample_buffer...) and injected no stuck bit; fixed in commit 3ddb22a, after
+       which the bist run passed on the synthesized netlist from all four starts
+   * - clocks
+     - fail: 8 of 7,823 register clock pins over 150 ps at the typical corner (worst
+       223 ps at ``u_sample_buffer.arm_enable_a/CLK``)
+     - the root gates' enable flops, moved beside their gates at the clock entry, share a
+       leaf with the core reset synchronizer behind a balancing buffer left 280 um away at
+       its driver; balancing buffers of a leaf now go to the centre of their registers
+   * - slack (pending)
+     - setup -0.508 ns on 32 of 17,951 endpoints (-5.219 ns in all), from
+       ``u_sample_buffer.fill_arm`` into ``g_macro[0].u_arm_b`` A_DIN[56]; hold -0.007 ns
+       on one endpoint at the fast corner (``u_packet_port.window_wdata[0]`` to the window
+       wrapper's register)
+     - the write data of both arms is gated by ``fill_arm`` through a buffer tree across
+       the L, and the macros' clock leads the late registers by up to 2.8 ns; registering
+       each arm's gated write data beside its stack is the next RTL step
+   * - electrical (pending)
+     - 88 pins over their transition limit at the slow corner (41 typical, 37 fast), worst
+       ``u_tone_model.u_held.u_macro/A_DIN[35]`` 1.113 ns against 0.595 ns; one clock
+       buffer with a fanout of 16 against 8
+     - fewer than the second layout's 241; the write-data and write-mask nets into the
+       tone macros and arm B's macro 3 still run long
+   * - antenna (pending)
+     - 27 nets, worst 257.25 against 200
+     - left by the ECO's own route, whose repair round is no longer run
+   * - mutants (pending)
+     - 25 of 30 caught (bar 26)
+     - the five survivors are argued in the mutants record
+   * - record
+     - fail: bench figures and excepted endpoints moved from runs/signoff.csv
+     - renewed with ``--record`` after the run
