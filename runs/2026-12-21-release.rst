@@ -147,3 +147,37 @@ power (17.884 mW at full load), sdc, constrained and corners.
    * - record
      - fail: bench figures and excepted endpoints moved from runs/signoff.csv
      - renewed with ``--record`` after the run
+
+Own checks
+----------
+
+``make signoff`` then ran the own checks on the final netlist, each to the end, and
+ended FAILED at 19:34 (about 5 h 10 min from the start at 14:25, including the three
+stops in the ECO stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through the eight chains of ``final.v``
+     - pass, 94 s
+   * - four-state reset check, RTL and ``final.v``
+     - pass, 15 s and 84 s
+   * - power ratios, ``final.v`` with ``final_slow.spef``
+     - fail: idle 0.342 (6.021 mW), partial load 0.558 (9.839 mW), full load 17.630 mW
+   * - utilization over the L
+     - fail: 61.10% (63,212 cells of 1,172,304 um2 and the 14 macros), limit 60%
+   * - clock report
+     - pass: least macro lead 1.739 ns at the slow corner; ``core_clk`` 4.550 to
+       5.092 ns (skew 0.542 ns) slow and 1.822 to 2.053 ns fast; ``afe_clk`` 1.092 to
+       1.228 ns slow
+   * - ``make check-views`` on the release views (run beside it, not part of ``make signoff``)
+     - pass: abstract, both Liberty views, both modes' SDC alone, and the top timed in
+       both modes at both corners
+
+The clock network takes 3.677 mW of the 6.021 mW at idle; its ungated ``core_clk``
+trunk alone 1.602 mW in buffers, 0.132 mW in gates' clock pins and 0.072 mW in delay
+cells, and the gated trees of the buffer control (0.45 mW) and the output path (0.73 mW)
+run in every workload. Static IR drop on VSS was 0.39% (4.2 mV) at full load; VDD was not
+computed, since the rail was in pieces.

@@ -17,18 +17,16 @@ the bottom pins, the logic between them, and the AFE interface's quarter (upper 
 left empty.
 
 **Status: not signed off.** The release run of the closure flow (`make signoff` in a
-clean clone; run record: Release run of the closure flow) stopped twice in its ECO
-stage and was continued from the fixing commits; its routed database (before the ECO)
-has no router violation and no antenna violation, and misses setup by 1.293 ns at the
-slow corner on extracted wires, on the paths from `u_sample_buffer.fill_arm` through the
-write-data gating into the arm macros' data pins. After its ECO the finish
-stage reads setup -0.508 ns (-5.2 ns in all) and hold +0.006 ns at the fast corner. Its
-whole `signoff run` had not finished when this was written; of its first checks, the
-grid check fails on the top row of the lower-right quarter under the notch, whose VDD
-rail reaches no strap (1,336 pins cut off), and the antenna check is open with 27 nets
-left by the ECO's own route. The mutants (25 of 30, bar 26) and both power
-ratios are still open, and each miss of the second layout stands in `signoff/pending`
-until the release run's figures replace it.
+clean clone of commit c976c07, continued from commits 62b8b43, cfebc6c and 6ea1feb after
+three stops in its ECO stage; run record: Release run of the closure flow) ended
+SIGNOFF FAIL with 20 checks passed, DRC (without the kit's extra rules), routing,
+equivalence and power among them. Grid, LVS and the VDD IR drop failed on the
+lower-right quarter's top row, whose VDD rail on the notch's edge reaches no strap; gate
+simulation failed in the bench's SRAM model, and clocks on 8 register clock pins; each
+has a fix committed after the run and not yet through a layout run. Setup (-0.508 ns),
+hold (-0.007 ns on one endpoint), transitions (88 pins), antennas (27 nets) and mutants
+(25 of 30) are open in `signoff/pending`, as are the own checks that failed: idle 0.342
+and partial load 0.558 of full load, and utilization 61.10%.
 
 ## RTL freeze
 
@@ -56,16 +54,16 @@ Nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | release run, routed before the ECO: -1.293 ns (-34.9 ns in all) on extracted wires, hold +0.009 ns at the fast corner; second layout after its ECO: -0.525 ns, hold +0.047 ns | ECO stage's extraction (record: Release run of the closure flow); whole `signoff run` (record: Second layout of the full design) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup -0.508 ns on 32 of 17,951 endpoints (-5.219 ns in all); hold -0.007 ns on one endpoint at the fast corner | whole `signoff run` of the release run (record: Release run of the closure flow) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 27 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | 2,571 at full load; 3,560 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 43,663 synthesized (signoff's count), 67,604 placed and routed without fill | whole `signoff run` (record: Second layout of the full design); `make utilization` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.625 ns at the least, extracted | `make report-clock` on the routed design (record: Second layout of the full design) |
-| idle standard-cell power | 16% of full load | 0.330 on the routed netlist (pending) | `make power-ratio` (record: Second layout of the full design) |
-| partial-load standard-cell power | 40% of full load | 0.545 on the routed netlist (pending) | `make power-ratio` (record: Second layout of the full design) |
-| static IR drop at full load, five taps a rail | 1.6% | 0.51% on VDD and 0.36% on VSS at 17.8 mW of full-load power | whole `signoff run` (record: Second layout of the full design) |
+| cells | 62,000 ceiling (planned 31,000) | 43,738 synthesized (signoff's count), 63,212 placed and routed without fill | release run: whole `signoff run` and `make utilization` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.739 ns at the least, extracted | release run: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.342 on the routed netlist (pending) | release run: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.558 on the routed netlist (pending) | release run: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at full load, five taps a rail | 1.6% | release run: VSS 0.39% at 17.9 mW, VDD not computed (rail in pieces); second layout: 0.51% on VDD and 0.36% on VSS | whole `signoff run` of each (records: Release run of the closure flow; Second layout of the full design) |
 | coverage, lines and branches | 90% | 99.62% and 97.09% | `make bench` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (pending) | `make bench` (record: Mutants after the first passing bench, section on stuck bits) |
 
