@@ -145,32 +145,44 @@ Each miss of a limit stands in `signoff/pending` with its figure and cause. The 
 work since the second layout, by class:
 
 - Setup: the read multiplexer across the L is gone (arm read registers, commit
-  34e3343). The release run's routed database misses by 1.293 ns on extracted wires
-  (placement +0.005 ns, global route -0.908 ns) on a new class of path: `fill_arm` gates
+  34e3343). The release run misses by 0.508 ns after its ECO (1.293 ns on the routed
+  database; placement +0.005 ns, global route -0.908 ns) on a new class of path: `fill_arm` gates
   the 64 bits of write data to both arms through a buffer tree across the L, and the arm
   macros' clock pins lead the late registers by up to 2.8 ns, which the path into a
-  macro loses. The ECO's repair could not close it. Registering each arm's gated write
+  macro loses. The ECO's repair could not close it. Hold misses by 0.007 ns on one endpoint at the
+  fast corner. Registering each arm's gated write
   data beside its stack is the next RTL step. Extraction reads 1.374 times the placement
   estimate of wire capacitance (median 1.226 over 59,492 nets), and the ECO now scales
   its estimates by that ratio.
 - Transitions: the tone macros now face channels of their own (plan, Floorplan), and
   route-stage repair keeps 20% slew and capacitance margins. At global route the worst
-  pins were still the live tone macro's write-mask pins (limit 0.38 ns); the routed
-  database had 180 pins over their slew, capacitance or fanout limits before the ECO
-  (OpenROAD's report at the slow corner).
-- Antennas: none after detailed routing; the ECO's own route left 27 nets, which the
-  stage now reports instead of repairing (run record: Release run of the closure flow).
+  pins were still the live tone macro's write-mask pins (limit 0.38 ns). The release
+  run's sign-off counts 88 pins over at the slow corner (second layout: 241), worst the
+  held tone macro's A_DIN[35] at 1.113 ns against 0.595 ns, and one clock buffer with a
+  fanout of 16.
+- Antennas: none after detailed routing; the ECO's own route left 27 nets (worst ratio
+  257 against 200), which the stage now reports instead of repairing, since a diode
+  round on its congested guides stopped detailed routing (DRT-0352).
+- Grid, LVS and IR drop on VDD (release run): the lower-right quarter's top row has its
+  VDD rail on the notch's edge, where the grid has no via, so 1,336 supply pins were cut
+  off. The floorplan now keeps that row empty (commit b03172b), not yet through a layout.
+- Clock slew (release run): 8 register clock pins over 150 ps at the typical corner, the
+  root gates' enable flops behind a leaf buffer left 280 um away; leaf buffers now go to
+  the centre of their registers, not yet through a layout.
+- Gate simulation (release run): the bist run failed on the netlists because the bench's
+  SRAM model did not find the flattened macro names; fixed in the bench (commit 3ddb22a).
 - Port pins over the rows: closed; placement blockages under the notch-edge pins from
   the floorplan on, and the ECO's fill workaround is gone.
-- Power: idle 0.330 and partial load 0.545 of full load on the second layout's routed
-  netlist (limits 0.16 and 0.40). Three attempts (run record: Clock tree and floorplan
+- Power: idle 0.342 and partial load 0.558 of full load on the release run's routed
+  netlist (limits 0.16 and 0.40; second layout 0.330 and 0.545). Three attempts (run record: Clock tree and floorplan
   trials for closure): four clock trees (balanced levels kept: a quarter fewer delay
   cells, 0.53 mW less at full load, idle unchanged), RTL gating of the arm states and the
   sequence and stage flags (no change on the synthesized estimate, since the arm
-  registers cost what the gating saved), and shared tie cells. The ungated clock trunk
-  alone takes about 1 mW at idle against the plan's 0.6 mW for all flow cells.
-- Utilization over the L was 61.47% after routing in the second layout (own limit 60%);
-  the release run has about 4,600 fewer tie cells.
+  registers cost what the gating saved), and shared tie cells. The clock network takes
+  3.68 of the 6.02 mW at idle in the release run, its ungated trunk 1.8 mW of that,
+  against the plan's 0.6 mW for all flow cells.
+- Utilization over the L is 61.10% in the release run (own limit 60%; second layout
+  61.47%), with about 4,600 fewer tie cells.
 - Mutants: 25 of 30 caught (bar 26); the five survivors change no port output that the
   specification allows (run record: Mutants after the first passing bench).
 - Cells added by the flow (release run, `scripts/cell_report.tcl`): placement 9,147
