@@ -359,8 +359,18 @@ proc add_delay {net loads delay} {
       set leaves 0
     }
   }
+  # A leaf's buffer goes to the centre of its registers: at the driver it sat 280 um from the
+  # root gates' enable flops in the release run, whose clock pins then read 223 ps of slew.
   if {$delay < 0.4 && $leaves && [llength $loads] <= 8} {
-    insert_cell $net $loads sg13g2_buf_4 clock_delay
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [location [$load getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    insert_cell $net $loads sg13g2_buf_4 clock_delay $centre
     incr ::delay_cells
     return 0.17
   }
