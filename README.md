@@ -168,7 +168,8 @@ work since the second layout, by class:
   off. The floorplan now keeps that row empty (commit b03172b), not yet through a layout.
 - Clock slew (release run): 8 register clock pins over 150 ps at the typical corner, the
   root gates' enable flops behind a leaf buffer left 280 um away; leaf buffers now go to
-  the centre of their registers, not yet through a layout.
+  the centre of their registers, but a clock-tree trial put those flops on a tree buffer
+  260 um away instead, so the cause is not closed.
 - Gate simulation (release run): the bist run failed on the netlists because the bench's
   SRAM model did not find the flattened macro names; fixed in the bench (commit 3ddb22a).
 - Port pins over the rows: closed; placement blockages under the notch-edge pins from
