@@ -181,3 +181,12 @@ trunk alone 1.602 mW in buffers, 0.132 mW in gates' clock pins and 0.072 mW in d
 cells, and the gated trees of the buffer control (0.45 mW) and the output path (0.73 mW)
 run in every workload. Static IR drop on VSS was 0.39% (4.2 mV) at full load; VDD was not
 computed, since the rail was in pieces.
+
+After the run
+-------------
+
+On the same build, from a clone at commit 7d51571: ``signoff run --only gatesim`` passed
+24 of 24 items (both netlists, every run from all four starts) with the bench's SRAM
+model fixed; ``signoff run --only bench,sdc,constrained,exceptions --record`` renewed the
+figures of ``runs/signoff.csv`` that the record check had found moved (bench latency 27,
+the refit figures, 7,220 excepted endpoints).
