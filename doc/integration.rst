@@ -12,9 +12,8 @@ We hand over the routed GDS, the abstract (LEF), a timing model per corner (Libe
 slow and fast), the final netlist, extracted parasitics per corner (SPEF) and the
 constraints of each mode (SDC). ``make views`` writes them, ``make check-views`` reads
 them back as the chip would, and ``make reports`` writes the timing, power and IR drop
-reports of the final netlist. Figures below name the run that made them. Apart from the
-scan chain lengths none comes from the final run yet, and each will be replaced by that
-run's figure.
+reports of the final netlist. Figures below name the run that made them, the release
+run of the closure flow where it measured them. That run is not signed off.
 
 Outline
 -------
@@ -125,13 +124,13 @@ level takes a share.
      - at 1.25 times full load
      - run
    * - VDD
-     - 0.51%
-     - 0.64%
-     - whole sign-off run of the second layout (run record: Second layout of the full design), at 17.8 mW; the 1.25 column scaled, since the static drop is linear in the current
+     - not computed
+     - not computed
+     - the release run's grid left the top row of the lower-right quarter cut off from VDD, so the rail was in pieces (run record: Release run of the closure flow); the second layout read 0.51% (run record: Second layout of the full design)
    * - VSS
-     - 0.36%
-     - 0.45%
-     - as above
+     - 0.39%
+     - 0.49%
+     - whole sign-off run of the release run at 17.9 mW; the 1.25 column scaled, since the static drop is linear in the current
 
 Clocks
 ------
@@ -162,8 +161,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the routed second layout (run record: Second
-layout of the full design):
+that mean. From ``make report-clock`` on the release run's routed design (run record:
+Release run of the closure flow):
 
 .. list-table::
    :header-rows: 1
@@ -172,11 +171,11 @@ layout of the full design):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 4.048 to 4.563
-     - 1.657 to 1.937
+     - 4.550 to 5.092
+     - 1.822 to 2.053
    * - ``afe_clk``
-     - 1.150 to 1.268
-     - 0.463 to 0.506
+     - 1.092 to 1.228
+     - 0.461 to 0.524
 
 Resets
 ------
@@ -355,19 +354,19 @@ stream.
      - share of full load
      - limit
    * - idle
-     - 5.807
-     - 0.330
+     - 6.021
+     - 0.342
      - 0.16
    * - partial load
-     - 9.584
-     - 0.545
+     - 9.839
+     - 0.558
      - 0.40
    * - full load
-     - 17.572
+     - 17.630
      - 1
      -
 
-These are ``make power-ratio`` on the routed netlist of the second layout with its
-extracted wires at the slow corner (run record: Second layout of the full design). The
-whole sign-off run of that layout gave 17.813 mW at full load, of which the macros take
-0.68 mW and the clock network 6.48 mW. Both ratios are still above their limits.
+These are ``make power-ratio`` on the release run's routed netlist with its extracted
+wires at the slow corner (run record: Release run of the closure flow). Its whole
+sign-off run gave 17.884 mW at full load; the macros take 0.68 mW and the clock network
+6.65 mW of the standard cells' 17.63 mW. Both ratios are above their limits.
