@@ -16,8 +16,8 @@ quarter with their pins down, each facing a channel of its own, the window macro
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
 left empty.
 
-**Release 1.0 is commit 6ea1feb, not signed off.** Its layout, views and reports come
-from the release run below; later commits carry fixes that have not been through a
+**Release 1.0 is commit 6ea1feb, not signed off.** Its layout and views come from the
+release run below; later commits carry fixes that have not been through a
 layout run.
 
 **Status: not signed off.** The release run of the closure flow (`make signoff` in a
