@@ -133,6 +133,14 @@ Runs
      - 0
      - 0 (router)
      -
+   * - release run (Release run of the closure flow)
+     - whole sign-off run
+     - -0.508
+     - -5.219
+     - -0.007
+     - 0
+     - 0 (router and the kit's deck)
+     - 2,988,897
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
