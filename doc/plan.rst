@@ -438,7 +438,8 @@ cycles:
 - each macro's wrapper register is clocked only in the cycle after a read of its own
   macro, functional or BIST, and each arm read register only in the cycle after one of
   its arm's wrapper registers loaded, selecting the wrapper that loaded;
-- the packing register loads each 16-bit quarter with its own sample.
+- each arm's packing register loads each 16-bit quarter with its own sample, and only
+  while its arm is filled (a symbol's first sample loads both).
 
 A gate costs about as much as a few flops, so a group of fewer than about eight flops
 that loads in most cycles keeps a plain enable. The clock tree for these gates has a

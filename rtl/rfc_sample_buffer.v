@@ -323,7 +323,8 @@ module rfc_sample_buffer (
     reg        macro_wen_b;
     reg [8:0]  macro_addr_a;
     reg [8:0]  macro_addr_b;
-    reg [63:0] macro_wdata;
+    reg [63:0] macro_wdata_a;
+    reg [63:0] macro_wdata_b;
 
     wire write_a = write_word & ~fill_arm;
     wire write_b = write_word & fill_arm;
@@ -367,20 +368,43 @@ module rfc_sample_buffer (
     end
 
     // WORD PACKING
-    // Each sample goes straight into its quarter of the write data. Samples reach the core at least two
-    // cycles apart, so the next word's first sample lands only after the macro has taken the word.
+    // Each arm has a packing register of its own beside its stack, so that only a register's
+    // output runs to the arm's macros. Each sample goes straight into its quarter of the filling
+    // arm's register. A symbol's first sample loads both registers, since its arm is decided in
+    // the same cycle; the other arm is then neither filling nor written until its next symbol.
+    // Samples reach the core at least two cycles apart, so the next word's first sample lands only
+    // after the macro has taken the word.
+    wire pack_first = append_sample & (sample_index[1:0] == 2'd0);
+    wire pack_second = append_sample & (sample_index[1:0] == 2'd1);
+    wire pack_third = append_sample & (sample_index[1:0] == 2'd2);
+
     always @(posedge clk) begin
-        if (start_symbol | (append_sample & (sample_index[1:0] == 2'd0))) begin
-            macro_wdata[15:0] <= sample_data;
+        if (start_symbol | (pack_first & ~fill_arm)) begin
+            macro_wdata_a[15:0] <= sample_data;
         end
-        if (append_sample & (sample_index[1:0] == 2'd1)) begin
-            macro_wdata[31:16] <= sample_data;
+        if (pack_second & ~fill_arm) begin
+            macro_wdata_a[31:16] <= sample_data;
         end
-        if (append_sample & (sample_index[1:0] == 2'd2)) begin
-            macro_wdata[47:32] <= sample_data;
+        if (pack_third & ~fill_arm) begin
+            macro_wdata_a[47:32] <= sample_data;
         end
-        if (write_word) begin
-            macro_wdata[63:48] <= sample_data;
+        if (write_a) begin
+            macro_wdata_a[63:48] <= sample_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_symbol | (pack_first & fill_arm)) begin
+            macro_wdata_b[15:0] <= sample_data;
+        end
+        if (pack_second & fill_arm) begin
+            macro_wdata_b[31:16] <= sample_data;
+        end
+        if (pack_third & fill_arm) begin
+            macro_wdata_b[47:32] <= sample_data;
+        end
+        if (write_b) begin
+            macro_wdata_b[63:48] <= sample_data;
         end
     end
 
@@ -419,14 +443,12 @@ module rfc_sample_buffer (
     );
 
     // MACROS
-    // The write data reaches only the arm being filled, so that the long data nets of the other arm
-    // keep still. The filling arm changes only with a first sample, after the last word's write.
+    // Each arm takes its write data from its own packing register, whose outputs keep still while
+    // the other arm is filled.
     wire [4:0]  fail_a;
     wire [4:0]  fail_b;
     wire [4:0]  rdata_load_a;
     wire [4:0]  rdata_load_b;
-    wire [63:0] wdata_a = macro_wdata & {64{~fill_arm}};
-    wire [63:0] wdata_b = macro_wdata & {64{fill_arm}};
 
     genvar m;
     generate
@@ -438,7 +460,7 @@ module rfc_sample_buffer (
                 .men          (macro_men_a[m]),
                 .wen          (macro_wen_a),
                 .addr         (macro_addr_a),
-                .wdata        (wdata_a),
+                .wdata        (macro_wdata_a),
                 .wmask        ({64{1'b1}}),
                 .rdata        (rdata_arm_a[m]),
                 .rdata_load   (rdata_load_a[m]),
@@ -462,7 +484,7 @@ module rfc_sample_buffer (
                 .men          (macro_men_b[m]),
                 .wen          (macro_wen_b),
                 .addr         (macro_addr_b),
-                .wdata        (wdata_b),
+                .wdata        (macro_wdata_b),
                 .wmask        ({64{1'b1}}),
                 .rdata        (rdata_arm_b[m]),
                 .rdata_load   (rdata_load_b[m]),
