@@ -46,10 +46,27 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 
-# The lower-right quarter's top row has its VDD rail on the notch's edge, where the grid
-# places no via under the keep-out, so the row stays empty. In the release run its cells
-# were cut off from VDD (grid and LVS: 1,336 pins).
-create_blockage -region [list $notch_x [expr {$notch_y - $row_height}] $core_right $notch_y]
+# The row below the notch's lower edge has its VDD rail on that edge, where the keep-out
+# leaves the rail without a via in the lower-right quarter. In the release run the cells
+# there were cut off from VDD (grid and LVS: 1,336 pins), and a placement blockage would
+# still leave a rail and fill cells without supply. The row ends at the notch's corner.
+set top_row_y [expr {round(($notch_y - $row_height) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[lindex [$row getOrigin] 1] != $top_row_y || [$box xMax] <= round($notch_x * $dbu)} {
+    continue
+  }
+  set row_site [$row getSite]
+  set row_x [$box xMin]
+  set row_orient [$row getOrient]
+  set kept_sites [expr {(round($notch_x * $dbu) - $row_x) / [$row_site getWidth]}]
+  set row_name [$row getName]
+  odb::dbRow_destroy $row
+  if {$kept_sites > 0} {
+    odb::dbRow_create $block $row_name $row_site $row_x $top_row_y $row_orient HORIZONTAL \
+      $kept_sites [$row_site getWidth]
+  }
+}
 
 # MACRO GROUPS
 # Instances are found by master and by a pattern on the hierarchical name.
