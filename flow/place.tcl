@@ -17,12 +17,15 @@ buffer_ports
 repair_design
 
 # TIE CELLS
-# Synthesis leaves one tie cell of each kind. Its loads are shared out by location, up to
-# the Liberty fanout limit of 8 a cell within a square of 40 um, each new cell at the centre
-# of its loads; a tie cell for each load would add over 5,000 cells. Ports stay on the
-# original cell.
+# Synthesis leaves one tie cell of each kind. Its loads are shared out by the location of
+# their pins, up to the Liberty fanout limit of 8 a cell within a square of 40 um, each new
+# cell at the centre of its loads; a tie cell for each load would add over 5,000 cells.
+# Macro pins, whose transition limit is 0.38 to 0.6 ns, take 4 a cell: in the release run a
+# tie cell placed from the macro's centre fed 8 write-mask pins at 0.90 ns. Ports stay on
+# the original cell.
 set tie_bin 40.0
 set tie_fanout 8
+set tie_macro_fanout 4
 proc share_ties {master_name pin_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -41,16 +44,21 @@ proc share_ties {master_name pin_name} {
       if {[$iterm getInst] eq $inst} {
         continue
       }
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set key [expr {int($x / ($::tie_bin * $dbu))}],[expr {int($y / ($::tie_bin * $dbu))}]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set fanout [expr {[[$iterm getInst] isBlock] ? $::tie_macro_fanout : $::tie_fanout}]
+      set key [expr {int($x / ($::tie_bin * $dbu))}],[expr {int($y / ($::tie_bin * $dbu))}],$fanout
       dict lappend bins $key [list $iterm $x $y]
     }
     dict for {key loads} $bins {
+      set fanout [lindex [split $key ,] 2]
       set loads [lsort -integer -index 1 $loads]
-      for {set first 0} {$first < [llength $loads]} {incr first $::tie_fanout} {
-        set group [lrange $loads $first [expr {$first + $::tie_fanout - 1}]]
+      for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+        set group [lrange $loads $first [expr {$first + $fanout - 1}]]
         set sum_x 0
         set sum_y 0
         foreach load $group {
@@ -119,6 +127,66 @@ if {$chained ne ""} {
 }
 estimate_parasitics -placement
 repair_design
+
+# MACRO INPUT BUFFERS
+# Every macro input that its driver reaches over more than 200 um gets a buffer beside its
+# pins, one for each net and macro, kept from later repair. In the release run such pins
+# (drivers 287 to 331 um away, across the macro's soft-blocked pin channel) read 0.6 to
+# 1.1 ns of transition against their 0.595 ns limit after routing; on that run's routed
+# database, repair_design left such a net unbuffered both on placement estimates and on the
+# extracted parasitics. A buffer takes one or two pins of most nets, so most are of the
+# smaller size.
+set pin_buffer_reach [expr {200.0 * $dbu}]
+set pin_buffers 0
+foreach macro [$block getInsts] {
+  if {![$macro isBlock]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match *CLK* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $pin_buffer_reach} {
+      dict lappend far [$net getName] [list $iterm $pin_x $pin_y]
+    }
+  }
+  dict for {net_name loads} $far {
+    set net [$block findNet $net_name]
+    set name "macro_input_$pin_buffers"
+    set buffer_master [expr {[llength $loads] <= 2 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm pin_x pin_y
+      $iterm disconnect
+      $iterm connect $output
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr pin_buffers
+  }
+}
+puts "macro input buffers: $pin_buffers"
 global_connect
 detailed_placement
 optimize_mirroring
