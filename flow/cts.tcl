@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
+# Netlist queries
 proc master {name} {
   return [[ord::get_db] findMaster $name]
 }
@@ -33,7 +34,7 @@ proc loads_of {net} {
   return $loads
 }
 
-# New cells are numbered past the names already in use.
+# Unused cell name
 proc new_name {prefix} {
   while {[[ord::get_db_block] findInst "${prefix}_$::name_counter"] ne "NULL"} {
     incr ::name_counter
@@ -42,7 +43,7 @@ proc new_name {prefix} {
 }
 set name_counter 0
 
-# Puts a new cell of the given master between a net's driver and the given loads.
+# Insert a cell before loads
 proc insert_cell {net loads master_name prefix {place ""}} {
   set block [ord::get_db_block]
   set name [new_name $prefix]
@@ -66,14 +67,12 @@ proc insert_cell {net loads master_name prefix {place ""}} {
 }
 
 # CONSTRAINTS
-# As in placement, the scan controls are left free so that repair also sees the shift paths.
+# The scan controls are left free, as in placement, so that repair also sees the shift paths.
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/constraints/func.sdc"}]
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ROOT GATES AT THE CLOCK ENTRY
-# Each unit's root gate (the cell inside rfc_clock_gate) sits in the rows just above the
-# core_clk pin.
 set clock_port [$block findBTerm core_clk]
 set port_net [$clock_port getNet]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -81,6 +80,7 @@ set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set core_bottom [[$block getCoreArea] yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Gates inside rfc_clock_gate
 set root_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *.u_gate [$inst getName]]} {
@@ -91,6 +91,8 @@ set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 if {[llength $root_gates] == 0} {
   error "no root clock gates found"
 }
+
+# Rows above the clock pin
 set column 0
 foreach gate $root_gates {
   set x [expr {$entry_x + ($column % 8 - 4) * 12 * $dbu}]
@@ -100,8 +102,8 @@ foreach gate $root_gates {
   incr column
 }
 
-# Each root gate's enable flop goes beside its gate, so that the enable reaches the gate early
-# in the cycle; buffers between them go along.
+# Each root gate's enable flop, with any buffers in between, goes beside the gate, so that
+# the enable reaches the gate early in the cycle.
 set enable_flops 0
 foreach gate $root_gates {
   lassign [$gate getLocation] x y
@@ -124,9 +126,8 @@ puts "enable flops beside their root gates: $enable_flops of [llength $root_gate
 set entry_place [list $entry_x [expr {$core_bottom + $row_height}]]
 
 # MACRO CLOCK PINS
-# The SRAM clock pins leave the balanced tree: each unit's macros get their own copy of the
-# unit's root gate at the clock entry, fed ahead of every register, so that a macro clocks
-# its inputs well before the registers around it change them (about 1 ns of input hold).
+# The SRAM clock pins leave the balanced tree for a copy of their unit's root gate at the
+# entry, fed ahead of every register, because a macro needs about 1 ns of input hold.
 set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -145,8 +146,6 @@ foreach inst [$block getInsts] {
 }
 
 # ENTRY BUFFERS
-# The core_clk pin drives three buffers: one for the root gates, one for the copies that clock
-# the macros, and one for the registers and register-group gates on the ungated clock.
 set gate_loads {}
 set register_loads {}
 foreach load [loads_of $port_net] {
@@ -163,7 +162,7 @@ set memory_buffer [insert_cell $port_net {} sg13g2_buf_8 clock_entry [list [expr
 set gate_net [[$gate_buffer findITerm X] getNet]
 set memory_net [[$memory_buffer findITerm X] getNet]
 
-# Copies of the root gates for the macros, on the same enable and test enable.
+# Macro copies of root gates
 set memory_nets {}
 dict for {gate_name pins} $memory_gates {
   set gate [$block findInst $gate_name]
@@ -184,9 +183,9 @@ dict for {gate_name pins} $memory_gates {
   lappend memory_nets $net
 }
 
-# Each gate at the entry drives its tree through a strong buffer beside it, since the gate
-# itself is weak and its tree starts far away. A root gate that feeds other root gates (the
-# output gate feeds the lane gates) drives those directly, so that they stay at the entry too.
+# Each gate at the entry drives its tree through a strong buffer beside it, because the gate
+# is weak and its tree starts far away. A root gate that feeds other root gates (the output
+# gate feeds the lane gates) drives those directly, so that they stay at the entry too.
 set entry_nets [list $port_net $gate_net $memory_net]
 foreach gate [concat $root_gates [lmap name [dict keys $memory_gates] {$block findInst "${name}_memory"}]] {
   set net [[$gate findITerm GCLK] getNet]
@@ -202,8 +201,6 @@ foreach gate [concat $root_gates [lmap name [dict keys $memory_gates] {$block fi
 detailed_placement
 
 # TREE NETS
-# Every clock net below the entry gets a tree of its own, gates at the entry and gates of
-# register groups alike, and the afe_clk tree is built from its pin.
 set tree_nets {}
 set pending [list [[$block findBTerm afe_clk] getNet]]
 foreach net $entry_nets {
@@ -234,12 +231,7 @@ foreach net $tree_nets {
 puts "clock entry: [llength $root_gates] root gates, [llength $memory_nets] macro gates, [llength $tree_nets] tree nets"
 
 # CLOCK TREE
-# The liberty fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
-# The tree builder moves the driver of each tree to the tree's root, so the cells at the
-# entry go back there afterwards, and their long wires to the roots are buffered. Levels are
-# balanced across the register-group gates as each tree is built: on the placement of the
-# second layout's RTL that left 999 balancing delay cells where 1,325 were needed without it,
-# and 1,135 repair cells after the tree where there had been 1,353.
+# Places of the entry cells
 set entry_cells {}
 foreach inst [$block getInsts] {
   if {[string match clock_entry_* [$inst getName]] || [string match *.u_gate [$inst getName]] \
@@ -247,10 +239,18 @@ foreach inst [$block getInsts] {
     lappend entry_cells $inst [$inst getLocation]
   }
 }
+
+# Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8 binds the tree too.
+# Levels are balanced across the register-group gates, which on the placement of the second
+# layout's RTL left 999 balancing delay cells where 1,325 were needed without it, and 1,135
+# repair cells after the tree where there had been 1,353.
 clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150 \
   -balance_levels -apply_ndr none
+
+# The tree builder moves each tree's driver to the tree's root, so the entry cells go back in
+# place and their long wires to the roots are buffered.
 foreach {inst place} $entry_cells {
   $inst setLocation {*}$place
 }
@@ -263,21 +263,15 @@ estimate_parasitics -placement
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # LATENCY BALANCING
-# Each tree is built on its own, so registers behind fewer gate levels or nearer the entry
-# clock early. Delay is added where a whole branch is early, and at the leaves for the rest,
-# until every register of a clock has the latency of the latest (slow corner, late, rising).
-# A gate's delay goes behind it, where it stops with its registers' clock; ahead of it, it
-# runs in every cycle. The first layout put it ahead, and its 1,235 delay cells took 2.5 mW
-# at idle (run record: First layout of the full design). A gate's enable now has that much
-# less of the cycle.
-# A pass works from one timing of all registers, and the next pass times them again and
-# adds what is still missing.
+# Early registers get delay until every register of a clock has the latency of the latest
+# (slow corner, late, rising). Each tree is built on its own, so registers behind fewer gate
+# levels or nearer the entry clock early.
 proc is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"}]
 }
 
-# The net that a clock load drives onward, or "" for a sink.
+# Clock net beyond a load
 proc clock_output {iterm} {
   set inst [$iterm getInst]
   set name [[$inst getMaster] getName]
@@ -290,6 +284,7 @@ proc clock_output {iterm} {
   return ""
 }
 
+# Registers below a net
 proc clock_sinks {net} {
   set sinks {}
   foreach load [loads_of $net] {
@@ -311,6 +306,7 @@ proc pin_latency {iterm} {
   return [expr {$path eq "NULL" ? "" : [$path arrival] * 1e9}]
 }
 
+# Latency of every sink
 proc time_sinks {sinks} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -327,7 +323,7 @@ proc time_sinks {sinks} {
   return [list [lindex $latencies 0] [lindex $latencies end]]
 }
 
-# The least extra delay that a register under the load needs, or "" if none is under it.
+# Extra delay a load needs
 proc load_need {iterm target} {
   if {[is_register_clock $iterm]} {
     return [expr {[info exists ::latency($iterm)] ? $target - $::latency($iterm) : ""}]
@@ -350,8 +346,7 @@ proc net_need {net target} {
   return $least
 }
 
-# Delay cells for a delay at the slow corner, a buffer that drives the loads coming last.
-# A short delay for a few loads is one buffer.
+# Delay chain ahead of loads
 proc add_delay {net loads delay} {
   set leaves 1
   foreach load $loads {
@@ -359,8 +354,9 @@ proc add_delay {net loads delay} {
       set leaves 0
     }
   }
-  # A leaf's buffer goes to the centre of its registers: at the driver it sat 280 um from the
-  # root gates' enable flops in the release run, whose clock pins then read 223 ps of slew.
+  # A leaf's buffer goes to the centre of its registers, because at the driver it sat 280 um
+  # from the root gates' enable flops in the release run, whose clock pins then read 223 ps
+  # of slew.
   if {$delay < 0.4 && $leaves && [llength $loads] <= 8} {
     set sum_x 0
     set sum_y 0
@@ -388,6 +384,10 @@ proc add_delay {net loads delay} {
   return $added
 }
 
+# Delay goes behind a clock gate, where it stops with its registers' clock but leaves the
+# gate's enable that much less of the cycle. The first layout put it ahead, where it runs in
+# every cycle, and its 1,235 delay cells took 2.5 mW at idle (run record: First layout of the
+# full design).
 proc balance {net target added least} {
   set need [net_need $net $target]
   if {$need ne "" && $need - $added >= $least} {
@@ -417,6 +417,7 @@ proc balance {net target added least} {
   }
 }
 
+# Three passes per clock
 set delay_cells 0
 foreach clock_name {core_clk afe_clk} {
   set root [[$block findBTerm $clock_name] getNet]
@@ -431,10 +432,6 @@ foreach clock_name {core_clk afe_clk} {
 }
 
 # MACRO CLOCK OFFSET
-# Every macro clock pin must lead the earliest core_clk register by at least 1.1 ns at the
-# slow corner (about half as much at the fast corner), and 1.5 ns leaves a margin for repair.
-# Where one does not, delay cells go ahead of the root gates and the ungated buffer, the
-# registers' side of the entry, one at a time.
 proc macro_latest {} {
   set latest 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -447,6 +444,9 @@ proc macro_latest {} {
   return $latest
 }
 
+# Delay cells go ahead of the root gates and the ungated buffer, one at a time, until every
+# macro clock pin leads the earliest core_clk register by 1.5 ns. A macro needs at least 1.1 ns
+# at the slow corner (about half as much at the fast corner), and the rest is margin for repair.
 set least_lead 1.5
 set core_sinks [clock_sinks $port_net]
 set register_side [list [$gate_buffer findITerm A] [$register_buffer findITerm A]]
@@ -465,8 +465,7 @@ puts "clock tree balanced: [expr {[clock seconds] - $start}] s"
 detailed_placement
 
 # TIMING REPAIR
-# Port delays count from the mean register latency once the tree is built, so the
-# constraints are read again.
+# Slack at both corners
 proc report_slack {label} {
   foreach corner {slow fast} {
     puts [format "%s, %s corner: worst setup slack %.3f ns, total %.3f ns, worst hold slack %.3f ns" $label $corner \
@@ -476,6 +475,8 @@ proc report_slack {label} {
   }
 }
 
+# Port delays count from the mean register latency once the tree is built, so the
+# constraints are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -483,14 +484,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack "clock tree"
 
-# The clock gates moved to their registers, which stretched the test-enable nets to them
-# past the transition limit, so slew, capacitance and fanout are repaired first.
+# Slew, capacitance and fanout are repaired first, because moving the clock gates to their
+# registers stretched the test-enable nets past the transition limit.
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
 
-# Setup repair can string long chains of rebuffer cells on a side path, which then fail
-# themselves. The chains are removed and setup repaired again without new buffering.
+# Chains of rebuffer cells that setup repair strings on a side path are removed, and setup is
+# repaired again without new buffering, because such chains fail timing themselves.
 set chained {}
 foreach inst [$block getInsts] {
   if {[string match rebuffer* [$inst getName]]} {
@@ -506,6 +507,8 @@ if {[llength $chained] > 0} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100 -max_passes 5 -skip_buffering
 }
+
+# Hold and legalization
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 optimize_mirroring

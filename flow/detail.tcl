@@ -5,21 +5,20 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # DETAILED ROUTE
-# The layers are those of the global route (Metal2 to Metal5, Metal1 for pin access).
 detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 global_connect
 
 # ANTENNAS
-# What the detailed routes still break gets diodes and is routed again, at most three
-# rounds. The filler cells leave no room for the diodes, so they come out first and go
-# back once the antennas are clean or the rounds are spent (in the first layout, diodes
-# placed between the filler cells stopped the stage with DPL-0036).
 set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
 puts "antenna violations after detailed route: $antenna_nets nets"
 set round 0
 if {$antenna_nets > 0} {
+  # The filler cells come out for the diodes and go back after the rounds, because in the
+  # first layout diodes placed between the filler cells stopped the stage with DPL-0036.
   remove_fillers
+
+  # At most three repair rounds
   while {$antenna_nets > 0 && $round < 3} {
     incr round
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -30,6 +29,7 @@ if {$antenna_nets > 0} {
     set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
     puts "antenna violations after repair round $round: $antenna_nets nets, [expr {[clock seconds] - $start}] s"
   }
+
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

@@ -2,11 +2,12 @@ set stage_input routed.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # EXTRACTION OF THE ROUTED DATABASE
-# Parasitics for the ECO stage, by the rules and corner factors of the finish stage. The
-# database is not written here.
+# The database is not written back, because extraction drops the router's patches from it.
 set start [clock seconds]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Finish stage corner factors
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build_dir/routed_slow.spef
 adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
@@ -14,9 +15,8 @@ write_spef $build_dir/routed_fast.spef
 puts "extraction: [expr {[clock seconds] - $start}] s"
 
 # WIRE ESTIMATE AGAINST EXTRACTION
-# Each routed net's extracted wire capacitance at the slow corner against its placement
-# estimate. The ratio of the sums scales the ECO stage's estimates of new nets. The
-# comparison runs here, because estimating after reading the parasitics leaves the ECO
+# The ratio of extracted to estimated wire capacitance scales the ECO stage's estimates of new
+# nets. It is taken here, because estimating after reading the parasitics leaves the ECO
 # session's parasitics in a state that its repair refuses (EST-0104).
 read_spef -corner slow $build_dir/routed_slow.spef
 set slow_scene [sta::find_scene slow]
@@ -24,6 +24,8 @@ array set extracted {}
 foreach net [get_nets *] {
   set extracted([get_full_name $net]) [$net wire_capacitance $slow_scene max]
 }
+
+# Placement estimates
 estimate_parasitics -placement
 set extracted_sum 0.0
 set estimated_sum 0.0
@@ -37,6 +39,8 @@ foreach net [get_nets *] {
     lappend ratios [expr {$extracted($name) / $estimate}]
   }
 }
+
+# Ratio of the sums
 set count [llength $ratios]
 if {$count == 0} {
   error "no net to compare extraction with placement estimates"

@@ -18,8 +18,8 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $fill_masters $build_dir/final.v
 
 # PARASITICS
-# The platform's rules are nominal. The slow corner takes them with capacitance 12% up and
-# the fast corner with capacitance 12% down, the spread of the kit's other rule sets.
+# The platform's rules are nominal, so capacitance is taken 12% up at the slow corner and
+# 12% down at the fast corner, the spread of the kit's other rule sets.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final_typical.spef

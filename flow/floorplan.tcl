@@ -31,7 +31,7 @@ set notch_y [expr {$margin_y + $half_rows * $row_height}]
 set core_right [expr {$die_width - $margin_x}]
 set core_top [expr {$die_height - $margin_y}]
 
-# Rows fill the L only. The notch belongs to the AFE interface block.
+# Core area on the L
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
   -core_area [list $margin_x $margin_y $core_right $margin_y $core_right $notch_y \
@@ -46,10 +46,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 
-# The row below the notch's lower edge has its VDD rail on that edge, where the keep-out
-# leaves the rail without a via in the lower-right quarter. In the release run the cells
-# there were cut off from VDD (grid and LVS: 1,336 pins), and a placement blockage would
-# still leave a rail and fill cells without supply. The row ends at the notch's corner.
+# The row just below the notch ends at the notch's corner, because its VDD rail lies on the
+# notch edge, where the keep-out leaves it without a via. In the release run the cells there
+# were cut off from VDD (grid and LVS: 1,336 pins), and a placement blockage would still
+# leave the rail and its fill cells without supply.
 set top_row_y [expr {round(($notch_y - $row_height) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -69,7 +69,6 @@ foreach row [$block getRows] {
 }
 
 # MACRO GROUPS
-# Instances are found by master and by a pattern on the hierarchical name.
 set macro_groups {
   arm_a  RM_IHPSG13_1P_512x64_c2_bm_bist *arm_a*
   arm_b  RM_IHPSG13_1P_512x64_c2_bm_bist *arm_b*
@@ -79,6 +78,7 @@ set macro_groups {
 }
 set group_sizes {arm_a 5 arm_b 5 tone 2 kernel 1 window 1}
 
+# Members by master and name
 set grouped {}
 foreach {group master pattern} $macro_groups {
   set names {}
@@ -94,6 +94,8 @@ foreach {group master pattern} $macro_groups {
   dict set macros $group $names
   lappend grouped {*}$names
 }
+
+# No macro outside a group
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [lsearch -exact $grouped [$inst getName]] < 0} {
     error "macro [$inst getName] belongs to no group"
@@ -107,24 +109,21 @@ proc macro_size {name} {
 }
 
 # MACRO PLACEMENT
-# Pins sit on the bottom edge in R0 and on the top edge in MX. Stacks start flush with a
-# core edge, the first macro's pins facing away from it, and orientations alternate, so
-# pin edges face each other across a shared channel and the backs meet across a narrow
-# gap. The last macro's pins face the inner corner.
+# Each stack starts flush with a core edge and alternates R0 (pins down) with MX (pins up),
+# so that pin edges face each other across a shared channel and backs meet across a narrow gap.
 set pin_channel [expr {16 * $row_height}]
 set back_gap [expr {3 * $row_height}]
 set shared_channel_least 90.0
 set halo 10.0
 
-# Heights and channels are whole rows, so every macro edge that carries pins lies on the
-# row grid and the stacks add up exactly.
+# Macro slots in whole rows
 proc slot_height {name} {
   return [expr {ceil([lindex [macro_size $name] 1] / $::row_height - 1e-6) * $::row_height}]
 }
 
-# An arm's free height is shared out as two parts to the channel of the last macro and
-# three to each shared channel. Two facing macros share their address and write data, so
-# a shared channel carries far less than twice the nets of a single pin edge.
+# An arm's free height goes two parts to the last macro's channel and three to each shared
+# channel. A shared channel carries far less than twice the nets of one pin edge, because
+# facing macros share their address and write data.
 set arm_height [expr {$core_top - $notch_y}]
 set arm_slot [slot_height [lindex [dict get $macros arm_a] 0]]
 set arm_free [expr {$arm_height - 5 * $arm_slot - 2 * $back_gap}]
@@ -134,6 +133,7 @@ if {$shared_channel < $shared_channel_least} {
   error "box of $box_size um leaves shared channels of $shared_channel um"
 }
 
+# One stack of macros
 proc place_stack {names x edge direction first_orient shared back_gap} {
   set orient $first_orient
   set channels {}
@@ -159,19 +159,19 @@ proc place_stack {names x edge direction first_orient shared back_gap} {
   return [lrange $channels 0 end-2]
 }
 
-# Arm A: UL, flush left and top, bank 0 lowest facing down into LL.
+# Arm A, upper left
 set arm_a_top_first [lreverse [dict get $macros arm_a]]
 set channels [place_stack $arm_a_top_first $margin_x $core_top down R0 $shared_channel $back_gap]
 
-# Arm B: LR, flush right and bottom, bank 0 lowest facing up, channels opening left.
+# Arm B, lower right
 set arm_b_width [lindex [macro_size [lindex [dict get $macros arm_b] 0]] 0]
 set arm_b_x [snap_down [expr {$core_right - $arm_b_width}] $site_width]
 lappend channels {*}[place_stack [dict get $macros arm_b] $arm_b_x $margin_y up MX $shared_channel $back_gap]
 
-# LL: tone pair and kernel along the left edge, below the channel of arm A's lowest macro,
-# all with pins down. Each pin edge faces the back of the macro below it across a channel
-# of its own that opens to the logic on the right, because the two tone macros' pins
-# facing one channel left the BIST and address nets there with slow edges.
+# Tone and kernel macros
+# Each of these macros faces down into a channel of its own that opens to the logic on the
+# right, because the two tone macros' pins facing one channel left the BIST and address nets
+# there with slow edges.
 set ll_channel [snap_down 150.0 $row_height]
 set edge [expr {$notch_y - $pin_channel}]
 set ll_channels {}
@@ -182,7 +182,7 @@ foreach name [concat [dict get $macros tone] [dict get $macros kernel]] {
   lappend ll_channels [list $margin_x $edge [expr {$margin_x + [lindex [macro_size $name] 0]}] $y]
 }
 
-# Window table: LL's right edge, raised above the output pins, pins facing up.
+# Window table above the outputs
 set output_clearance 150.0
 set window [lindex [dict get $macros window] 0]
 lassign [macro_size $window] window_width window_height
@@ -193,20 +193,22 @@ place_macro -macro_name $window -location [list $window_x $window_y] -orientatio
 # HALOS AND CHANNELS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The placer fills open channels with logic, and global routing then overflows at their
-# mouths, so shared channels and the pin channels of arm A's and arm B's last macros get
-# soft blockages. Buffers from repair may still go there.
+# Shared channels get soft blockages, which repair buffers may still use, because global
+# routing overflows at the mouths of channels that the placer fills with logic.
 foreach {kind channel} $channels {
   if {$kind eq "shared"} {
     create_blockage -region $channel -soft
   }
 }
-# The channels under the two tone macros too: with logic in them, global routing overflowed
-# 635 times over the held macro and at the channels' mouths. The kernel's pins face the open
-# logic below it.
+
+# The tone macros' channels are blocked too, while the kernel's stays open to the logic below.
+# With logic in them, global routing overflowed 635 times over the held macro and at the
+# channels' mouths (run record: Clock tree and floorplan trials for closure).
 foreach channel [lrange $ll_channels 0 1] {
   create_blockage -region $channel -soft
 }
+
+# Last macros' pin channels
 set arm_a_last [$block findInst [lindex [dict get $macros arm_a] 0]]
 set arm_b_last [$block findInst [lindex [dict get $macros arm_b] end]]
 set box_a [$arm_a_last getBBox]
@@ -217,13 +219,12 @@ create_blockage -soft -region [list [expr {double([$box_b xMin]) / $dbu}] \
   [expr {double([$box_b yMax]) / $dbu}] $core_right $notch_y]
 
 # PINS
-# Vertical layers on horizontal edges and horizontal layers on vertical edges, on the
-# routing tracks, each pin lying inside the L against its edge.
 set pin_length 2.0
 set pin_pitch [expr {10 * $site_width}]
 set group_gap [expr {40 * $site_width}]
 set track_y 0.42
 
+# Ports by pattern
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -241,6 +242,7 @@ proc ports {patterns} {
   return $names
 }
 
+# Pin row, alternating layers
 proc place_row {names x y pitch side} {
   set index 0
   foreach name $names {
@@ -254,14 +256,14 @@ proc place_row {names x y pitch side} {
   return $x
 }
 
-# Bottom edge: core clock and reset at the centre of the span, which sits under the
-# centroid of the L so that the tree trunk is short to every quarter.
+# Clock pins under the centroid
 set lower_area [expr {($core_right - $margin_x) * ($notch_y - $margin_y)}]
 set upper_area [expr {($notch_x - $margin_x) * ($core_top - $notch_y)}]
 set centre_x [expr {($lower_area * ($margin_x + $core_right) + $upper_area * ($margin_x + $notch_x)) \
   / (2 * ($lower_area + $upper_area))}]
 set centre_x [snap_down $centre_x $site_width]
 
+# Bottom edge
 set bottom_left [ports {tone_valid tone_data* tone_ready mbist_* scan_en test_mode scan_in*}]
 set bottom_right [ports {scan_out* stat_valid stat_data* stat_ready fft_valid fft_data* fft_ready}]
 set side_length [expr {max([llength $bottom_left], [llength $bottom_right]) * $pin_pitch}]
@@ -272,8 +274,7 @@ place_row $bottom_left [expr {$clock_x - $group_gap - [llength $bottom_left] * $
 place_row [ports {core_clk core_rst_n}] $clock_x 0 $pin_pitch above
 place_row $bottom_right [expr {$clock_x + $pin_pitch + $group_gap}] 0 $right_pitch above
 
-# Notch edges: sample input on the horizontal edge, AFE clock and reset on the vertical
-# edge, both starting near the inner corner where the capture registers sit.
+# Notch edges near the corner
 set corner_clearance 30.0
 place_row [ports {afe_valid afe_data*}] [snap_down [expr {$notch_x + $corner_clearance}] $site_width] \
   $notch_y $pin_pitch below
@@ -284,14 +285,15 @@ foreach name [ports {afe_clk afe_rst_n}] layer {Metal3 Metal5} {
   set y [expr {$y + 10 * $track_y}]
 }
 
+# Every port placed
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {
     error "port [$bterm getName] has no place"
   }
 }
 
-# The pins on the notch edges reach into the last row, so no cell is placed under them.
-# Supply ports have no pins yet and are left out.
+# Every signal pin inside the core gets a hard blockage, because the pins on the notch edges
+# reach into the last row.
 set pin_keepout 1.0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -311,8 +313,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # SYNTHESIZED AREA
-# The outline is sized from the synthesized netlist, before scan flops replace the flops.
-# The figure stays in the database for the floorplan check.
+# Kept for the floorplan check
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -331,8 +332,9 @@ odb::dbDoubleProperty_create $block synthesized_area_um2 [expr {$cell_area + $ma
 # exists. Chains are stitched by location after global placement.
 scan_replace
 
-# Synthesis ties every clock gate's test enable low. The plan drives it from scan_en alone,
-# so that capture with test_mode set still tests the gates' own enables.
+# Clock gate test enable
+# Each clock gate's SCE moves from its tie cell to scan_en alone, so that capture with
+# test_mode set still tests the gates' own enables.
 set test_enable_net [[$block findBTerm scan_en] getNet]
 set gates 0
 foreach inst [$block getInsts] {
@@ -352,14 +354,15 @@ foreach inst [$block getInsts] {
 puts "clock gates on test enable: $gates"
 
 # READ REGISTERS
-# A 512-word read leaves about 1 ns of the cycle, so read data goes straight into a flop
-# at the macro pins. Each macro's read registers are placed in the rows beside its pin
-# edge, each near its own pin, and fixed there before global placement.
+# Each macro's read registers are fixed in the rows beside its pin edge, each near its own
+# pin, because a 512-word read leaves about 1 ns of the cycle.
 set register_rows 3
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+
+  # Flops on read data pins
   set registers {}
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
@@ -378,6 +381,7 @@ foreach inst [$block getInsts] {
     lappend registers [list [[lindex $loads 0] getInst] [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]]
   }
 
+  # Rows beside the pin edge
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
     set first_row [expr {[snap_down [expr {[$box yMin] / double($dbu) - $halo - $margin_y}] $row_height] + $margin_y - $row_height}]
@@ -387,6 +391,8 @@ foreach inst [$block getInsts] {
     set row_step $row_height
   }
   set row_ends [lrepeat $register_rows [expr {[$box xMin] / double($dbu)}]]
+
+  # Nearest free slot
   foreach register [lsort -real -index 1 $registers] {
     lassign $register flop pin_x
     set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]

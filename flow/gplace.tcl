@@ -6,9 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 # CONSTRAINTS
-# The functional constraints hold scan_en and test_mode at 0, and repair leaves a constant
-# net alone, so both are set free until the reports. Otherwise the scan enable and the
-# clock gates' test enable would reach thousands of pins unbuffered.
+# The case values on scan_en and test_mode are removed until the reports, because repair
+# leaves a constant net alone and both would otherwise reach thousands of pins unbuffered.
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/constraints/func.sdc"}]
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -18,8 +17,8 @@ global_placement -density 0.6 -routability_driven -timing_driven
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 # NOTCH
-# Global placement leaves a few cells in the notch, which has no rows. Each goes to the
-# nearer of the notch's two inner edges, and legalization takes it from there.
+# Each cell that global placement leaves in the notch goes to the nearer inner edge, because
+# the notch has no rows to legalize it into.
 set die [$block getDieArea]
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -42,7 +41,7 @@ foreach inst [$block getInsts] {
 puts "cells moved out of the notch: $moved"
 
 # SCAN CHAINS
-# Each flop's clock root is traced back through buffers and clock gates to its port.
+# Clock port behind a net
 proc clock_root {net} {
   if {[info exists ::clock_roots($net)]} {
     return $::clock_roots($net)
@@ -75,9 +74,7 @@ proc clock_root {net} {
   return $root
 }
 
-# A first synchronizer stage takes its D input, through buffers at most, from a tie cell,
-# a port or a flop on the other clock. No chain ends on one, because its scan output
-# would then carry a metastable value to a port.
+# Source of a flop's data
 proc data_source {net} {
   if {[llength [$net getBTerms]] > 0} {
     return port
@@ -101,6 +98,7 @@ proc data_source {net} {
   return tie
 }
 
+# Clock and first-stage flags
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -111,9 +109,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Flops are ordered along horizontal bands, alternately left to right and right to left,
-# so that consecutive flops lie close together, and each clock's order is cut into
-# chains of equal length.
+# Flop order along bands
 set band_height 100.0
 proc band_order {flops} {
   set keyed {}
@@ -131,6 +127,7 @@ proc band_order {flops} {
   return $ordered
 }
 
+# Equal chains per clock
 set chains {}
 set core_flops [band_order [lsearch -all -inline -index 1 $scan_flops core_clk]]
 set afe_flops [band_order [lsearch -all -inline -index 1 $scan_flops afe_clk]]
@@ -144,9 +141,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains $afe_flops
 
+# Chain stitching
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_index 0
 foreach chain $chains {
+  # No chain ends on a first synchronizer stage, because its scan output would then carry a
+  # metastable value to a port.
   while {[lindex $chain end 2]} {
     set position [expr {[llength $chain] - 1}]
     while {$position > 0 && [lindex $chain $position 2]} {
@@ -183,8 +183,8 @@ foreach chain $chains {
     odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
     odb::dbNet_destroy $tied
   } elseif {$tied ne "NULL" && [$tied getName] eq [$scan_out getName]} {
-    # Synthesis shares one tie cell among constant nets, so the tie net keeps other loads, and
-    # under the port's name it would clash with the port in the netlist.
+    # A tie net that keeps other loads is renamed, because under the port's name it would
+    # clash with the port in the netlist.
     $tied rename "scan_out_${chain_index}_tie"
   }
   puts "scan chain $chain_index: [llength $chain] flops on [lindex $chain 0 1]"

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Slack at both corners
 proc report_slack {label} {
   foreach corner {slow fast} {
     puts [format "%s, %s corner: worst setup slack %.3f ns, total %.3f ns, worst hold slack %.3f ns" $label $corner \
@@ -14,8 +15,8 @@ proc report_slack {label} {
 }
 
 # CONSTRAINTS
-# Port delays count from the mean register latency of the built tree. The scan controls
-# stay free, as in the earlier stages.
+# Port delays count from the mean register latency of the built tree, and the scan controls
+# stay free as in the earlier stages.
 set ::clock_tree_built 1
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/constraints/func.sdc"}]
 read_sdc $sdc_file
@@ -23,10 +24,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# Signals and clocks use Metal2 to Metal5 (setup), with Metal1 for pin access only. Global
-# routing stops with an error on any overflow left after its congestion iterations.
-# Metal3 and Metal5 carry the macro buses out of the arms' shared channels, and their mouths
-# overflowed at the derating that placement uses, so both are derated less here.
+# Metal3 and Metal5 are derated less than in placement, because they carry the macro buses
+# out of the arms' shared channels, whose mouths overflowed at placement's derating.
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 pin_access

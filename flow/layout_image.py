@@ -6,8 +6,7 @@ build_dir = os.environ.get("BUILD_DIR", "build/rfc")
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 width = 800
 
-# The routed block with the kit's layer colours: macros, cells and all signal and supply
-# metal, flattened into one picture.
+# Routed layout, kit colours
 view = lay.LayoutView()
 view.load_layout(os.path.join(build_dir, "final.gds"))
 view.load_layer_props(os.path.join(platform_dir, "sg13g2.lyp"))

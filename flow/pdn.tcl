@@ -13,21 +13,19 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
 # CORE GRID
-# TopMetal2 belongs to the chip, so the grid ends on TopMetal1, whose straps are the
-# block's supply pins. Metal1 rails run parallel to the Metal5 straps, so both reach
-# TopMetal1 on their own. The Metal5 straps lie midway between two rails, because a strap
-# over a rail blocks that rail's via stack, and 14 rows apart, so each stays mid-row.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# Metal5 straps lie midway between two rails and 14 rows apart, because a strap over a rail
+# blocks that rail's via stack.
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 52.92 -offset 5.67
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9
+# Metal1 rails connect straight to TopMetal1, because they run parallel to the Metal5 straps.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRID
-# The SRAM supplies (VDD!, VDDARRAY!, VSS!) run upright on Metal4 over the full macro
-# height. The core grid's Metal5 straps cross them, and this grid places the vias.
+# Vias to the SRAM supplies
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
   -orient {R0 MX} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -35,9 +33,9 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 pdngen
 
 # TAPS
-# The chip feeds each rail from TopMetal2 at five points along the path from the top-left
-# corner down the left edge and along the bottom edge, each onto the rail's nearest
-# TopMetal1 strap. The points are the supply sources for IR analysis.
+# Each rail gets five taps along the path from the top-left corner down the left edge and
+# along the bottom edge, each on its nearest TopMetal1 strap, because the chip feeds the
+# rails from TopMetal2 there.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
@@ -45,6 +43,7 @@ set path_length [expr {$die_width + $die_height}]
 
 set taps [open $build_dir/taps.txt w]
 foreach net_name {VDD VSS} {
+  # TopMetal1 straps of the rail
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -56,6 +55,8 @@ foreach net_name {VDD VSS} {
   if {$straps eq ""} {
     error "$net_name has no TopMetal1 strap"
   }
+
+  # Nearest strap per tap
   set points {}
   foreach fraction {0.1 0.3 0.5 0.7 0.9} {
     set distance [expr {$fraction * $path_length}]

@@ -8,7 +8,7 @@ platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 masters = ["512x64", "256x64", "512x32", "256x32"]
 
-# The placed DEF over the cell and SRAM abstracts, with cell outlines
+# Placed DEF over the abstracts
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [

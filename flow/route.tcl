@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Slack at both corners
 proc report_slack {label} {
   foreach corner {slow fast} {
     puts [format "%s, %s corner: worst setup slack %.3f ns, total %.3f ns, worst hold slack %.3f ns" $label $corner \
@@ -14,8 +15,8 @@ proc report_slack {label} {
 }
 
 # CONSTRAINTS
-# Port delays count from the mean register latency of the built tree. The scan controls
-# stay free, as in the earlier stages.
+# Port delays count from the mean register latency of the built tree, and the scan controls
+# stay free as in the earlier stages.
 set ::clock_tree_built 1
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "flow/constraints/func.sdc"}]
 read_sdc $sdc_file
@@ -23,27 +24,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The global routes of the previous stage give the parasitics. Each net that repair then
-# changes is estimated from its placement: with global-route parasitics, every repeater
-# rerouted the whole grid incrementally, and repair had not finished in 35 minutes (it
-# takes under a minute so). The layer adjustments are those of the global route stage,
-# for the second global route below.
+# Global route stage derating
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal5 0.05
+
+# Nets that repair changes are estimated from placement, which takes under a minute, because
+# with global-route parasitics every repeater rerouted the whole grid incrementally and repair
+# had not finished in 35 minutes (run record: First layout of the full design).
 estimate_parasitics -global_routing
 report_slack "global route"
 est::set_parasitics_src placement
 
 # REPAIR
-# Setup and hold at both corners on global-route parasitics. Routes around the macros are
-# far longer than placement estimated, so long wires are buffered first (at most 400 um).
-# Setup repair can string long chains of rebuffer cells on a side path, which then fail
-# themselves, so the chains are removed and setup is repaired again without new buffers.
-# The repaired design is legalized and routed globally again as a whole.
+# Long wires are buffered first (at most 400 um), because routes around the macros are far
+# longer than placement estimated.
 set cells_before [llength [$block getInsts]]
 repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 repair_timing -setup -repair_tns 100 -max_passes 5
+
+# Chains of rebuffer cells that setup repair strings on a side path are removed, and setup is
+# repaired again without new buffers, because such chains fail timing themselves.
 set chained {}
 foreach inst [$block getInsts] {
   if {[string match rebuffer* [$inst getName]]} {
@@ -63,6 +64,8 @@ if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   repair_timing -setup -repair_tns 100 -max_passes 5 -skip_buffering
 }
+
+# Hold, legalize, route again
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
@@ -71,9 +74,9 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/conges
 estimate_parasitics -global_routing
 report_slack "global route after repair"
 
-# A second round on the new global routes: in the first layout the worst setup slack was
-# still -1.843 ns after one round, and extraction took it to -2.322 ns, so setup is
-# repaired with a margin of 0.3 ns for extraction.
+# A second round repairs setup with a margin of 0.3 ns for extraction, because in the first
+# layout the worst setup slack was still -1.843 ns after one round and extraction took it
+# to -2.322 ns.
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
   est::set_parasitics_src placement
   set cells_before [llength [$block getInsts]]
@@ -87,20 +90,22 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
   estimate_parasitics -global_routing
   report_slack "global route after the second repair"
 }
+
+# Repair reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pin fanout} -digits 3
 puts "repair: [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
-# Diodes go in before the filler, and their nets are routed again.
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_route -end_incremental -congestion_report_file $build_dir/congestion_antenna.rpt
 check_placement -verbose
 
 # FILLER
-# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells.
+# Only plain fill cells are used, because the kit's decap cells break Metal1 spacing (M1.b)
+# beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

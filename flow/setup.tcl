@@ -44,11 +44,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 source $platform_dir/setRC.tcl
 
 # ROUTING
-# The platform's tracks miss the cell grid, so Metal1 to Metal5 get the site pitch in x
-# and the Metal1 pitch in y. Tracks need a die, so the floorplan calls this once more.
-# Metal2 and Metal3 are derated less than is usual here, because the mouths of the arms'
-# channels overflowed in global routing at 0.65 and 0.5.
 proc routing_setup {} {
+  # Metal1 to Metal5 take the site pitch in x and the Metal1 pitch in y, because the
+  # platform's tracks miss the cell grid.
   if {[llength [[ord::get_db_block] getTrackGrids]] == 0} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
       make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -57,11 +55,17 @@ proc routing_setup {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
   }
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+  # Metal2 and Metal3 are derated less than the usual 0.65 and 0.5, because the mouths of
+  # the arms' channels overflowed in an early global routing trial with those, which has no
+  # run record.
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 }
+
+# Tracks need a die, so the floorplan calls this once more.
 if {[[[ord::get_db_block] getDieArea] area] > 0} {
   routing_setup
 }

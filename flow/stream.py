@@ -10,7 +10,6 @@ kit_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 top = "rfc"
 
 # VIEWS
-# LEF paths are given in full: read from the DEF's folder, they would miss the vias.
 sram_masters = [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
@@ -33,6 +32,7 @@ technology = db.Technology()
 technology.load(os.path.join(platform_dir, "sg13g2.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.map_file = os.path.join(platform_dir, "sg13g2.map")
+# LEF paths are given in full, because read from the DEF's folder they would miss the vias.
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = lef_files
 
@@ -41,18 +41,20 @@ layout.read(os.path.join(build_dir, "final.def"), options)
 top_index = layout.cell(top).cell_index()
 
 # CELL LAYOUTS
-# The DEF reader makes each cell from its LEF. Those are emptied and filled from the kit's
-# GDS, and the vias that the DEF reader made stay as they are.
+# The cells that the DEF reader made from LEF are emptied and filled from the kit's GDS, while
+# its vias stay as they are.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 for path in gds_files:
     layout.read(path)
 
+# Top cell and its tree
 stream = db.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top).copy_tree(layout.cell(top))
 
+# CHECKS
 # The SRAM layouts hold a few placeholder cells that are empty on purpose.
 placeholders = "RM_IHPSG13_1P_BITKIT_16x2_"
 errors = 0

@@ -31,7 +31,8 @@ if {[llength $unlisted]} {
     error "design.json does not list $unlisted"
 }
 
-# The SRAM wrappers hold immediate assertions, which need the SystemVerilog parser and are then dropped.
+# Files are read as SystemVerilog, because the SRAM wrappers hold immediate assertions,
+# and the assertions are removed after elaboration.
 foreach file [dict get $design files] {
     yosys read_verilog -defer -sv $file
 }
@@ -40,30 +41,30 @@ yosys proc
 yosys chformal -remove
 
 # REGISTER NAMES
-# A register's own wire gets an attribute, so that when flattening merges it with the nets of the
-# ports it drives, the merged net and the flop keep the register's name.
+# Each register's own wire is marked, so that the net and the flop keep the register's name
+# when flattening merges that wire with the nets of the ports it drives.
 yosys setattr -set rfc_register 1 t:\$*dff* %x:+\[Q\] w:* %i
 
 # GENERIC SYNTHESIS
-# Carry chains get a Kogge-Stone network, since ripple adders miss the core clock at the slow corner.
+# Carry chains are built as Kogge-Stone adders, because ripple adders miss the core clock
+# at the slow corner.
 yosys synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 yosys opt_clean -purge
 
-# Latches in the RTL are refused, so that the clock gates stay the only ones.
+# No latches in the RTL
 yosys select -assert-none t:\$*latch* t:\$_DLATCH*
 
 # CLOCK GATING
-# The test enable SCE is tied low here, and the scan stage connects it to the test enable.
+# The test enable SCE is tied low here until the scan stage connects it.
 yosys clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
 
 # FLOP NAMES
-# Each flop takes the name of the register bit it drives, so that equivalence matches registers by name.
+# Each flop takes the name of the register bit it drives, so that equivalence matches
+# registers by name.
 yosys splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
 
-# A flop that drives an output port directly takes the port's name, and a SPEF node such as
-# stat_data[8]:8 (net stat_data[8], node 8) then reads as pin 8 of that flop: extraction of the
-# port nets stays partial and the power analysis stops. Such flops are renamed PORT_reg[BIT].
+# Names in a selection
 proc list_names {selection} {
     set file [file join $::build_dir select_list.txt]
     yosys tee -q -o $file select -list $selection
@@ -79,6 +80,10 @@ proc list_names {selection} {
     }
     return $names
 }
+
+# Flops named after an output port are renamed PORT_reg[BIT]. Under the port's name a SPEF
+# node such as stat_data[8]:8 reads as pin 8 of the flop, which leaves the port nets partly
+# extracted and stops the power analysis.
 set ports [list_names x:*]
 set cells [list_names c:*]
 set renamed 0
@@ -99,8 +104,9 @@ yosys opt
 yosys setundef -zero
 
 # COMBINATIONAL MAPPING
-# ABC maps for delay against the core clock period and leaves buffering and sizing to placement,
-# where the wires are known. With ABC's own buffering and sizing the placed design was 2 ns slower.
+# ABC maps for delay against the core clock period and leaves buffering and sizing to
+# placement, which sees the wires. With ABC's own buffering and sizing the placed design was
+# 2 ns slower (run record: Synthesis choices).
 set period_ps [expr {round([dict get [lindex [dict get $design clocks] 0] period_ns] * 1000)}]
 yosys abc -liberty $cell_lib {*}$dont_use -D $period_ps
 yosys opt_clean -purge

@@ -3,9 +3,8 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set ::clock_tree_built 1
 
 # LIBERTY
-# One corner a session: with several loaded, a corner's model takes clock-to-output delays
-# from another. The port drivers are left out, because the arcs would otherwise carry the
-# driving cell that the top level puts there itself.
+# Each session loads one corner, because with several loaded a corner's model takes
+# clock-to-output delays from another.
 if {$view eq "liberty"} {
   set corner $::env(CORNER)
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -32,6 +31,8 @@ if {$view eq "liberty"} {
   }
   read_db $build_dir/final.odb
 
+  # The port drivers are left out, because the arcs would otherwise carry the driving cell
+  # that the top level puts there itself.
   rename set_driving_cell set_driving_cell_from_sdc
   proc set_driving_cell {args} {}
   read_sdc flow/constraints/func.sdc
@@ -40,8 +41,8 @@ if {$view eq "liberty"} {
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name rfc_$corner -cell_name rfc $build_dir/rfc_$corner.lib.model
 
-  # The model writes the supplies as signal inputs, so they become supply pins on the
-  # library's own voltage, as the abstract has them.
+  # The supplies become pg pins on the library's own voltage, as in the abstract, because
+  # the model writes them as signal inputs.
   set input [open $build_dir/rfc_$corner.lib.model]
   set text [read $input]
   close $input
@@ -69,7 +70,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS BY MODE
-# The mode's own SDC, with the port delays resolved against this layout's clock tree.
+# Delays against the built tree
 if {$view eq "sdc"} {
   set mode $::env(MODE)
   read_sdc flow/constraints/$mode.sdc
@@ -81,11 +82,13 @@ if {$view eq "sdc"} {
 }
 
 # ABSTRACT
-# Each used layer is blocked over the L, and an OVERLAP outline gives the L itself, so that
-# the notch stays free for the AFE interface block. TopMetal2 belongs to the chip and stays
-# open over the block (only the notch's keep-out is on it).
+# Each used layer is blocked over the L only and an OVERLAP outline gives the L, so that the
+# notch stays free for the AFE interface block. TopMetal2 is left open for the chip, except
+# for the notch's keep-out.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/rfc.lef.full
+
+  # Notch corner
   set die [$block getDieArea]
   set notch ""
   foreach obstruction [$block getObstructions] {
@@ -102,6 +105,7 @@ if {$view eq "lef"} {
     return [format %.3f [expr {double($value) / $::dbu}]]
   }
 
+  # Obstructions cut to the L
   set input [open $build_dir/rfc.lef.full]
   set text [read $input]
   close $input

@@ -3,7 +3,6 @@ set stages [expr {[info exists ::env(STAGES)] ? $::env(STAGES) : "floorplan plac
 set failures 0
 
 # KINDS
-# A cell's kind follows its master; fill and tap cells are left out.
 proc kind {master} {
   switch -regexp -- $master {
     {^sg13g2_fill_|^sg13g2_decap_} { return "" }
@@ -17,6 +16,7 @@ proc kind {master} {
   }
 }
 
+# Cells of one database
 proc cells {file} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
@@ -36,7 +36,6 @@ proc cells {file} {
 }
 
 # STAGES
-# Each stage's cells are compared by name with the stage before it.
 set kinds {flop "clock gate" logic buffer delay tie antenna}
 set rows {}
 set previous {}
@@ -46,6 +45,8 @@ foreach stage $stages {
     puts "FAIL cell_report: $file is missing"
     exit 1
   }
+
+  # Added and removed by name
   set current [cells $file]
   set added {}
   set removed 0

@@ -26,6 +26,7 @@ set top_supply_layer TopMetal1
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk afe_clk}
 set test_enable_ports {scan_en}
 
+# CHECK RESULTS
 set failures 0
 proc check {ok message} {
   if {$ok} {
@@ -40,6 +41,7 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# Input databases
 foreach file [list $floorplan_file $placed_file] {
   if {![file exists $file]} {
     puts "FAIL  $file is missing"
@@ -48,20 +50,21 @@ foreach file [list $floorplan_file $placed_file] {
 }
 
 # OUTLINE
-# The L is the die less its upper-right quarter.
+# Die box and notch corner
 proc outline {block} {
   set die [$block getDieArea]
   return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
     [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
 }
 
+# Box inside the notch
 proc in_notch {x0 y0 x1 y1} {
   return [expr {$x1 > $::notch_x && $y1 > $::notch_y && $x0 < $::die_x1 && $y0 < $::die_y1}]
 }
 
 # UTILIZATION
-# The outline is sized from the synthesized netlist, whose area the floorplan keeps in
-# the database, because scan flops and placement repair add area later.
+# Utilization is taken from the synthesized area that the floorplan keeps in the database,
+# because scan flops and placement repair add area later.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_file
 set block [[$floorplan getChip] getBlock]
@@ -86,6 +89,7 @@ set dbu [$block getDbUnitsPerMicron]
 lassign [outline $block] die_x0 die_y0 die_x1 die_y1 notch_x notch_y
 set tech [ord::get_db_tech]
 
+# Placement and supply pins
 set unplaced 0
 set unsupplied {}
 foreach inst [$block getInsts] {
@@ -115,6 +119,7 @@ foreach inst [$block getInsts] {
 }
 check [expr {$notch_insts eq ""}] "no cell or macro in the notch ([llength $notch_insts]: [lrange $notch_insts 0 4])"
 
+# Pins
 set notch_pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -127,6 +132,7 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$notch_pins eq ""}] "no pin in the notch ([lrange $notch_pins 0 4])"
 
+# Grid shapes
 set notch_shapes 0
 set supply_layers {}
 foreach net [$block getNets] {
@@ -143,6 +149,7 @@ foreach net [$block getNets] {
 }
 check [expr {$notch_shapes == 0}] "no grid shape in the notch ($notch_shapes)"
 
+# Rows
 set notch_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -152,6 +159,7 @@ foreach row [$block getRows] {
 }
 check [expr {$notch_rows == 0}] "no row in the notch ($notch_rows)"
 
+# Blockage and obstructions
 proc covers_notch {box} {
   return [expr {[$box xMin] <= $::notch_x && [$box yMin] <= $::notch_y && [$box xMax] >= $::die_x1 && [$box yMax] >= $::die_y1}]
 }
@@ -162,6 +170,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 check $placement_blocked "hard placement blockage over the notch"
+
 set unblocked_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
@@ -181,11 +190,13 @@ foreach layer [$tech getLayers] {
 check [expr {$unblocked_layers eq ""}] "routing obstruction over the notch on every metal layer (missing: $unblocked_layers)"
 
 # MACROS
+# Quarter of the L
 proc quarter {box} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   return [expr {$y < $::notch_y ? ($x < $::notch_x ? "LL" : "LR") : ($x < $::notch_x ? "UL" : "UR")}]
 }
+
 set counts {}
 set macro_boxes {}
 set turned {}
@@ -223,6 +234,8 @@ check [expr {$turned eq ""}] "every macro in $macro_orients ([join $turned {, }]
 check [expr {$loose eq ""}] "every macro fixed ([join $loose {, }])"
 check [expr {$off_grid eq ""}] "every macro on the manufacturing grid and the 0.48 um track grid ([join $off_grid {, }])"
 check [expr {$overlaps eq ""}] "no macro overlaps another ([join $overlaps {, }])"
+
+# Macro counts by quarter
 foreach {master quarters} $macro_quarters {
   foreach {quarter expected} $quarters {
     set found [expr {[dict exists $counts "$master $quarter"] ? [dict get $counts "$master $quarter"] : 0}]
@@ -238,6 +251,7 @@ foreach {master quarters} $macro_quarters {
 check [expr {[llength $macro_boxes] / 2 == $expected_macros}] "$expected_macros macros in all ([expr {[llength $macro_boxes] / 2}])"
 
 # PINS
+# Edge of a pin
 proc pin_side {box} {
   if {[$box yMin] == $::die_y0} {
     return bottom
@@ -250,6 +264,7 @@ proc pin_side {box} {
   }
   return other
 }
+
 set bottom_span {}
 set misplaced {}
 set signal_ports 0
@@ -294,6 +309,8 @@ check [expr {$signal_ports > 0 && $misplaced eq ""}] \
   "each of $signal_ports signal ports on its edge and on $signal_layers ([join $misplaced {, }])"
 check [expr {[dict keys $supply_pin_layers] eq $top_supply_layer}] \
   "supply pins on $top_supply_layer only ([dict keys $supply_pin_layers])"
+
+# Clock pins at the centre
 set bottom_span [lsort -integer $bottom_span]
 set span_centre [expr {([lindex $bottom_span 0] + [lindex $bottom_span end]) / 2.0}]
 set span_length [expr {[lindex $bottom_span end] - [lindex $bottom_span 0]}]
@@ -324,6 +341,7 @@ foreach net [$block getNets] {
   }
 }
 check [expr {$high_wires == 0}] "no signal wire above $top_signal_layer ($high_wires)"
+
 set max_layer [$block getMaxRoutingLayer]
 check [expr {$max_layer == $top_signal_level}] "flow routes signals up to $top_signal_layer (routing level $max_layer)"
 set top_supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
@@ -336,6 +354,7 @@ foreach layer [dict keys $supply_layers] {
 check [expr {$high_supply eq ""}] "no supply shape above $top_supply_layer ($high_supply)"
 
 # SCAN
+# Driver of a net
 proc driver {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -350,11 +369,12 @@ proc driver {net} {
   return ""
 }
 
+# Buffer test
 proc is_buffer {inst} {
   return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
 }
 
-# The object that drives a pin, looking back through buffers.
+# Pin driver through buffers
 proc source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -371,6 +391,7 @@ proc source {iterm} {
   return ""
 }
 
+# Clock port behind a pin
 proc clock_root {iterm} {
   set from [source $iterm]
   if {$from eq ""} {
@@ -390,7 +411,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# A first synchronizer stage takes D from a tie cell, a port or a flop on the other clock.
+# First synchronizer stage
 proc first_stage {inst} {
   set from [source [$inst findITerm D]]
   if {$from eq "" || [string match *dbBTerm* $from]} {
@@ -407,7 +428,7 @@ proc first_stage {inst} {
   return 0
 }
 
-# The scan pins and output ports that a net reaches, looking forward through buffers.
+# Scan loads through buffers
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -427,6 +448,7 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Scan flops and scan enable
 set scan_flops {}
 set plain_flops {}
 set unlinked_scan_enable {}
@@ -445,6 +467,7 @@ foreach inst [$block getInsts] {
 check [expr {$plain_flops eq ""}] "every flop is a scan flop ([llength $plain_flops] are not: [lrange $plain_flops 0 4])"
 check [expr {$unlinked_scan_enable eq ""}] "every scan flop's SCE is driven from scan_en ([llength $unlinked_scan_enable] are not)"
 
+# Chains
 set chained 0
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -492,6 +515,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 }
 check [expr {$chained == [dict size $scan_flops]}] "every scan flop is on a chain ($chained of [dict size $scan_flops])"
 
+# Clock gate test enables
 set gates 0
 set untested_gates {}
 foreach inst [$block getInsts] {
@@ -520,5 +544,6 @@ foreach inst [$block getInsts] {
 check [expr {$untested_gates eq ""}] \
   "every clock gate's test enable comes from $test_enable_ports ([llength $untested_gates] of $gates do not)"
 
+# VERDICT
 puts "$failures failed"
 exit [expr {$failures > 0}]

@@ -4,12 +4,14 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/constraints/$mode.sdc"}]
 set failures {}
 
+# Boxes overlap
 proc overlap {first second} {
     set width [expr {min([$first xMax], [$second xMax]) - max([$first xMin], [$second xMin])}]
     set height [expr {min([$first yMax], [$second yMax]) - max([$first yMin], [$second yMin])}]
     expr {$width > 0 && $height > 0}
 }
 
+# Failure with its first items
 proc fail {check items} {
     set shown [lrange $items 0 9]
     if {[llength $items] > 10} {
@@ -32,7 +34,8 @@ read_db $database
 set block [ord::get_db_block]
 
 # CONSTRAINTS THAT MATCH NOTHING
-# Every warning raised while the SDC is read counts, since a pattern that matches nothing only warns.
+# Every warning raised while the SDC is read counts, because a pattern that matches nothing
+# only warns.
 set sdc_warnings {}
 rename ::sta::sta_warn ::sta::sta_warn_reported
 proc ::sta::sta_warn {id message} {
@@ -47,8 +50,8 @@ if {[llength $sdc_warnings]} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# The timer counts an endpoint that only an asynchronous input reaches as unconstrained, so an endpoint
-# passes when every path into it is bounded by set_max_delay.
+# An endpoint passes when every path into it is bounded by set_max_delay, because the timer
+# counts an endpoint that only an asynchronous input reaches as unconstrained.
 proc unbounded {paths} {
     set loose {}
     foreach path $paths {
@@ -59,10 +62,13 @@ proc unbounded {paths} {
     return $loose
 }
 
+# Other timing checks
 set problems {}
 foreach error [sta::check_timing_cmd 0 1 1 1 0 1 1] {
     lappend problems "[lindex $error 0] [lrange $error 1 end]"
 }
+
+# Endpoints without a bound
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     foreach endpoint [lrange $error 1 end] {
         set pin [get_ports -quiet $endpoint]
@@ -80,13 +86,14 @@ if {[llength $problems]} {
 }
 
 # ASYNCHRONOUS INPUTS
-# An input without an input delay must be a clock, or have every one of its paths bounded by set_max_delay.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
 }
+
+# Non-clock inputs without delay
 set problems {}
 foreach error [sta::check_timing_cmd 1 0 0 0 0 0 0] {
     foreach port [lrange $error 1 end] {
@@ -103,8 +110,7 @@ if {[llength $problems]} {
 }
 
 # MACRO PLACEMENT
-# Macros are placed, inside the core, unrotated (R0 or MX keep the pin access and supply stripes),
-# on the manufacturing grid, clear of each other and of the rows.
+# Only R0 and MX are legal, because they keep the pin access and supply stripes.
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -129,6 +135,8 @@ foreach inst [$block getInsts] {
         lappend illegal "$name is off the manufacturing grid at ($x, $y)"
     }
 }
+
+# Overlaps with macros and rows
 foreach first $macros {
     foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
         if {[overlap [$first getBBox] [$second getBBox]]} {
@@ -149,7 +157,6 @@ if {[llength $illegal]} {
 }
 
 # SUPPLY PINS
-# Every supply pin is on a supply net that the grid reaches.
 set unconnected {}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -11,6 +11,7 @@ fail() {
     exit 1
 }
 
+# INPUTS
 views=(rfc.lef rfc_slow.lib rfc_fast.lib rfc_func.sdc rfc_shift.sdc)
 for file in "${views[@]}" final.v final_slow.spef final_fast.spef taps.txt; do
     [ -r "$build/$file" ] || fail "cannot read $build/$file"
@@ -19,7 +20,7 @@ mkdir -p "$work" || fail "cannot make $work"
 rm -f "$work"/*.log "$work"/top_*.sdc "$work"/rfc_top.v
 
 # DAMAGE
-# VIEWS_DAMAGE names one fault, put into copies of the views, which the check must then find.
+# VIEWS_DAMAGE puts one named fault into copies of the views, and the check must then find it.
 views_dir=$build
 if [ -n "$damage" ]; then
     views_dir=$work/damaged
@@ -35,7 +36,7 @@ if [ -n "$damage" ]; then
             awk '/^  PIN fft_data\[3\]$/ { skip = 1 } !skip { print } /^  END fft_data\[3\]$/ { skip = 0 }' \
                 "$build/$target" > "$views_dir/$target" ;;
         lef-notch)
-            # the OVERLAP outline covers the whole box, so the notch is no longer marked
+            # OVERLAP over the whole box
             target=rfc.lef
             awk '/^    LAYER OVERLAP ;$/ { overlap = 1; print; next } overlap && $1 == "RECT" { if (!done) print "     RECT  0 0 " $4 " 2555.280 ;"; done = 1; next } { overlap = 0; print }' \
                 "$build/$target" > "$views_dir/$target" ;;
@@ -45,7 +46,7 @@ if [ -n "$damage" ]; then
             awk '/^  OBS/ { obs = 1 } obs && /^    LAYER / { drop = ($2 == "Metal3") } !(obs && drop) { print } /^  END$/ { obs = 0; drop = 0 }' \
                 "$build/$target" > "$views_dir/$target" ;;
         lef-supply)
-            # VDD's pin shapes move 40 um to the right, off the tap points
+            # VDD pins 40 um right
             target=rfc.lef
             awk '/^  PIN VDD$/ { vdd = 1 } vdd && $1 == "RECT" { $2 += 40; $4 += 40; print "        " $0; next } { print } /^  END VDD$/ { vdd = 0 }' \
                 "$build/$target" > "$views_dir/$target" ;;
@@ -55,16 +56,16 @@ if [ -n "$damage" ]; then
             awk '/pin\("tone_valid"\)/ { flip = 1 } flip && /direction : input;/ { sub(/input/, "output"); flip = 0 } { print }' \
                 "$build/$target" > "$views_dir/$target" ;;
         lib-clock)
-            # afe_valid is related to the core clock
+            # afe_valid on core_clk
             target=rfc_fast.lib
             awk '/pin\("afe_valid"\)/ { move = 1 } /pin\("/ && !/afe_valid/ { move = 0 } move { gsub(/related_pin : "afe_clk"/, "related_pin : \"core_clk\"") } { print }' \
                 "$build/$target" > "$views_dir/$target" ;;
         sdc-source)
-            # the file sources a helper of the build machine again
+            # SDC sources a build-machine script
             target=rfc_func.sdc
             { echo "source /opt/signoff/sdc.tcl"; cat "$build/$target"; } > "$views_dir/$target" ;;
         sdc-budget)
-            # tone_data gets 7.8 ns of the cycle outside instead of 3.8 ns
+            # tone_data input delay 7.8 ns
             target=rfc_func.sdc
             awk '/^set_input_delay 3\.8000 / && /tone_data/ { sub(/3\.8000/, "7.8000") } { print }' \
                 "$build/$target" > "$views_dir/$target" ;;
@@ -76,8 +77,6 @@ if [ -n "$damage" ]; then
 fi
 
 # CHECKS
-# Each view in a session of its own, one corner and one mode a session. The constraints of a
-# mode are read at each corner, where they also give the top its outside delays.
 status=0
 run() {
     local name=$1
@@ -95,6 +94,7 @@ run() {
     fi
 }
 
+# Sessions by view, corner, mode
 run lef VIEW=lef openroad -exit -no_init -threads "$threads" scripts/check_views.tcl
 for corner in slow fast; do
     run "liberty_$corner" VIEW=liberty CORNER="$corner" sta -no_init -exit scripts/check_views.tcl
@@ -108,6 +108,7 @@ for mode in func shift; do
     done
 done
 
+# VERDICT
 if [ $status -ne 0 ]; then
     echo "CHECK FAIL views of $build${damage:+ with damage $damage}"
     exit 1

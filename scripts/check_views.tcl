@@ -3,6 +3,7 @@ set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(VIEWS_CHECK_DIR)
 set failures 0
 
+# CHECK RESULTS
 proc check {ok message} {
   if {$ok} {
     puts "PASS  $message"
@@ -33,7 +34,7 @@ proc listed {items} {
 source [file join [file dirname [info script]] views_interface.tcl]
 
 # OUTLINE
-# Box, notch corner and core margins, frozen with the RTL
+# Frozen with the RTL
 set box_um {2552.64 2555.28}
 set notch_um {1276.32 1277.64}
 set margin_um {10.08 11.34}
@@ -41,12 +42,14 @@ set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set chip_layer TopMetal2
 set supply_layer TopMetal1
+
+# Tap points of the grid
 set plan_taps {
   VDD {{66.780 2044.488} {66.780 1022.904} {66.780 13.120} {1049.580 13.120} {2032.380 13.120}}
   VSS {{28.980 2044.488} {28.980 1022.904} {28.980 12.710} {1011.780 12.710} {2070.180 13.120}}
 }
 
-# Area of the union of rectangles inside the regions, by compressed coordinates.
+# Union area inside regions
 proc covered {rects regions} {
   set total 0.0
   foreach region $regions {
@@ -87,6 +90,7 @@ proc covered {rects regions} {
   return $total
 }
 
+# Area of regions
 proc area {regions} {
   set total 0.0
   foreach region $regions {
@@ -97,7 +101,6 @@ proc area {regions} {
 }
 
 # ABSTRACT
-# Read in a session that knows only the technology, as the chip's floorplan reads it.
 if {$view eq "lef"} {
   set lef $views_dir/rfc.lef
   set taps_file $::env(TAPS)
@@ -114,6 +117,8 @@ if {$view eq "lef"} {
   if {$master eq "NULL"} {
     stop "$lef has no macro rfc"
   }
+
+  # Regions in database units
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   proc dbu {um} {
@@ -153,7 +158,6 @@ if {$view eq "lef"} {
       [expr {$inside / $dbu / $dbu}] [expr {[area $outline] / $dbu / $dbu}] [expr {$outside / $dbu / $dbu}] $notch_x $notch_y]
 
   # OBSTRUCTIONS
-  # Each layer of the block is blocked over the core's L, and none reaches into the notch.
   foreach layer $obstructed_layers {
     set rects [expr {[dict exists $layer_rects $layer] ? [dict get $layer_rects $layer] : {}}]
     set inside [covered $rects $core]
@@ -234,8 +238,7 @@ if {$view eq "lef"} {
   check [expr {$wrong eq ""}] "each pin with its direction, on its edge, on a signal layer across that edge ([listed $wrong])"
 
   # SUPPLY PINS AND TAPS
-  # The chip's TopMetal2 taps land on the block's TopMetal1 supply pins at the points that the
-  # power grid stage wrote, and those must be the plan's points.
+  # Taps from the grid stage
   set input [open $taps_file]
   set text [read $input]
   close $input
@@ -261,6 +264,8 @@ if {$view eq "lef"} {
     check [expr {[llength $listed_points] == 5 && $differ eq ""}] \
       "$net taps in $taps_file are the plan's five points on $supply_layer ([listed $differ])"
   }
+
+  # Supply pin shapes
   set supply_rects {}
   foreach {net type} {VDD POWER VSS GROUND} {
     if {![dict exists $supply_terms $net]} {
@@ -281,6 +286,8 @@ if {$view eq "lef"} {
     check [expr {[$mterm getSigType] eq $type && [dict keys $layers] eq $supply_layer}] \
       "supply pin $net is $type on $supply_layer only ([$mterm getSigType] on [dict keys $layers])"
   }
+
+  # Taps on their own rail
   foreach {net other} {VDD VSS VSS VDD} {
     if {![dict exists $supply_rects $net] || ![dict exists $supply_rects $other] || ![dict exists $build_taps $net]} {
       continue
@@ -314,8 +321,7 @@ if {$view eq "lef"} {
 }
 
 # LIBERTY
-# Read by OpenSTA alone. Every output must come from a flop, so no arc may reach an output
-# from an input.
+# No arc may reach an output from an input, because every output must come from a flop.
 if {$view eq "liberty"} {
   set corner $::env(CORNER)
   set lib $views_dir/rfc_$corner.lib
@@ -329,6 +335,8 @@ if {$view eq "liberty"} {
   if {$cell eq ""} {
     stop "$lib has no cell rfc in a library rfc_$corner"
   }
+
+  # Model arcs and pins
   set arcs {}
   foreach arc_set [$cell timing_arc_sets] {
     set from [$arc_set from]
@@ -377,8 +385,8 @@ if {$view eq "liberty"} {
     set related [lsort [dict keys $related]]
     set roles [lsort [dict keys $roles]]
 
-    # Clock pins carry only the tree's insertion delay. Held and constant ports have no arc,
-    # and a reset reaches the synchronizers of both clocks.
+    # Arcs by kind of port
+    # A reset has arcs from both clocks, because it reaches the synchronizers of both.
     if {$name in $clock_ports} {
       if {$roles ne {{max clock tree path} {min clock tree path}} || ![get_property $pin is_clock]} {
         lappend unrelated "$name: clock with arcs [join $roles {, }]"
@@ -398,6 +406,8 @@ if {$view eq "liberty"} {
       }
     }
   }
+
+  # Pins outside the interface
   set extra {}
   set supplies {}
   dict for {name pin} $lib_ports {
@@ -421,9 +431,8 @@ if {$view eq "liberty"} {
 }
 
 # CONSTRAINTS BY MODE
-# The written SDC must stand alone. It is evaluated in an interpreter that knows only the
-# commands of a written SDC, so that a source, a file or a procedure of the build machine stops
-# it, and then read by OpenSTA with the final netlist and one corner's libraries only.
+# The written SDC must stand alone, so it is evaluated in an interpreter that knows only the
+# commands of a written SDC, where a source, a file or a procedure of the build machine stops it.
 if {$view eq "sdc"} {
   set mode $::env(MODE)
   set corner $::env(CORNER)
@@ -439,6 +448,7 @@ if {$view eq "sdc"} {
   set text [read $input]
   close $input
 
+  # Safe interpreter
   set parser [interp create -safe]
   foreach command {get_ports get_clocks get_pins get_cells get_nets get_lib_cells} {
     $parser alias $command record_object [string range $command 4 end]
@@ -459,6 +469,8 @@ if {$view eq "sdc"} {
     }
   }
   $parser alias unknown refuse_command
+
+  # Recorded commands
   proc record_object {kind args} {
     set names {}
     foreach arg $args {
@@ -489,6 +501,8 @@ if {$view eq "sdc"} {
   proc refuse_command {command args} {
     error "$command is not an SDC command"
   }
+
+  # Evaluation
   set ::commands {}
   if {[catch {$parser eval $text} message]} {
     check 0 "$sdc evaluates with SDC commands alone ($message)"
@@ -500,7 +514,7 @@ if {$view eq "sdc"} {
     return [expr {[llength $word] == 3 && [lindex $word 0] eq "object"}]
   }
 
-  # Port delays, clocks and case analysis as the file states them.
+  # Stated delays, clocks and cases
   set delays {}
   set clocks {}
   set cases {}
@@ -592,6 +606,7 @@ if {$view eq "sdc"} {
     lappend clock_errors "clocks [dict keys $clocks]"
   }
   check [expr {$clock_errors eq ""}] "clocks of mode $mode ([listed $clock_errors])"
+
   set case_errors {}
   dict for {name value} [dict get $case_values $mode] {
     set found [expr {[dict exists $cases $name] ? [dict get $cases $name] : "none"}]
@@ -648,7 +663,8 @@ if {$view eq "sdc"} {
   check [expr {$budget_errors eq ""}] "every port's budget of mode $mode on its own clock ([llength $budget_errors]: [listed $budget_errors])"
 
   # READ ALONE
-  # A warning while reading counts, since an object that matches nothing only warns.
+  # OpenSTA reads it with the final netlist and one corner's libraries only. A warning counts,
+  # because an object that matches nothing only warns.
   set cell_corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
   if {![dict exists $cell_corners $corner]} {
     stop "no corner $corner"
@@ -683,8 +699,8 @@ if {$view eq "sdc"} {
   }
 
   # REFERENCE ARRIVALS
-  # A budget counts from its clock's arrival at the reference pin, a register near the mean of
-  # the tree. The -max delays take the late arrival and the -min delays the early one.
+  # The reference pin is a register near the mean of the tree. The -max delays take its late
+  # arrival and the -min delays the early one.
   read_spef $parasitics
   sta::worst_slack_cmd max
   set arrivals {}
@@ -710,15 +726,15 @@ if {$view eq "sdc"} {
   }
 
   # OUTSIDE DELAYS FOR THE TOP
-  # The top times the block's model with the same clocks, controls, budgets, drives and loads.
-  # Its clocks are propagated, and the chip's own registers on the block's ports are taken as
-  # clocked at the reference arrival, so each delay moves by that arrival.
+  # Word of a written command
   proc sdc_word {word} {
     if {[is_object $word]} {
       return "\[get_[lindex $word 1] [list [join [lindex $word 2]]]\]"
     }
     return [list $word]
   }
+
+  # Commands kept for the top
   set output [open $work_dir/top_${mode}_$corner.sdc w]
   foreach entry $::commands {
     set command [lindex $entry 0]
@@ -738,6 +754,9 @@ if {$view eq "sdc"} {
       puts $output "$command [join $words { }]"
     }
   }
+
+  # Each delay moves by its reference arrival, because the top's clocks are propagated and the
+  # chip's registers on the block's ports are taken as clocked at that arrival.
   dict for {port found} $delays {
     foreach delay $found {
       lassign $delay kind side edge clock value reference flags

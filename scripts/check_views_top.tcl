@@ -6,6 +6,7 @@ set sdc $work_dir/top_${mode}_$corner.sdc
 set failures 0
 source [file join [file dirname [info script]] views_interface.tcl]
 
+# CHECK RESULTS
 proc check {ok message} {
   if {$ok} {
     puts "PASS  $message"
@@ -28,6 +29,7 @@ proc listed {items} {
   return [join $shown {, }]
 }
 
+# Corner and input files
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 if {![dict exists $cell_corners $corner]} {
   stop "no corner $corner"
@@ -39,8 +41,6 @@ foreach file [list $views_dir/rfc.lef $views_dir/rfc_$corner.lib $sdc] {
 }
 
 # VIEWS
-# The block as the chip sees it, by its abstract and one corner's model, and the kit's cells
-# for the drivers that the constraints name.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -54,7 +54,7 @@ if {$master eq "NULL" || $model eq ""} {
 }
 
 # TOP NETLIST
-# Every pin of the abstract becomes a port of the top, with buses gathered again.
+# Bus widths from the abstract
 set widths {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
@@ -70,6 +70,8 @@ foreach mterm [$master getMTerms] {
     dict set widths $name [list $direction 0]
   }
 }
+
+# Top module around the block
 set netlist $work_dir/rfc_top.v
 set output [open $netlist w]
 puts $output "module rfc_top ([join [dict keys $widths] {, }]);"
@@ -90,6 +92,7 @@ if {[catch {link_design rfc_top} message]} {
 }
 
 # ABSTRACT AGAINST MODEL
+# Abstract pins in the model
 set differ {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
@@ -103,6 +106,8 @@ foreach mterm [$master getMTerms] {
     lappend differ "$name [string tolower [$mterm getIoType]] in the abstract, [get_property $port direction] in the model"
   }
 }
+
+# Model pins in the abstract
 set model_pins {}
 foreach port [get_lib_pins rfc_$corner/rfc/*] {
   set bits [expr {[$port is_bus] ? [get_lib_pins rfc_$corner/rfc/[get_name $port]\[*\]] : [list $port]}]
@@ -118,9 +123,7 @@ foreach name [dict keys $model_pins] {
 check [expr {$differ eq ""}] "abstract and model of corner $corner have the same [dict size $model_pins] pins ([listed $differ])"
 
 # CONSTRAINTS
-# Propagated clocks, so that the model's arcs keep the block's own insertion delay. With ideal
-# clocks OpenSTA takes the model's earliest tree path off a setup check and its latest off a
-# hold check, which credits up to the whole spread of the tree.
+# Warnings while reading count
 set ::sdc_warnings {}
 rename ::sta::sta_warn ::sta::sta_warn_reported
 proc ::sta::sta_warn {id message} {
@@ -130,20 +133,22 @@ proc ::sta::sta_warn {id message} {
 set status [catch {read_sdc $sdc} message]
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_reported ::sta::sta_warn
+
+# Clocks are propagated, so that the model's arcs keep the block's own insertion delay. With
+# ideal clocks OpenSTA takes the model's earliest tree path off a setup check and its latest
+# off a hold check, which credits up to the whole spread of the tree.
 set_propagated_clock [all_clocks]
 check [expr {!$status && $::sdc_warnings eq ""}] \
   "outside delays of mode $mode read at the top ([expr {$status ? $message : [listed $::sdc_warnings]}])"
 
 # PORT PATHS
-# Every port but the clocks, the held test controls and the constant status bit must reach
-# a timing check of the model, be captured or launched there by the clock of its own delay,
-# and keep its slack.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     dict set clock_sources [get_full_name $source] [get_name $clock]
   }
 }
+# Launch clock of a path
 proc launch_clock {path_end} {
   if {![regexp {^\S+ \S+ \S+ (\S+) } [[$path_end path] tag] -> clock]} {
     return ""
@@ -151,6 +156,7 @@ proc launch_clock {path_end} {
   return $clock
 }
 
+# Paths of every timed port
 set unchecked {}
 set crossed {}
 set missed {}
@@ -209,5 +215,6 @@ check [expr {$crossed eq ""}] "each port timed on the clock of its own delay ([l
 check [expr {$missed eq ""}] [format "budgets met at the top, corner %s, mode %s: worst setup %s, hold %s ([listed $missed])" \
   $corner $mode [join [dict get $worst max] { ns at }] [join [dict get $worst min] { ns at }]]
 
+# VERDICT
 puts "$failures failed"
 exit [expr {$failures > 0}]

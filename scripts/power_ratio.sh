@@ -12,21 +12,22 @@ fail() {
     exit 1
 }
 
+# INPUTS
 [ -n "$netlist" ] || fail "usage: scripts/power_ratio.sh NETLIST [DATABASE.odb or PARASITICS.spef]"
 [ -r "$netlist" ] || fail "cannot read $netlist"
 [ -z "$parasitics" ] || [ -r "$parasitics" ] || fail "cannot read $parasitics"
 mkdir -p "$work/models" "$work/activity"
 
 # WINDOWS
-# Whole symbol periods of the AFE stream, 8,832 samples each, counted from its first sample. Each
-# window starts once the tables are loaded and the workload's components are in use at the output,
-# and holds whole refit cycles: at idle one refit that finds nothing, at partial load one refit in
-# four periods, at full load one refit a period.
+# Windows are whole symbol periods of the AFE stream (8,832 samples each, counted from its
+# first sample). Each starts once the tables are loaded and the workload's components are in
+# use at the output, and holds whole refit cycles: at idle one refit that finds nothing, at
+# partial load one refit in four periods, at full load one refit a period.
 windows=("idle 2 3" "partial 3 7" "full 4 8")
 
 # CELL MODELS
-# Cells are simulated from the slow Liberty's functions. Liberty has no function for the
-# latch-based clock gate, so the kit's own model of that one cell is taken.
+# The clock gate is taken from the kit's own models, because the Liberty has no function for
+# the latch-based gate.
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; write_verilog -noattr $work/models/cells.v" \
     || fail "yosys could not write cell models"
 sed -i -E 's/\b_([0-9]+)_\b/internal_\1/g' "$work/models/cells.v"
@@ -37,8 +38,8 @@ sed -i -E 's/\b_([0-9]+)_\b/internal_\1/g' "$work/models/cells.v"
 grep -q '^endmodule' "$work/models/clock_gate.v" || fail "no sg13g2_slgcp_1 model in the kit"
 
 # SIMULATOR
-# Only cell pins are traced: the cells' own internal signals are left out, which halves the
-# generated code. The slow-path code runs once, so it is compiled without optimization.
+# Only cell pins are traced, because the cells' internal signals are not needed for power
+# and enlarge the generated code.
 cat > "$work/trace.vlt" <<'EOF'
 `verilator_config
 tracing_off -scope "*.internal_*"
@@ -55,12 +56,13 @@ sources=(tests/power/power_top.sv tb/*.sv "$netlist"
          "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
          "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
-# The build takes minutes, so it is kept while its sources and the tool are unchanged.
+# Build kept while unchanged
 stamp=$({ sha256sum "$work/trace.vlt" "${sources[@]}"; verilator --version; } | sha256sum)
 if [ -x "$work/obj/power_sim" ] && [ "$(cat "$work/obj/sources.sha256" 2>/dev/null)" = "$stamp" ]; then
     echo "simulator: kept from $work/obj"
 else
     rm -rf "$work/obj"
+    # The slow-path code runs once, so it is compiled without optimization.
     verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
         -j "$threads" -MAKEFLAGS "OPT_SLOW=-O0" --top-module rfc_power_top +define+FUNCTIONAL \
         -Mdir "$work/obj" -o power_sim "$work/trace.vlt" "${sources[@]}" > "$work/build.log" 2>&1 \
@@ -70,7 +72,6 @@ else
 fi
 
 # RUNS
-# The bench runs on the netlist, one workload per thread, and writes the activity of its window.
 running=0
 for entry in "${windows[@]}"; do
     read -r workload from to <<< "$entry"
@@ -84,8 +85,8 @@ for entry in "${windows[@]}"; do
 done
 wait
 
-# The simulator counts each signal's low time from time zero, though it traces only from the
-# window's start, so the duration and the low times are taken back to the window.
+# Duration and low times are taken back to the window's start, because the simulator counts
+# each signal's low time from time zero though it traces only from the window.
 for entry in "${windows[@]}"; do
     read -r workload from to <<< "$entry"
     log=$work/activity/$workload.log

@@ -8,6 +8,7 @@ set least_annotated_pct 95.0
 set limits {idle 0.16 partial 0.40}
 set failures {}
 
+# Failures
 proc fail {message} {
     puts "FAIL power_ratio: $message"
     lappend ::failures $message
@@ -25,7 +26,6 @@ foreach file [list $netlist $sdc] {
 }
 
 # VIEWS
-# Slow corner only, for cells and macros alike.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {
@@ -40,8 +40,6 @@ foreach master $macro_masters {
 }
 
 # DESIGN
-# A placed database gives wire estimates from placement, a SPEF gives extracted wires, and a bare
-# netlist is taken with pin loads only.
 if {[file extension $parasitics] eq ".odb"} {
     read_db $parasitics
 } else {
@@ -54,6 +52,8 @@ if {[file extension $parasitics] eq ".odb"} {
     link_design rfc
 }
 read_sdc $sdc
+
+# Wires estimated, extracted or none
 switch -- [file extension $parasitics] {
     .odb {
         source $platform/setRC.tcl
@@ -74,8 +74,7 @@ switch -- [file extension $parasitics] {
 set block [ord::get_db_block]
 
 # UNITS
-# A register or macro belongs to the unit in its name. A gate that synthesis or repair left
-# without a hierarchical name goes to the unit whose cells take most of its output.
+# Unit patterns by hierarchical name
 set unit_patterns {
     {^u_output_path\.u_bank\.lanes\[(\d+)\]}  "lane %s"
     {^u_output_path\.}                        "output path"
@@ -93,7 +92,7 @@ set unit_patterns {
     {^u_symbol_timer\.}                       "symbol timer"
 }
 
-# Names left by synthesis (_123_) and by repair or tie insertion carry no hierarchy.
+# Unit from a name
 proc named_unit {name} {
     foreach {pattern unit} $::unit_patterns {
         set index ""
@@ -108,12 +107,12 @@ proc named_unit {name} {
 }
 
 # CLOCK NETWORK
-# Every cell that the clock ports reach before a flip-flop or a macro is clock network: the clock
-# gates and any buffer or inverter of the tree.
+# Sequential cell test
 proc is_sequential {master} {
     return [regexp {^sg13g2_s?df|^sg13g2_dl[hl]} [$master getName]]
 }
 
+# Kind of clock cell
 proc clock_kind {master_name} {
     switch -glob -- $master_name {
         sg13g2_slgcp* { return "clock gates" }
@@ -122,9 +121,7 @@ proc clock_kind {master_name} {
     }
 }
 
-
-# A clock gate belongs to the unit in its name, or else to the unit of the first register
-# below it.
+# Unit of a clock gate
 proc gate_unit {gate} {
     set unit [named_unit [string map {\\[ [ \\] ]} [$gate getName]]]
     if {$unit ne "" && $unit ne "top level"} {
@@ -152,8 +149,8 @@ proc gate_unit {gate} {
     return "no register"
 }
 
-# Each clock cell is also given the group that it clocks: the unit of the nearest clock gate
-# above it, or the ungated trunk of its clock port.
+# Each clock cell is also given the group it clocks, which is the unit of the nearest clock
+# gate above it or the ungated trunk of its clock port.
 set clock_cells {}
 set frontier {}
 foreach port {core_clk afe_clk} {
@@ -188,6 +185,7 @@ while {[llength $frontier]} {
     }
 }
 
+# Loads of an instance
 proc load_units {inst} {
     set units {}
     foreach iterm [$inst getITerms] {
@@ -206,7 +204,8 @@ proc load_units {inst} {
     return $units
 }
 
-# The database keeps the brackets of hierarchical names escaped.
+# Names are unescaped before matching, because the database keeps the brackets of
+# hierarchical names escaped.
 set unit_of {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -217,7 +216,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Gates are resolved from their loads backwards, with an explicit stack since chains can be long.
+# A gate without a hierarchical name goes to the unit whose cells take most of its output.
+# Gates are resolved from their loads backwards with an explicit stack, because chains can
+# be long.
 set visiting {}
 foreach inst [$block getInsts] {
     set stack [list $inst]
@@ -258,8 +259,7 @@ foreach inst [$block getInsts] {
 }
 
 # ACTIVITY AND POWER
-# Each file must carry the activity of most pins itself, since a pin that it leaves out would
-# keep the activity of the workload read before it.
+# Pins in the annotation report
 proc pin_count {} {
     sta::redirect_string_begin
     report_activity_annotation
@@ -274,6 +274,8 @@ proc pin_count {} {
     return $total
 }
 
+# Each file must carry the activity of most pins itself, because a pin that it leaves out
+# would keep the activity of the workload read before it.
 array set keys {}
 set scene [sta::parse_scene keys]
 set units [lsort -unique [dict values $unit_of]]
@@ -300,6 +302,7 @@ foreach workload $workloads {
         fail "$workload: activity on [format %.1f $annotated_pct]% of the pins, below $least_annotated_pct%"
     }
 
+    # Power by unit and kind
     foreach unit $units {
         dict set power $workload $unit 0.0
         dict set macro_power $workload $unit 0.0
@@ -327,7 +330,7 @@ foreach workload $workloads {
         }
     }
 
-    # The units must add up to the design's own total.
+    # Units against the design total
     set design_total [lindex [sta::design_power $scene] 3]
     set summed [expr {[dict get $power $workload cells] + [dict get $power $workload macros]}]
     if {$design_total <= 0.0 || abs($summed - $design_total) > 1e-3 * $design_total} {
@@ -336,6 +339,7 @@ foreach workload $workloads {
 }
 
 # REPORT
+# Milliwatts
 proc mw {watts} {
     return [format "%8.3f" [expr {$watts * 1e3}]]
 }

@@ -5,7 +5,6 @@ set block [ord::get_db_block]
 set corners {slow fast}
 
 # CONSTRAINTS AND PARASITICS
-# Extracted parasitics are used where the finishing stage wrote them, estimates otherwise.
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -27,7 +26,7 @@ if {[llength $spef_files] == 2 * [llength $corners]} {
 }
 sta::worst_slack_cmd max
 
-# Rising-edge latency of a clock at a pin in ns, early or late, at one corner.
+# Clock latency at a pin
 proc latency {pin clock corner side} {
   set found ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
@@ -43,6 +42,7 @@ proc latency {pin clock corner side} {
   return $found
 }
 
+# Earliest, mean and latest
 proc summary {values} {
   set values [lsort -real $values]
   set total 0.0
@@ -53,7 +53,6 @@ proc summary {values} {
 }
 
 # REGISTERS
-# Late latency of every register clock pin; skew is the spread of those latencies.
 set registers {}
 foreach pin [sta::all_registers -clock_pins] {
   set master [[[$pin instance] cell] name]
@@ -84,8 +83,8 @@ foreach clock {core_clk afe_clk} {
 }
 
 # MACROS
-# Each macro clock pin against the registers that drive its inputs or take its read data.
-# Lead is the earliest of those registers less the macro pin, both late, at the same corner.
+# Lead is the earliest latency of the registers that drive the macro or take its read data,
+# less the macro clock pin's, both late and at the same corner.
 puts ""
 puts "Macro clock pins against the registers around each macro"
 puts [format "%-46s %-10s %-6s %9s %9s %9s %9s" macro pin corner latency registers earliest lead]
@@ -94,6 +93,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+
+  # Registers around the macro
   set name [$inst getName]
   set inputs {}
   set outputs {}
@@ -118,6 +119,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
   }
   set around [lsort -unique $around]
+
+  # Lead of each clock pin
   foreach pin_name {A_CLK A_BIST_CLK} {
     set pin [get_pins "$name/$pin_name"]
     foreach corner $corners {
@@ -141,8 +144,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 puts ""
+
 # VERDICT
-# The plan places every macro clock pin at least 1.1 ns ahead of the registers around it.
+# Every macro clock pin must lead the registers around it by at least 1.1 ns.
 set lead_wanted 1.1
 if {$least_lead eq ""} {
   puts "FAIL report_clock: no macro clock lead measured"

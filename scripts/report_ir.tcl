@@ -12,6 +12,7 @@ set supply 1.08
 set scale 1.25
 set budget_pct 2.0
 
+# Failures
 proc stop {message} {
   puts "FAIL report_ir: $message"
   exit 1
@@ -24,7 +25,6 @@ foreach file [list $database $parasitics $taps_file $sdc $activity] {
 }
 
 # VIEWS AND ACTIVITY
-# Slow corner, the full-load workload's activity on the extracted wires.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -48,8 +48,7 @@ if {![regexp {Annotated (\d+) pin activities} $text -> annotated]} {
 lassign [sta::design_power [sta::parse_scene_or_default {}]] internal switching leakage total
 
 # TAPS
-# Five points a rail where the chip's TopMetal2 lands on the TopMetal1 straps, each taken as a
-# source the width of a strap.
+# Each tap is taken as a source the width of a TopMetal1 strap.
 set tap_size 4.0
 set input [open $taps_file]
 set taps {}
@@ -64,8 +63,8 @@ foreach line [split [string trim [read $input]] "\n"] {
 close $input
 
 # DROP PER RAIL
-# A ground rail's drop is its rise above 0 V. The grid is linear, so the drop at 1.25 times
-# full-load power is the drop at full load scaled by 1.25.
+# The grid is analysed at full load only, because it is linear and the drop at 1.25 times
+# full-load power is the full-load drop scaled by 1.25.
 set rows {}
 foreach {net source_voltage} [list VDD $supply VSS 0.0] {
   if {![dict exists $taps $net] || [llength [dict get $taps $net]] != 5} {
@@ -78,10 +77,13 @@ foreach {net source_voltage} [list VDD $supply VSS 0.0] {
     puts $output "$x, $y, $tap_size, $source_voltage"
   }
   close $output
+
+  # Analysis
   set voltages $reports_dir/ir_$net.voltages.csv
   set_pdnsim_net_voltage -net $net -voltage $source_voltage
   analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages
 
+  # Worst pin
   set input [open $voltages]
   gets $input header
   if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {

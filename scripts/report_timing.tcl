@@ -7,6 +7,7 @@ set database $build_dir/final.odb
 set parasitics $build_dir/final_$corner.spef
 set report $reports_dir/timing_${mode}_$corner.rpt
 
+# Input files
 foreach file [list $database $parasitics $sdc] {
   if {![file readable $file]} {
     puts "FAIL report_timing: cannot read $file"
@@ -15,7 +16,6 @@ foreach file [list $database $parasitics $sdc] {
 }
 
 # VIEWS
-# One corner a session, for cells and macros alike.
 set libraries {
   slow slow_1p08V_125C slow_1p08V_125C
   fast fast_1p32V_m40C fast_1p32V_m55C
@@ -54,6 +54,8 @@ foreach {side check} {max setup min hold} {
 }
 puts $output ""
 close $output
+
+# Worst paths
 sta::redirect_file_append_begin $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pin fanout} -digits 3

@@ -11,6 +11,7 @@ fail() {
     exit 1
 }
 
+# INPUTS
 for file in final.odb final.v final_slow.spef final_fast.spef taps.txt; do
     [ -r "$build/$file" ] || fail "cannot read $build/$file"
 done
@@ -18,7 +19,6 @@ mkdir -p "$reports" || fail "cannot make $reports"
 rm -f "$reports"/*.rpt "$reports"/*.log
 
 # TIMING
-# Setup and hold in each mode at each corner, one corner a session, beside the power runs.
 status=0
 timing_jobs=()
 for mode in func shift; do
@@ -30,9 +30,8 @@ for mode in func shift; do
 done
 
 # ACTIVITY AND POWER
-# The power-ratio check simulates the bench's idle, partial and full runs on the final netlist
-# and reports cell and macro power of each on the slow corner's parasitics. Its verdict on the
-# ratios goes into the report, and only a run that could not finish stops this one.
+# The power-ratio verdict goes into the report, and only a run that could not finish stops
+# this script.
 power_dir=$reports/power-ratio
 POWER_DIR=$power_dir THREADS=$threads bash scripts/power_ratio.sh "$build/final.v" "$build/final_slow.spef" \
     > "$reports/power_ratio.log" 2>&1
@@ -61,6 +60,7 @@ BUILD_DIR=$build REPORTS_DIR=$reports ACTIVITY=$power_dir/activity/full.saif WIN
     openroad -exit -no_init -threads "$threads" scripts/report_ir.tcl > "$reports/ir_drop.log" 2>&1 \
     || { tail -n 20 "$reports/ir_drop.log"; echo "FAIL reports: IR drop, see $reports/ir_drop.log"; status=1; }
 
+# Timing results
 for job in "${timing_jobs[@]}"; do
     wait "${job%%:*}" || { tail -n 20 "$reports/${job#*:}.log"; echo "FAIL reports: ${job#*:}, see $reports/${job#*:}.log"; status=1; }
 done

@@ -13,6 +13,7 @@ fail() {
     exit 1
 }
 
+# TOOLS AND INPUTS
 start=$(date +%s)
 case $simulator in
     verilator) tools="tclsh timeout yosys verilator" ;;
@@ -36,10 +37,9 @@ rm -rf "$work/models" "$work/obj" "$work/scan.vvp" "$work"/*.log "$work"/*.txt "
 mkdir -p "$work/models"
 
 # CELL MODELS
-# Verilator takes the cells from the slow Liberty's functions, and the clock gates, which have
-# no function there, from the kit's models. Icarus takes the kit's models throughout, because
-# their primitives keep unknown values.
+# Icarus takes the kit's models throughout, because their primitives keep unknown values.
 if [ "$simulator" = verilator ]; then
+    # Liberty functions, kit clock gates
     yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/models/cells.v" \
         > "$work/models.log" 2>&1 || { tail -n 5 "$work/models.log"; fail "yosys could not write cell models"; }
     echo '`timescale 1ns/10ps' > "$work/models/kit_cells.v"
@@ -49,9 +49,9 @@ if [ "$simulator" = verilator ]; then
         sed -n "/^module $cell /,/^endmodule/p" "$cells" >> "$work/models/kit_cells.v"
     done
 else
-    # The kit's flops drive Q from a primitive in the same time step as the clock edge. A flop
-    # whose clock comes through more buffers or a clock gate then takes the new value of the flop
-    # before it and a bit is lost, so Q and Q_N get 10 ps of delay in a run-time copy.
+    # Q and Q_N get 10 ps of delay in a run-time copy, because the kit's flops drive Q in the
+    # same time step as the clock edge, and a flop whose clock comes through more buffers or a
+    # clock gate then takes the new value of the flop before it and a bit is lost.
     sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.01) (\2, /' "$cells" > "$work/models/cells.v"
     echo '`timescale 1ns/10ps' > "$work/models/kit_cells.v"
 fi
@@ -78,7 +78,6 @@ if [ "$simulator" = icarus ]; then
 fi
 
 # SIMULATION
-# Macro models come from the kit's SRAM folder by module name, with their shared core.
 macros=()
 while read -r macro; do
     [ -r "$sram/$macro.v" ] || fail "no model for $macro in $sram"
@@ -96,9 +95,9 @@ if [ "$simulator" = verilator ]; then
     [ $status -ne 124 ] || fail "verilator build timed out after 1200 s"
     [ $status -eq 0 ] || { grep -m 20 '%Error' "$work/build.log"; fail "verilator could not build the netlist simulation"; }
 
-    # Verilator has no unknown value. Instead the three runs start every flop and memory bit from
-    # zeros, from ones and from a random state, so that a bit which the pattern does not set
-    # gives a mismatch in at least one of them.
+    # Three runs start every flop and memory bit from zeros, ones and a random state, because
+    # Verilator has no unknown value and a bit that the pattern does not set then mismatches in
+    # at least one of them.
     runs=(zeros ones random)
     options=("+verilator+rand+reset+0" "+verilator+rand+reset+1" "+verilator+rand+reset+2 +verilator+seed+1")
     for index in 0 1 2; do
@@ -113,6 +112,7 @@ else
     timeout 1800 vvp -n "$work/scan.vvp" +chains="$work/chains.mem" > "$work/shift_four_state.log" 2>&1 &
 fi
 
+# Wait for the runs
 failed=0
 while true; do
     wait -n
@@ -128,7 +128,6 @@ for run in "${runs[@]}"; do
 done
 
 # SUMMARY
-# One line per chain over all runs, and the first failing edge of each run that failed.
 for run in "${runs[@]}"; do
     sed -n "s/^SCAN chain /$run /p" "$work/shift_$run.log"
 done | awk -v simulator="$simulator" '

@@ -1,6 +1,7 @@
 lassign $argv netlist liberty lef work
 set model_files [lrange $argv 4 end]
 
+# Failures
 proc fail {message} {
     puts "TRACE FAIL $message"
     exit 1
@@ -13,8 +14,8 @@ foreach file [concat [list $netlist $liberty $lef] $model_files] {
 }
 
 # LIBERTY
-# Pin directions and functions, and the sequential and clock-gate cells, at cell level only.
-# The test_cell group of a scan flop repeats its pins one level deeper and is skipped.
+# Only cell-level groups are read, because the test_cell group of a scan flop repeats its pins
+# one level deeper.
 set channel [open $liberty]
 set depth 0
 set cell ""
@@ -66,7 +67,7 @@ if {[array size library_cells] == 0} {
     fail "no cells in $liberty"
 }
 
-# Kind of a cell output: buffer, inverter, flop, flop_inverted, gate (the clock gate) or logic.
+# Kind of a cell output
 proc output_kind {cell pin} {
     set inputs {}
     foreach name $::library_cells($cell) {
@@ -103,6 +104,7 @@ proc output_kind {cell pin} {
     return logic
 }
 
+# Input of a one-input cell
 proc single_input {cell} {
     foreach name $::library_cells($cell) {
         if {[info exists ::pin_direction($cell,$name)] && $::pin_direction($cell,$name) eq "input"} {
@@ -112,8 +114,7 @@ proc single_input {cell} {
 }
 
 # NETLIST
-# The flat netlist as OpenROAD writes it: port and wire declarations, cell instances with named
-# connections (concatenations on macro buses) and assign statements. Anything else is refused.
+# Only the flat netlist as OpenROAD writes it is read, and any other statement fails the check.
 set channel [open $netlist]
 set text [read $channel]
 close $channel
@@ -125,7 +126,8 @@ unset text
 set count [llength $tokens]
 set position 0
 
-# The line is found again by counting tokens, which ignores comments, so it is near the fault.
+# The line is found again by counting tokens, which ignores comments, so it is only near the
+# fault.
 proc unparsed {expected} {
     set channel [open $::netlist]
     set seen 0
@@ -141,6 +143,7 @@ proc unparsed {expected} {
     fail "unparsed netlist line $number (expected $expected): [string trim $line]"
 }
 
+# Tokens
 proc next_token {} {
     if {$::position >= $::count} {
         fail "netlist ends inside a statement"
@@ -189,7 +192,7 @@ proc range {} {
     return [list $high $low]
 }
 
-# A signal is a list of bits: net names, or constants written '0, '1, 'x and 'z.
+# A signal is a list of bits, with constants written '0, '1, 'x and 'z.
 proc signal_bits {} {
     set token [peek]
     if {[regexp {^([0-9]+)'([bBhHdD])([0-9a-fA-F_xXzZ]+)$} $token -> width base digits]} {
@@ -248,6 +251,7 @@ proc signal_bits {} {
     return [bus_bits $name]
 }
 
+# Bits of a net
 proc bus_bits {name} {
     if {![info exists ::bus($name)]} {
         return [list $name]
@@ -261,6 +265,7 @@ proc bus_bits {name} {
     return $bits
 }
 
+# Driver table
 proc add_driver {net driver} {
     if {[info exists ::driver($net)]} {
         lappend ::extra_drivers($net) $driver
@@ -269,6 +274,7 @@ proc add_driver {net driver} {
     }
 }
 
+# Statements
 proc read_netlist {} {
     global netlist tokens position count declared bus port_direction cell_type cell_count cell_pins pins \
         library_cells pin_direction macro_net module module_ended
@@ -382,6 +388,7 @@ proc read_netlist {} {
         }
     }
 }
+
 read_netlist
 if {$module eq ""} {
     fail "no module in $netlist"
@@ -390,8 +397,8 @@ if {![info exists module_ended]} {
     fail "no endmodule in $netlist"
 }
 
-# Verilog keeps instance and net names in one name space, and both simulators refuse a netlist
-# in which they meet.
+# An instance named like a net fails the check, because Verilog keeps both in one name space
+# and both simulators refuse such a netlist.
 set clashes {}
 foreach instance [array names cell_type] {
     if {[info exists declared($instance)]} {
@@ -402,6 +409,8 @@ if {[llength $clashes] > 0} {
     fail "[llength $clashes] instances have the name of a net, for example [join [lrange [lsort $clashes] 0 2] ", "]"
 }
 unset tokens
+
+# Input ports as drivers
 foreach {name direction} [array get port_direction] {
     if {$direction eq "input"} {
         foreach bit [bus_bits $name] {
@@ -411,9 +420,8 @@ foreach {name direction} [array get port_direction] {
 }
 
 # CELL MODELS
-# Every cell type needs a simulation model. A cell without one is stubbed only when it holds
-# no logic (a fill, decap, antenna or tap cell): no output pin in the Liberty, or a physical
-# class in the LEF. Any other unknown cell fails the check.
+# A cell without a simulation model is stubbed only when it holds no logic (no output pin in
+# the Liberty, or a physical class in the LEF), and any other fails the check.
 foreach file $model_files {
     set channel [open $file]
     foreach {match name} [regexp -all -inline -line {^\s*module\s+([^\s(;]+)} [read $channel]] {
@@ -421,6 +429,8 @@ foreach file $model_files {
     }
     close $channel
 }
+
+# LEF classes and outputs
 set channel [open $lef]
 set macro ""
 set pin ""
@@ -452,6 +462,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Stubs and macro list
 set stubs {}
 set macros {}
 foreach cell [lsort [array names cell_count]] {
@@ -497,9 +508,6 @@ foreach cell $stubs {
 close $channel
 
 # TRACING
-# A net is traced back to its source through assigns, buffers, delay cells and inverters, and
-# for a clock also through clock gates. The result is the source's kind and name, and whether
-# the path inverts.
 proc kind_of {cell pin} {
     if {![info exists ::kind_cache($cell,$pin)]} {
         set ::kind_cache($cell,$pin) [output_kind $cell $pin]
@@ -507,6 +515,7 @@ proc kind_of {cell pin} {
     return $::kind_cache($cell,$pin)
 }
 
+# Net on a single-bit pin
 proc pin_net {instance pin} {
     set connections $::pins($instance)
     if {![dict exists $connections $pin]} {
@@ -519,6 +528,7 @@ proc pin_net {instance pin} {
     return [lindex $bits 0]
 }
 
+# Source of a net
 proc trace_source {net through_gates} {
     set parity 0
     for {set steps 0} {$steps < 10000} {incr steps} {
@@ -597,6 +607,8 @@ if {[llength $scan_flops] == 0} {
 if {[llength $plain_sequential] > 0} {
     fail "[llength $plain_sequential] flops or latches without scan, for example [join [lrange $plain_sequential 0 4] ", "]"
 }
+
+# Flop cell list
 set channel [open $work/flop_cells.txt w]
 foreach cell [lsort [array names cell_count]] {
     if {[info exists sequential($cell)] && ![info exists clock_gate($cell)]} {
@@ -606,8 +618,6 @@ foreach cell [lsort [array names cell_count]] {
 close $channel
 
 # CHAINS
-# Each chain is walked back from its scan output through the SCD pins to a scan input, which
-# must carry the same index.
 foreach port {scan_in scan_out} {
     if {![info exists bus($port)]} {
         fail "no $port bus in $netlist"
@@ -620,6 +630,7 @@ if {[llength [bus_bits scan_in]] != $chain_count} {
 set channel [open $work/chains.txt w]
 set table [open $work/chains.mem w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+    # Walk back from scan_out
     set members {}
     set parity 0
     lassign [trace_source "scan_out\[$chain\]" 0] kind name inverted
@@ -668,6 +679,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         fail "chain $chain is on $clock, the interface puts it on $expected"
     }
 
+    # Chain files
     puts "chain $chain: [llength $members] flops on $clock[expr {$parity ? ", inverting" : ""}]"
     puts $channel "chain $chain $clock [llength $members] $parity"
     set index 0
@@ -680,6 +692,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $channel
 close $table
 
+# Unchained scan flops
 set unchained {}
 foreach flop $scan_flops {
     if {![info exists chain_of($flop)]} {

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The die is drawn as the bounding box. The notch is the hard placement blockage that reaches
-# one of the die's corners, and the L is the die less that notch.
+# The notch is the one hard placement blockage that reaches a corner of the die, and the L is
+# the die less that notch.
 set die [$block getDieArea]
 set notches {}
 foreach blockage [$block getBlockages] {
@@ -38,7 +38,6 @@ set outline_area [expr {double([$die dx]) * [$die dy] - (double([$notch xMax]) -
 set outline_um2 [expr {$outline_area / $dbu / $dbu}]
 
 # AREAS
-# Filler and decap cells (class CORE SPACER) are left out.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0

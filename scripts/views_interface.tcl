@@ -1,7 +1,6 @@
 # INTERFACE
 # Port, bits, direction, clock at the boundary, edge of the L, and the outside delay in the
-# modes func and shift ("half" is half the clock's period, "-" none). Clocks, resets and the
-# test controls carry no port delay.
+# modes func and shift ("half" is half the clock's period, "-" none).
 set interface {
   core_clk    -     input   -         bottom            -     -
   core_rst_n  -     input   async     bottom            -     -
@@ -35,16 +34,19 @@ set held_ports {scan_en test_mode}
 # Bit 31 of every status word is 0, so the model has no arc to it.
 set constant_outputs {stat_data[31]}
 
+# Clock periods by mode
 set clock_periods {
   func  {core_clk 8.333 afe_clk 28.306}
   shift {core_clk 40.0 afe_clk 40.0}
 }
+
+# Test controls by mode
 set case_values {
   func  {scan_en 0 test_mode 0}
   shift {scan_en 1 test_mode 1}
 }
 
-# Direction, clock, edge and delays of each bit
+# Entry for each port bit
 set ports {}
 foreach {name bits direction clock side func shift} $interface {
   if {$bits eq "-"} {

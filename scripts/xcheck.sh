@@ -6,6 +6,7 @@ fail() {
     exit 1
 }
 
+# INPUTS
 netlist=${1:-}
 work=${XCHECK_DIR:-build/xcheck}
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -27,7 +28,6 @@ done
 
 if [ -z "$netlist" ]; then
     # RTL SOURCES
-    # The RTL list is design.json's, so that the check follows the design's own file list.
     rtl=$(echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] files] "\n"]' | tclsh) \
         || fail "cannot read the RTL list from design.json"
     [ -n "$rtl" ] || fail "design.json lists no RTL"
@@ -40,7 +40,7 @@ if [ -z "$netlist" ]; then
     models+=("$sram_core" "$primitives" "$cells")
 
     # RTL COMPILE
-    # SystemVerilog parsing is needed for the immediate assertions in the SRAM wrappers.
+    # The RTL is compiled as SystemVerilog, because the SRAM wrappers hold immediate assertions.
     timeout 600 iverilog -g2012 -DFUNCTIONAL -s rfc_xcheck_top -o "$work/xcheck.vvp" \
         tests/xcheck/xcheck_top.v $rtl "${models[@]}" > "$work/compile.log" 2>&1 \
         || { tail -n 20 "$work/compile.log"; fail "iverilog did not compile the RTL"; }
@@ -49,9 +49,9 @@ else
     [ -r "$netlist" ] || fail "cannot read $netlist"
 
     # CELL MODELS
-    # The kit's flops drive Q from a primitive in the same time step as the clock edge. A flop
-    # whose clock comes through more buffers or a clock gate then takes the new value of the flop
-    # before it, so Q and Q_N get 10 ps of delay in a run-time copy.
+    # Q and Q_N get 10 ps of delay in a run-time copy, because the kit's flops drive Q in the
+    # same time step as the clock edge, and a flop whose clock comes through more buffers or a
+    # clock gate then takes the new value of the flop before it.
     mkdir -p "$work/models"
     sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.01) (\2, /' "$cells" > "$work/models/cells.v" \
         || fail "cannot write the cell models"
@@ -65,10 +65,13 @@ else
         fail "${message:-cell check ended with status $status}"
     fi
     sed -n 's/^CELLS PASS /cells: /p' "$work/cells.log"
+
+    # Macro models in use
     mapfile -t macro_models < "$work/macro_cells.txt"
 
     # NETLIST COMPILE
-    # Icarus warns that it ignores the ifnone paths of the models' specify blocks.
+    # Icarus warns that it ignores the ifnone paths of the models' specify blocks, so those
+    # lines are left out of the error output.
     timeout 600 iverilog -g2005 -DFUNCTIONAL -s rfc_xcheck_top -P rfc_xcheck_top.CHECK_SCAN_OUT=0 \
         -o "$work/xcheck.vvp" tests/xcheck/xcheck_top.v "$netlist" "$work/models/cells.v" "$primitives" \
         "${macro_models[@]}" "$sram_core" > "$work/compile.log" 2>&1 \

@@ -13,7 +13,7 @@ foreach file [concat [list $netlist $cell_models] $macro_models] {
 }
 
 # NETLIST
-# Cell types from the instance statements of the flat netlist
+# Cell types in the netlist
 set channel [open $netlist]
 set text [read $channel]
 close $channel
@@ -73,7 +73,8 @@ foreach file $macro_models {
 }
 
 # CELL CHECK
-# The kit's models include the fill, decap and antenna cells, so every cell type needs one.
+# Every cell type needs a model, since the kit's models include the fill, decap and antenna
+# cells.
 set macros {}
 set flops 0
 foreach cell [lsort [array names cell_count]] {
@@ -95,6 +96,7 @@ if {$flops == 0} {
     fail "no flops in $netlist"
 }
 
+# Macro model list
 set channel [open $work/macro_cells.txt w]
 foreach cell $macros {
     puts $channel $macro_file($cell)
