@@ -254,6 +254,43 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] \
 foreach {inst place} $entry_cells {
   $inst setLocation {*}$place
 }
+
+# BRANCH FANOUT
+# The tree builder's first branch point can drive 16 buffers, against the Liberty fanout limit
+# of 8 (clkbuf_0__34431_ in the release run). Such a buffer's loads are split by position into
+# groups of 8 at most, each behind a buffer of its own size, which adds one level to every
+# branch below it alike.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads [loads_of $net]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set placed {}
+  foreach load $loads {
+    lappend placed [list $load {*}[location [$load getInst]]]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set groups [expr {([llength $placed] + 7) / 8}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    insert_cell $net [lmap load $group {lindex $load 0}] [[$inst getMaster] getName] clock_split $centre
+    incr split_buffers
+  }
+}
+puts "branch buffers for fanout: $split_buffers"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
