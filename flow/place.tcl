@@ -130,12 +130,13 @@ repair_design
 
 # MACRO INPUT BUFFERS
 # Every macro input that its driver reaches over more than 200 um gets a buffer beside its
-# pins, one for each net and macro, kept from later repair. In the release run such pins
-# (drivers 287 to 331 um away, across the macro's soft-blocked pin channel) read 0.6 to
-# 1.1 ns of transition against their 0.595 ns limit after routing; on that run's routed
-# database, repair_design left such a net unbuffered both on placement estimates and on the
-# extracted parasitics. A buffer takes one or two pins of most nets, so most are of the
-# smaller size.
+# pins, one for each net and macro. In the release run such pins (drivers 287 to 331 um
+# away, across the macro's soft-blocked pin channel) read 0.6 to 1.1 ns of transition
+# against their 0.595 ns limit after routing, and repair_design on that run's routed
+# database left such a net unbuffered on placement estimates and on extracted parasitics
+# alike. The net from the buffer to the pins is held from repair, so that the buffer is
+# never removed. The buffer itself stays free, because repair must still buffer its input
+# (RSZ-3006 at the route stage with the buffer held).
 set pin_buffer_reach [expr {200.0 * $dbu}]
 set pin_buffers 0
 foreach macro [$block getInsts] {
@@ -182,7 +183,7 @@ foreach macro [$block getInsts] {
     [$buffer findITerm X] connect $output
     $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    $output setDoNotTouch 1
     incr pin_buffers
   }
 }
