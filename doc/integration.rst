@@ -161,8 +161,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the release run's routed design (run record:
-Release run of the closure flow):
+that mean. From ``make report-clock`` on the routed design of release run 1.1 (run record:
+Release run 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -171,11 +171,11 @@ Release run of the closure flow):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 4.550 to 5.092
-     - 1.822 to 2.053
+     - 3.938 to 4.572
+     - 1.645 to 1.973
    * - ``afe_clk``
-     - 1.092 to 1.228
-     - 0.461 to 0.524
+     - 1.380 to 1.491
+     - 0.564 to 0.617
 
 Resets
 ------
@@ -354,19 +354,19 @@ stream.
      - share of full load
      - limit
    * - idle
-     - 6.021
-     - 0.342
+     - 6.550
+     - 0.359
      - 0.16
    * - partial load
-     - 9.839
-     - 0.558
+     - 10.425
+     - 0.572
      - 0.40
    * - full load
-     - 17.630
+     - 18.222
      - 1
      -
 
-These are ``make power-ratio`` on the release run's routed netlist with its extracted
-wires at the slow corner (run record: Release run of the closure flow). Its whole
-sign-off run gave 17.884 mW at full load; the macros take 0.68 mW and the clock network
-6.65 mW of the standard cells' 17.63 mW. Both ratios are above their limits.
+These are ``make power-ratio`` on the routed netlist of release run 1.1 with its
+extracted wires at the slow corner (run record: Release run 1.1). Its whole sign-off run
+gave 18.466 mW at full load; the macros take 0.67 mW and the clock network 7.08 mW of
+the standard cells' 18.22 mW. Both ratios are above their limits.

@@ -141,8 +141,32 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 2,988,897
+   * - release run 1.1, start at 88fc2cd (Release run 1.1)
+     - route stage, stopped (RSZ-3006)
+     - -0.875 (global route)
+     - -103.0
+     - -0.405
+     - 0
+     - not run
+     -
+   * - release run 1.1, routed database before the ECO (Release run 1.1)
+     - detailed routing, extracted
+     - -1.251
+     - -2.220
+     - 0.063
+     - 0
+     - 0 (router)
+     -
+   * - release run 1.1 (Release run 1.1)
+     - whole sign-off run
+     - -0.114
+     - -0.193
+     - +0.074
+     - 0
+     - 0 (router); 1 M2.b (the kit's deck)
+     - 3,003,783
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
-trials for closure; Release run of the closure flow.
+trials for closure; Release run of the closure flow; Release run 1.1.

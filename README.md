@@ -9,28 +9,28 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from the release run (`make signoff`; run record: Release run of the
-closure flow): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.1 (`make signoff` from a clean checkout of commit
+a6d4dc4; run record: Release run 1.1): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
 left empty.
 
-**Release 1.0 is commit 6ea1feb, not signed off.** Its layout and views come from the
-release run below; later commits carry fixes that have not been through a
-layout run.
+**Release 1.1 is commit a6d4dc4, not signed off.** Its layout, hand-off views and
+figures come from release run 1.1, one uninterrupted `make signoff` from a clean checkout
+of that commit (4 h 19 min). Later commits change only documents, run records and
+`signoff/pending`. Release 1.0 (commit 6ea1feb) came from the release run of the closure
+flow, which was continued after three stops in its ECO stage.
 
-**Status: not signed off.** The release run of the closure flow (`make signoff` in a
-clean clone of commit c976c07, continued from commits 62b8b43, cfebc6c and 6ea1feb after
-three stops in its ECO stage; run record: Release run of the closure flow) ended
-SIGNOFF FAIL with 20 checks passed, DRC (without the kit's extra rules), routing,
-equivalence and power among them. Grid, LVS and the VDD IR drop failed on the
-lower-right quarter's top row, whose VDD rail on the notch's edge reaches no strap; gate
-simulation failed in the bench's SRAM model, and clocks on 8 register clock pins; each
-has a fix committed after the run and not yet through a layout run. Setup (-0.508 ns),
-hold (-0.007 ns on one endpoint), transitions (88 pins), antennas (27 nets) and mutants
-(25 of 30) are open in `signoff/pending`, as are the own checks that failed: idle 0.342
-and partial load 0.558 of full load, and utilization 61.10%.
+**Status: not signed off.** Release run 1.1 ended SIGNOFF FAIL with 19 checks passed,
+routing, equivalence, rtl, crossings, macros, parasitics and power among them. Grid, LVS,
+IR drop, antennas and clocks passed in every item and failed only on their pending rows,
+left from the release run of the closure flow and now removed. DRC failed on one Metal2
+spacing (M2.b) that the router did not report, and gate simulation on the bist run of the
+synthesized netlist from one random start; both are pending with their figures. Setup
+(-0.060 ns in the refit engine, -0.114 ns at the output `scan_out[6]`), transitions (72
+pins) and mutants (25 of 30) are open in `signoff/pending`, as are the own checks that
+failed: idle 0.359 and partial load 0.572 of full load, and utilization 61.40%.
 
 ## RTL freeze
 
@@ -59,16 +59,16 @@ Nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup -0.508 ns on 32 of 17,951 endpoints (-5.219 ns in all); hold -0.007 ns on one endpoint at the fast corner | whole `signoff run` of the release run (record: Release run of the closure flow) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup -0.060 ns on 5 of 18,083 endpoints (-0.079 ns in all), and -0.114 ns at the output `scan_out[6]`; hold +0.074 ns at the fast corner | whole `signoff run` of release run 1.1 (record: Release run 1.1) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 27 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | 2,571 at full load; 3,560 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 43,738 synthesized (signoff's count), 63,212 placed and routed without fill | release run: whole `signoff run` and `make utilization` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.739 ns at the least, extracted | release run: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.342 on the routed netlist (pending) | release run: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.558 on the routed netlist (pending) | release run: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at full load, five taps a rail | 1.6% | release run: VSS 0.39% at 17.9 mW, VDD not computed (rail in pieces); second layout: 0.51% on VDD and 0.36% on VSS | whole `signoff run` of each (records: Release run of the closure flow; Second layout of the full design) |
+| cells | 62,000 ceiling (planned 31,000) | 43,678 synthesized (signoff's count), 64,581 placed and routed without fill | release run 1.1: whole `signoff run` and `make utilization` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.401 ns at the least, extracted | release run 1.1: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.359 on the routed netlist (pending) | release run 1.1: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.572 on the routed netlist (pending) | release run 1.1: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at full load, five taps a rail | 1.6% | 0.37% (4.0 mV) on the worse rail at 18.5 mW | whole `signoff run` of release run 1.1 |
 | coverage, lines and branches | 90% | 99.62% and 97.09% | `make bench` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (pending) | `make bench` (record: Mutants after the first passing bench, section on stuck bits) |
 
@@ -128,8 +128,8 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 
-From a clean clone with an empty HOME, `.ci/run` took 15 minutes on the 15-core build
-machine (commit 0e21231, at low priority beside a layout run), most of them in global
+From a clean clone with an empty HOME, `.ci/run` took 17 minutes on the 15-core build
+machine (commit a6d4dc4, at low priority beside a layout run), most of them in global
 placement and the mutants.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
@@ -147,51 +147,49 @@ routing and the ECO on 14, whatever THREADS says, so that their results repeat.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. The closure
-work since the second layout, by class:
+work by class, with the figures of release run 1.1 (run record: Release run 1.1) against
+those of the release run of the closure flow:
 
-- Setup: the read multiplexer across the L is gone (arm read registers, commit
-  34e3343). The release run misses by 0.508 ns after its ECO (1.293 ns on the routed
-  database; placement +0.005 ns, global route -0.908 ns) on a new class of path: `fill_arm` gates
-  the 64 bits of write data to both arms through a buffer tree across the L, and the arm
-  macros' clock pins lead the late registers by up to 2.8 ns, which the path into a
-  macro loses. The ECO's repair could not close it. Hold misses by 0.007 ns on one endpoint at the
-  fast corner. Registering each arm's gated write
-  data beside its stack is the next RTL step. Extraction reads 1.374 times the placement
-  estimate of wire capacitance (median 1.226 over 59,492 nets), and the ECO now scales
-  its estimates by that ratio.
-- Transitions: the tone macros now face channels of their own (plan, Floorplan), and
-  route-stage repair keeps 20% slew and capacitance margins. At global route the worst
-  pins were still the live tone macro's write-mask pins (limit 0.38 ns). The release
-  run's sign-off counts 88 pins over at the slow corner (second layout: 241), worst the
-  held tone macro's A_DIN[35] at 1.113 ns against 0.595 ns, and one clock buffer with a
-  fanout of 16.
-- Antennas: none after detailed routing; the ECO's own route left 27 nets (worst ratio
-  257 against 200), which the stage now reports instead of repairing, since a diode
-  round on its congested guides stopped detailed routing (DRT-0352).
-- Grid, LVS and IR drop on VDD (release run): the lower-right quarter's top row has its
-  VDD rail on the notch's edge, where the grid has no via, so 1,336 supply pins were cut
-  off. The floorplan now keeps that row empty (commit b03172b), not yet through a layout.
-- Clock slew (release run): 8 register clock pins over 150 ps at the typical corner, the
-  root gates' enable flops behind a leaf buffer left 280 um away; leaf buffers now go to
-  the centre of their registers, but a clock-tree trial put those flops on a tree buffer
-  260 um away instead, so the cause is not closed.
-- Gate simulation (release run): the bist run failed on the netlists because the bench's
-  SRAM model did not find the flattened macro names; fixed in the bench (commit 3ddb22a).
+- Setup: the read multiplexer across the L went with the arm read registers (commit
+  34e3343), and the write-data gating across the L with a packing register for each arm
+  (commit 1ca3266). Sign-off now misses by 0.060 ns on 5 endpoints in the refit engine
+  (`u_search.power_left[14]` to `operand_b[6]`), and by 0.114 ns at the output
+  `scan_out[6]`, whose chain ends in the upper-left arm far from its port (before:
+  -0.508 ns on 32 endpoints). Hold passes at +0.074 ns (before: -0.007 ns).
+- Transitions: 72 pins over their limit at the slow corner, 12 typical and 1 fast
+  (before: 88, 41 and 37), worst the window macro's A_ADDR[3] at 1.155 ns against
+  0.595 ns. Tie cells now go beside the macro pins that they feed, and every macro input
+  whose driver stands more than 200 um away gets a buffer beside its pins (925 at
+  placement). The misses left are macro pins driven from 159 um by a small placement
+  buffer, and arm write-data pins on nets that also drive long wires down the stack.
+  The fanout miss of the clock tree builder's first branch point is closed (commit
+  88fc2cd).
+- Antennas: closed. The ECO repairs antennas after its own route with
+  `-allow_congestion` (44 nets after detailed routing and 16 after the ECO's route, none
+  left).
+- Grid, LVS and IR drop: closed. The row below the notch's lower edge ends at the notch's
+  corner (commit 20cca7f).
+- Clock slew: closed; no register clock pin over 150 ps.
+- DRC: one M2.b (Metal2 space or notch) at (1,548.96, 1,099.31) um between two logic
+  cells, which neither router run reported. Not repaired.
+- Gate simulation: the bist run fails on the synthesized netlist from one random start
+  (BIST run 18, a stuck-at-0 in the window macro, ends without `mbist_fail`); it passes
+  from the other starts and on the final netlist. The cause is not found.
 - Port pins over the rows: closed; placement blockages under the notch-edge pins from
-  the floorplan on, and the ECO's fill workaround is gone.
-- Power: idle 0.342 and partial load 0.558 of full load on the release run's routed
-  netlist (limits 0.16 and 0.40; second layout 0.330 and 0.545). Three attempts (run record: Clock tree and floorplan
-  trials for closure): four clock trees (balanced levels kept: a quarter fewer delay
-  cells, 0.53 mW less at full load, idle unchanged), RTL gating of the arm states and the
-  sequence and stage flags (no change on the synthesized estimate, since the arm
-  registers cost what the gating saved), and shared tie cells. The clock network takes
-  3.68 of the 6.02 mW at idle in the release run, its ungated trunk 1.8 mW of that,
-  against the plan's 0.6 mW for all flow cells.
-- Utilization over the L is 61.10% in the release run (own limit 60%; second layout
-  61.47%), with about 4,600 fewer tie cells.
+  the floorplan on.
+- Power: idle 0.359 and partial load 0.572 of full load on the routed netlist (limits
+  0.16 and 0.40; release run of the closure flow 0.342 and 0.558). Three attempts (run
+  record: Clock tree and floorplan trials for closure): four clock trees (balanced levels
+  kept), RTL gating of the arm states and the sequence and stage flags, and shared tie
+  cells. The clock network takes 4.13 of the 6.55 mW at idle. Its ungated `core_clk`
+  trunk (2.07 mW) runs to 55 register-group gates that synthesis inferred outside the
+  units' root gates and that sit beside their registers over the whole L; gathering them at the clock entry, as the units' root
+  gates are, is the next attempt and has not been tried.
+- Utilization over the L is 61.40% (own limit 60%; release run of the closure flow
+  61.10%), with the 925 macro input buffers.
 - Mutants: 25 of 30 caught (bar 26); the five survivors change no port output that the
   specification allows (run record: Mutants after the first passing bench).
-- Cells added by the flow (release run, `scripts/cell_report.tcl`): placement 9,147
+- Cells added by the flow (release run of the closure flow, `scripts/cell_report.tcl`): placement 9,147
   buffers, about 7,000 of them kept by timing-driven global placement; the clock tree
   3,849 buffers and 1,255 delay cells with its repair; the route stage 3,211 buffers,
   460 hold delay cells and 135 diodes. Global placement's kept buffers were not changed.
