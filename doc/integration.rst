@@ -124,13 +124,17 @@ level takes a share.
      - at 1.25 times full load
      - run
    * - VDD
-     - not computed
-     - not computed
-     - the release run's grid left the top row of the lower-right quarter cut off from VDD, so the rail was in pieces (run record: Release run of the closure flow); the second layout read 0.51% (run record: Second layout of the full design)
+     - 0.551% (5.95 mV)
+     - 0.689% (7.44 mV)
+     - ``make reports`` on release run 1.1 at 18.4 mW, the bench's full-load run (run record: Release run 1.1)
    * - VSS
-     - 0.39%
-     - 0.49%
-     - whole sign-off run of the release run at 17.9 mW; the 1.25 column scaled, since the static drop is linear in the current
+     - 0.528% (5.70 mV)
+     - 0.660% (7.13 mV)
+     - the same
+
+The sign-off command's own IR check on the same layout, with a point source at each tap,
+read 0.37% (4.0 mV) on the worse rail. The 1.25 column is scaled from the full-load
+column, since the static drop is linear in the current.
 
 Clocks
 ------

@@ -199,3 +199,20 @@ every workload. Against the release run of the closure flow, idle rose by 0.53 m
 of it in the clock network (the trunk 0.27 mW). Among the cells, the buffer control and
 the top level (where the 925 macro input buffers are counted) rose by 0.13 and 0.12 mW,
 and the two arms fell by 0.10 mW.
+
+After the run
+-------------
+
+On the same build, in the release clone:
+
+- ``signoff run signoff/rfc.toml --only slack,power,exceptions --record`` renewed the
+  figures of ``runs/signoff.csv`` that the record check had found moved (power
+  18.466 mW, setup -0.114 ns, hold +0.074 ns, 7,218 excepted endpoints).
+- ``make reports`` wrote the final reports from ``final.v`` with extracted wires. Its
+  own timing (one corner a session) reads setup -0.101 ns on 6 endpoints (total
+  -0.180 ns) in mode ``func`` at the slow corner, +2.652 ns in ``shift``, and hold
+  +0.071 ns at the fast corner in both modes. Its static IR drop at full load
+  (18.446 mW, the bench's full-load run), each rail fed at its five taps as 4 um squares
+  on the TopMetal1 straps, is 5.95 mV (0.551%) on VDD and 5.70 mV (0.528%) on VSS, and
+  0.689% and 0.660% at 1.25 times full load, against the block's 2%. The sign-off
+  command's ir check, with point sources, read 0.37% (4.0 mV) on the worse rail.

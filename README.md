@@ -68,7 +68,7 @@ Nothing here is signed off.
 | macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.401 ns at the least, extracted | release run 1.1: `make report-clock` |
 | idle standard-cell power | 16% of full load | 0.359 on the routed netlist (pending) | release run 1.1: `make power-ratio` on `final.v` with extracted wires |
 | partial-load standard-cell power | 40% of full load | 0.572 on the routed netlist (pending) | release run 1.1: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at full load, five taps a rail | 1.6% | 0.37% (4.0 mV) on the worse rail at 18.5 mW | whole `signoff run` of release run 1.1 |
+| static IR drop at full load, five taps a rail | 1.6% | 0.551% on VDD and 0.528% on VSS at 18.4 mW (0.689% and 0.660% at 1.25 times); the sign-off command's ir check 0.37% on the worse rail | release run 1.1: `make reports` and the whole `signoff run` |
 | coverage, lines and branches | 90% | 99.62% and 97.09% | `make bench` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (pending) | `make bench` (record: Mutants after the first passing bench, section on stuck bits) |
 
