@@ -4,8 +4,8 @@
 // This replaces the kit's functional model of the single-port macros and behaves as it does.
 // A bench run may list stuck bits in tests/cases/TEST/faults.txt, each for one memory BIST
 // run counted from the start of the run, one macro (its wrapper's path under the top), one
-// address and one bit. That bit then reads its stuck value from the rising edge of A_BIST_EN
-// that begins the BIST run until the next one.
+// address and one bit. That bit then reads its stuck value from the first A_BIST_CLK edge of
+// the BIST run, where A_BIST_EN is first seen high after a low, until the next run.
 module rfc_sram_model #(
     parameter WIDTH = 64,
     parameter ADDRESS_BITS = 9
@@ -101,22 +101,30 @@ module rfc_sram_model #(
         end
     end
 
-    // Each BIST run selects its own stuck bit, if any
-    always @(posedge A_BIST_EN) begin
-        bist_run = bist_run + 1;
-        stuck = 1'b0;
-        stuck_mask = '0;
-        stuck_value = '0;
-        foreach (fault_run[i]) begin
-            if (fault_run[i] == bist_run) begin
-                stuck = 1'b1;
-                stuck_address = ADDRESS_BITS'(fault_address[i]);
-                stuck_mask[fault_bit[i]] = 1'b1;
-                stuck_value[fault_bit[i]] = fault_value[i];
-                $display("rfc_sram_model: BIST run %0d, %s bit %0d at address %0d stuck at %0d",
-                         bist_run, path, fault_bit[i], fault_address[i], fault_value[i]);
+    // Each BIST run selects its own stuck bit, if any. A run is counted at the first clock edge
+    // that sees A_BIST_EN high after a low, not at an edge of A_BIST_EN: from random starts the
+    // netlist's A_BIST_EN can rise at time 0, before reset has acted, which counted one run too
+    // many. The BIST clock runs for two cycles with A_BIST_EN low before each run.
+    logic bist_en_seen = 1'b1;
+
+    always @(posedge A_BIST_CLK) begin
+        if (A_BIST_EN && !bist_en_seen) begin
+            bist_run = bist_run + 1;
+            stuck = 1'b0;
+            stuck_mask = '0;
+            stuck_value = '0;
+            foreach (fault_run[i]) begin
+                if (fault_run[i] == bist_run) begin
+                    stuck = 1'b1;
+                    stuck_address = ADDRESS_BITS'(fault_address[i]);
+                    stuck_mask[fault_bit[i]] = 1'b1;
+                    stuck_value[fault_bit[i]] = fault_value[i];
+                    $display("rfc_sram_model: BIST run %0d, %s bit %0d at address %0d stuck at %0d",
+                             bist_run, path, fault_bit[i], fault_address[i], fault_value[i]);
+                end
             end
         end
+        bist_en_seen <= A_BIST_EN;
     end
 
     function automatic [WIDTH-1:0] read_word(input [WIDTH-1:0] word, input [ADDRESS_BITS-1:0] at);
