@@ -141,7 +141,9 @@ at full load).
      - fail: 23 of 24 items; the bist run on the synthesized netlist from random start 1
      - BIST run 18 (bit 31 of the window macro stuck at 0 at address 100) ended with
        ``mbist_fail`` low; the run passes from the other starts and from all ones, and
-       on the final netlist from every start. The cause is not found; pending
+       on the final netlist from every start. The bench's SRAM model counted a rising
+       ``A_BIST_EN`` at time 0 from the random start, before reset had acted; fixed after
+       the run (below)
    * - slack (pending)
      - setup -0.060 ns on 5 of 18,083 endpoints (-0.079 ns in all), from
        ``u_refit_engine.u_search.power_left[14]`` to ``u_refit_engine.operand_b[6]``;
@@ -216,3 +218,10 @@ On the same build, in the release clone:
   on the TopMetal1 straps, is 5.95 mV (0.551%) on VDD and 5.70 mV (0.528%) on VSS, and
   0.689% and 0.660% at 1.25 times full load, against the block's 2%. The sign-off
   command's ir check, with point sources, read 0.37% (4.0 mV) on the worse rail.
+- A copy of the failing gate simulation, rebuilt with prints in the bench's SRAM model,
+  showed the window macro's model counting a rising ``A_BIST_EN`` at time 0, before reset
+  had acted, so each of its stuck bits went into the BIST run before the listed one (run
+  17 caught run 18's stuck bit, and run 18 had none). Commit 592c7c1 counts a run at the
+  first ``A_BIST_CLK`` edge that sees ``A_BIST_EN`` high after a low. With it,
+  ``signoff run --only gatesim`` on this build passed 24 of 24 items (both netlists, every
+  run from all four starts), failing only on its pending row, which is removed.
