@@ -225,3 +225,6 @@ On the same build, in the release clone:
   first ``A_BIST_CLK`` edge that sees ``A_BIST_EN`` high after a low. With it,
   ``signoff run --only gatesim`` on this build passed 24 of 24 items (both netlists, every
   run from all four starts), failing only on its pending row, which is removed.
+- ``make check-views`` read the hand-off views of this build back (the abstract in
+  OpenROAD, each corner's Liberty in OpenSTA, each mode's SDC alone, and a top holding
+  only the block, timed in both modes at both corners): CHECK PASS.
