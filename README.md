@@ -17,22 +17,23 @@ the bottom pins, the logic between them, and the AFE interface's quarter (upper 
 left empty.
 
 **Release 1.1 is commit a6d4dc4, not signed off.** Its layout, hand-off views and
-figures come from release run 1.1, one uninterrupted `make signoff` from a clean checkout
-of that commit (4 h 19 min). Later commits change only documents, run records,
-`signoff/pending` and the bench's SRAM model (commit 592c7c1). Release 1.0 (commit 6ea1feb) came from the release run of the closure
-flow, which was continued after three stops in its ECO stage.
+figures come from release run 1.1, one uninterrupted `make signoff` from a clean
+checkout of that commit (4 h 19 min). Later commits change only documents, run records,
+`signoff/pending` and the bench's SRAM model (commit 592c7c1). Release 1.0 (commit
+6ea1feb) came from the release run of the closure flow, which was continued after three
+stops in its ECO stage.
 
 **Status: not signed off.** Release run 1.1 ended SIGNOFF FAIL with 19 checks passed,
-routing, equivalence, rtl, crossings, macros, parasitics and power among them. Grid, LVS,
-IR drop, antennas and clocks passed in every item and failed only on their pending rows,
-left from the release run of the closure flow and now removed. DRC failed on one Metal2
-spacing (M2.b) that the router did not report, which is pending. Gate simulation failed
-the bist run of the synthesized netlist from one random start, through a fault of the
-bench's SRAM model; with the model fixed (commit 592c7c1) it passed 24 of 24 items on the
-same build. Setup
-(-0.060 ns in the refit engine, -0.114 ns at the output `scan_out[6]`), transitions (72
-pins) and mutants (25 of 30) are open in `signoff/pending`, as are the own checks that
-failed: idle 0.359 and partial load 0.572 of full load, and utilization 61.40%.
+routing, equivalence, rtl, crossings, macros, parasitics and power among them. Grid,
+LVS, IR drop, antennas and clocks passed in every item and failed only on their pending
+rows, left from the release run of the closure flow and now removed. DRC failed on one
+Metal2 spacing (M2.b) that the router did not report, which is pending. Gate simulation
+failed the bist run of the synthesized netlist from one random start, through a fault of
+the bench's SRAM model; with the model fixed (commit 592c7c1) it passed 24 of 24 items
+on the same build. Setup (-0.060 ns in the refit engine, -0.114 ns at the output
+`scan_out[6]`), transitions (72 pins) and mutants (25 of 30) are open in
+`signoff/pending`, as are the own checks that failed: idle 0.359 and partial load 0.572
+of full load, and utilization 61.40%.
 
 ## RTL freeze
 
