@@ -252,7 +252,7 @@ Conflicts on one resource
    * - output symbol starts while a TONES header takes a queue number
      - The header takes the oldest number first, then the new number is added.
    * - read response and ingress report on the status port
-     - The relative order of the two kinds is free. Within each kind, order is kept. The two words of an ingress report are never separated by a read response.
+     - Once a report is due, at most one more read response word enters the status output buffer ahead of it, so at the port a report follows at most the words that the buffer held when it fell due and one more read response. Within each kind, order is kept. The two words of an ingress report are never separated by a read response, but a report can go out between the two words of a kernel MEM_READ.
    * - ingress report while an earlier report is still unsent
      - The newer report replaces the unsent one and ``LOST_REPORTS`` counts one. A report already partly sent is completed first.
    * - register read while a read response is still unsent
@@ -465,7 +465,9 @@ Status words
 A REG_READ gives one response word. A kernel MEM_READ gives two, the I half first; a
 window MEM_READ gives one. An ingress report is sent at every symbol boundary while
 ``CTRL.report`` is set; it describes the parameters committed at that boundary for the
-symbol that has just been completed. Its symbol number is that symbol's.
+symbol that has just been completed. Its symbol number is that symbol's. A report is due
+within 13 core cycles of the rising edge of ``afe_clk`` that takes the first sample of the
+next symbol.
 
 Memory BIST
 -----------

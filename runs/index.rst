@@ -165,8 +165,17 @@ Runs
      - 0
      - 0 (router); 1 M2.b (the kit's deck)
      - 3,003,783
+   * - bench and mutants on the RTL, report order case (Report order on the status port)
+     - bench, coverage and mutants: 26 of 30 mutants caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
-trials for closure; Release run of the closure flow; Release run 1.1.
+trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
+status port.

@@ -618,12 +618,12 @@ module rfc_tb;
   // Runs differ only in their case files, except that backpressure drives fft_ready low in
   // one cycle of four (at most three in a row), stat_ready low in one of two (at most eight)
   // and leaves one idle cycle in four between tone words (at most three), config ties
-  // fft_ready to tone_ready, full prints the figures and ends with the worst-case refit, and
-  // bist needs a passing and a failing BIST result and ties fft_ready to tone_ready from each
-  // mbist_start request until mbist_done rises, so that the wait for the output symbol hangs
-  // if a stalled status port stalls the tone port. Runs with a continuous AFE stream and no
-  // BIST or deliberate refit conflict probe every refit, and a run with faults.txt ends with
-  // the BIST runs that it lists.
+  // fft_ready to tone_ready and ends with the report order case, full prints the figures and
+  // ends with the worst-case refit, and bist needs a passing and a failing BIST result and ties
+  // fft_ready to tone_ready from each mbist_start request until mbist_done rises, so that the
+  // wait for the output symbol hangs if a stalled status port stalls the tone port. Runs with
+  // a continuous AFE stream and no BIST or deliberate refit conflict probe every refit, and a
+  // run with faults.txt ends with the BIST runs that it lists.
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -642,6 +642,7 @@ module rfc_tb;
     measure_figures = test_name == "full";
     refit_probe = test_name inside {"full", "partial", "idle", "impulse", "backpressure", "stall", "core_reset"};
     worst_refit = test_name == "full";
+    order_run = test_name == "config";
     case_dir = {"tests/cases/", test_name, "/"};
     random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
     if (random_state == 0)
@@ -654,6 +655,7 @@ module rfc_tb;
     if (!failed) load_stat();
     if (!failed) load_expect();
     if (!failed) load_faults();
+    if (!failed) predict_restarts();
     start_check = core_reset_events == 0 && listed_run.size() == 0;
     foreach (event_kind[i])
       if (event_kind[i] == EVENT_BIST)
@@ -992,7 +994,7 @@ module rfc_tb;
       end
       if (measure_figures)
         measure_latency();
-    end else if (tail_active) begin
+    end else if (tail_active || order_active) begin
       // outputs after the case are not judged
     end else if (mismatch_sample < 0) begin
       mismatch_sample = frame_index;
@@ -1117,7 +1119,9 @@ module rfc_tb;
           if (word[28:16] !== 13'(tail_reads[tail_values.size()]))
             fail($sformatf("read response %08h for register %02h", word, tail_reads[tail_values.size()]));
           tail_values.push_back(word[15:0]);
-        end else
+        end else if (order_active)
+          receive_order_response(word);
+        else
           fail($sformatf("read response %08h beyond the %0d expected", word, expected_responses.size()));
       end
       3'b010, 3'b011: begin
@@ -1126,6 +1130,9 @@ module rfc_tb;
                          report_second_due ? "second" : "first"));
         else if (tail_active && report_words_received >= expected_reports.size()) begin
           receive_tail_report(word);
+          report_words_received++;
+          report_second_due = !report_second_due;
+        end else if (order_active && report_words_received >= expected_reports.size()) begin
           report_words_received++;
           report_second_due = !report_second_due;
         end else if (report_words_received >= expected_reports.size())
@@ -1551,6 +1558,8 @@ module rfc_tb;
       end
     end
     fft_ready_drive <= ready;
+    if (order_active)
+      stat_ready <= order_stat_ready();
 
     if (bist_pulse_left > 0) begin
       mbist_start <= 1'b1;
@@ -1595,6 +1604,7 @@ module rfc_tb;
     case_reports = report_words_received / 2;
     if (!failed) run_listed_bist();
     if (!failed && worst_refit) run_worst_refit();
+    if (!failed && order_run) run_order_case();
     finish_run();
   end
 
@@ -1666,6 +1676,7 @@ module rfc_tb;
     end
     if (worst_refit)
       $display("FIGURE worst_refit_cycles %0d", worst_refit_cycles);
+    report_order_summary();
     $display("rfc_tb: %0d samples of %0d symbols without subtraction matched their input samples",
              order_checked_samples, order_checked_symbols);
     if (start_check)
@@ -1678,6 +1689,217 @@ module rfc_tb;
       $display("BENCH PASS");
     end
     $finish;
+  endtask
+
+  // REPORT ORDER
+  // A report falls due within REPORT_DUE_CYCLES of the AFE edge that takes the first sample of
+  // the next symbol. From then on at most one read response word may enter the status output
+  // buffer ahead of it, so at the port a report follows at most the words that the buffer held
+  // at that point and one more read response. The buffer can hold a second word only if the
+  // word on the port was not taken at the edge before. The bench finds the first samples as the
+  // AFE symbol counter does: every 8,832 samples from the first, and from each sample at which
+  // an AFE reset or a realignment restarts the count (the first sample after the reset, and
+  // sample 0 of each symbol in fft.txt). Every report must follow a first sample found so.
+  localparam int REPORT_DUE_CYCLES = 13;
+
+  int      order_restarts[$];          // sample indices that restart the symbol count, ascending
+  int      order_restart_pointer = 0;
+  int      order_watched = 0;          // next sample whose capture is looked for
+  int      order_count = 0;            // samples since the last first sample, modulo a symbol
+  realtime order_due_time = 0.0;
+  logic    order_open = 1'b0;          // a first sample seen and its report not yet taken
+  logic    order_counting = 1'b0;      // the due point has passed
+  int      order_held = 0;             // words in the buffer at the due point, at most
+  int      order_responses = 0;        // read response words taken since the due point
+  logic    order_stalled = 1'b0;       // a word was offered and not taken at the previous edge
+  int      order_judged = 0;
+  int      order_judged_full = 0;      // reports due while the buffer held two words
+  int      order_worst = 0;            // most read responses ahead of a report, past the held words
+
+  task automatic predict_restarts();
+    int restarts[$];
+    foreach (event_kind[i])
+      if (event_kind[i] == EVENT_AFE_RESET)
+        restarts.push_back(event_index[i]);
+    foreach (fft_first_sample[i])
+      restarts.push_back(fft_first_sample[i]);
+    restarts.sort();
+    foreach (restarts[i])
+      if (order_restarts.size() == 0 || restarts[i] != order_restarts[order_restarts.size() - 1])
+        order_restarts.push_back(restarts[i]);
+  endtask
+
+  always @(posedge core_clk)
+    if (setup_done)
+      watch_report_order();
+
+  task automatic watch_report_order();
+    logic restart;
+
+    // first samples among the captured ones
+    while (order_watched < afe_sample_total && capture_time[order_watched] >= 0.0) begin
+      while (order_restart_pointer < order_restarts.size() && order_restarts[order_restart_pointer] < order_watched)
+        order_restart_pointer++;
+      restart = order_restart_pointer < order_restarts.size() && order_restarts[order_restart_pointer] == order_watched;
+      if (order_count == 0 || restart) begin
+        order_count = 0;
+        order_due_time = capture_time[order_watched] + real'(REPORT_DUE_CYCLES) * core_period_ns;
+        order_open = 1'b1;
+        order_counting = 1'b0;
+      end
+      order_count = (order_count + 1) % SYMBOL_SAMPLES;
+      order_watched++;
+    end
+
+    if (!(pulses_done && core_rst_n)) begin
+      order_open = 1'b0;
+      order_stalled = 1'b0;
+      return;
+    end
+
+    // due point
+    if (order_open && !order_counting && $realtime >= order_due_time) begin
+      order_counting = 1'b1;
+      order_held = !stat_valid ? 0 : (order_stalled ? 2 : 1);
+      order_responses = 0;
+    end
+
+    // words taken
+    if (stat_valid && stat_ready) begin
+      if (stat_data[31:29] == 3'b001 && order_counting)
+        order_responses++;
+      if (stat_data[31:29] == 3'b010)
+        judge_report_order(stat_data);
+    end
+    order_stalled = stat_valid && !stat_ready;
+  endtask
+
+  task automatic judge_report_order(logic [31:0] word);
+    int extra;
+    if (!order_open) begin
+      fail($sformatf("report %08h (symbol %0d) with no first sample found since the last report", word, word[28:13]));
+      return;
+    end
+    extra = order_counting ? order_responses - order_held : 0;
+    if (extra > 1)
+      fail($sformatf("report %08h (symbol %0d) behind %0d read response words taken after it fell due, with at most %0d words in the buffer then",
+                     word, word[28:13], order_responses, order_held));
+    if (extra > order_worst)
+      order_worst = extra;
+    order_judged++;
+    if (order_counting && order_held == 2)
+      order_judged_full++;
+    order_open = 1'b0;
+  endtask
+
+  // REPORT ORDER CASE
+  // After the config run's case the AFE stream goes on with zeros over two more boundaries, and
+  // a block of kernel MEM_READs is sent across each. stat_ready is low from 20 samples before
+  // the first sample of the next symbol to 20 after it, so that two read responses fill the
+  // buffer and a third waits while the report falls due. It is then high in one cycle of four,
+  // so that the report's first word enters the buffer behind a stalled word and its second word
+  // has to wait. Both reports must be judged with the buffer full at their due point.
+  localparam int ORDER_BOUNDARIES = 2;
+  localparam int ORDER_READS = 32;             // kernel MEM_READs across each boundary
+  localparam int ORDER_LEAD_SAMPLES = 40;      // reads start this many samples before the first sample
+  localparam int ORDER_STALL_SAMPLES = 20;
+  localparam int ORDER_PULSE_CYCLES = 32;
+  localparam int ORDER_END_SAMPLES = 64;
+  localparam logic [31:0] KERNEL_READ_HEADER = 32'hc000_4000;
+
+  logic order_run = 1'b0;
+  logic order_active = 1'b0;
+  int   order_firsts[$];                       // first samples of the boundaries in the case
+  int   order_stall_pointer = 0;
+  int   order_pulse_left = 0;
+  int   order_words = 0;                       // read response words of the case taken
+
+  function automatic int order_entry(int word_number);
+    return (word_number / 2) % 64;
+  endfunction
+
+  task automatic run_order_case();
+    logic [31:0] words[$];
+    int first;
+    int tail_end;
+    int waited = 0;
+    int judged_before = order_judged;
+    int full_before = order_judged_full;
+
+    // next first sample with room for the reads ahead of it
+    first = afe_sample_total + (SYMBOL_SAMPLES - order_count) % SYMBOL_SAMPLES;
+    if (first - afe_sample_total < ORDER_LEAD_SAMPLES)
+      first += SYMBOL_SAMPLES;
+    for (int i = 0; i < ORDER_BOUNDARIES; i++)
+      order_firsts.push_back(first + i * SYMBOL_SAMPLES);
+    tail_end = order_firsts[ORDER_BOUNDARIES - 1] + ORDER_END_SAMPLES;
+
+    // reports on, refit start well away from the boundaries
+    words = '{32'h9001_0001, 32'h0000_0003, 32'h9001_000d, 32'(REFIT_START_RESET)};
+    add_block(samples_driven, words);
+    for (int boundary = 0; boundary < ORDER_BOUNDARIES; boundary++) begin
+      words.delete();
+      for (int i = 0; i < ORDER_READS; i++)
+        words.push_back(KERNEL_READ_HEADER | 32'(order_entry(2 * (boundary * ORDER_READS + i))));
+      add_block(order_firsts[boundary] - ORDER_LEAD_SAMPLES, words);
+    end
+
+    // zeros past the last boundary
+    for (int i = afe_sample_total; i < tail_end; i++)
+      afe_lines.push_back(0);
+    capture_time = new[tail_end](capture_time);
+    for (int i = afe_sample_total; i < tail_end; i++)
+      capture_time[i] = -1.0;
+    afe_sample_total = tail_end;
+    afe_done = 1'b0;
+    order_active = 1'b1;
+
+    while (!failed && (order_words < 2 * ORDER_READS * ORDER_BOUNDARIES || block_pointer < block_at.size()
+                       || order_judged - judged_before < ORDER_BOUNDARIES)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > (ORDER_BOUNDARIES + 1) * EXTENDED_SYMBOL_CYCLES) begin
+        fail($sformatf("report order case: %0d of %0d read response words and %0d of %0d reports after %0d cycles",
+                       order_words, 2 * ORDER_READS * ORDER_BOUNDARIES, order_judged - judged_before,
+                       ORDER_BOUNDARIES, waited));
+        return;
+      end
+    end
+    repeat (QUIET_CYCLES) @(posedge core_clk);
+    if (!failed && order_judged_full - full_before < ORDER_BOUNDARIES)
+      fail($sformatf("report order case: %0d of %0d reports fell due with two words in the buffer",
+                     order_judged_full - full_before, ORDER_BOUNDARIES));
+  endtask
+
+  function automatic logic order_stat_ready();
+    logic ready = 1'b1;
+    if (order_stall_pointer < order_firsts.size()) begin
+      if (samples_driven >= order_firsts[order_stall_pointer] + ORDER_STALL_SAMPLES) begin
+        order_stall_pointer++;
+        order_pulse_left = ORDER_PULSE_CYCLES;
+      end else if (samples_driven >= order_firsts[order_stall_pointer] - ORDER_STALL_SAMPLES)
+        ready = 1'b0;
+    end
+    if (order_pulse_left > 0) begin
+      ready = order_pulse_left % 4 == 0;
+      order_pulse_left--;
+    end
+    return ready;
+  endfunction
+
+  task automatic receive_order_response(logic [31:0] word);
+    logic [31:0] expected = {3'b001, 2'd1, order_words % 2 == 0, 10'(order_entry(order_words)), 16'h0000};
+    if (order_words >= 2 * ORDER_READS * ORDER_BOUNDARIES)
+      fail($sformatf("read response %08h beyond the report order case's reads", word));
+    else if (word[31:16] !== expected[31:16])
+      fail($sformatf("report order case: read response %0d is %08h, expected kernel entry %0d, %s half",
+                     order_words, word, order_entry(order_words), order_words % 2 == 0 ? "I" : "Q"));
+    order_words++;
+  endtask
+
+  task automatic report_order_summary();
+    $display("rfc_tb: %0d reports judged against the report order, %0d of them due with a full status buffer; at most %0d read response words went ahead of a report besides those buffered",
+             order_judged, order_judged_full, order_worst);
   endtask
 
   // WATCHDOG
@@ -1696,6 +1918,8 @@ module rfc_tb;
     limit_ns += real'(listed_run.size() * LISTED_BIST_CYCLES) * core_period_ns;
     if (worst_refit)
       limit_ns += real'(3 * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+    if (order_run)
+      limit_ns += real'((ORDER_BOUNDARIES + 1) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
     #(limit_ns);
     fail($sformatf("watchdog after %0.0f ns: %s", limit_ns, progress()));
   end
