@@ -24,9 +24,27 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# STAGE THREADS
+# A stage's result depends on its thread count, so each stage runs on a fixed count that no
+# value on make's command line can move. THREADS sets only the checks and reports.
+override STAGE_THREADS_floorplan := 8
+override STAGE_THREADS_pdn := 8
+override STAGE_THREADS_gplace := 8
+override STAGE_THREADS_place := 8
+override STAGE_THREADS_cts := 8
+override STAGE_THREADS_groute := 8
+override STAGE_THREADS_route := 8
+override STAGE_THREADS_detail := 14
+override STAGE_THREADS_extract := 8
+override STAGE_THREADS_eco := 14
+override STAGE_THREADS_finish := 8
+override STAGE_THREADS_views := 4
+
 # Runs one OpenROAD stage script and keeps its log beside the database.
 define openroad_stage
-	$(OPENROAD) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 40 $(BUILD_DIR)/$(1).log; exit 1; }
+	@echo "$(1): $(STAGE_THREADS_$(1)) threads"
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(STAGE_THREADS_$(1)) openroad -exit -no_init -threads $(STAGE_THREADS_$(1)) \
+		flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 40 $(BUILD_DIR)/$(1).log; exit 1; }
 endef
 
 # SYNTHESIS
@@ -96,14 +114,8 @@ $(BUILD_DIR)/groute.odb: $(STAMPS)/groute
 
 # ROUTING
 # Repair on global-route parasitics, antennas at global route and fill (route_global.odb),
-# then detailed routing (routed.odb). The router's result depends on its thread count, so
-# the routing stages always run on ROUTE_THREADS and detailed routing on DETAIL_THREADS.
-ROUTE_THREADS := 8
-DETAIL_THREADS := 14
+# then detailed routing (routed.odb).
 route: $(BUILD_DIR)/routed.odb
-
-$(BUILD_DIR)/groute.odb $(BUILD_DIR)/route_global.odb: private THREADS = $(ROUTE_THREADS)
-$(BUILD_DIR)/routed.odb: private THREADS = $(DETAIL_THREADS)
 
 $(STAMPS)/route: $(BUILD_DIR)/groute.odb flow/route.tcl $(FLOW_SHARED) FORCE
 	$(call stamp,openroad -version)
@@ -120,10 +132,8 @@ $(BUILD_DIR)/routed.odb: $(STAMPS)/detail
 # TIMING ECO
 # The routed database is extracted in a session of its own, and what it still misses is
 # repaired on those parasitics and routed again (eco.odb); with nothing to repair, eco.odb
-# is routed.odb. Detailed routing here runs on DETAIL_THREADS too.
+# is routed.odb.
 eco: $(BUILD_DIR)/eco.odb
-
-$(BUILD_DIR)/eco.odb: private THREADS = $(DETAIL_THREADS)
 
 $(STAMPS)/eco: $(BUILD_DIR)/routed.odb flow/extract.tcl flow/eco.tcl $(FLOW_SHARED) FORCE
 	$(call stamp,openroad -version)
@@ -159,23 +169,28 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds
 
 views: $(BUILD_DIR)/final.gds $(VIEWS)
 
+VIEWS_OPENROAD = BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init -threads $(STAGE_THREADS_views)
+
 $(STAMPS)/views: $(BUILD_DIR)/final.odb flow/views.tcl $(wildcard flow/constraints/*.sdc) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD_DIR)/rfc.lef: $(STAMPS)/views
-	VIEW=lef $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_lef.log; exit 1; }
+	VIEW=lef $(VIEWS_OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_lef.log; exit 1; }
 
 $(BUILD_DIR)/rfc_%.lib: $(STAMPS)/views
-	VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_$*.log; exit 1; }
+	VIEW=liberty CORNER=$* $(VIEWS_OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_$*.log; exit 1; }
 
 $(BUILD_DIR)/rfc_%.sdc: $(STAMPS)/views
-	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_$*.log; exit 1; }
+	VIEW=sdc MODE=$* $(VIEWS_OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views_$*.log; exit 1; }
 
 # LAYOUT PICTURE
-picture: $(BUILD_DIR)/layout.png
+picture: $(BUILD_DIR)/layout.png $(BUILD_DIR)/units.png
 
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/layout_image.py
 	$(KLAYOUT) flow/layout_image.py > $(BUILD_DIR)/layout_image.log 2>&1 || { tail -n 40 $(BUILD_DIR)/layout_image.log; exit 1; }
+
+$(BUILD_DIR)/units.png: $(BUILD_DIR)/final.odb flow/unit_image.py
+	$(KLAYOUT) flow/unit_image.py $@ > $(BUILD_DIR)/unit_image.log 2>&1 || { tail -n 40 $(BUILD_DIR)/unit_image.log; exit 1; }
 
 # CHECKS
 bench:
