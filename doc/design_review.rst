@@ -201,3 +201,91 @@ below.
      - None needed: the refit's release rule (plan, Refit) moves the active slot of a half-used lane into the freed slot. The reviewer had not been given that section.
      - Bench run ``full`` and the partial-load run.
      - closed: no fault
+
+Packing register per arm
+------------------------
+
+Commit 1ca3266 gives each buffer arm a packing register of its own, loaded only while its
+arm fills, in place of one register whose output was gated to both arms by ``fill_arm``.
+It went in without a review of its own, so we read it afterwards against the plan (Sample
+buffer and output, Latency, Memory BIST, Clock gating, Floorplan) and the testbench, and
+worked its cases through: arm fill, the loads at a symbol boundary, realignment, an AFE
+reset, a core reset or BIST during a fill, and scan.
+
+Its timing aim holds. Release run 1.1 carries this RTL, and in its whole sign-off run every
+arm write-data pin is driven from a packing flop through buffers alone. The worst setup
+slack into such a pin is +2.256 ns and into a packing register +4.507 ns at the slow corner,
+and hold on those pins is at least +0.300 ns at the fast corner. Its aim on transitions
+does not hold (P1).
+
+We ran the following for this review, beside reading the sign-off reports of the release
+run of the closure flow and of release run 1.1:
+
+- ``signoff run --only bench`` on a clean copy of commit e06dc4c. It passed 16 of 16 items
+  with 17,664 cycles a symbol, a latency of 27 cycles over one symbol, a refit of 2,571
+  cycles and a worst-case refit of 3,560 cycles, the figures from before the change.
+- The same bench with a probe module bound into the sample buffer, which counts packing
+  loads outside their arm's fill and the boundary cases that each run reaches.
+- The same bench on copies with one change each to the packing logic: four faults, the fix
+  of P2, and the assertion of P2 with and without that fix. Also on a copy whose ``realign``
+  case the model regenerated with a second realignment.
+- The floorplan check, and the write-data item proposed in P1, on the placed database of
+  release run 1.1, read only.
+
+The probe and the copies are not kept in the repository. Mutants, coverage, gate
+simulation, equivalence, power and the layout flow were not run again, and no fix was
+tried in layout. The power effect of this change alone was not measured, because release
+run 1.1 also changed the tie cells, the macro input buffers and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - P1
+     - Nothing in the flow places the packing registers, and global placement leaves half of each far from its stack. In the final layout of release run 1.1, quarters 0 and 1 of arm A's register lie 790 to 900 um on average from arm A's stack (at most 1,311 um), and quarters 2 and 3 of arm B's lie 570 to 650 um from arm B's, so 60 of the 128 flops are beyond 200 um. Arm write-data pins over their 0.595 ns slew limit went from 5 in the release run of the closure flow to 30, all of them on those quarters. Arm macro pins of any kind over the limit went from 18 to 38 (sign-off slew reports, slow corner, mode ``func``).
+     - medium
+     - Place each arm's packing flops, found as the flops behind its ``A_DIN`` pins, in the rows beside its stack, as the floorplan stage does for the read registers. Hold them there with a floorplan-check item that allows at most 200 um from the stack.
+     - Floorplan check item "every arm write-data flop within 200 um of its stack": it fails on the globally placed database of release run 1.1 (60 flops, the farthest 1,307 um) and passes on the same database after the global placement stage's move of the write-data flops (0 flops, 0 um). Electrical check of release run 1.2.
+     - fixed in the flow: global placement moves each write-data flop to the centre of the pins it drives; the check item is in the floorplan check
+   * - P2
+     - A symbol that finds no free arm keeps ``fill_arm`` at 0, and its samples still load quarters 0 to 2 of arm A's packing register. Arm A's write-data nets then toggle down its stack while it is full or draining, against the plan (Clock gating). Nothing is written, so the output is right. The probe counted 6,623 such loads in bench run ``stall``.
+     - low
+     - Qualify the quarter loads with the dropping flag. Add an RTL assertion that a packing register loads only while its own arm fills, apart from a symbol's first sample.
+     - Bench run ``stall`` with the assertion: it stops at the first load of the dropped symbol on the present RTL. With the fix, all 12 runs pass and the figures do not move.
+     - open: the RTL stays frozen for the closure release; fix and assertion go with the idle-power work
+   * - P3
+     - A first sample loads quarter 0 of both registers, because its arm is decided in that cycle, so the register of the arm not taken changes at every boundary. Worked through, with no fault: that arm's last word reaches its macro at the second edge after its last sample, samples reach the core at least three cycles apart, and the arm is not written again before its next fill.
+     - none
+     - None needed.
+     - Every bench run compares every sample with the model, and a sample of a symbol without subtraction with its own input sample. The probe saw 3 to 10 changes of arm at a boundary in each run. Four faults in the packing loads each fail all 12 runs: quarter 0 without the first sample in either arm, quarter 1 loaded for the wrong arm, and quarter 3 loaded on the other arm's write.
+     - closed: no fault
+   * - P4
+     - A fill cut by a realignment, an AFE reset or BIST leaves a partly packed word in its register. Worked through, with no fault: that word is never written, and the next first sample starts a new word in whichever arm it takes. A release after which the same arm is taken again is in no bench run.
+     - none
+     - None needed. A second realignment in the ``realign`` case, while the other arm is still being output, would add the missing release.
+     - Bench runs ``realign`` (a release with a change of arm), ``afe_reset`` (the AFE lost during a fill), ``bist`` (BIST starting during a fill three times) and ``core_reset``. The ``realign`` case regenerated with the second realignment passes.
+     - closed: no fault; the case change is offered
+   * - P5
+     - The change adds 64 flops and four register-group gates. Each flop must become a scan flop on a chain of its own clock, and each gate's test enable must come from ``scan_en``.
+     - none
+     - None needed: the floorplan stage replaces the flops and moves every gate's test enable by query, not by name.
+     - Floorplan check on the placed database of release run 1.1: all 7,887 flops are scan flops on the 8 chains, and 217 of 217 gates take ``scan_en``. Scan shift through the eight chains of its final netlist, whose chain list holds all 128 packing flops (run record: Release run 1.1).
+     - closed: no fault
+   * - P6
+     - The README's table of changes, like the commit, gives 18 arm macro write-data pins over the slew limit in the release run of the closure flow. That run's sign-off slew report lists 18 arm macro pins, of which 5 are write data. The others are address, BIST and read-enable pins.
+     - low
+     - Correct the README row to 18 arm macro pins, 5 of them write data.
+     - Sign-off slew report of the release run of the closure flow (slow corner, mode ``func``).
+     - closed: README row corrected
+
+While reading the scan side we also saw that ``rfc.v`` drives every root gate's test enable
+from ``scan_en`` or ``test_mode``, where the plan (Clock gating, and C3 above) has
+``scan_en`` alone. The floorplan stage reconnects every gate to ``scan_en``, and the
+floorplan check confirms it, so only an RTL simulation in ``test_mode`` differs from the
+netlist. It predates this commit and is not entered above.

@@ -40,6 +40,66 @@ foreach inst [$block getInsts] {
 }
 puts "cells moved out of the notch: $moved"
 
+# ARM WRITE DATA
+# Each flop that drives arm macro write data moves to the centre of the pins that it
+# drives, so that legalization puts it beside its stack. Global placement left half of the
+# packing registers up to 1,300 um from their stacks in release run 1.1, and the wires from
+# there broke the pins' slew limit.
+proc write_data_flop {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set write_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DIN* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set flop [write_data_flop $iterm]
+    if {$flop eq ""} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven from a flop through buffers"
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend write_pins [$flop getName] [list $x $y]
+  }
+}
+dict for {name pins} $write_pins {
+  set flop [$block findInst $name]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set sum_x [expr {$sum_x + [lindex $pin 0]}]
+    set sum_y [expr {$sum_y + [lindex $pin 1]}]
+  }
+  set box [$flop getBBox]
+  $flop setLocation [expr {round($sum_x / [llength $pins] - [$box getDX] / 2.0)}] \
+    [expr {round($sum_y / [llength $pins] - [$box getDY] / 2.0)}]
+}
+puts "write data flops moved beside their stacks: [dict size $write_pins]"
+
 # SCAN CHAINS
 # Clock port behind a net
 proc clock_root {net} {
@@ -110,13 +170,11 @@ foreach inst [$block getInsts] {
 }
 
 # Flop order along bands
-set band_height 100.0
-proc band_order {flops} {
+proc band_order {flops band_height} {
   set keyed {}
   foreach flop $flops {
-    set inst [lindex $flop 0]
-    lassign [$inst getLocation] x y
-    set band [expr {int($y / ($::band_height * $::dbu))}]
+    lassign [flop_xy $flop] x y
+    set band [expr {int($y / ($band_height * $::dbu))}]
     set key [expr {($band % 2) ? -$x : $x}]
     lappend keyed [list $band $key $flop]
   }
@@ -127,19 +185,122 @@ proc band_order {flops} {
   return $ordered
 }
 
+proc flop_xy {flop} {
+  return [[lindex $flop 0] getLocation]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Flops of one clock gate stay together, in small bands, so that a shift path seldom runs
+# between two branches of the tree; the gates follow each other in wide bands.
+proc gate_order {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [flop_xy $flop] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre net x y
+    set band [expr {int($y / (200.0 * $::dbu))}]
+    lappend keyed [list $band [expr {($band % 2) ? -$x : $x}] $net]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set ordered [concat $ordered [band_order [dict get $groups [lindex $item 2]] 20.0]]
+  }
+  return $ordered
+}
+
+# Chain ends beside their ports
+# Each chain starts at the flop nearest its scan input and ends at the one nearest its scan
+# output, because the ports' budgets leave no room for a wire across the L. A flop that
+# drives a port or is a first synchronizer stage never ends a chain.
+proc port_xy {name} {
+  set bterm [$::block findBTerm $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "port $name is not placed"
+  }
+  return [list $x $y]
+}
+
+proc nearest {flops point may_end} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    if {!$may_end && ([lindex $flop 2] || [[[[lindex $flop 0] findITerm Q] getNet] getBTermCount] > 0)} {
+      incr index
+      continue
+    }
+    set flop_distance [distance [flop_xy $flop] $point]
+    if {$best < 0 || $flop_distance < $best_distance} {
+      set best $index
+      set best_distance $flop_distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no flop can end a chain near [join $point ,]"
+  }
+  return $best
+}
+
 # Equal chains per clock
-set chains {}
-set core_flops [band_order [lsearch -all -inline -index 1 $scan_flops core_clk]]
-set afe_flops [band_order [lsearch -all -inline -index 1 $scan_flops afe_clk]]
+# Chains 0 to 6 share the core_clk flops and chain 7 takes the afe_clk flops.
+set core_flops [lsearch -all -inline -index 1 $scan_flops core_clk]
+set afe_flops [lsearch -all -inline -index 1 $scan_flops afe_clk]
 if {[llength $core_flops] + [llength $afe_flops] != [llength $scan_flops]} {
   error "scan flops on a clock other than core_clk or afe_clk"
 }
 set core_chains 7
+set chain_ends {}
+foreach chain {0 1 2 3 4 5 6 7} {
+  set pool [expr {$chain < $core_chains ? "core_flops" : "afe_flops"}]
+  set first [nearest [set $pool] [port_xy "scan_in\[$chain\]"] 1]
+  set first_flop [lindex [set $pool] $first]
+  set $pool [lreplace [set $pool] $first $first]
+  set last [nearest [set $pool] [port_xy "scan_out\[$chain\]"] 0]
+  set last_flop [lindex [set $pool] $last]
+  set $pool [lreplace [set $pool] $last $last]
+  lappend chain_ends [list $first_flop $last_flop]
+}
+
+set bodies {}
+set core_flops [gate_order $core_flops]
 set length [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  lappend bodies [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
-lappend chains $afe_flops
+lappend bodies [gate_order $afe_flops]
+
+# Each body runs in the direction that joins its ends with the shorter wires.
+set chains {}
+foreach body $bodies ends $chain_ends {
+  lassign $ends first_flop last_flop
+  set forward [expr {[distance [flop_xy $first_flop] [flop_xy [lindex $body 0]]] + \
+    [distance [flop_xy [lindex $body end]] [flop_xy $last_flop]]}]
+  set backward [expr {[distance [flop_xy $first_flop] [flop_xy [lindex $body end]]] + \
+    [distance [flop_xy [lindex $body 0]] [flop_xy $last_flop]]}]
+  if {$backward < $forward} {
+    set body [lreverse $body]
+  }
+  lappend chains [concat [list $first_flop] $body [list $last_flop]]
+}
 
 # Chain stitching
 set scan_enable [[$block findBTerm scan_en] getNet]

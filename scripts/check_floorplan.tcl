@@ -544,6 +544,69 @@ foreach inst [$block getInsts] {
 check [expr {$untested_gates eq ""}] \
   "every clock gate's test enable comes from $test_enable_ports ([llength $untested_gates] of $gates do not)"
 
+# ARM WRITE DATA
+# Each arm's write data comes from flops beside its own stack, because a flop left across the
+# L drives the five macros of the stack through long wires whose pins miss their slew limit.
+set packing_reach 200.0
+set stack_boxes {}
+set stack_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set side [quarter $box]
+  dict lappend stack_macros $side $inst
+  if {[dict exists $stack_boxes $side]} {
+    lassign [dict get $stack_boxes $side] x0 y0 x1 y1
+    dict set stack_boxes $side [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set stack_boxes $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set write_flops 0
+set unregistered {}
+set far_flops {}
+set farthest 0.0
+dict for {side macros} $stack_macros {
+  lassign [dict get $stack_boxes $side] x0 y0 x1 y1
+  set seen {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {![string match A_DIN* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set from [source $iterm]
+      if {$from eq "" || [string match *dbBTerm* $from] || [[$from getMTerm] getName] ne "Q"} {
+        lappend unregistered "[$macro getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      set flop [$from getInst]
+      if {[dict exists $seen [$flop getName]]} {
+        continue
+      }
+      dict set seen [$flop getName] 1
+      incr write_flops
+      set box [$flop getBBox]
+      set gap_x [expr {max(0, $x0 - [$box xMax], [$box xMin] - $x1)}]
+      set gap_y [expr {max(0, $y0 - [$box yMax], [$box yMin] - $y1)}]
+      set gap [um [expr {$gap_x + $gap_y}]]
+      if {$gap > $farthest} {
+        set farthest $gap
+      }
+      if {$gap > $packing_reach} {
+        lappend far_flops [$flop getName]
+      }
+    }
+  }
+}
+check [expr {$write_flops > 0 && $unregistered eq ""}] \
+  "every arm write-data pin is driven from a flop through buffers alone ($write_flops flops; [llength $unregistered] pins are not: [lrange $unregistered 0 4])"
+check [expr {$far_flops eq ""}] \
+  [format "every arm write-data flop within %.0f um of its stack (%d are not, farthest %.0f um: %s)" \
+    $packing_reach [llength $far_flops] $farthest [lrange $far_flops 0 4]]
+
 # VERDICT
 puts "$failures failed"
 exit [expr {$failures > 0}]
