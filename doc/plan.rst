@@ -700,3 +700,228 @@ many cells at its leaves, and insertion near 2 ns. The stream units need the gat
 which follows the loads of each register group rather than the unit. Full load is the
 specification's, with every lane's two components and a refit every symbol, and no
 activity or cell is added anywhere to move a ratio.
+
+Clock tree of release run 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We audited the clock tree of release run 1.1 with ``scripts/clock_audit.sh``. It reads
+the clock-tree and final databases of that run, the final one with its extracted
+slow-corner parasitics, and the activity of the bench's idle, partial and full runs on the
+final netlist, the same files that the power ratios use. Every figure in this section is
+from release run 1.1 at the slow corner, and the power figures match the power ratio
+report of that run.
+
+At idle the clock network takes 4.133 of the block's 6.550 mW (4.029 mW in clock cells,
+the rest being enable logic that the power ratio report counts with them). The ungated
+``core_clk`` trunk alone takes 2.072 mW, in every workload.
+
+.. list-table:: Ungated core_clk trunk, release run 1.1
+   :header-rows: 1
+
+   * - item
+     - value
+   * - buffers and delay cells
+     - 108 and 17, among them 52 ``sg13g2_buf_16`` taking 1.127 mW
+   * - gates with their clock pin on the trunk
+     - 69: 12 root and macro gates at the entry and 57 register-group gates
+   * - ungated registers
+     - 38
+   * - routed wire
+     - 21,146 um (Metal4 10,363, Metal3 7,029, Metal2 2,068, Metal5 1,687), default rule
+   * - load
+     - 4.163 pF of wire and 1.789 pF of pins
+   * - power in every workload
+     - 1.937 mW in buffers and delay cells and 0.135 mW in gate cells
+   * - clock latency at its register-group gates
+     - 2.20 to 3.62 ns (registers 3.938 to 4.572 ns)
+   * - tree distance from the clock pin to its sinks
+     - 1,508 to 2,876 um, for sinks 68 to 1,852 um from the pin
+
+The 57 register-group gates belong to units that have no root gate (buffer control 25,
+register file 17, status port 4, tone input 3, FFT and status output registers 3, symbol
+timer 2, AFE capture read side 1) or lie outside their unit's root (one of arm A and one of
+the BIST). Placement put each beside its registers, and the tree builder balanced them
+with the 38 ungated registers as one tree under the entry's register buffer, rooted 320 um
+into LL, with 88 of its 108 buffers in LL. So the trunk reaches every part of the L, and a
+gate 68 um from the pin is reached over 2,106 um of tree. The table shares each trunk
+cell's power equally among the gates and registers below it, which shows what makes the
+trunk reach each part.
+
+.. list-table:: Trunk power by the sinks that it reaches, release run 1.1
+   :header-rows: 1
+
+   * - part
+     - sinks
+     - share (mW)
+   * - entry (within 200 um of the pin)
+     - 12 root and macro gates, 3 output-register gates, 12 ungated registers (ports,
+       reset synchronizer, BIST start, root gate enables)
+     - 0.352
+   * - LL
+     - buffer control, 17 gates
+     - 0.326
+   * - LL
+     - register file, 17 gates
+     - 0.255
+   * - LL
+     - symbol timer (2 gates, 5 registers) and tone input (3 gates, 3 registers)
+     - 0.313
+   * - LL
+     - status port, BIST, arm A and output-register gates, and 3 registers
+     - 0.191
+   * - UL
+     - AFE capture read side (1 gate, 13 registers) and the FIFO read reset synchronizer
+     - 0.310
+   * - UL and LR
+     - buffer control, 3 and 5 gates beside the arms
+     - 0.189
+   * - all
+     -
+     - 1.937
+
+Gate placement. The trunk must end at the entry. Every root gate sits in the rows above
+the ``core_clk`` pin, where the clock-tree stage already puts them, and every register group
+hangs under a root gate. We add three root gates, and the register-group gates stay beside
+their registers under them. Only the port registers' gates and the AFE capture read side
+stay on the trunk, each group on a spur of its own.
+
+.. list-table:: Register-group gates on the trunk and where they go (shares from release run 1.1)
+   :header-rows: 1
+
+   * - group
+     - gates, registers
+     - open share, idle / partial / full
+     - trunk share (mW)
+     - proposal
+   * - buffer write side (packing registers, sample index, symbol start, arm states,
+       symbol numbers, arm A macro enables)
+     - 18, 263
+     - each at most 0.294 in every workload
+     - 0.364
+     - new buffer write root, open in the cycles in which a sample arrives (0.294)
+   * - buffer read side (arm read registers, macro addresses, read word, serial index,
+       output and held sample)
+     - 8, 206
+     - each at most 0.442 in every workload
+     - 0.166
+     - new buffer read root, open while an arm drains (0.589 at most, the output root's
+       share)
+   * - register file
+     - 17, 264
+     - 0.000 / 0.000 / 0.000
+     - 0.257
+     - new register root, open on a register write or a counter event
+   * - BIST done flags
+     - 1, 5
+     - 0.000 / 0.000 / 0.000
+     - 0.037
+     - under the BIST root gate
+   * - port registers (status port, tone input, FFT and status output)
+     - 10, 277
+     - 0.000 to 0.294
+     - 0.224
+     - stay beside their registers near the pins, fed by a short spur from the entry
+   * - symbol timer
+     - 2, 16
+     - 0.063 and 1.000
+     - 0.030
+     - timer beside the entry; the gate whose enable is always high is removed
+   * - AFE capture read side, with its 17 ungated synchronizer, reset and read-side flops
+     - 1, 24
+     - 0.294 / 0.294 / 0.294
+     - 0.361
+     - stays at the inner corner, fed by a spur of its own
+
+Enables. Each new root gate takes its enable from a flop beside it, loaded with the
+enable's value for the next cycle, as the existing root gates take their wake terms:
+
+- buffer write root: the FIFO pop of the next cycle (the next state of the read side's
+  valid flag), a symbol start or drop, loss of the AFE stream, and BIST;
+- buffer read root: the start of an output or a read sequence running in the next cycle
+  (one stage ahead of the read pipeline and of the output sample load), and BIST;
+- register root: a register write decoded by the packet port one cycle ahead, and the
+  counter events (drop, overrun, packet error, lost report) one cycle ahead.
+
+The gates of the port registers keep their present enables, because those follow the
+port handshakes within the cycle and cannot be known earlier. They sit within 400 um of
+the pin already. The enable flops of the output, refit, tone model and packet root gates
+are set-type flops, which synthesis maps to a reset flop and an inverter. The clock-tree
+stage follows buffers only when it moves enable flops, so these four sat 150 to 608 um
+from their gates. The walk must pass inverters.
+
+Insertion delay. We aim at these latencies at the slow corner:
+
+- entry gates' clock pins at most 0.5 ns (0.92 ns for the root gates in release run 1.1);
+- macro clock pins at most 0.3 ns (0.21 ns), so that the 1.5 ns lead over the registers
+  needs no delay chain ahead of the root gates;
+- registers 1.8 to 2.5 ns (3.938 to 4.572 ns), with a register-group gate's clock pin at
+  about 1.2 to 1.8 ns, so that its enable keeps the margin that it has today.
+
+An enable flop beside a root gate then launches at 0.5 ns, and its next-cycle decode,
+launched from its unit's registers at 2.5 ns at the latest, has 8.333 + 0.5 - 2.5 - 0.25 =
+6.1 ns for logic and wire.
+
+Trunk wiring. After the change the trunk is the entry buffers, the gate rows and two
+spurs. The spurs and every branch net above the leaves run on Metal5 (horizontal) and
+Metal4 (vertical) only, with a double-spacing rule. The Metal5 straps take 2.2 um in every
+52.92 um, so Metal5 keeps most of its tracks. Repeaters are ``sg13g2_buf_8`` at most
+400 um apart, and ``sg13g2_buf_16`` is used only at the entry. Leaf nets (at most 8
+registers) keep the default rule on Metal2 and Metal3. The figures below keep release run
+1.1's extracted 0.197 fF/um (4.163 pF over 21,146 um), so the gain from the spacing rule
+is not counted in them.
+
+Expected ratios on paper. The new trunk holds the entry buffers (0.123 mW in release run
+1.1), 27 gate cells (0.053 mW at 2 uW each), a spur to the port registers (about 1.2 mm and
+25 clock pins, 0.35 pF with three ``sg13g2_buf_8``, 0.070 mW) and a spur to the AFE read
+side (2.1 mm and 18 clock pins, 0.51 pF with six ``sg13g2_buf_8``, 0.115 mW), with the
+three new enable flops (0.009 mW). Each new root gate's branch is costed as the trunk share
+of its register groups, multiplied by the root's open share.
+
+.. list-table:: Standard-cell power on paper (mW), from release run 1.1
+   :header-rows: 1
+
+   * - item
+     - idle
+     - partial
+     - full
+   * - release run 1.1, power ratio report
+     - 6.550
+     - 10.425
+     - 18.222
+   * - ungated trunk removed
+     - -2.072
+     - -2.072
+     - -2.072
+   * - new trunk
+     - +0.370
+     - +0.370
+     - +0.370
+   * - new root branches (0.364 x 0.294 + 0.166 x 0.589 + 0.257 x 0.000)
+     - +0.205
+     - +0.205
+     - +0.205
+   * - on paper
+     - 5.053
+     - 8.928
+     - 16.725
+   * - share of full load
+     - 0.302
+     - 0.534
+     - 1
+   * - limit
+     - 0.16
+     - 0.40
+     -
+
+The proposal cuts 1.50 mW from every workload, and neither ratio reaches its limit. The
+data activity of the sample stream stops them. Without the clock network, apart from the
+lanes' own branches (0.006, 1.030 and 2.900 mW), release run 1.1 would take 2.423, 6.416
+and 14.039 mW, which is still idle 0.173 and partial 0.457. With a lane at
+L = 3.875 mW (partial less idle), partial load at 0.40 needs a floor of at most
+L / 3 = 1.29 mW. At idle the cells of the sample buffer (buffer control 0.579 and both
+arms 0.245 mW) and of the output path (0.500 mW) already exceed that, before the AFE
+capture (0.411 mW) and the macro input buffers counted at the top level (0.340 mW). These
+figures include the registers' own clock pins (0.026 pJ a cycle for ``sg13g2_dfrbp_1`` at
+the slow corner, 3.1 uW for a register clocked in every cycle). Gating alone cannot bring
+either ratio within its limit, so the sample buffer and the output path must lose data
+activity.

@@ -173,9 +173,17 @@ Runs
      - not run
      - not run
      -
+   * - clock audit of release run 1.1's clock-tree and final databases (Clock audit of release run 1.1)
+     - audit only, no layout: trunk 2.072 mW at idle, proposal on paper idle 0.302, partial 0.534
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port.
+status port; Clock audit of release run 1.1.
