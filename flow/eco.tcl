@@ -21,19 +21,31 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # WIRE ESTIMATE AGAINST EXTRACTION
-# New nets of the repair are estimated from placement, and in the second layout the repair's
-# estimate (-0.072 ns) fell far short of what extraction then read (-0.525 ns). The extraction
-# stage compares every routed net's extracted wire capacitance with its placement estimate,
-# and the estimate's resistance and capacitance per micron are scaled by the ratio of the sums.
+# New nets of the repair are estimated from placement. The extraction stage compares every
+# routed net's extracted wire capacitance with its placement estimate, and where the ratio
+# of the sums is above 1 the fitted signal wire values are scaled by it.
 set scale_file [open $build_dir/wire_scale.txt]
 set wire_scale [string trim [read $scale_file]]
 close $scale_file
 if {![string is double -strict $wire_scale] || $wire_scale <= 0} {
   error "no wire scale in $build_dir/wire_scale.txt"
 }
-puts [format "placement wire estimate scaled by %.3f" [expr {max(1.0, $wire_scale)}]]
-set_wire_rc -signal -resistance [expr {2.07259e-3 * max(1.0, $wire_scale)}] \
-  -capacitance [expr {1.73072e-4 * max(1.0, $wire_scale)}]
+set wire_scale [expr {max(1.0, $wire_scale)}]
+puts [format "placement wire estimate scaled by %.3f" $wire_scale]
+set rc_file [open [file join [file dirname [info script]] wire_rc.tcl]]
+set scaled 0
+foreach line [split [read $rc_file] \n] {
+  if {[lrange $line 0 1] eq "set_wire_rc -corner" && [lindex $line 3] eq "-signal"} {
+    lassign $line command option corner kind resistance_option resistance capacitance_option capacitance
+    set_wire_rc -corner $corner -signal -resistance [expr {$resistance * $wire_scale}] \
+      -capacitance [expr {$capacitance * $wire_scale}]
+    incr scaled
+  }
+}
+close $rc_file
+if {$scaled != 2} {
+  error "wire_rc.tcl gives signal wire values for $scaled corners, not 2"
+}
 
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/routed_$corner.spef

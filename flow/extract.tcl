@@ -10,7 +10,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 # Finish stage corner factors
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build_dir/routed_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $build_dir/routed_fast.spef
 puts "extraction: [expr {[clock seconds] - $start}] s"
 

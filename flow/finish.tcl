@@ -19,13 +19,14 @@ write_verilog -remove_cells $fill_masters $build_dir/final.v
 
 # PARASITICS
 # The platform's rules are nominal, so capacitance is taken 12% up at the slow corner and
-# 12% down at the fast corner, the spread of the kit's other rule sets.
+# 12% down at the fast corner, the spread of the kit's other rule sets. Each adjust_rc
+# scales from nominal, not from the one before.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final_typical.spef
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build_dir/final_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $build_dir/final_fast.spef
 puts "extraction: [expr {[clock seconds] - $start}] s"
 

@@ -41,7 +41,10 @@ if {[file extension $stage_input] eq ".v"} {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # PARASITICS
+# The platform's values come from other designs, and its estimates fell 26% short of the
+# extracted signal wire capacitance of release run 1.1, so fitted values replace them.
 source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # ROUTING
 proc routing_setup {} {

@@ -181,9 +181,17 @@ Runs
      - not run
      - not run
      -
+   * - wire RC fitted on release run 1.1's extraction (Wire RC calibration)
+     - calibration only: placement estimate of the worst 100 paths -0.843 ns (stock +0.175), global route -1.072 ns, extracted -1.251 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1.
+status port; Clock audit of release run 1.1; Wire RC calibration.
