@@ -41,10 +41,11 @@ foreach inst [$block getInsts] {
 puts "cells moved out of the notch: $moved"
 
 # ARM WRITE DATA
-# Each flop that drives arm macro write data moves to the centre of the pins that it
-# drives, so that legalization puts it beside its stack. Global placement left half of the
-# packing registers up to 1,300 um from their stacks in release run 1.1, and the wires from
-# there broke the pins' slew limit.
+# The flops that drive an arm's write data go in a column beside its stack, on the side
+# that faces the core, one row each in the order of their pins. Global placement left half
+# of the packing registers up to 1,300 um from their stacks in release run 1.1, and the
+# wires from there broke the pins' slew limit. At the centre of their pins they crowded the
+# stack's middle channel, and global routing overflowed at its mouth.
 proc write_data_flop {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -58,7 +59,7 @@ proc write_data_flop {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
       return $inst
     }
     if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
@@ -70,6 +71,7 @@ proc write_data_flop {iterm} {
 }
 
 set write_pins {}
+set stacks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
     continue
@@ -83,20 +85,48 @@ foreach inst [$block getInsts] {
       error "[$inst getName]/[[$iterm getMTerm] getName] is not driven from a flop through buffers"
     }
     lassign [$iterm getAvgXY] found x y
-    dict lappend write_pins [$flop getName] [list $x $y]
+    dict lappend write_pins [$flop getName] $x
+    dict lappend stacks [$flop getName] $inst
   }
 }
+
+# Flops by stack, in the order of their pins
+set columns {}
 dict for {name pins} $write_pins {
-  set flop [$block findInst $name]
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    set sum_x [expr {$sum_x + [lindex $pin 0]}]
-    set sum_y [expr {$sum_y + [lindex $pin 1]}]
+  set macros [lsort -unique [dict get $stacks $name]]
+  set sum 0
+  foreach x $pins {
+    set sum [expr {$sum + $x}]
   }
-  set box [$flop getBBox]
-  $flop setLocation [expr {round($sum_x / [llength $pins] - [$box getDX] / 2.0)}] \
-    [expr {round($sum_y / [llength $pins] - [$box getDY] / 2.0)}]
+  dict lappend columns [lsort $macros] [list $name [expr {$sum / [llength $pins]}]]
+}
+set row_height [expr {round(3.78 * $dbu)}]
+set column_gap [expr {round(10.0 * $dbu)}]
+dict for {macros flops} $columns {
+  set x_min ""
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {$x_min eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+    }
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
+    set y_max [expr {max($y_max, [$box yMax])}]
+  }
+  set flops [lsort -real -index 1 $flops]
+  set y [expr {($y_min + $y_max) / 2 - [llength $flops] * $row_height / 2}]
+  foreach flop $flops {
+    set inst [$block findInst [lindex $flop 0]]
+    set width [[$inst getBBox] getDX]
+    if {($x_min + $x_max) / 2 > [$die xMin] + [$die dx] / 2} {
+      set x [expr {$x_min - $column_gap - $width}]
+    } else {
+      set x [expr {$x_max + $column_gap}]
+    }
+    $inst setLocation $x $y
+    incr y $row_height
+  }
 }
 puts "write data flops moved beside their stacks: [dict size $write_pins]"
 
@@ -193,12 +223,36 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Macro beside a flop
+# The flops in a macro's pin channel form groups of their own, so that a chain enters and
+# leaves the channel once for each group: a trial whose chains ran across the L in bands
+# through the arms' channels overflowed global routing at their mouths.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set reach [expr {round(60.0 * $dbu)}]
+    lappend macro_boxes [list [$inst getName] [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+proc region {flop} {
+  lassign [flop_xy $flop] x y
+  foreach box $::macro_boxes {
+    lassign $box name x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return $name
+    }
+  }
+  return core
+}
+
 # Flops of one clock gate stay together, in small bands, so that a shift path seldom runs
 # between two branches of the tree; the gates follow each other in wide bands.
 proc gate_order {flops} {
   set groups {}
   foreach flop $flops {
-    dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    dict lappend groups [list [[[lindex $flop 0] findITerm CLK] getNet] [region $flop]] $flop
   }
   set centres {}
   dict for {net members} $groups {

@@ -129,21 +129,19 @@ estimate_parasitics -placement
 repair_design
 
 # MACRO INPUT BUFFERS
-# Every macro input that its driver reaches over more than 200 um gets a buffer beside its
-# pins, one for each net and macro. In the release run such pins (drivers 287 to 331 um
-# away, across the macro's soft-blocked pin channel) read 0.6 to 1.1 ns of transition
-# against their 0.595 ns limit after routing, and repair_design on that run's routed
-# database left such a net unbuffered on placement estimates and on extracted parasitics
-# alike. The net from the buffer to the pins is held from repair, so that the buffer is
-# never removed. The buffer itself stays free, because repair must still buffer its input
-# (RSZ-3006 at the route stage with the buffer held).
-set pin_buffer_reach [expr {200.0 * $dbu}]
+# Every macro input gets a buffer beside its pins, one for each net and macro, so that no
+# macro pin shares a net with a long wire. In release run 1.1, pins fed from 159 um by a
+# small repair buffer read up to 1.155 ns against their 0.595 ns limit, and write-data pins
+# on nets that also ran down the stack to other loads up to 0.97 ns; repair on placement
+# estimates saw neither. The net from the buffer to the pins is held from repair, so that
+# the buffer is never removed. The buffer itself stays free, because repair must still
+# buffer its input (RSZ-3006 at the route stage with the buffer held).
 set pin_buffers 0
 foreach macro [$block getInsts] {
   if {![$macro isBlock]} {
     continue
   }
-  set far {}
+  set pins {}
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [string match *CLK* [[$iterm getMTerm] getName]]} {
@@ -158,16 +156,16 @@ foreach macro [$block getInsts] {
     if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found pin_x pin_y
-    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $pin_buffer_reach} {
-      dict lappend far [$net getName] [list $iterm $pin_x $pin_y]
-    }
+    dict lappend pins [$net getName] [list $iterm $pin_x $pin_y]
   }
-  dict for {net_name loads} $far {
+  dict for {net_name loads} $pins {
     set net [$block findNet $net_name]
     set name "macro_input_$pin_buffers"
-    set buffer_master [expr {[llength $loads] <= 2 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+
+    # Sized for the pins' 0.595 ns limit less the repair's 20% margin over a short wire
+    set load_count [llength $loads]
+    set buffer_master [expr {$load_count == 1 ? "sg13g2_buf_1" : ($load_count <= 4 ? "sg13g2_buf_2" : "sg13g2_buf_4")}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
     set output [odb::dbNet_create $block "${name}_net"]
     set sum_x 0
@@ -181,7 +179,7 @@ foreach macro [$block getInsts] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $buffer setLocation [expr {round($sum_x / $load_count)}] [expr {round($sum_y / $load_count)}]
     $buffer setPlacementStatus PLACED
     $output setDoNotTouch 1
     incr pin_buffers
