@@ -112,6 +112,8 @@ if {[violations] || [llength $drc_nets] > 0} {
   # 0.6 ns after two rounds), so slew and capacitance are repaired with a margin of 20%.
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_gate_cloning
+  source [file join [file dirname [info script]] rebuffer_chains.tcl]
+  remove_rebuffer_chains "eco" -setup_margin 0.05 -skip_gate_cloning
   repair_timing -hold -hold_margin 0.08
 
   # New and resized cells are legalized; a neighbour that moves has its nets routed again

@@ -43,27 +43,8 @@ repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 repair_timing -setup -repair_tns 100 -max_passes 5
 
-# Chains of rebuffer cells that setup repair strings on a side path are removed, and setup is
-# repaired again without new buffers, because such chains fail timing themselves.
-set chained {}
-foreach inst [$block getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
-      lappend chained [$inst getName]
-    }
-  }
-}
-puts "rebuffer chains: [llength $chained] cells removed"
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-  repair_timing -setup -repair_tns 100 -max_passes 5 -skip_buffering
-}
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+remove_rebuffer_chains "first round"
 
 # Hold, legalize, route again
 repair_timing -hold -hold_margin 0.1
@@ -82,6 +63,7 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
   set cells_before [llength [$block getInsts]]
   repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 5 -skip_gate_cloning
+  remove_rebuffer_chains "second round" -setup_margin 0.3 -skip_gate_cloning
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   check_placement -verbose
