@@ -165,8 +165,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the routed design of release run 1.1 (run record:
-Release run 1.1):
+that mean. From ``make report-clock`` on the routed design of release run 1.2 (run record:
+Release run 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +175,11 @@ Release run 1.1):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 3.938 to 4.572
-     - 1.645 to 1.973
+     - 4.012 to 4.597
+     - 1.686 to 1.974
    * - ``afe_clk``
-     - 1.380 to 1.491
-     - 0.564 to 0.617
+     - 1.179 to 1.348
+     - 0.500 to 0.568
 
 Resets
 ------
@@ -358,19 +358,19 @@ stream.
      - share of full load
      - limit
    * - idle
-     - 6.550
-     - 0.359
+     - 7.241
+     - 0.375
      - 0.16
    * - partial load
-     - 10.425
-     - 0.572
+     - 11.304
+     - 0.585
      - 0.40
    * - full load
-     - 18.222
+     - 19.328
      - 1
      -
 
-These are ``make power-ratio`` on the routed netlist of release run 1.1 with its
-extracted wires at the slow corner (run record: Release run 1.1). Its whole sign-off run
-gave 18.466 mW at full load; the macros take 0.67 mW and the clock network 7.08 mW of
-the standard cells' 18.22 mW. Both ratios are above their limits.
+These are ``make power-ratio`` on the routed netlist of release run 1.2 with its
+extracted wires at the slow corner (run record: Release run 1.2). Its whole sign-off run
+gave 19.564 mW at full load; the macros take 0.67 mW and the clock network 7.61 mW of
+the standard cells' 19.33 mW. Both ratios are above their limits.

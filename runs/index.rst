@@ -189,9 +189,33 @@ Runs
      - not run
      - not run
      -
+   * - release run 1.2, fallback start beside it (Release run 1.2)
+     - route stage, stopped by hand in detailed routing
+     - -1.076 (route stage)
+     - -7.752
+     - 0.087
+     - 0
+     - not run
+     -
+   * - release run 1.2, routed database before the ECO (Release run 1.2)
+     - detailed routing, extracted
+     - -1.067
+     - -6.946
+     - -0.012
+     - 0
+     - 0 (router)
+     -
+   * - release run 1.2 (Release run 1.2)
+     - whole sign-off run
+     - -1.299
+     - -11.45
+     - +0.081
+     - 0
+     - 0 (router and the kit's deck)
+     - 3,027,306
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1; Wire RC calibration.
+status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2.

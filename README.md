@@ -9,31 +9,33 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.1 (`make signoff` from a clean checkout of commit
-a6d4dc4; run record: Release run 1.1): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.2 (`make signoff` from a clean checkout of commit
+df679e2; run record: Release run 1.2): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
 left empty.
 
-**Release 1.1 is commit a6d4dc4, not signed off.** Its layout, hand-off views and
-figures come from release run 1.1, one uninterrupted `make signoff` from a clean
-checkout of that commit (4 h 19 min). Later commits change only documents, run records,
-`signoff/pending` and the bench's SRAM model (commit 592c7c1). Release 1.0 (commit
-6ea1feb) came from the release run of the closure flow, which was continued after three
-stops in its ECO stage.
+![Cells by unit](doc/images/units.png)
 
-**Status: not signed off.** Release run 1.1 ended SIGNOFF FAIL with 19 checks passed,
-routing, equivalence, rtl, crossings, macros, parasitics and power among them. Grid,
-LVS, IR drop, antennas and clocks passed in every item and failed only on their pending
-rows, left from the release run of the closure flow and now removed. DRC failed on one
-Metal2 spacing (M2.b) that the router did not report, which is pending. Gate simulation
-failed the bist run of the synthesized netlist from one random start, through a fault of
-the bench's SRAM model; with the model fixed (commit 592c7c1) it passed 24 of 24 items
-on the same build. Setup (-0.060 ns in the refit engine, -0.114 ns at the output
-`scan_out[6]`), transitions (72 pins) and mutants (25 of 30) are open in
-`signoff/pending`, as are the own checks that failed: idle 0.359 and partial load 0.572
-of full load, and utilization 61.40%.
+The same run without the supply grid (`flow/unit_image.py`): macros, standard cells
+coloured by unit, and the `core_clk` trunk with its clock gates.
+
+**Release 1.2 is commit df679e2, not signed off.** Its layout, hand-off views and
+figures come from release run 1.2, one uninterrupted `make signoff` from a clean
+checkout of that commit (1 h 42 min). Commit 305f0f4, after it, changes the route
+stage's and the ECO's setup repair (rebuffer chains removed after every round); no run
+of it has finished. Release 1.1 is commit a6d4dc4 (run record: Release run 1.1).
+
+**Status: not signed off.** Release run 1.2 ended SIGNOFF FAIL with 26 checks passed,
+among them antenna, grid, LVS, IR drop, routing, equivalence, rtl, crossings, clocks,
+gate simulation (24 of 24), mutants (26 of 30) and power. DRC found no violation and
+failed only on the pending row left from release run 1.1, now removed. Setup misses by
+1.299 ns on 21 endpoints in the tone model's clip sum, through chains of rebuffer cells
+that the ECO's repair added (release run 1.1: -0.114 ns); 19 pins are over their
+transition limit at the slow corner, none of them a macro data or address pin (72 in
+release run 1.1). Both are open in `signoff/pending`, as are the own checks that
+failed: idle 0.375 and partial load 0.585 of full load, and utilization 61.88%.
 
 ## RTL freeze
 
@@ -62,18 +64,18 @@ Nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup -0.060 ns on 5 of 18,083 endpoints (-0.079 ns in all), and -0.114 ns at the output `scan_out[6]`; hold +0.074 ns at the fast corner | whole `signoff run` of release run 1.1 (record: Release run 1.1) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup -1.299 ns on 21 of 18,083 endpoints (11.45 ns in all), `u_tone_model.merge_clip[3]` to `u_tone_model.clipped_sum[12]`; hold +0.081 ns at the fast corner | whole `signoff run` of release run 1.2 (record: Release run 1.2) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 27 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | 2,571 at full load; 3,560 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 43,678 synthesized (signoff's count), 64,581 placed and routed without fill | release run 1.1: whole `signoff run` and `make utilization` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.401 ns at the least, extracted | release run 1.1: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.359 on the routed netlist (pending) | release run 1.1: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.572 on the routed netlist (pending) | release run 1.1: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at full load, five taps a rail | 1.6% | 0.551% on VDD and 0.528% on VSS at 18.4 mW (0.689% and 0.660% at 1.25 times); the sign-off command's ir check 0.37% on the worse rail | release run 1.1: `make reports` and the whole `signoff run` |
+| cells | 62,000 ceiling (planned 31,000) | 43,678 synthesized (signoff's count), 66,054 placed and routed without fill | release run 1.2: whole `signoff run` and `make utilization` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.479 ns at the least, extracted | release run 1.2: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.375 on the routed netlist (pending) | release run 1.2: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.585 on the routed netlist (pending) | release run 1.2: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at full load, five taps a rail | 1.6% | the sign-off command's ir check passed; 0.551% on VDD and 0.528% on VSS at 18.4 mW (0.689% and 0.660% at 1.25 times) from `make reports`, which was not run on release run 1.2 | whole `signoff run` of release run 1.2; `make reports` of release run 1.1 |
 | coverage, lines and branches | 90% | 99.62% and 97.09% | `make bench` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (pending) | `make bench` (record: Mutants after the first passing bench, section on stuck bits) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | whole `signoff run` of release run 1.2 (record: Report order on the status port) |
 
 ## Layout of the repository
 
@@ -131,8 +133,8 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 
-From a clean clone with an empty HOME, `.ci/run` took 17 minutes on the 15-core build
-machine (commit a6d4dc4, at low priority beside a layout run), most of them in global
+From a clean clone with an empty HOME, `.ci/run` took 13 min 26 s on the 15-core build
+machine (commit df679e2, at low priority beside a layout run), most of it in global
 placement and the mutants.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
@@ -151,54 +153,38 @@ sets only the checks and reports. Each stage prints its count when it starts.
 
 ## Open items
 
-Each miss of a limit stands in `signoff/pending` with its figure and cause. The closure
-work by class, with the figures of release run 1.1 (run record: Release run 1.1) against
-those of the release run of the closure flow:
+Each miss of a limit stands in `signoff/pending` with its figure and cause. By class,
+with the figures of release run 1.2 (run record: Release run 1.2) against those of
+release run 1.1:
 
-- Setup: the read multiplexer across the L went with the arm read registers (commit
-  34e3343), and the write-data gating across the L with a packing register for each arm
-  (commit 1ca3266). Sign-off now misses by 0.060 ns on 5 endpoints in the refit engine
-  (`u_search.power_left[14]` to `operand_b[6]`), and by 0.114 ns at the output
-  `scan_out[6]`, whose chain ends in the upper-left arm far from its port (before:
-  -0.508 ns on 32 endpoints). Hold passes at +0.074 ns (before: -0.007 ns).
-- Transitions: 72 pins over their limit at the slow corner, 12 typical and 1 fast
-  (before: 88, 41 and 37), worst the window macro's A_ADDR[3] at 1.155 ns against
-  0.595 ns. Tie cells now go beside the macro pins that they feed, and every macro input
-  whose driver stands more than 200 um away gets a buffer beside its pins (925 at
-  placement). The misses left are macro pins driven from 159 um by a small placement
-  buffer, and arm write-data pins on nets that also drive long wires down the stack.
-  The fanout miss of the clock tree builder's first branch point is closed (commit
-  88fc2cd).
-- Antennas: closed. The ECO repairs antennas after its own route with
-  `-allow_congestion` (44 nets after detailed routing and 16 after the ECO's route, none
-  left).
-- Grid, LVS and IR drop: closed. The row below the notch's lower edge ends at the notch's
-  corner (commit 20cca7f).
-- Clock slew: closed; no register clock pin over 150 ps.
-- DRC: one M2.b (Metal2 space or notch) at (1,548.96, 1,099.31) um between two logic
-  cells, which neither router run reported. Not repaired.
-- Gate simulation: closed. The bist run failed on the synthesized netlist from one random
-  start, because the bench's SRAM model counted a rising `A_BIST_EN` at time 0 before
-  reset had acted; the model now counts runs at clock edges (commit 592c7c1), and the
-  check passed 24 of 24 items on the release run 1.1 build.
-- Port pins over the rows: closed; placement blockages under the notch-edge pins from
-  the floorplan on.
-- Power: idle 0.359 and partial load 0.572 of full load on the routed netlist (limits
-  0.16 and 0.40; release run of the closure flow 0.342 and 0.558). Three attempts (run
-  record: Clock tree and floorplan trials for closure): four clock trees (balanced levels
-  kept), RTL gating of the arm states and the sequence and stage flags, and shared tie
-  cells. The clock network takes 4.13 of the 6.55 mW at idle. Its ungated `core_clk`
-  trunk (2.07 mW) runs to 55 register-group gates that synthesis inferred outside the
-  units' root gates and that sit beside their registers over the whole L; gathering them at the clock entry, as the units' root
-  gates are, is the next attempt and has not been tried.
-- Utilization over the L is 61.40% (own limit 60%; release run of the closure flow
-  61.10%), with the 925 macro input buffers.
-- Mutants: 25 of 30 caught (bar 26); the five survivors change no port output that the
-  specification allows (run record: Mutants after the first passing bench).
-- Cells added by the flow (release run of the closure flow, `scripts/cell_report.tcl`): placement 9,147
-  buffers, about 7,000 of them kept by timing-driven global placement; the clock tree
-  3,849 buffers and 1,255 delay cells with its repair; the route stage 3,211 buffers,
-  460 hold delay cells and 135 diodes. Global placement's kept buffers were not changed.
+- Setup: -1.299 ns on 21 endpoints (before -0.114 ns at `scan_out[6]` and -0.060 ns in
+  the refit engine, both gone). The worst path, `u_tone_model.merge_clip[3]` to
+  `clipped_sum[12]`, runs through chains of 30 rebuffer cells that the ECO's repair
+  added. The wire RC fitted on release run 1.1's extraction made the estimates slightly
+  pessimistic (the extraction reads 0.907 of them, against 1.3575 before), and repair at
+  placement stopped at -1.053 ns. Commit 305f0f4 removes rebuffer chains after every
+  setup repair; it has not had a run. Hold passes (+0.081 ns).
+- Scan: every chain starts beside its `scan_in` and ends beside its `scan_out`; the clock
+  tree stage adds 153 hold buffers (1,235 before), 22 of them on shift paths (992).
+- Transitions: 19 pins at the slow corner (72 before), none a macro data or address pin:
+  repair's long-wire buffers up to 1.285 ns against 1.0 ns, scan links between the held
+  tone macro's read-data flops, and the clock pins of two arm B macros (0.776 ns against
+  0.595 ns), which the clock tree drives.
+- DRC: no violation with the kit's deck (one M2.b before); its cause was not found, so
+  it is not shown that it cannot return.
+- Mutants: 26 of 30 caught; the bound on the report order is in the interface note and
+  checked in every bench run.
+- Power: idle 0.375 and partial load 0.585 (0.359 and 0.572 before; limits 0.16 and
+  0.40). The clock tree builder now plans with the fitted clock wire capacitance, and the
+  trunk's buffers rose from 1.860 to 2.356 mW at idle. The audit of the clock power and
+  the proposal for the idle-power release are in the plan (Power budget); on paper they
+  reach idle 0.302 and partial 0.534, short of the limits through the sample buffer's and
+  the output path's data activity at idle.
+- Utilization over the L is 61.88% (own limit 60%; 61.40% before). Placement repair
+  grew by 34,181 um2 on the fitted estimates, more than the 25,066 um2 of hold buffers
+  that the scan order saved.
+- Review of the packing register per arm (design review, Packing register per arm): P2,
+  a dropped symbol loading arm A's packing register, is open with its fix proposed.
 - The model shows these weaknesses of the method: with feedback three symbols old,
   strong carriers off the eighth-tone grid can leave short-lived spurious components
   beside them; at one refit in four symbols an off-grid carrier is tracked slowly
