@@ -232,6 +232,9 @@ module rfc_tone_model (
     reg        [15:0] stage_d_i;
     reg        [15:0] stage_d_q;
     reg        [31:0] stage_d_power;
+    reg        [31:0] clipped_hold;
+    reg               add_pending;
+    reg               add_last;
     reg               finish_pending;
 
     wire [63:0] live_rdata;
@@ -331,14 +334,36 @@ module rfc_tone_model (
     wire merge_write = phase & stage_d_valid;
 
     // NOISE FLOOR
+    // The clipped power is registered in the write cycle and added in the next one, because
+    // the compare, the selection and the 40-bit sum together missed the slow corner by over
+    // 1 ns. A pending add holds pipe_busy, so the first word's clear never meets it.
     reg  [39:0] clipped_sum;
     wire [31:0] clipped_power = (stage_d_power < merge_clip) ? stage_d_power : merge_clip;
 
     always @(posedge clk) begin
+        if (merge_write) begin
+            clipped_hold <= clipped_power;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_pending <= 1'b0;
+            add_last <= 1'b0;
+        end else if (clear_start) begin
+            add_pending <= 1'b0;
+            add_last <= 1'b0;
+        end else begin
+            add_pending <= merge_write;
+            add_last <= merge_write & stage_d_last;
+        end
+    end
+
+    always @(posedge clk) begin
         if (merge_fire & first_word) begin
             clipped_sum <= 40'd0;
-        end else if (merge_write) begin
-            clipped_sum <= clipped_sum + {8'd0, clipped_power};
+        end else if (add_pending) begin
+            clipped_sum <= clipped_sum + {8'd0, clipped_hold};
         end
     end
 
@@ -348,11 +373,12 @@ module rfc_tone_model (
         end else if (clear_start) begin
             finish_pending <= 1'b0;
         end else begin
-            finish_pending <= merge_write & stage_d_last;
+            finish_pending <= add_last;
         end
     end
 
-    assign pipe_busy = stage_a_valid | stage_b_valid | stage_c_valid | stage_d_valid | finish_pending;
+    assign pipe_busy = stage_a_valid | stage_b_valid | stage_c_valid | stage_d_valid | add_pending
+                       | finish_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -506,13 +532,16 @@ module rfc_tone_model (
     assign busy = clear_active | copy_active | packet_open | pipe_busy | copy_done;
 
     // ACCESS CHECKS
-    // A merge and the copy never meet on the live macro, and merge reads and writes alternate.
+    // A merge and the copy never meet on the live macro, merge reads and writes alternate, and
+    // the noise floor's sum never drops an add.
     // The checks wait for reset, since the datapath registers have none.
     always @(posedge clk or negedge rst_n) begin
         if (rst_n) begin
             assert (!(copy_active && (merge_read || merge_write)));
             assert (!(merge_read && merge_write));
             assert (!(stage_c_valid && smoothed_sum[32]));
+            // A pending add is never lost to the first word's clear of the sum.
+            assert (!(add_pending && merge_fire && first_word));
         end
     end
 
