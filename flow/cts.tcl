@@ -291,6 +291,35 @@ foreach inst [$block getInsts] {
   }
 }
 puts "branch buffers for fanout: $split_buffers"
+
+# MACRO CLOCK PIN BUFFERS
+# Each macro's two clock pins get a clock buffer of their own beside them, on a net that
+# reaches no other pin, because the tree's leaves drive macro clock pins over long wires:
+# in release run 1.2 the arm B macros g_macro[4] and g_macro[2] read 0.776 ns at A_CLK and
+# A_BIST_CLK against their Liberty limit of 0.595 ns (0.629 against 0.476 ns at the typical
+# corner). The buffer's delay counts into the macro clock lead below.
+set macro_clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+  set net [[lindex $pins 0] getNet]
+  if {[[lindex $pins 1] getNet] ne $net} {
+    [lindex $pins 1] disconnect
+    [lindex $pins 1] connect $net
+  }
+  insert_cell $net $pins sg13g2_buf_4 clock_macro [list [expr {round($sum_x / 2)}] [expr {round($sum_y / 2)}]]
+  incr macro_clock_buffers
+}
+puts "macro clock pin buffers: $macro_clock_buffers"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -122,8 +122,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "chained rebuffer cells removed: [llength $chained]"
+# remove_buffers with no argument would strip every buffer.
 if {$chained ne ""} {
   remove_buffers {*}$chained
+  # Setup is repaired once more without new buffers, because in release run 1.2 the removal
+  # alone took the worst setup slack from -1.053 to -1.560 ns.
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 20 -skip_buffering
 }
 estimate_parasitics -placement
 repair_design
