@@ -73,6 +73,26 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
   report_slack "global route after the second repair"
 }
 
+# REPAIR ON GLOBAL ROUTES
+# A last round repairs on the global routes themselves, rerouting only what it changes,
+# because nets between cells on either side of a macro are routed around it: a nor2 170 um
+# from its load by placement read 0.341 pF and a 2.2 ns transition at global route, and 91
+# pins were over their limit that the placement estimate had passed. Setup repair keeps
+# every buffer here, since removing them broke the transition limit again.
+global_route -start_incremental
+est::set_parasitics_src global_routing
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -max_passes 5 -skip_gate_cloning -skip_buffer_removal
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair3.rpt
+puts "repair on global routes added [expr {[llength [$block getInsts]] - $cells_before}] cells: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack "global route after repair on global routes"
+
 # Repair reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
