@@ -289,3 +289,68 @@ from ``scan_en`` or ``test_mode``, where the plan (Clock gating, and C3 above) h
 ``scan_en`` alone. The floorplan stage reconnects every gate to ``scan_en``, and the
 floorplan check confirms it, so only an RTL simulation in ``test_mode`` differs from the
 netlist. It predates this commit and is not entered above.
+
+Noise floor add a cycle later
+-----------------------------
+
+Commit ac6257d registers the tone model's clipped power in the merge write cycle and adds
+it into the floor's sum in the next, so the live floor, the symbol and ``MERGED`` load one
+cycle later. We read it in a clone of its own, separately from its writing, against the
+plan (Tone model), the interface note and the testbench, and ran:
+
+- ``signoff run --only lock,design,bench,mutants,coverage`` on the change and on its parent
+  80cf122, one after the other. Both passed with the same bench figures (17,664 cycles a
+  symbol, latency 27, refit 2,571, worst refit 3,560), mutants 26 of 30 and 20 of 20 with
+  the same draw and the same survivors, and coverage 99.72% of lines and 97.20% of
+  branches (97.19% before). The new lines and branches are all reached.
+- A module-level testbench that drives the old and the new tone model from one packet
+  script, with a copy requester modelled on the refit engine, over 40 seeds and two sweeps.
+- A k-induction proof at depth 12 of the new control's properties, with the macro's read
+  data, ``clear_start``, the copy request and the packet inputs left free.
+- The bench on a copy whose floor loads with the last write instead of after the last add.
+
+The floor value, the count and every live-model write are the same as before in all 40
+seeds, and merges are accepted in the same cycles. The module bench, the proof and the
+mutated copy are not kept in the repository. No synthesis or timing was run for this
+reading; the release run of the change gives its timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - id
+     - case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - N1
+     - A copy that waits for a merge starts one cycle later, so the existing one-cycle race between the copy and a TONES header that arrives as the merge ends moves with it. In that cycle the old design copies first and the new one merges first, which changes the held floor, its symbol and the next report. Module bench: the gap sweep moves the copy start from 783 to 784, and 4 of 40 seeds give a different copy snapshot (2 of them this race).
+     - low
+     - The interface note says which goes first in that cycle is free (Conflicts on one resource, TONES packet while the refit copies the live model).
+     - Module bench, gap sweep and 40 seeds.
+     - closed: order stated as free
+   * - N2
+     - ``FLOOR_LO``, ``FLOOR_HI`` and ``MERGED`` change one cycle later, and the interface note did not say what a read during a merge returns, nor that the two floor halves can straddle an update.
+     - low
+     - A conflict row for register reads during a merge, with the cycle of the update and how firmware reads the pair whole.
+     - Module bench, 20 seeds: the new floor and count are the old ones one cycle later, with no other difference. No top-level read in that cycle was run.
+     - closed: interface note row added
+   * - N3
+     - ``clear_start`` now drops a finishing packet from ``MERGED`` one cycle later than before. At the top level ``clear_start`` is the end of a BIST run, during which the packet port is held, so no merge is in flight then.
+     - info
+     - None needed.
+     - Module bench, clear sweep; the top-level argument is read from ``rfc.v`` and the BIST controller, not simulated.
+     - closed: not reachable
+   * - N4
+     - The first assertion of the change (no pending add meets the first word's clear) follows from ``merge_ready`` and ``stage_d_valid`` alone, so it cannot fail, and the comment credited ``add_pending`` in ``pipe_busy`` with it. The hazard that the change brings is the floor loading while an add is outstanding.
+     - info
+     - Comment corrected, and an assertion that the floor never loads while an add is pending, for simulation only, so that the netlist of the release run stays the one synthesized from ac6257d (the synthesized netlist is byte for byte the same).
+     - The proof holds the new property. The bench fails in every run at the new assertion on the copy whose floor loads with the last write, and passes 16 of 16 on the change.
+     - closed
+   * - N5
+     - ``clipped_hold`` has no reset.
+     - none
+     - None needed: it is read only under ``add_pending``, which is reset and set by the same write that loads it.
+     - Four-state reset check on the RTL passes (its stimulus has no TONES packet); no unknown value reached the floor in the module bench's four-state runs.
+     - closed: no fault

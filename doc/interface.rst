@@ -248,7 +248,9 @@ Conflicts on one resource
    * - register write while a symbol is output
      - ``CTRL.cancel``, ``FRAME_START`` and ``WIN_LEN`` are sampled when a symbol's output starts and hold for the whole symbol.
    * - TONES packet while the refit copies the live model
-     - The copy starts only between merges. A TONES packet that arrives during the copy waits with ``tone_ready`` low; a merge in progress when the refit start comes delays the copy until the merge ends, and ``MERGED`` is compared when the copy starts, so that merge counts. An impulse-flagged packet does not delay the copy.
+     - The copy starts only between merges. A TONES packet that arrives during the copy waits with ``tone_ready`` low; a merge in progress when the refit start comes delays the copy until the merge ends, and ``MERGED`` is compared when the copy starts, so that merge counts. An impulse-flagged packet does not delay the copy. When a TONES header arrives in the cycle in which a merge ends while the copy waits, which of the two goes first is free.
+   * - register read of ``FLOOR_LO``, ``FLOOR_HI`` or ``MERGED`` while a TONES packet is merged
+     - The read returns the values from before that packet until the third cycle after its last write to the live model. A read of ``FLOOR_LO`` and one of ``FLOOR_HI`` can fall on either side of an update, so firmware that needs the pair whole reads ``MERGED`` before and after them and reads again if it changed.
    * - output symbol starts while a TONES header takes a queue number
      - The header takes the oldest number first, then the new number is added.
    * - read response and ingress report on the status port

@@ -336,7 +336,7 @@ module rfc_tone_model (
     // NOISE FLOOR
     // The clipped power is registered in the write cycle and added in the next one, because
     // the compare, the selection and the 40-bit sum together missed the slow corner by over
-    // 1 ns. A pending add holds pipe_busy, so the first word's clear never meets it.
+    // 1 ns. The live floor then loads a cycle after the last add.
     reg  [39:0] clipped_sum;
     wire [31:0] clipped_power = (stage_d_power < merge_clip) ? stage_d_power : merge_clip;
 
@@ -533,16 +533,24 @@ module rfc_tone_model (
 
     // ACCESS CHECKS
     // A merge and the copy never meet on the live macro, merge reads and writes alternate, and
-    // the noise floor's sum never drops an add.
+    // no pending add meets the first word's clear of the floor's sum.
     // The checks wait for reset, since the datapath registers have none.
     always @(posedge clk or negedge rst_n) begin
         if (rst_n) begin
             assert (!(copy_active && (merge_read || merge_write)));
             assert (!(merge_read && merge_write));
             assert (!(stage_c_valid && smoothed_sum[32]));
-            // A pending add is never lost to the first word's clear of the sum.
             assert (!(add_pending && merge_fire && first_word));
         end
     end
+
+`ifndef SYNTHESIS
+    // The live floor never loads while an add is still pending.
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!(finish_pending && add_pending));
+        end
+    end
+`endif
 
 endmodule

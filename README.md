@@ -51,6 +51,7 @@ Changes since the freeze, each with the report that asked for it:
 | eef1115 | the refit's complex multiply and the tone model's square keep their products in carry-save form for a cycle (new unit `rfc_carry_save_multiply`) | sign-off slack on the first layout: setup -2.322 ns into the refit multiply; placement -0.104 ns inside it |
 | 34e3343 | each buffer arm selects the wrapper register that loaded into an arm read register, and the two arm registers join at the output register; arm states, sequence flags and output-path stage flags load only on their events; wrapper read-enable flops are reset | sign-off slack on the second layout: setup -0.525 ns on 5 endpoints, `u_sample_buffer.current_macro[2]` to `u_sample_buffer.out_data[3]` through the read multiplexer of all ten buffer macros; own power report on the second layout: idle 0.330 and partial load 0.545 of full load |
 | 1ca3266 | each buffer arm has a packing register of its own beside its stack, loaded only while its arm is filled, in place of one packing register whose output was gated to both arms | sign-off slack in the release run: setup -0.508 ns on 32 endpoints, `u_sample_buffer.fill_arm` through the gating of both arms' write data into `u_sample_buffer.g_macro[0].u_arm_b.u_macro/A_DIN[56]`; sign-off transitions in the same run: 18 arm macro pins over their 0.595 ns limit, 5 of them write data (the row first said 18 write-data pins; corrected after the review of this change in the design review, Packing register per arm) |
+| ac6257d | the tone model registers the noise floor's clipped tone power in the merge write cycle and adds it into the floor's sum in the next, so the live floor loads one cycle later | sign-off slack in release run 1.2: setup -1.299 ns on 21 endpoints, `u_tone_model.merge_clip[3]` to `u_tone_model.clipped_sum[12]`; the path read -1.2 ns at placement with ideal clocks (a 32-bit compare selecting the addend of a 40-bit sum) |
 
 The outline is fixed from the synthesized area at 53% over the L
 (plan, Floorplan): a bounding box of 2,552.64 x 2,555.28 um less its upper-right quarter
