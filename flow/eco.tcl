@@ -216,5 +216,8 @@ if {[violations] || [llength $drc_nets] > 0} {
   write_db $build_dir/eco.odb
 } else {
   puts "nothing to repair: routed.odb passes through"
+  # The copy keeps routed.odb's date, which is older than the stage's stamp, so make would
+  # run the stage again for every later target; the copy is dated now.
   file copy -force $build_dir/routed.odb $build_dir/eco.odb
+  file mtime $build_dir/eco.odb [clock seconds]
 }
