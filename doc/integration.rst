@@ -165,8 +165,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the routed design of release run 1.2 (run record:
-Release run 1.2):
+that mean. From ``make report-clock`` on the routed design of release run 1.3 (run record:
+Release run 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +175,11 @@ Release run 1.2):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 4.012 to 4.597
-     - 1.686 to 1.974
+     - 4.254 to 4.873
+     - 1.810 to 2.091
    * - ``afe_clk``
-     - 1.179 to 1.348
-     - 0.500 to 0.568
+     - 1.107 to 1.245
+     - 0.479 to 0.537
 
 Resets
 ------
@@ -358,19 +358,19 @@ stream.
      - share of full load
      - limit
    * - idle
-     - 7.241
-     - 0.375
+     - 7.135
+     - 0.379
      - 0.16
    * - partial load
-     - 11.304
-     - 0.585
+     - 10.981
+     - 0.584
      - 0.40
    * - full load
-     - 19.328
+     - 18.801
      - 1
      -
 
-These are ``make power-ratio`` on the routed netlist of release run 1.2 with its
-extracted wires at the slow corner (run record: Release run 1.2). Its whole sign-off run
-gave 19.564 mW at full load; the macros take 0.67 mW and the clock network 7.61 mW of
-the standard cells' 19.33 mW. Both ratios are above their limits.
+These are ``make power-ratio`` on the routed netlist of release run 1.3 with its
+extracted wires at the slow corner (run record: Release run 1.3). Its whole sign-off run
+gave 19.049 mW at full load; the macros take 0.67 mW and the clock network 7.08 mW of
+the standard cells' 18.80 mW. Both ratios are above their limits.

@@ -213,9 +213,25 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 3,027,306
+   * - release 1.3 trial of the RTL change (Release run 1.3)
+     - whole sign-off run
+     - -0.031
+     - -0.031
+     - +0.081
+     - 0
+     - 0 (router and the kit's deck)
+     - 3,030,990
+   * - release run 1.3 (Release run 1.3)
+     - whole sign-off run
+     - +0.053
+     - 0
+     - +0.065
+     - 0
+     - 0 (router and the kit's deck)
+     - 3,032,671
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2.
+status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3.

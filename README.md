@@ -9,8 +9,8 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.2 (`make signoff` from a clean checkout of commit
-df679e2; run record: Release run 1.2): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.3 (`make signoff` from a clean checkout of commit
+2e4c2d8; run record: Release run 1.3): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
@@ -21,21 +21,17 @@ left empty.
 The same run without the supply grid (`flow/unit_image.py`): macros, standard cells
 coloured by unit, and the `core_clk` trunk with its clock gates.
 
-**Release 1.2 is commit df679e2, not signed off.** Its layout, hand-off views and
-figures come from release run 1.2, one uninterrupted `make signoff` from a clean
-checkout of that commit (1 h 42 min). Commit 305f0f4, after it, changes the route
-stage's and the ECO's setup repair (rebuffer chains removed after every round); no run
-of it has finished. Release 1.1 is commit a6d4dc4 (run record: Release run 1.1).
+**Release 1.3 is commit 2e4c2d8.** Its layout, hand-off views and figures come from
+release run 1.3, one uninterrupted `make signoff` from a clean checkout of that commit
+(1 h 12 min). Release 1.2 is commit df679e2 (run record: Release run 1.2).
 
-**Status: not signed off.** Release run 1.2 ended SIGNOFF FAIL with 26 checks passed,
-among them antenna, grid, LVS, IR drop, routing, equivalence, rtl, crossings, clocks,
-gate simulation (24 of 24), mutants (26 of 30) and power. DRC found no violation and
-failed only on the pending row left from release run 1.1, now removed. Setup misses by
-1.299 ns on 21 endpoints in the tone model's clip sum, through chains of rebuffer cells
-that the ECO's repair added (release run 1.1: -0.114 ns); 19 pins are over their
-transition limit at the slow corner, none of them a macro data or address pin (72 in
-release run 1.1). Both are open in `signoff/pending`, as are the own checks that
-failed: idle 0.375 and partial load 0.585 of full load, and utilization 61.88%.
+**Status: SIGNOFF PASS; the project's own power and utilization checks fail.** Release
+run 1.3 ended SIGNOFF PASS with 30 checks passed. Setup is met at +0.053 ns
+(release run 1.2: -1.299 ns) and hold at +0.065 ns, no pin is over its transition
+limit at any corner (19 before), and DRC, LVS, IR drop, equivalence, gate simulation
+(24 of 24) and mutants (26 of 30) pass. The project's own checks that failed are open in
+`signoff/pending`: idle 0.379 and partial load 0.584 of full load, and utilization
+61.99% over the L.
 
 ## RTL freeze
 
@@ -61,22 +57,23 @@ rail are listed in the plan (Power grid).
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has their records.
-Nothing here is signed off.
+The sign-off command passed release run 1.3; the rows marked pending are the project's own
+limits that it still misses.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup -1.299 ns on 21 of 18,083 endpoints (11.45 ns in all), `u_tone_model.merge_clip[3]` to `u_tone_model.clipped_sum[12]`; hold +0.081 ns at the fast corner | whole `signoff run` of release run 1.2 (record: Release run 1.2) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.053 ns, `u_sample_buffer.loaded_a[3]` to `u_sample_buffer.arm_read_a[4]`; hold +0.065 ns at the fast corner | whole `signoff run` of release run 1.3 (record: Release run 1.3) |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 27 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | 2,571 at full load; 3,560 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 43,678 synthesized (signoff's count), 66,054 placed and routed without fill | release run 1.2: whole `signoff run` and `make utilization` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.479 ns at the least, extracted | release run 1.2: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.375 on the routed netlist (pending) | release run 1.2: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.585 on the routed netlist (pending) | release run 1.2: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at full load, five taps a rail | 1.6% | the sign-off command's ir check passed; 0.551% on VDD and 0.528% on VSS at 18.4 mW (0.689% and 0.660% at 1.25 times) from `make reports`, which was not run on release run 1.2 | whole `signoff run` of release run 1.2; `make reports` of release run 1.1 |
-| coverage, lines and branches | 90% | 99.62% and 97.09% | `make bench` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | whole `signoff run` of release run 1.2 (record: Report order on the status port) |
+| cells | 62,000 ceiling (planned 31,000) | 44,080 synthesized (signoff's count), 66,205 placed and routed without fill | release run 1.3: whole `signoff run` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.360 ns at the least, extracted | release run 1.3: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.379 on the routed netlist (pending) | release run 1.3: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.584 on the routed netlist (pending) | release run 1.3: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at full load, five taps a rail | 1.6% | the sign-off command's ir check passed; 0.551% on VDD and 0.528% on VSS at 18.4 mW (0.689% and 0.660% at 1.25 times) from `make reports`, which was not run on release runs 1.2 and 1.3 | whole `signoff run` of release run 1.3; `make reports` of release run 1.1 |
+| coverage, lines and branches | 90% | 99.72% and 97.20% | whole `signoff run` of release run 1.3 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | whole `signoff run` of release run 1.3 (survivors argued in the record Report order on the status port) |
 
 ## Layout of the repository
 
@@ -140,8 +137,9 @@ placement and the mutants.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
-`make groute`, `make route` (repair on global-route parasitics in two rounds, antennas,
-fill, then detailed routing with antenna rounds), `make eco` (extraction of the routed
+`make groute`, `make route` (repair on placement estimates in two rounds, a third round on
+the global routes rerouted incrementally, antennas, fill, then detailed routing with
+antenna rounds), `make eco` (extraction of the routed
 database, then repair of what it still misses and routing of the changed nets),
 `make finish` (database, DEF, netlist and SPEF per corner), each saving
 a database under `build/rfc/` and rerun when the content of its inputs changes. Then
@@ -155,35 +153,24 @@ sets only the checks and reports. Each stage prints its count when it starts.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. By class,
-with the figures of release run 1.2 (run record: Release run 1.2) against those of
-release run 1.1:
+with the figures of release run 1.3 (run record: Release run 1.3) against those of
+release run 1.2:
 
-- Setup: -1.299 ns on 21 endpoints (before -0.114 ns at `scan_out[6]` and -0.060 ns in
-  the refit engine, both gone). The worst path, `u_tone_model.merge_clip[3]` to
-  `clipped_sum[12]`, runs through chains of 30 rebuffer cells that the ECO's repair
-  added. The wire RC fitted on release run 1.1's extraction made the estimates slightly
-  pessimistic (the extraction reads 0.907 of them, against 1.3575 before), and repair at
-  placement stopped at -1.053 ns. Commit 305f0f4 removes rebuffer chains after every
-  setup repair; it has not had a run. Hold passes (+0.081 ns).
-- Scan: every chain starts beside its `scan_in` and ends beside its `scan_out`; the clock
-  tree stage adds 153 hold buffers (1,235 before), 22 of them on shift paths (992).
-- Transitions: 19 pins at the slow corner (72 before), none a macro data or address pin:
-  repair's long-wire buffers up to 1.285 ns against 1.0 ns, scan links between the held
-  tone macro's read-data flops, and the clock pins of two arm B macros (0.776 ns against
-  0.595 ns), which the clock tree drives.
-- DRC: no violation with the kit's deck (one M2.b before); its cause was not found, so
-  it is not shown that it cannot return.
-- Mutants: 26 of 30 caught; the bound on the report order is in the interface note and
-  checked in every bench run.
-- Power: idle 0.375 and partial load 0.585 (0.359 and 0.572 before; limits 0.16 and
-  0.40). The clock tree builder now plans with the fitted clock wire capacitance, and the
-  trunk's buffers rose from 1.860 to 2.356 mW at idle. The audit of the clock power and
-  the proposal for the idle-power release are in the plan (Power budget); on paper they
-  reach idle 0.302 and partial 0.534, short of the limits through the sample buffer's and
-  the output path's data activity at idle.
-- Utilization over the L is 61.88% (own limit 60%; 61.40% before). Placement repair
-  grew by 34,181 um2 on the fitted estimates, more than the 25,066 um2 of hold buffers
-  that the scan order saved.
+- Setup and hold: met, +0.053 ns and +0.065 ns (-1.299 ns and +0.081 ns before). The
+  tone model's clip sum now takes two cycles (commit ac6257d), and the route stage
+  repairs a third time on the global routes, which see the detours around macros that
+  placement estimates miss. The ECO found nothing to repair.
+- Transitions: none over the limit (19 before). Each macro's clock pins have a buffer of
+  their own beside them.
+- Scan: the clock tree stage adds 244 hold buffers (153 before), 30 of them on shift
+  paths; `final.odb` has 398 (232).
+- DRC: no violation with the kit's deck, as in release run 1.2; the cause of release
+  run 1.1's M2.b was not found, so it is not shown that it cannot return.
+- Power: idle 0.379 and partial load 0.584 (0.375 and 0.585 before; limits 0.16 and
+  0.40). The audit of the clock power and the proposal for the idle-power release are in
+  the plan (Power budget); on paper they reach idle 0.302 and partial 0.534, short of the
+  limits through the sample buffer's and the output path's data activity at idle.
+- Utilization over the L is 61.99% (own limit 60%; 61.88% before).
 - Review of the packing register per arm (design review, Packing register per arm): P2,
   a dropped symbol loading arm A's packing register, is open with its fix proposed.
 - The model shows these weaknesses of the method: with feedback three symbols old,
