@@ -131,9 +131,9 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 
-From a clean clone with an empty HOME, `.ci/run` took 13 min 26 s on the 15-core build
-machine (commit df679e2, at low priority beside a layout run), most of it in global
-placement and the mutants.
+From a clean clone with an empty HOME, `.ci/run` took 9 min 10 s on the 15-core build
+machine (commit 2e4c2d8, at low priority beside the own checks of release run 1.3), most
+of it in global placement and the mutants.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
