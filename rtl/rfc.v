@@ -30,8 +30,9 @@ module rfc #(
     localparam PARAMS = 80 * SLOTS;
 
     // TEST
-    // Scan chains are stitched after synthesis, so their outputs are tied low here.
-    wire test_enable = scan_en | test_mode;
+    // Scan chains are stitched after synthesis, so their outputs are tied low here. The gates' test
+    // enable is scan_en alone, so that a capture cycle in test_mode clocks each group by its own enable.
+    wire test_enable = scan_en;
 
     assign scan_out = 8'd0;
 
