@@ -19,35 +19,37 @@ module rfc_symbol_timer (
 
     // SYMBOL TIMER
     // The timer stops at its largest value, and a refit starts at most once per symbol.
-    // Its upper twelve bits load only when the lower four wrap, so that they take one clock in sixteen.
-    reg [15:0] timer;
-    reg        refit_armed;
-    wire       timer_running = (timer != 16'hFFFF);
-    wire       timer_carry = timer_running & (timer[3:0] == 4'hF);
+    // The lower four bits count in every cycle and take no gate. The upper twelve bits, the refit
+    // start and its arming load as one gated group, only when the lower four wrap, at a symbol start
+    // and around a refit start. Their next values are written as logic, so that the group shares
+    // one enable.
+    reg  [3:0]  timer_low;
+    reg  [11:0] timer_high;
+    reg         refit_armed;
+    wire [15:0] timer = {timer_high, timer_low};
+    wire        timer_running = (timer != 16'hFFFF);
+    wire        timer_carry = timer_running & (timer_low == 4'hF);
+    wire        timer_update = symbol_start | timer_carry | refit_start_next | refit_start;
 
     assign refit_start_next = refit_armed & ~symbol_start & ~refit_hold & (timer == refit_phase);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            timer <= 16'hFFFF;
+            timer_low <= 4'hF;
+        end else begin
+            timer_low <= {4{~symbol_start}} & (timer_low + {3'd0, timer_running});
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timer_high <= 12'hFFF;
             refit_armed <= 1'b0;
             refit_start <= 1'b0;
-        end else begin
+        end else if (timer_update) begin
+            timer_high <= {12{~symbol_start}} & (timer_high + {11'd0, timer_carry});
+            refit_armed <= symbol_start | (refit_armed & ~refit_start_next);
             refit_start <= refit_start_next;
-            if (symbol_start) begin
-                timer <= 16'd0;
-                refit_armed <= 1'b1;
-            end else begin
-                if (timer_running) begin
-                    timer[3:0] <= timer[3:0] + 4'd1;
-                end
-                if (timer_carry) begin
-                    timer[15:4] <= timer[15:4] + 12'd1;
-                end
-                if (refit_start_next) begin
-                    refit_armed <= 1'b0;
-                end
-            end
         end
     end
 
