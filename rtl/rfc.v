@@ -86,6 +86,7 @@ module rfc #(
     wire              drop_pulse;
     wire              refit_start;
     wire              refit_start_next;
+    wire              symbol_started;
 
     wire              stream_valid;
     wire [15:0]       stream_data;
@@ -127,6 +128,7 @@ module rfc #(
     wire [1:0]        error_increment;
     wire              kernel_loaded;
     wire              window_loaded;
+    wire              register_event_next;
 
     wire              kernel_request;
     wire              kernel_write;
@@ -149,12 +151,14 @@ module rfc #(
     wire              packet_idle;
     wire              status_idle;
     wire              lost_report_pulse;
+    wire              lost_report_next;
 
     wire              cancel;
     wire              report_enable;
     wire              bist_inject;
     wire              realign_pulse;
     wire              bist_request;
+    wire              bist_request_next;
     wire              tables_valid;
     wire [11:0]       tone_base;
     wire [9:0]        frame_start;
@@ -200,6 +204,7 @@ module rfc #(
     wire              bist_active;
     wire              bist_wake;
     wire              bist_end_pulse;
+    wire              bist_end_next;
     wire              bist_done;
     wire              bist_fail_result;
     wire              bist_hold;
@@ -244,6 +249,7 @@ module rfc #(
         .refit_hold        (bist_active),
         .refit_start       (refit_start),
         .refit_start_next  (refit_start_next),
+        .symbol_started    (symbol_started),
         .tone_model_wake   (tone_model_wake),
         .refit_wake        (refit_wake),
         .output_wake       (output_wake),
@@ -433,6 +439,7 @@ module rfc #(
         .error_increment    (error_increment),
         .kernel_loaded      (kernel_loaded),
         .window_loaded      (window_loaded),
+        .register_event_next (register_event_next),
         .kernel_request     (kernel_request),
         .kernel_write       (kernel_write),
         .kernel_addr        (kernel_addr),
@@ -453,11 +460,16 @@ module rfc #(
         .idle               (packet_idle)
     );
 
+    // An overrun is counted two cycles after its boundary, in the cycle after the timer reads 0
+    wire register_wake = register_event_next | boundary_next | symbol_started | lost_report_next | bist_end_next;
+
     rfc_registers #(
         .LANES (LANES)
     ) u_registers (
         .clk                 (core_clk),
         .rst_n               (core_rst_sync_n),
+        .test_enable         (test_enable),
+        .wake                (register_wake),
         .write               (reg_write & packet_enable),
         .address             (reg_address),
         .write_data          (reg_write_data),
@@ -481,6 +493,7 @@ module rfc #(
         .bist_inject         (bist_inject),
         .realign_pulse       (realign_pulse),
         .bist_request        (bist_request),
+        .bist_request_next   (bist_request_next),
         .tables_valid        (tables_valid),
         .tone_base           (tone_base),
         .frame_start         (frame_start),
@@ -515,6 +528,7 @@ module rfc #(
         .report_floor        (report_floor),
         .tables_valid        (tables_valid),
         .lost_report_pulse   (lost_report_pulse),
+        .lost_report_next    (lost_report_next),
         .stat_valid          (stat_valid),
         .stat_data           (stat_data),
         .stat_ready          (stat_ready),
@@ -635,6 +649,7 @@ module rfc #(
         .test_enable      (test_enable),
         .mbist_start      (mbist_start),
         .register_request (bist_request),
+        .register_request_next (bist_request_next),
         .output_idle      (output_idle),
         .status_idle      (status_idle),
         .packet_idle      (packet_idle),
@@ -642,6 +657,7 @@ module rfc #(
         .active           (bist_active),
         .wake             (bist_wake),
         .end_pulse        (bist_end_pulse),
+        .end_pulse_next   (bist_end_next),
         .done             (bist_done),
         .fail             (bist_fail_result),
         .bist_hold        (bist_hold),

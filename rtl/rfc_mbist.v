@@ -6,6 +6,7 @@ module rfc_mbist (
     // REQUESTS
     input  wire       mbist_start,
     input  wire       register_request,
+    input  wire       register_request_next,
     // START CONDITIONS
     input  wire       output_idle,
     input  wire       status_idle,
@@ -15,6 +16,7 @@ module rfc_mbist (
     output reg        active,
     output wire       wake,
     output reg        end_pulse,
+    output wire       end_pulse_next,
     output reg        done,
     output reg        fail,
     // BIST bus
@@ -42,6 +44,7 @@ module rfc_mbist (
     reg start_port;
     reg start_port_previous;
     wire request = (start_port & ~start_port_previous) | register_request;
+    wire request_next = (mbist_start & ~start_port) | register_request_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -58,54 +61,68 @@ module rfc_mbist (
     reg  [2:0] element;
     reg        second_op;
     reg  [1:0] step;
-    reg        sequencer_enable;
-    wire       sequencer_clk;
-    wire       start_ready = pending & sequencer_enable & output_idle & status_idle & packet_idle;
-
+    reg        pending_previous;
+    wire       start_ready = pending & pending_previous & output_idle & status_idle & packet_idle;
 
     // Units keep their clocks from the cycle before the run until the cycle after it
     assign wake = start_ready | active;
 
+    // BIST CLOCK
+    // The root gate opens in the cycle after a request and stays open while a run is pending or
+    // active, and for the cycle after it, in which the end pulse clears and the done flags load.
+    reg  run_enable;
+    wire run_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_enable <= 1'b0;
+        end else begin
+            run_enable <= request_next | request | pending | active;
+        end
+    end
+
+    rfc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (run_enable),
+        .test_enable (test_enable),
+        .gated_clk   (run_clk)
+    );
+
     // RUN FLAGS
-    // The flags load only around a request or a run, as one gated group. Their next values are written
-    // as logic, since a hold in each would give each flop an enable of its own.
+    // The flags load in every cycle in which the root clock runs. Their next values hold them while
+    // no request, run or end is about, so they need no enable of their own. A run starts no earlier
+    // than the second cycle of pending.
     wire finish = (state == FINISH);
     wire take_request = request & ~pending & ~active;
     wire end_run = ~take_request & ~start_ready & finish;
     wire run_update = request | pending | active | end_pulse | finish;
 
-    always @(posedge clk or negedge rst_n) begin
+    assign end_pulse_next = finish;
+
+    always @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
+            pending_previous <= 1'b0;
             active <= 1'b0;
             end_pulse <= 1'b0;
             done <= 1'b0;
             fail <= 1'b0;
-        end else if (run_update) begin
+        end else begin
             end_pulse <= finish;
             pending <= take_request | (pending & ~start_ready);
+            pending_previous <= pending;
             active <= (~take_request & start_ready) | (active & ~take_request & ~start_ready & ~finish);
             done <= ~take_request & (done | end_run);
             fail <= ~take_request & ((end_run & bist_fail) | (~end_run & fail));
         end
     end
 
-    // SEQUENCER CLOCK
-    // The sequencer clock runs from the cycle after a request until the run ends.
+    // ROOT CHECK
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sequencer_enable <= 1'b0;
-        end else begin
-            sequencer_enable <= pending | active;
+        if (rst_n) begin
+            assert (run_enable | ~(run_update | (state != IDLE)));
         end
     end
-
-    rfc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (sequencer_enable),
-        .test_enable (test_enable),
-        .gated_clk   (sequencer_clk)
-    );
 
     // MARCH C- ELEMENTS
     // 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0)
@@ -140,7 +157,7 @@ module rfc_mbist (
     reg compare_delay;
     reg expect_delay;
 
-    always @(posedge sequencer_clk or negedge rst_n) begin
+    always @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             element <= 3'd0;

@@ -23,6 +23,7 @@ module rfc_packet_port (
     output reg  [1:0]  error_increment,
     output reg         kernel_loaded,
     output reg         window_loaded,
+    output wire        register_event_next,
     // KERNEL TABLE
     output reg         kernel_request,
     output reg         kernel_write,
@@ -321,6 +322,15 @@ module rfc_packet_port (
             response_data <= second_data;
         end
     end
+
+    // REGISTER EVENTS
+    // The register write, the error count and the loaded flags of the next cycle wake the register file
+    wire reg_write_next = take_payload & (state == REG_WRITE);
+    wire error_next = take_header & (packet_open | ~header_ok);
+    wire kernel_loaded_next = kernel_request & kernel_grant & kernel_last;
+    wire window_loaded_next = window_request & window_grant & window_last;
+
+    assign register_event_next = reg_write_next | error_next | kernel_loaded_next | window_loaded_next;
 
     // ACTIVITY
     // Memory BIST starts only between packets, so it cuts none and discards no word.

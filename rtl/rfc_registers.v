@@ -4,6 +4,8 @@ module rfc_registers #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  test_enable,
+    input  wire                  wake,
     // ACCESS FROM THE PARSER
     input  wire                  write,
     input  wire [7:0]            address,
@@ -31,6 +33,7 @@ module rfc_registers #(
     output wire                  bist_inject,
     output reg                   realign_pulse,
     output reg                   bist_request,
+    output wire                  bist_request_next,
     output wire                  tables_valid,
     output wire [11:0]           tone_base,
     output wire [9:0]            frame_start,
@@ -72,6 +75,31 @@ module rfc_registers #(
     localparam [7:0] ADDRESS_MERGED = 8'h16;
     localparam [7:0] ADDRESS_SYMBOL = 8'h17;
 
+    // REGISTER CLOCK
+    // The root gate is open in the cycle after a wake term: a write, a counter event or a table event
+    // decoded one cycle ahead. A CTRL write that issues a command keeps it open for the clearing cycle.
+    reg  clock_enable;
+    wire register_clk;
+    wire ctrl_write = write & (address == ADDRESS_CTRL);
+    wire command_next = ctrl_write & (write_data[4:2] != 3'd0);
+
+    assign bist_request_next = ctrl_write & write_data[3];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clock_enable <= 1'b1;
+        end else begin
+            clock_enable <= wake | command_next;
+        end
+    end
+
+    rfc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (register_clk)
+    );
+
     // CONFIGURATION REGISTERS
     // Values are stored and read back as written. They are clipped into range where they are used.
     reg        cancel_bit;
@@ -91,9 +119,7 @@ module rfc_registers #(
     reg [15:0] freq_shift_value;
     reg        clear_counters;
 
-    wire ctrl_write = write & (address == ADDRESS_CTRL);
-
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
             tone_base_value <= 16'd1560;
             frame_start_value <= 16'd640;
@@ -158,7 +184,7 @@ module rfc_registers #(
     wire control_update = ctrl_write | realign_pulse | bist_request | clear_counters
                         | kernel_loaded_pulse | window_loaded_pulse | tables_clear;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
             cancel_bit <= 1'b1;
             report_bit <= 1'b1;
@@ -191,7 +217,7 @@ module rfc_registers #(
     wire [16:0] packet_errors_sum = {1'b0, packet_errors} + {15'd0, error_increment};
     wire [15:0] packet_errors_next = packet_errors_sum[16] ? 16'hFFFF : packet_errors_sum[15:0];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_errors <= 16'd0;
             drops <= 16'd0;
@@ -215,6 +241,15 @@ module rfc_registers #(
             if (lost_report_pulse & (lost_reports != 16'hFFFF)) begin
                 lost_reports <= lost_reports + 16'd1;
             end
+        end
+    end
+
+    // ROOT CHECK
+    wire counter_event = (error_increment != 2'd0) | drop_pulse | overrun_pulse | lost_report_pulse;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (clock_enable | ~(write | control_update | counter_event));
         end
     end
 

@@ -19,6 +19,7 @@ module rfc_status_port (
     input  wire [31:0] report_floor,
     input  wire        tables_valid,
     output reg         lost_report_pulse,
+    output wire        lost_report_next,
     // PORT
     output wire        stat_valid,
     output wire [31:0] stat_data,
@@ -64,6 +65,8 @@ module rfc_status_port (
     wire load_second = buffer_ready & offer_second;
     wire flags_update = new_report | report_pending | second_pending | response_valid | lost_report_pulse;
 
+    assign lost_report_next = new_report & report_pending & ~load_report;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             report_pending <= 1'b0;
@@ -71,7 +74,7 @@ module rfc_status_port (
             report_turn <= 1'b0;
             lost_report_pulse <= 1'b0;
         end else if (flags_update) begin
-            lost_report_pulse <= new_report & report_pending & ~load_report;
+            lost_report_pulse <= lost_report_next;
             report_pending <= new_report | (report_pending & ~load_report);
             second_pending <= load_report | (second_pending & ~load_second);
             report_turn <= ~load_report & ((~load_second & response_ready) | report_turn);

@@ -7,6 +7,7 @@ module rfc_symbol_timer (
     input  wire        refit_hold,
     output reg         refit_start,
     output wire        refit_start_next,
+    output wire        symbol_started,
     input  wire        tone_model_wake,
     input  wire        refit_wake,
     input  wire        output_wake,
@@ -31,6 +32,7 @@ module rfc_symbol_timer (
     wire        timer_carry = timer_running & (timer_low == 4'hF);
     wire        timer_update = symbol_start | timer_carry | refit_start_next | refit_start;
 
+    assign symbol_started = (timer == 16'd0);
     assign refit_start_next = refit_armed & ~symbol_start & ~refit_hold & (timer == refit_phase);
 
     always @(posedge clk or negedge rst_n) begin
