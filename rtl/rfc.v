@@ -129,6 +129,8 @@ module rfc #(
     wire              kernel_loaded;
     wire              window_loaded;
     wire              register_event_next;
+    wire              kernel_request_next;
+    wire              window_request_next;
 
     wire              kernel_request;
     wire              kernel_write;
@@ -227,10 +229,16 @@ module rfc #(
     // and the BIST collars sit on them. A handshake or pulse between units counts only in a cycle whose
     // closing edge reaches both, so requests, valids, readies and pulses are qualified by the enables.
     // The refit engine reaches the held macro through the tone model, whose clock it therefore keeps.
+    // Each wake holds the next cycle's pulses and requests and the cycle after each pulse, so that a
+    // unit is never closed in the cycle after it has started work. The output clock runs while an arm
+    // drains, since a sample can be offered in any cycle of it.
     wire bist_clocks = bist_pending | bist_wake;
-    wire tone_model_wake = tone_busy | packet_busy | word_valid | queue_push_next | copy_request | refit_busy | bist_clocks;
-    wire refit_wake = refit_busy | refit_start_next | boundary_next | kernel_request | bist_clocks;
-    wire output_wake = output_busy | stream_valid | path_valid | window_request | bist_clocks;
+    wire tone_model_wake = tone_busy | packet_busy | word_valid | queue_push_next | copy_request | refit_busy
+                         | bist_end_pulse | bist_clocks;
+    wire refit_wake = refit_busy | refit_start_next | refit_start | boundary_next | boundary | kernel_request_next
+                    | kernel_request | bist_clocks;
+    wire output_wake = output_busy | ~output_idle | stream_valid | path_valid | window_request_next | window_request
+                     | bist_clocks;
     wire packet_wake = packet_busy | word_valid | tone_incoming | bist_clocks;
     wire tone_model_enable;
     wire refit_enable;
@@ -287,6 +295,23 @@ module rfc #(
         .test_enable (test_enable),
         .gated_clk   (packet_clk)
     );
+
+    // ROOT CHECKS
+    // No unit holds work, or is offered a pulse, a word or a request, while its root gate is closed
+    wire tone_model_work = tone_busy | tone_open | tone_cut | tone_payload_valid | queue_push | copy_request | held_men
+                         | bist_end_pulse;
+    wire refit_work = refit_busy | refit_start | boundary | kernel_request | copy_done | bist_end_pulse;
+    wire output_work = output_busy | stream_valid | path_valid | window_request;
+    wire packet_work = packet_busy | word_valid;
+
+    always @(posedge core_clk or negedge core_rst_sync_n) begin
+        if (core_rst_sync_n) begin
+            assert (tone_model_enable | ~tone_model_work);
+            assert (refit_enable | ~refit_work);
+            assert (output_enable | ~output_work);
+            assert (packet_enable | ~packet_work);
+        end
+    end
 
     // AFE CAPTURE
     rfc_afe_capture u_afe_capture (
@@ -440,6 +465,8 @@ module rfc #(
         .kernel_loaded      (kernel_loaded),
         .window_loaded      (window_loaded),
         .register_event_next (register_event_next),
+        .kernel_request_next (kernel_request_next),
+        .window_request_next (window_request_next),
         .kernel_request     (kernel_request),
         .kernel_write       (kernel_write),
         .kernel_addr        (kernel_addr),

@@ -24,6 +24,8 @@ module rfc_packet_port (
     output reg         kernel_loaded,
     output reg         window_loaded,
     output wire        register_event_next,
+    output wire        kernel_request_next,
+    output wire        window_request_next,
     // KERNEL TABLE
     output reg         kernel_request,
     output reg         kernel_write,
@@ -233,6 +235,9 @@ module rfc_packet_port (
     wire window_write_word = take_payload & (state == WINDOW_WRITE);
     wire kernel_read_start = take_header & kernel_read_ok;
     wire window_read_start = take_header & window_read_ok;
+
+    assign kernel_request_next = kernel_write_word | kernel_read_start;
+    assign window_request_next = window_write_word | window_read_start;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
