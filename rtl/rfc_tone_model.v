@@ -303,25 +303,30 @@ module rfc_tone_model (
     wire        [31:0] smoothed_power = smoothed_sum[31:0];
     wire        [29:0] word_power = {1'b0, square_i} + {1'b0, square_q};
 
+    // Each stage loads only behind a valid word, so the live macro's write data stays still between merges
     always @(posedge clk) begin
-        if (~phase) begin
-            if (merge_fire) begin
-                stage_a_last <= last_word;
-                stage_a_entry <= word_count[7:0];
-                stage_a_i <= word_i;
-                stage_a_q <= word_q;
-            end
+        if (~phase & merge_fire) begin
+            stage_a_last <= last_word;
+            stage_a_entry <= word_count[7:0];
+            stage_a_i <= word_i;
+            stage_a_q <= word_q;
+        end
+        if (~phase & stage_a_valid) begin
             stage_b_last <= stage_a_last;
             stage_b_entry <= stage_a_entry;
             stage_b_i <= stage_a_i;
             stage_b_q <= stage_a_q;
             stage_b_power <= live_rdata[31:0];
+        end
+        if (~phase & stage_b_valid) begin
             stage_c_last <= stage_b_last;
             stage_c_entry <= stage_b_entry;
             stage_c_i <= stage_b_i;
             stage_c_q <= stage_b_q;
             stage_c_power <= stage_b_power;
             stage_c_difference <= {3'd0, word_power} - {1'b0, stage_b_power};
+        end
+        if (~phase & stage_c_valid) begin
             stage_d_last <= stage_c_last;
             stage_d_entry <= stage_c_entry;
             stage_d_i <= stage_c_i;
