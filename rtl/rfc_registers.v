@@ -78,6 +78,9 @@ module rfc_registers #(
     // REGISTER CLOCK
     // The root gate is open in the cycle after a wake term: a write, a counter event or a table event
     // decoded one cycle ahead. A CTRL write that issues a command keeps it open for the clearing cycle.
+    // The enable comes out of reset closed, because every register here has a reset value and no wake
+    // term can be high in the first cycle after reset. A reset flop then needs no inverter, which
+    // would keep the clock-tree stage from moving it beside its gate.
     reg  clock_enable;
     wire register_clk;
     wire ctrl_write = write & (address == ADDRESS_CTRL);
@@ -87,7 +90,7 @@ module rfc_registers #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clock_enable <= 1'b1;
+            clock_enable <= 1'b0;
         end else begin
             clock_enable <= wake | command_next;
         end
