@@ -373,38 +373,49 @@ module rfc_sample_buffer (
     // arm's register. A symbol's first sample loads both registers, since its arm is decided in
     // the same cycle; the other arm is then neither filling nor written until its next symbol.
     // Samples reach the core at least two cycles apart, so the next word's first sample lands only
-    // after the macro has taken the word.
-    wire pack_first = append_sample & (sample_index[1:0] == 2'd0);
-    wire pack_second = append_sample & (sample_index[1:0] == 2'd1);
-    wire pack_third = append_sample & (sample_index[1:0] == 2'd2);
+    // after the macro has taken the word. A dropped symbol loads neither register.
+    wire pack_sample = append_sample & ~symbol_dropping;
+    wire pack_first = pack_sample & (sample_index[1:0] == 2'd0);
+    wire pack_second = pack_sample & (sample_index[1:0] == 2'd1);
+    wire pack_third = pack_sample & (sample_index[1:0] == 2'd2);
+    wire [3:0] pack_load_a = {write_a, pack_third & ~fill_arm, pack_second & ~fill_arm, start_symbol | (pack_first & ~fill_arm)};
+    wire [3:0] pack_load_b = {write_b, pack_third & fill_arm, pack_second & fill_arm, start_symbol | (pack_first & fill_arm)};
 
     always @(posedge clk) begin
-        if (start_symbol | (pack_first & ~fill_arm)) begin
+        if (pack_load_a[0]) begin
             macro_wdata_a[15:0] <= sample_data;
         end
-        if (pack_second & ~fill_arm) begin
+        if (pack_load_a[1]) begin
             macro_wdata_a[31:16] <= sample_data;
         end
-        if (pack_third & ~fill_arm) begin
+        if (pack_load_a[2]) begin
             macro_wdata_a[47:32] <= sample_data;
         end
-        if (write_a) begin
+        if (pack_load_a[3]) begin
             macro_wdata_a[63:48] <= sample_data;
         end
     end
 
     always @(posedge clk) begin
-        if (start_symbol | (pack_first & fill_arm)) begin
+        if (pack_load_b[0]) begin
             macro_wdata_b[15:0] <= sample_data;
         end
-        if (pack_second & fill_arm) begin
+        if (pack_load_b[1]) begin
             macro_wdata_b[31:16] <= sample_data;
         end
-        if (pack_third & fill_arm) begin
+        if (pack_load_b[2]) begin
             macro_wdata_b[47:32] <= sample_data;
         end
-        if (write_b) begin
+        if (pack_load_b[3]) begin
             macro_wdata_b[63:48] <= sample_data;
+        end
+    end
+
+    // A packing register loads only while its own arm fills, apart from a symbol's first sample
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!((pack_load_a != 4'd0) & ~start_symbol & ~(filling & ~fill_arm)));
+            assert (!((pack_load_b != 4'd0) & ~start_symbol & ~(filling & fill_arm)));
         end
     end
 
