@@ -282,6 +282,8 @@ module rfc #(
     );
 
     // AFE CAPTURE
+    wire              sample_incoming;
+
     rfc_afe_capture u_afe_capture (
         .afe_clk         (afe_clk),
         .afe_rst_n       (afe_rst_sync_n),
@@ -293,6 +295,7 @@ module rfc #(
         .read_rst_n      (fifo_read_rst_n),
         .realign_request (realign_pulse),
         .sample_valid    (sample_valid),
+        .sample_incoming (sample_incoming),
         .sample_data     (sample_data),
         .sample_first    (sample_first),
         .afe_running     (afe_running)
@@ -304,6 +307,7 @@ module rfc #(
         .rst_n            (core_rst_sync_n),
         .test_enable      (test_enable),
         .sample_valid     (sample_valid),
+        .sample_incoming  (sample_incoming),
         .sample_data      (sample_data),
         .sample_first     (sample_first),
         .afe_running      (afe_running),

@@ -10,6 +10,7 @@ module rfc_afe_capture (
     input  wire        read_rst_n,
     input  wire        realign_request,
     output wire        sample_valid,
+    output wire        sample_incoming,
     output wire [15:0] sample_data,
     output wire        sample_first,
     output wire        afe_running
@@ -111,14 +112,15 @@ module rfc_afe_capture (
         .WIDTH      (17),
         .DEPTH_LOG2 (3)
     ) u_fifo (
-        .write_clk   (afe_clk),
-        .write_rst_n (write_rst_n),
-        .write_valid (port_valid),
-        .write_data  ({first_sample, port_data}),
-        .read_clk    (core_clk),
-        .read_rst_n  (read_rst_n),
-        .read_valid  (sample_valid),
-        .read_data   (fifo_read_data)
+        .write_clk       (afe_clk),
+        .write_rst_n     (write_rst_n),
+        .write_valid     (port_valid),
+        .write_data      ({first_sample, port_data}),
+        .read_clk        (core_clk),
+        .read_rst_n      (read_rst_n),
+        .read_valid      (sample_valid),
+        .read_valid_next (sample_incoming),
+        .read_data       (fifo_read_data)
     );
 
     assign sample_first = fifo_read_data[16];

@@ -10,6 +10,7 @@ module rfc_async_fifo #(
     input  wire             read_clk,
     input  wire             read_rst_n,
     output reg              read_valid,
+    output wire             read_valid_next,
     output reg  [WIDTH-1:0] read_data
 );
 
@@ -66,6 +67,8 @@ module rfc_async_fifo #(
     // A word is read only when the synchronized write pointer has passed its entry.
     wire [DEPTH_LOG2:0]   read_binary_next = read_binary + 1'b1;
     wire                  empty = (read_gray == write_gray_synced);
+
+    assign read_valid_next = ~empty;
 
     rfc_sync2 #(
         .WIDTH (DEPTH_LOG2 + 1)

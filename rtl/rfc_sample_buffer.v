@@ -5,6 +5,7 @@ module rfc_sample_buffer (
     input  wire        test_enable,
     // SAMPLES FROM THE AFE CROSSING
     input  wire        sample_valid,
+    input  wire        sample_incoming,
     input  wire [15:0] sample_data,
     input  wire        sample_first,
     input  wire        afe_running,
@@ -77,6 +78,10 @@ module rfc_sample_buffer (
     reg  [15:0] held_sample;
     reg         first_pending;
     reg         final_word;
+    reg         write_enable;
+    reg         read_enable;
+    wire        write_clk;
+    wire        read_clk;
 
     // CAPTURE DECISIONS
     // Every flagged sample is a boundary. It ends the open symbol, whose arm becomes full if it holds
@@ -89,7 +94,11 @@ module rfc_sample_buffer (
     wire complete_symbol = append_sample & (sample_index == LAST_SAMPLE);
     wire filling = symbol_open & ~symbol_dropping;
     wire end_full = start_symbol & filling & symbol_complete;
-    wire lost_afe = ~afe_running & filling & ~bist_active;
+
+    // The loss of the AFE is taken in a cycle in which both root clocks run, which is at most one
+    // cycle after the indication falls, because it opens both roots for the next cycle.
+    wire lost_condition = ~afe_running & filling & ~bist_active;
+    wire lost_afe = lost_condition & write_enable & read_enable;
     wire release_fill = (start_symbol & filling & ~symbol_complete) | lost_afe;
     wire drain_done = draining & port_last_accept;
     wire free_a_after = (arm_state_a == FREE) | (release_fill & ~fill_arm) | (drain_done & ~drain_arm);
@@ -157,7 +166,7 @@ module rfc_sample_buffer (
     // The arm states load only at the events that move them, as one gated group
     wire arm_update = bist_active | start_symbol | release_fill | end_full | start_output | drain_done;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             arm_state_a <= FREE;
             arm_state_b <= FREE;
@@ -169,7 +178,7 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge write_clk) begin
         if (take_a) begin
             arm_number_a <= started_number + 16'd1;
         end
@@ -179,7 +188,7 @@ module rfc_sample_buffer (
     end
 
     // SYMBOL CAPTURE
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_index <= 14'd0;
             started_number <= 16'd0;
@@ -216,7 +225,7 @@ module rfc_sample_buffer (
     wire open_start = ~bist_active & start_symbol;
     wire open_keep = ~bist_active & ~start_symbol;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_open <= 1'b0;
             symbol_complete <= 1'b0;
@@ -240,7 +249,7 @@ module rfc_sample_buffer (
     end
 
     // OUTPUT SEQUENCE
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= 12'd0;
         end else if (read_now) begin
@@ -258,7 +267,7 @@ module rfc_sample_buffer (
     wire sequence_keep = ~sequence_start & ~sequence_step;
     wire out_load = ~bist_active & load_stage;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             draining <= 1'b0;
             drain_arm <= 1'b0;
@@ -288,14 +297,14 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (load_sample & (serial_index == 2'd2)) begin
             held_sample <= current_word[63:48];
         end
     end
 
     // The stream register is reset so that the output path sees known values from reset
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_data <= 16'd0;
             out_first <= 1'b0;
@@ -309,7 +318,7 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (start_output) begin
             queue_number <= start_arm ? arm_number_b : arm_number_a;
         end
@@ -344,7 +353,7 @@ module rfc_sample_buffer (
     // The strobes load only around an access; a write flag is never set without its enable.
     wire macro_update = write_word | read_now | (macro_men_a != 5'd0) | (macro_men_b != 5'd0);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             macro_men_a <= 5'd0;
             macro_men_b <= 5'd0;
@@ -358,7 +367,7 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (write_a | read_a) begin
             macro_addr_a <= write_a ? write_index[8:0] : read_index[8:0];
         end
@@ -381,7 +390,7 @@ module rfc_sample_buffer (
     wire [3:0] pack_load_a = {write_a, pack_third & ~fill_arm, pack_second & ~fill_arm, start_symbol | (pack_first & ~fill_arm)};
     wire [3:0] pack_load_b = {write_b, pack_third & fill_arm, pack_second & fill_arm, start_symbol | (pack_first & fill_arm)};
 
-    always @(posedge clk) begin
+    always @(posedge write_clk) begin
         if (pack_load_a[0]) begin
             macro_wdata_a[15:0] <= sample_data;
         end
@@ -396,7 +405,7 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge write_clk) begin
         if (pack_load_b[0]) begin
             macro_wdata_b[15:0] <= sample_data;
         end
@@ -546,13 +555,13 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (arm_load_a) begin
             arm_read_a <= selected_a;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (arm_load_b) begin
             arm_read_b <= selected_b;
         end
@@ -563,6 +572,58 @@ module rfc_sample_buffer (
         if (rst_n) begin
             assert (!arm_load_a || ((loaded_a != 5'd0) && ((loaded_a & (loaded_a - 5'd1)) == 5'd0)));
             assert (!arm_load_b || ((loaded_b != 5'd0) && ((loaded_b & (loaded_b - 5'd1)) == 5'd0)));
+        end
+    end
+
+    // ROOT CLOCKS
+    // Each root enable is decoded a cycle ahead as the OR of every load below its root, the clearing
+    // cycle after each pulse included. The read root also covers the loads that follow the output's
+    // ready and the FFT's acceptance, since it runs all through a drain, and the arm states and
+    // macro strobes, which move at samples too.
+    wire write_wake = sample_incoming | start_symbol | lost_condition | bist_wake;
+    wire read_wake = sample_incoming | write_word | start_symbol | lost_condition | draining | full_a | full_b
+                   | out_valid | read_pipe1 | read_pipe2 | bist_wake;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= 1'b0;
+            read_enable <= 1'b0;
+        end else begin
+            write_enable <= write_wake;
+            read_enable <= read_wake;
+        end
+    end
+
+    rfc_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    rfc_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    // No register below a root or an arm gate loads while that gate is closed
+    wire index_load = ~bist_active & (start_symbol | append_sample);
+    wire write_loads = capture_update | index_load | start_symbol | boundary | take_a | take_b
+                     | (pack_load_a != 4'd0) | (pack_load_b != 4'd0);
+    wire read_loads = arm_update | read_now | sequence_update | load_sample | start_output | arm_load_a | arm_load_b
+                    | macro_update | write_a | read_a | write_b | read_b;
+    wire bist_loads = bist_men | bist_clear | bist_compare;
+    wire arm_loads_a = (macro_men_a != 5'd0) | (rdata_load_a != 5'd0) | bist_loads;
+    wire arm_loads_b = (macro_men_b != 5'd0) | (rdata_load_b != 5'd0) | bist_loads;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (write_enable || !write_loads);
+            assert (read_enable || !read_loads);
+            assert (arm_enable_a || !arm_loads_a);
+            assert (arm_enable_b || !arm_loads_b);
         end
     end
 
