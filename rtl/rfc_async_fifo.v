@@ -79,17 +79,20 @@ module rfc_async_fifo #(
         .q     (write_gray_synced)
     );
 
+    // The valid flag and the pointer load as one gated group, in a cycle with a word and in the
+    // cycle after it.
+    wire                  read_update = ~empty | read_valid;
+    wire [DEPTH_LOG2:0]   read_binary_step = empty ? read_binary : read_binary_next;
+
     always @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             read_binary <= {(DEPTH_LOG2+1){1'b0}};
             read_gray <= {(DEPTH_LOG2+1){1'b0}};
             read_valid <= 1'b0;
-        end else begin
+        end else if (read_update) begin
             read_valid <= ~empty;
-            if (!empty) begin
-                read_binary <= read_binary_next;
-                read_gray <= read_binary_next ^ (read_binary_next >> 1);
-            end
+            read_binary <= read_binary_step;
+            read_gray <= read_binary_step ^ (read_binary_step >> 1);
         end
     end
 

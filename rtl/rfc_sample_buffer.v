@@ -218,10 +218,10 @@ module rfc_sample_buffer (
     end
 
     // CAPTURE FLAGS
-    // The flags load only in a cycle with a sample, a BIST run, a lost AFE or a pulse to end, as one
-    // gated group. Their next values are written as logic, since a hold in each would give each flop
-    // an enable of its own.
-    wire capture_update = sample_valid | bist_active | lost_afe | boundary | drop_pulse;
+    // The flags load only at a symbol's first or last sample, a BIST run, a lost AFE or a pulse to end,
+    // as one gated group. Their next values are written as logic, since a hold in each would give each
+    // flop an enable of its own.
+    wire capture_update = start_symbol | complete_symbol | bist_active | lost_afe | boundary | drop_pulse;
     wire open_start = ~bist_active & start_symbol;
     wire open_keep = ~bist_active & ~start_symbol;
 
@@ -249,11 +249,17 @@ module rfc_sample_buffer (
     end
 
     // OUTPUT SEQUENCE
+    // The upper eight bits of the word count load only when the lower four wrap
+    wire read_carry = start_output | (read_word[3:0] == 4'hF);
+
     always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= 12'd0;
         end else if (read_now) begin
-            read_word <= read_index;
+            read_word[3:0] <= read_index[3:0];
+            if (read_carry) begin
+                read_word[11:4] <= read_index[11:4];
+            end
         end
     end
 
