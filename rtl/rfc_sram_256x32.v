@@ -29,7 +29,15 @@ module rfc_sram_256x32 (
     wire in_range = ~bist_addr[8];
 
     wire macro_men = men & ~bist_hold;
-    wire macro_ren = ~wen;
+
+    // Address and strobes reach the pins only in a cycle with an access, and data and mask only in a
+    // write, because the window's buses move with every sample while the macro is seldom used.
+    wire macro_write = macro_men & wen;
+    wire macro_ren = macro_men & ~wen;
+    wire [7:0] macro_addr = addr & {8{macro_men}};
+    wire [31:0] macro_din = wdata & {32{macro_write}};
+    wire [31:0] macro_mask = wmask | {32{~macro_write}};
+
     wire macro_bist_men = bist_men & in_range;
     wire macro_bist_ren = ~bist_wen;
     wire [31:0] bist_data = {32{bist_pattern}};
@@ -38,13 +46,13 @@ module rfc_sram_256x32 (
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (macro_men),
-        .A_WEN       (wen),
+        .A_WEN       (macro_write),
         .A_REN       (macro_ren),
-        .A_ADDR      (addr),
-        .A_DIN       (wdata),
+        .A_ADDR      (macro_addr),
+        .A_DIN       (macro_din),
         .A_DLY       (1'b1),
         .A_DOUT      (macro_dout),
-        .A_BM        (wmask),
+        .A_BM        (macro_mask),
         .A_BIST_CLK  (bist_clk),
         .A_BIST_EN   (bist_en),
         .A_BIST_MEN  (macro_bist_men),

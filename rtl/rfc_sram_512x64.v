@@ -27,7 +27,15 @@ module rfc_sram_512x64 (
     wire [63:0] macro_dout;
     wire in_range = 1'b1;
     wire macro_men = men & ~bist_hold;
-    wire macro_ren = ~wen;
+
+    // Address and strobes follow the arm only in a cycle with an access of this macro and keep still
+    // otherwise, so that neither they nor their input buffers toggle while another macro of the
+    // stack is used. Write data comes straight from the packing flops, which placement finds as the
+    // drivers of these pins and puts beside the stack.
+    wire macro_write = macro_men & wen;
+    wire macro_ren = macro_men & ~wen;
+    wire [8:0] macro_addr = addr & {9{macro_men}};
+
     wire macro_bist_men = bist_men & in_range;
     wire macro_bist_ren = ~bist_wen;
     wire [63:0] bist_data = {64{bist_pattern}};
@@ -36,9 +44,9 @@ module rfc_sram_512x64 (
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (macro_men),
-        .A_WEN       (wen),
+        .A_WEN       (macro_write),
         .A_REN       (macro_ren),
-        .A_ADDR      (addr),
+        .A_ADDR      (macro_addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),
         .A_DOUT      (macro_dout),
