@@ -5,6 +5,7 @@ module rfc_sample_buffer (
     input  wire        test_enable,
     // SAMPLES FROM THE AFE CROSSING
     input  wire        sample_valid,
+    input  wire        sample_incoming,
     input  wire [15:0] sample_data,
     input  wire        sample_first,
     input  wire        afe_running,
@@ -77,6 +78,10 @@ module rfc_sample_buffer (
     reg  [15:0] held_sample;
     reg         first_pending;
     reg         final_word;
+    reg         write_enable;
+    reg         read_enable;
+    wire        write_clk;
+    wire        read_clk;
 
     // CAPTURE DECISIONS
     // Every flagged sample is a boundary. It ends the open symbol, whose arm becomes full if it holds
@@ -89,7 +94,11 @@ module rfc_sample_buffer (
     wire complete_symbol = append_sample & (sample_index == LAST_SAMPLE);
     wire filling = symbol_open & ~symbol_dropping;
     wire end_full = start_symbol & filling & symbol_complete;
-    wire lost_afe = ~afe_running & filling & ~bist_active;
+
+    // The loss of the AFE is taken in a cycle in which both root clocks run, which is at most one
+    // cycle after the indication falls, because it opens both roots for the next cycle.
+    wire lost_condition = ~afe_running & filling & ~bist_active;
+    wire lost_afe = lost_condition & write_enable & read_enable;
     wire release_fill = (start_symbol & filling & ~symbol_complete) | lost_afe;
     wire drain_done = draining & port_last_accept;
     wire free_a_after = (arm_state_a == FREE) | (release_fill & ~fill_arm) | (drain_done & ~drain_arm);
@@ -157,7 +166,7 @@ module rfc_sample_buffer (
     // The arm states load only at the events that move them, as one gated group
     wire arm_update = bist_active | start_symbol | release_fill | end_full | start_output | drain_done;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             arm_state_a <= FREE;
             arm_state_b <= FREE;
@@ -169,7 +178,7 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge write_clk) begin
         if (take_a) begin
             arm_number_a <= started_number + 16'd1;
         end
@@ -179,7 +188,7 @@ module rfc_sample_buffer (
     end
 
     // SYMBOL CAPTURE
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_index <= 14'd0;
             started_number <= 16'd0;
@@ -209,14 +218,14 @@ module rfc_sample_buffer (
     end
 
     // CAPTURE FLAGS
-    // The flags load only in a cycle with a sample, a BIST run, a lost AFE or a pulse to end, as one
-    // gated group. Their next values are written as logic, since a hold in each would give each flop
-    // an enable of its own.
-    wire capture_update = sample_valid | bist_active | lost_afe | boundary | drop_pulse;
+    // The flags load only at a symbol's first or last sample, a BIST run, a lost AFE or a pulse to end,
+    // as one gated group. Their next values are written as logic, since a hold in each would give each
+    // flop an enable of its own.
+    wire capture_update = start_symbol | complete_symbol | bist_active | lost_afe | boundary | drop_pulse;
     wire open_start = ~bist_active & start_symbol;
     wire open_keep = ~bist_active & ~start_symbol;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_open <= 1'b0;
             symbol_complete <= 1'b0;
@@ -240,11 +249,17 @@ module rfc_sample_buffer (
     end
 
     // OUTPUT SEQUENCE
-    always @(posedge clk or negedge rst_n) begin
+    // The upper eight bits of the word count load only when the lower four wrap
+    wire read_carry = start_output | (read_word[3:0] == 4'hF);
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_word <= 12'd0;
         end else if (read_now) begin
-            read_word <= read_index;
+            read_word[3:0] <= read_index[3:0];
+            if (read_carry) begin
+                read_word[11:4] <= read_index[11:4];
+            end
         end
     end
 
@@ -258,7 +273,7 @@ module rfc_sample_buffer (
     wire sequence_keep = ~sequence_start & ~sequence_step;
     wire out_load = ~bist_active & load_stage;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             draining <= 1'b0;
             drain_arm <= 1'b0;
@@ -288,14 +303,14 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (load_sample & (serial_index == 2'd2)) begin
             held_sample <= current_word[63:48];
         end
     end
 
     // The stream register is reset so that the output path sees known values from reset
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_data <= 16'd0;
             out_first <= 1'b0;
@@ -309,7 +324,7 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (start_output) begin
             queue_number <= start_arm ? arm_number_b : arm_number_a;
         end
@@ -344,7 +359,7 @@ module rfc_sample_buffer (
     // The strobes load only around an access; a write flag is never set without its enable.
     wire macro_update = write_word | read_now | (macro_men_a != 5'd0) | (macro_men_b != 5'd0);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             macro_men_a <= 5'd0;
             macro_men_b <= 5'd0;
@@ -358,7 +373,7 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (write_a | read_a) begin
             macro_addr_a <= write_a ? write_index[8:0] : read_index[8:0];
         end
@@ -373,38 +388,49 @@ module rfc_sample_buffer (
     // arm's register. A symbol's first sample loads both registers, since its arm is decided in
     // the same cycle; the other arm is then neither filling nor written until its next symbol.
     // Samples reach the core at least two cycles apart, so the next word's first sample lands only
-    // after the macro has taken the word.
-    wire pack_first = append_sample & (sample_index[1:0] == 2'd0);
-    wire pack_second = append_sample & (sample_index[1:0] == 2'd1);
-    wire pack_third = append_sample & (sample_index[1:0] == 2'd2);
+    // after the macro has taken the word. A dropped symbol loads neither register.
+    wire pack_sample = append_sample & ~symbol_dropping;
+    wire pack_first = pack_sample & (sample_index[1:0] == 2'd0);
+    wire pack_second = pack_sample & (sample_index[1:0] == 2'd1);
+    wire pack_third = pack_sample & (sample_index[1:0] == 2'd2);
+    wire [3:0] pack_load_a = {write_a, pack_third & ~fill_arm, pack_second & ~fill_arm, start_symbol | (pack_first & ~fill_arm)};
+    wire [3:0] pack_load_b = {write_b, pack_third & fill_arm, pack_second & fill_arm, start_symbol | (pack_first & fill_arm)};
 
-    always @(posedge clk) begin
-        if (start_symbol | (pack_first & ~fill_arm)) begin
+    always @(posedge write_clk) begin
+        if (pack_load_a[0]) begin
             macro_wdata_a[15:0] <= sample_data;
         end
-        if (pack_second & ~fill_arm) begin
+        if (pack_load_a[1]) begin
             macro_wdata_a[31:16] <= sample_data;
         end
-        if (pack_third & ~fill_arm) begin
+        if (pack_load_a[2]) begin
             macro_wdata_a[47:32] <= sample_data;
         end
-        if (write_a) begin
+        if (pack_load_a[3]) begin
             macro_wdata_a[63:48] <= sample_data;
         end
     end
 
-    always @(posedge clk) begin
-        if (start_symbol | (pack_first & fill_arm)) begin
+    always @(posedge write_clk) begin
+        if (pack_load_b[0]) begin
             macro_wdata_b[15:0] <= sample_data;
         end
-        if (pack_second & fill_arm) begin
+        if (pack_load_b[1]) begin
             macro_wdata_b[31:16] <= sample_data;
         end
-        if (pack_third & fill_arm) begin
+        if (pack_load_b[2]) begin
             macro_wdata_b[47:32] <= sample_data;
         end
-        if (write_b) begin
+        if (pack_load_b[3]) begin
             macro_wdata_b[63:48] <= sample_data;
+        end
+    end
+
+    // A packing register loads only while its own arm fills, apart from a symbol's first sample
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!((pack_load_a != 4'd0) & ~start_symbol & ~(filling & ~fill_arm)));
+            assert (!((pack_load_b != 4'd0) & ~start_symbol & ~(filling & fill_arm)));
         end
     end
 
@@ -535,13 +561,13 @@ module rfc_sample_buffer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (arm_load_a) begin
             arm_read_a <= selected_a;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         if (arm_load_b) begin
             arm_read_b <= selected_b;
         end
@@ -552,6 +578,58 @@ module rfc_sample_buffer (
         if (rst_n) begin
             assert (!arm_load_a || ((loaded_a != 5'd0) && ((loaded_a & (loaded_a - 5'd1)) == 5'd0)));
             assert (!arm_load_b || ((loaded_b != 5'd0) && ((loaded_b & (loaded_b - 5'd1)) == 5'd0)));
+        end
+    end
+
+    // ROOT CLOCKS
+    // Each root enable is decoded a cycle ahead as the OR of every load below its root, the clearing
+    // cycle after each pulse included. The read root also covers the loads that follow the output's
+    // ready and the FFT's acceptance, since it runs all through a drain, and the arm states and
+    // macro strobes, which move at samples too.
+    wire write_wake = sample_incoming | start_symbol | lost_condition | bist_wake;
+    wire read_wake = sample_incoming | write_word | start_symbol | lost_condition | draining | full_a | full_b
+                   | out_valid | read_pipe1 | read_pipe2 | bist_wake;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= 1'b0;
+            read_enable <= 1'b0;
+        end else begin
+            write_enable <= write_wake;
+            read_enable <= read_wake;
+        end
+    end
+
+    rfc_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    rfc_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    // No register below a root or an arm gate loads while that gate is closed
+    wire index_load = ~bist_active & (start_symbol | append_sample);
+    wire write_loads = capture_update | index_load | start_symbol | boundary | take_a | take_b
+                     | (pack_load_a != 4'd0) | (pack_load_b != 4'd0);
+    wire read_loads = arm_update | read_now | sequence_update | load_sample | start_output | arm_load_a | arm_load_b
+                    | macro_update | write_a | read_a | write_b | read_b;
+    wire bist_loads = bist_men | bist_clear | bist_compare;
+    wire arm_loads_a = (macro_men_a != 5'd0) | (rdata_load_a != 5'd0) | bist_loads;
+    wire arm_loads_b = (macro_men_b != 5'd0) | (rdata_load_b != 5'd0) | bist_loads;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (write_enable || !write_loads);
+            assert (read_enable || !read_loads);
+            assert (arm_enable_a || !arm_loads_a);
+            assert (arm_enable_b || !arm_loads_b);
         end
     end
 
