@@ -341,14 +341,18 @@ module rfc #(
     );
 
     // OUTPUT PATH
+    // The lane roots sit on core_clk and follow the output root through its wake term and enable.
     rfc_output_path #(
         .LANES (LANES)
     ) u_output_path (
         .clk            (output_clk),
+        .core_clk       (core_clk),
         .rst_n          (core_rst_sync_n),
         .test_enable    (test_enable),
+        .unit_wake      (output_wake),
+        .unit_enable    (output_enable),
         .busy           (output_busy),
-        .in_valid       (stream_valid),
+        .in_valid       (stream_valid & output_enable),
         .in_data        (stream_data),
         .in_first       (stream_first),
         .in_last        (stream_last),

@@ -4,11 +4,13 @@ module rfc_osc_bank #(
   parameter SLOTS = 2 * LANES
 ) (
   input  wire                clk,
+  input  wire                core_clk,          // ungated, for the lane roots
   input  wire                rst_n,
   input  wire                test_enable,
+  input  wire                unit_wake,         // clk runs in the next cycle
+  input  wire                unit_enable,       // clk runs in this cycle
   input  wire                second_cycle,      // high in the second cycle of a sample slot
-  input  wire                offer_first,       // sample 0 of a symbol is offered
-  input  wire [SLOTS-1:0]    offered_active,    // with offer_first: active bits of its symbol
+  input  wire [SLOTS-1:0]    offered_active,    // with accept_first: active bits of its symbol
   input  wire                accept_first,      // sample 0 is accepted in this cycle
   input  wire                step,              // a sample was accepted at the end of the last first cycle, held two cycles
   input  wire [80*SLOTS-1:0] params,            // parameters of that symbol, from the cycle after its accept
@@ -28,6 +30,9 @@ module rfc_osc_bank #(
   reg [LANES-1:0] lane_load;
   reg [LANES-1:0] lane_enable;
   wire [LANES-1:0] offered_lanes;
+  wire [LANES-1:0] symbol_active_next = ({LANES{accept_first}} & offered_lanes) | ({LANES{~accept_first}} & symbol_active);
+  wire [LANES-1:0] sum_active_next = ({LANES{sum_symbol_start}} & symbol_active) | ({LANES{~sum_symbol_start}} & sum_active);
+  wire [LANES-1:0] lane_load_next = {LANES{accept_first}} & offered_lanes;
   wire activity_update = accept_first | sum_symbol_start | (lane_load != {LANES{1'b0}});
 
   always @(posedge clk or negedge rst_n) begin
@@ -36,19 +41,33 @@ module rfc_osc_bank #(
       sum_active <= {LANES{1'b0}};
       lane_load <= {LANES{1'b0}};
     end else if (activity_update) begin
-      symbol_active <= ({LANES{accept_first}} & offered_lanes) | ({LANES{~accept_first}} & symbol_active);
-      sum_active <= ({LANES{sum_symbol_start}} & symbol_active) | ({LANES{~sum_symbol_start}} & sum_active);
-      lane_load <= {LANES{accept_first}} & offered_lanes;
+      symbol_active <= symbol_active_next;
+      sum_active <= sum_active_next;
+      lane_load <= lane_load_next;
     end
   end
 
-  // ROOT GATE ENABLES
-  // A lane runs while either symbol uses it, and from the cycle after sample 0 is offered, so that it is clocked when its parameters load.
-  always @(posedge clk or negedge rst_n) begin
+  // LANE ROOT ENABLES
+  // Each lane gate is a root on the ungated clock, with its enable flop beside it. A lane is clocked
+  // in a cycle in which clk runs and the lane loads its parameters or either symbol uses it. The
+  // activity bits change only on clk edges, and while clk stops their next values equal their
+  // present ones, so the next values give the lane's demand one cycle early.
+  always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= {LANES{1'b0}};
     end else begin
-      lane_enable <= symbol_active | sum_active | ({LANES{offer_first}} & offered_lanes);
+      lane_enable <= {LANES{unit_wake}} & (symbol_active_next | sum_active_next | lane_load_next);
+    end
+  end
+
+  // ROOT CHECKS
+  // No lane group loads while its root is closed, and the activity bits only while clk runs.
+  wire [LANES-1:0] lane_demand = {LANES{unit_enable}} & (symbol_active | sum_active | lane_load);
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      assert ((lane_demand & ~lane_enable) == {LANES{1'b0}});
+      assert (unit_enable | ~activity_update);
     end
   end
 
@@ -67,7 +86,7 @@ module rfc_osc_bank #(
       assign offered_lanes[lane] = offered_active[2*lane] | offered_active[2*lane+1];
 
       rfc_clock_gate u_gate (
-        .clk         (clk),
+        .clk         (core_clk),
         .enable      (lane_enable[lane]),
         .test_enable (test_enable),
         .gated_clk   (lane_clk)

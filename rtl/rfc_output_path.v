@@ -4,11 +4,14 @@ module rfc_output_path #(
   parameter SLOTS = 2 * LANES
 ) (
   input  wire                clk,
+  input  wire                core_clk,         // ungated, for the lane roots and the root checks
   input  wire                rst_n,
   input  wire                test_enable,
+  input  wire                unit_wake,        // clk runs in the next cycle
+  input  wire                unit_enable,      // clk runs in this cycle
   output wire                busy,             // a sample is between in and out
   // SAMPLE STREAM
-  input  wire                in_valid,
+  input  wire                in_valid,         // low while clk stops
   input  wire [15:0]         in_data,
   input  wire                in_first,
   input  wire                in_last,
@@ -220,10 +223,12 @@ module rfc_output_path #(
     .SLOTS (SLOTS)
   ) u_bank (
     .clk              (clk),
+    .core_clk         (core_clk),
     .rst_n            (rst_n),
     .test_enable      (test_enable),
+    .unit_wake        (unit_wake),
+    .unit_enable      (unit_enable),
     .second_cycle     (second_cycle),
-    .offer_first      (in_valid & in_first),
     .offered_active   (in_arm ? active_b : active_a),
     .accept_first     (accept & in_first),
     .step             (valid_1),
