@@ -66,6 +66,7 @@ module rfc_output_path #(
 
   // INPUT
   reg [2:0] outstanding;
+  reg [2:0] read_pointer;
   wire accept = in_valid & in_ready;
   wire take = out_valid & out_ready;
 
@@ -77,13 +78,20 @@ module rfc_output_path #(
     end
   end
 
+  // The sample count and the read pointer load only on an accept or a take, as one gated group.
+  // Their next values are written as logic, since a hold in each would give each its own enable.
+  wire       read_update = accept | take;
+  wire [2:0] outstanding_next = outstanding + {2'd0, accept} - {2'd0, take};
+  wire [2:0] read_advanced = (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+  wire [2:0] read_pointer_next = ({3{take}} & read_advanced) | ({3{~take}} & read_pointer);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= 3'd0;
-    end else if (accept & ~take) begin
-      outstanding <= outstanding + 3'd1;
-    end else if (take & ~accept) begin
-      outstanding <= outstanding - 3'd1;
+      read_pointer <= 3'd0;
+    end else if (read_update) begin
+      outstanding <= outstanding_next;
+      read_pointer <= read_pointer_next;
     end
   end
 
@@ -118,6 +126,7 @@ module rfc_output_path #(
 
   // SAMPLE STAGES
   // Stage k holds a sample from the end of cycle 2k-2 to the end of cycle 2k after its accept.
+  // The last flag is kept only for accepted samples, so that it does not follow the input between samples.
   reg        valid_1;
   reg        valid_2;
   reg        valid_3;
@@ -139,7 +148,7 @@ module rfc_output_path #(
   // so they load only in a first cycle in which one of them changes, as one gated group.
   wire valid_change = (accept ^ valid_1) | (valid_1 ^ valid_2) | (valid_2 ^ valid_3) | (valid_3 ^ valid_4) | (valid_4 ^ valid_5);
   wire first_change = (accept & in_first) | first_1 | first_2;
-  wire last_change = (in_last ^ last_1) | (last_1 ^ last_2) | (last_2 ^ last_3) | (last_3 ^ last_4) | (last_4 ^ last_5);
+  wire last_change = ((accept & in_last) ^ last_1) | (last_1 ^ last_2) | (last_2 ^ last_3) | (last_3 ^ last_4) | (last_4 ^ last_5);
   wire cancel_change = (cancel ^ cancel_2) | (cancel_2 ^ cancel_3);
   wire flags_update = ~second_cycle & (valid_change | first_change | last_change | cancel_change);
 
@@ -167,7 +176,7 @@ module rfc_output_path #(
       valid_5 <= valid_4;
       first_1 <= accept & in_first;
       first_2 <= first_1;
-      last_1 <= in_last;
+      last_1 <= accept & in_last;
       last_2 <= last_1;
       last_3 <= last_2;
       last_4 <= last_3;
@@ -180,15 +189,18 @@ module rfc_output_path #(
   // SAMPLE DELAY
   // Stages 1 to 3 keep their samples in three registers written in turn, so that a sample is written
   // once rather than shifted twice. The register whose turn comes next holds the stage 3 sample.
+  // The turn advances in every first cycle while a sample is in stages 0 to 3, which gives each sample
+  // its three turns between its write and its read. The stage 4 register loads in the same cycles.
   reg [2:0]  delay_turn;
   reg [15:0] delay_0;
   reg [15:0] delay_1;
   reg [15:0] delay_2;
+  wire       stage_advance = ~second_cycle & (accept | valid_1 | valid_2 | valid_3);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_turn <= 3'b001;
-    end else if (!second_cycle) begin
+    end else if (stage_advance) begin
       delay_turn <= {delay_turn[1:0], delay_turn[2]};
     end
   end
@@ -261,14 +273,14 @@ module rfc_output_path #(
   // Without a subtraction the register holds x itself, so its upper bits keep their value and the
   // window is told that the sample fits.
   always @(posedge clk) begin
-    if (!second_cycle) begin
+    if (stage_advance) begin
       difference_4[15:0] <= subtract ? difference[15:0] : sample_3;
       plain_4 <= ~subtract;
     end
   end
 
   always @(posedge clk) begin
-    if (!second_cycle & subtract) begin
+    if (stage_advance & subtract) begin
       difference_4[21:16] <= difference[21:16];
     end
   end
@@ -277,44 +289,53 @@ module rfc_output_path #(
   wire [15:0] folded;
 
   rfc_window_fold u_window (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .second_cycle   (second_cycle),
-    .sample_accept  (accept),
-    .sample_first   (in_first),
-    .tables_valid   (tables_valid),
-    .frame_start    (frame_start),
-    .win_len        (win_len),
-    .difference     (difference_4),
-    .plain_sample   (plain_4),
-    .folded         (folded),
-    .window_request (window_request),
-    .window_write   (window_write),
-    .window_addr    (window_addr),
-    .window_wdata   (window_wdata),
-    .window_grant   (window_grant),
-    .window_rdata   (window_rdata),
-    .bist_hold      (bist_hold),
-    .bist_en        (bist_en),
-    .bist_men       (bist_men),
-    .bist_wen       (bist_wen),
-    .bist_addr      (bist_addr),
-    .bist_pattern   (bist_pattern),
-    .bist_compare   (bist_compare),
-    .bist_expect    (bist_expect),
-    .bist_inject    (bist_inject),
-    .bist_clear     (bist_clear),
-    .bist_fail      (bist_fail)
+    .clk              (clk),
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .unit_enable      (unit_enable),
+    .second_cycle     (second_cycle),
+    .sample_accept    (accept),
+    .sample_counted   (valid_1),
+    .sample_first     (in_first),
+    .tables_valid     (tables_valid),
+    .frame_start      (frame_start),
+    .win_len          (win_len),
+    .difference       (difference_4),
+    .plain_sample     (plain_4),
+    .difference_valid (valid_4),
+    .folded           (folded),
+    .window_request   (window_request),
+    .window_write     (window_write),
+    .window_addr      (window_addr),
+    .window_wdata     (window_wdata),
+    .window_grant     (window_grant),
+    .window_rdata     (window_rdata),
+    .bist_hold        (bist_hold),
+    .bist_en          (bist_en),
+    .bist_men         (bist_men),
+    .bist_wen         (bist_wen),
+    .bist_addr        (bist_addr),
+    .bist_pattern     (bist_pattern),
+    .bist_compare     (bist_compare),
+    .bist_expect      (bist_expect),
+    .bist_inject      (bist_inject),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail)
   );
 
   // OUTPUT QUEUE
   // Each word leaves at most every other cycle, the rate that the FFT side is specified for.
+  // The write pointer, the queue count and the cooldown flag change in nearly every cycle of clk
+  // while samples pass, so they have no load enable and no gate of their own.
   reg [16:0] entry [0:DEPTH-1];
   reg [2:0]  write_pointer;
-  reg [2:0]  read_pointer;
   reg [2:0]  queued;
   reg        cooldown;
   wire       push = valid_5 & second_cycle;
+  wire       queue_change = push | take | cooldown;
+  wire [2:0] write_advanced = (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+  wire [2:0] write_pointer_next = ({3{push}} & write_advanced) | ({3{~push}} & write_pointer);
+  wire [2:0] queued_next = queued + {2'd0, push} - {2'd0, take};
 
   always @(posedge clk) begin
     if (push) begin
@@ -325,33 +346,11 @@ module rfc_output_path #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
-    end else if (push) begin
-      write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pointer <= 3'd0;
-    end else if (take) begin
-      read_pointer <= (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       queued <= 3'd0;
-    end else if (push & ~take) begin
-      queued <= queued + 3'd1;
-    end else if (take & ~push) begin
-      queued <= queued - 3'd1;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       cooldown <= 1'b0;
     end else begin
+      write_pointer <= write_pointer_next;
+      queued <= queued_next;
       cooldown <= take;
     end
   end
@@ -359,5 +358,15 @@ module rfc_output_path #(
   assign out_valid = (queued != 3'd0) & ~cooldown;
   assign out_data = entry[read_pointer][15:0];
   assign out_last = entry[read_pointer][16];
+
+  // ROOT CHECK
+  // No group of this unit loads while clk is stopped.
+  wire loading = read_update | queue_change | flags_update | stage_advance;
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (unit_enable | ~loading);
+    end
+  end
 
 endmodule

@@ -1,15 +1,19 @@
 // Receive window that stores the prefix and folds it onto the frame end.
 module rfc_window_fold (
   input  wire        clk,
+  input  wire        core_clk,         // ungated, for the root check
   input  wire        rst_n,
+  input  wire        unit_enable,      // clk runs in this cycle
   input  wire        second_cycle,     // high in the second cycle of a sample slot
   input  wire        sample_accept,    // a sample is accepted in this first cycle
+  input  wire        sample_counted,   // a sample was accepted at the end of the last first cycle
   input  wire        sample_first,     // with sample_accept: sample 0 of a symbol, sample the settings
   input  wire        tables_valid,
   input  wire [9:0]  frame_start,
   input  wire [8:0]  win_len,
   input  wire [21:0] difference,       // x - S before saturation, or x, held in the seventh and eighth cycles after the accept
   input  wire        plain_sample,     // with difference: bits 15:0 hold x and the upper bits are stale
+  input  wire        difference_valid, // difference holds a sample
   output wire [15:0] folded,           // output sample, in the ninth cycle after the accept
   // PACKET ACCESS
   input  wire        window_request,
@@ -56,7 +60,6 @@ module rfc_window_fold (
 
   // SAMPLE COUNT
   reg [13:0] count;
-  reg        counted;
 
   // The upper ten bits load only when the lower four wrap or a symbol starts
   always @(posedge clk or negedge rst_n) begin
@@ -70,20 +73,12 @@ module rfc_window_fold (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counted <= 1'b0;
-    end else if (!second_cycle) begin
-      counted <= sample_accept;
-    end
-  end
-
   // CLASSIFICATION
   // The frame end lies exactly 8,192 samples after the prefix, so bit 13 of the count tells the two apart.
   wire [13:0] offset = {1'b0, count[12:0]} - {4'd0, prefix_start};
   wire in_window = fold_enable & ~offset[13] & (offset[12:9] == 4'd0) & (offset[8:0] < window_length);
-  wire is_prefix = counted & in_window & ~count[13];
-  wire is_frame_end = counted & in_window & count[13];
+  wire is_prefix = sample_counted & in_window & ~count[13];
+  wire is_frame_end = sample_counted & in_window & count[13];
 
   // SATURATION
   // The corrected sample x' is saturated here, in the cycle where it is stored and folded.
@@ -92,6 +87,7 @@ module rfc_window_fold (
 
   // SAMPLE STAGES
   // Each stage holds one sample for a whole slot and advances at the end of a first cycle.
+  // The range flags load only in a first cycle in which one of them changes, as one gated group.
   reg       prefix_2;
   reg       prefix_3;
   reg       prefix_4;
@@ -103,6 +99,9 @@ module rfc_window_fold (
   reg [7:0] index_3;
   reg [7:0] index_4;
   reg [15:0] corrected_5;
+  wire prefix_change = (is_prefix ^ prefix_2) | (prefix_2 ^ prefix_3) | (prefix_3 ^ prefix_4);
+  wire frame_end_change = (is_frame_end ^ frame_end_2) | (frame_end_2 ^ frame_end_3) | (frame_end_3 ^ frame_end_4) | (frame_end_4 ^ frame_end_5);
+  wire range_update = ~second_cycle & (prefix_change | frame_end_change);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,7 +112,7 @@ module rfc_window_fold (
       frame_end_3 <= 1'b0;
       frame_end_4 <= 1'b0;
       frame_end_5 <= 1'b0;
-    end else if (!second_cycle) begin
+    end else if (range_update) begin
       prefix_2 <= is_prefix;
       prefix_3 <= prefix_2;
       prefix_4 <= prefix_3;
@@ -124,13 +123,13 @@ module rfc_window_fold (
     end
   end
 
-  // An entry index is carried only for prefix and frame-end samples, the only ones that reach the macro.
   always @(posedge clk) begin
-    if (!second_cycle) begin
+    if (!second_cycle & difference_valid) begin
       corrected_5 <= corrected;
     end
   end
 
+  // An entry index is carried only for prefix and frame-end samples, the only ones that reach the macro.
   always @(posedge clk) begin
     if (!second_cycle & (is_prefix | is_frame_end)) begin
       index_2 <= offset[7:0];
@@ -291,5 +290,17 @@ module rfc_window_fold (
   wire [15:0] saturated = fits ? total[30:15] : (total[33] ? 16'h8000 : 16'h7fff);
 
   assign folded = frame_end_5 ? saturated : corrected_5;
+
+  // ROOT CHECK
+  // No group of this unit loads while clk is stopped.
+  wire range_load = ~second_cycle & (is_prefix | is_frame_end | prefix_2 | frame_end_2 | prefix_3 | frame_end_3);
+  wire fold_load = frame_end_4;
+  wire loading = sample_accept | range_update | range_load | fold_load | (~second_cycle & difference_valid) | packet_now;
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (unit_enable | ~loading);
+    end
+  end
 
 endmodule
