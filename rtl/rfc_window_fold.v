@@ -151,15 +151,17 @@ module rfc_window_fold (
   // MACRO ACCESS
   // The output reads frame-end entries and stores prefix samples in second cycles; packets take the first cycles.
   // A read and a store never meet, because a frame-end sample never directly follows a prefix sample.
+  // The macro inputs change only for a packet access or a sample in the prefix and frame-end ranges,
+  // so that the macro's input pins keep still between them.
   wire read_now = second_cycle & frame_end_3;
   wire store_now = second_cycle & prefix_4;
   wire packet_now = ~second_cycle & window_request;
 
   wire        macro_men = read_now | store_now | packet_now;
   wire        macro_wen = store_now | (packet_now & window_write);
-  wire [7:0]  macro_addr = second_cycle ? (prefix_4 ? index_4 : index_3) : window_addr;
-  wire [31:0] macro_wmask = second_cycle ? 32'h0000ffff : 32'hffff0000;
-  wire [31:0] macro_wdata = {window_wdata, corrected};
+  wire [7:0]  macro_addr = packet_now ? window_addr : (prefix_4 ? index_4 : index_3);
+  wire [31:0] macro_wmask = {{16{packet_now}}, {16{~packet_now}}};
+  wire [31:0] macro_wdata = {window_wdata, corrected & {16{prefix_4}}};
   wire [31:0] macro_rdata;
 
   // BIST runs on this unit's clock.
@@ -193,8 +195,11 @@ module rfc_window_fold (
   // Entry bits 15:0 hold p(i) and bits 31:16 the coefficient c(i), an unsigned Q1.15 value.
   // p(i) - x' is formed for the unsaturated sample and for both limits, and the saturation only selects.
   // The coefficient is encoded into radix-4 digits as it is read, so the next cycle holds only the partial products.
-  // The sample enters the fold arithmetic only for frame-end samples, so that the adders keep still for the others.
+  // The sample and its saturation enter the fold arithmetic only for frame-end samples, so that the
+  // adders and the distance select keep still for the others.
   wire [15:0] fold_input = difference[15:0] & {16{frame_end_4}};
+  wire        fold_in_range = in_range | ~frame_end_4;
+  wire        fold_negative = difference[21] & frame_end_4;
   wire [16:0] stored = {macro_rdata[15], macro_rdata[15:0]};
   wire [16:0] minus_sample = stored - {fold_input[15], fold_input};
   wire [16:0] minus_maximum = stored - 17'd32767;
@@ -209,7 +214,7 @@ module rfc_window_fold (
 
   always @(posedge clk) begin
     if (second_cycle & frame_end_4) begin
-      distance <= in_range ? minus_sample : (difference[21] ? minus_minimum : minus_maximum);
+      distance <= fold_in_range ? minus_sample : (fold_negative ? minus_minimum : minus_maximum);
     end
   end
 
