@@ -49,14 +49,14 @@ module rfc_osc_bank #(
 
   // LANE ROOT ENABLES
   // Each lane gate is a root on the ungated clock, with its enable flop beside it. A lane is clocked
-  // in a cycle in which clk runs and either symbol uses it, which includes the cycle of its parameter
-  // load. The activity bits change only on clk edges, and while clk stops their next values equal
-  // their present ones, so the next values give the lane's demand one cycle early.
+  // in a cycle in which clk runs and the lane loads its parameters or either symbol uses it. The
+  // activity bits change only on clk edges, and while clk stops their next values equal their
+  // present ones, so the next values give the lane's demand one cycle early.
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= {LANES{1'b0}};
     end else begin
-      lane_enable <= {LANES{unit_wake}} & (symbol_active_next | sum_active_next);
+      lane_enable <= {LANES{unit_wake}} & (symbol_active_next | sum_active_next | lane_load_next);
     end
   end
 
