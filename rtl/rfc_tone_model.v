@@ -537,8 +537,9 @@ module rfc_tone_model (
     assign busy = clear_active | copy_active | packet_open | pipe_busy | copy_done;
 
     // ACCESS CHECKS
-    // A merge and the copy never meet on the live macro, merge reads and writes alternate, and
-    // no pending add meets the first word's clear of the floor's sum.
+    // A merge and the copy never meet on the live macro, merge reads and writes alternate, no
+    // pending add meets the first word's clear of the floor's sum, and the live floor never loads
+    // while an add is still pending.
     // The checks wait for reset, since the datapath registers have none.
     always @(posedge clk or negedge rst_n) begin
         if (rst_n) begin
@@ -546,16 +547,8 @@ module rfc_tone_model (
             assert (!(merge_read && merge_write));
             assert (!(stage_c_valid && smoothed_sum[32]));
             assert (!(add_pending && merge_fire && first_word));
-        end
-    end
-
-`ifndef SYNTHESIS
-    // The live floor never loads while an add is still pending.
-    always @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
             assert (!(finish_pending && add_pending));
         end
     end
-`endif
 
 endmodule
