@@ -61,7 +61,8 @@ module rfc_mbist (
     reg  [2:0] element;
     reg        second_op;
     reg  [1:0] step;
-    wire       start_ready = pending & output_idle & status_idle & packet_idle;
+    reg        pending_previous;
+    wire       start_ready = pending & pending_previous & output_idle & status_idle & packet_idle;
 
     // Units keep their clocks from the cycle before the run until the cycle after it
     assign wake = start_ready | active;
@@ -89,7 +90,8 @@ module rfc_mbist (
 
     // RUN FLAGS
     // The flags load in every cycle in which the root clock runs. Their next values hold them while
-    // no request, run or end is about, so they need no enable of their own.
+    // no request, run or end is about, so they need no enable of their own. A run starts no earlier
+    // than the second cycle of pending.
     wire finish = (state == FINISH);
     wire take_request = request & ~pending & ~active;
     wire end_run = ~take_request & ~start_ready & finish;
@@ -100,6 +102,7 @@ module rfc_mbist (
     always @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
+            pending_previous <= 1'b0;
             active <= 1'b0;
             end_pulse <= 1'b0;
             done <= 1'b0;
@@ -107,6 +110,7 @@ module rfc_mbist (
         end else begin
             end_pulse <= finish;
             pending <= take_request | (pending & ~start_ready);
+            pending_previous <= pending;
             active <= (~take_request & start_ready) | (active & ~take_request & ~start_ready & ~finish);
             done <= ~take_request & (done | end_run);
             fail <= ~take_request & ((end_run & bist_fail) | (~end_run & fail));
