@@ -190,6 +190,7 @@ module rfc #(
     wire [15:0]       held_symbol;
 
     wire              refit_busy;
+    wire              refit_multiply_busy;
     wire [PARAMS-1:0] arm_params_a;
     wire [PARAMS-1:0] arm_params_b;
     wire [PARAMS-1:0] committed_params;
@@ -235,7 +236,7 @@ module rfc #(
     wire bist_clocks = bist_pending | bist_wake;
     wire tone_model_wake = tone_busy | packet_busy | word_valid | queue_push_next | copy_request | refit_busy
                          | bist_end_pulse | bist_clocks;
-    wire refit_wake = refit_busy | refit_start_next | refit_start | boundary_next | boundary | kernel_request_next
+    wire refit_wake = refit_busy | refit_multiply_busy | refit_start_next | refit_start | boundary_next | boundary | kernel_request_next
                     | kernel_request | bist_clocks;
     wire output_wake = output_busy | ~output_idle | stream_valid | path_valid | window_request_next | window_request
                      | bist_clocks;
@@ -300,7 +301,7 @@ module rfc #(
     // No unit holds work, or is offered a pulse, a word or a request, while its root gate is closed
     wire tone_model_work = tone_busy | tone_open | tone_cut | tone_payload_valid | queue_push | copy_request | held_men
                          | bist_end_pulse;
-    wire refit_work = refit_busy | refit_start | boundary | kernel_request | copy_done | bist_end_pulse;
+    wire refit_work = refit_busy | refit_multiply_busy | refit_start | boundary | kernel_request | copy_done | bist_end_pulse;
     wire output_work = output_busy | stream_valid | path_valid | window_request;
     wire packet_work = packet_busy | word_valid;
 
@@ -623,6 +624,7 @@ module rfc #(
         .bist_clk            (refit_clk),
         .rst_n               (core_rst_sync_n),
         .busy                (refit_busy),
+        .multiply_busy       (refit_multiply_busy),
         .refit_start         (refit_start),
         .boundary            (boundary),
         .symbol_number       (symbol_number),

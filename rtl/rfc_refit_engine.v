@@ -6,6 +6,7 @@ module rfc_refit_engine #(
     input  wire                    bist_clk,
     input  wire                    rst_n,
     output wire                    busy,
+    output wire                    multiply_busy,     // the serial multiply still shifts
 
     // SYMBOL TIMING
     input  wire                    refit_start,
@@ -187,6 +188,8 @@ module rfc_refit_engine #(
     reg  [43:0] serial_load_value;
     reg  [11:0] serial_load_constant;
     wire        serial_busy = (serial_multiplier != 12'd0);
+
+    assign multiply_busy = serial_busy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
