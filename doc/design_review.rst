@@ -354,3 +354,76 @@ reading; the release run of the change gives its timing.
      - None needed: it is read only under ``add_pending``, which is reset and set by the same write that loads it.
      - Four-state reset check on the RTL passes (its stimulus has no TONES packet); no unknown value reached the floor in the module bench's four-state runs.
      - closed: no fault
+
+Clock roots and stream gating
+-----------------------------
+
+This change of the power release adds root gates for the buffer's write and read sides, the
+register file and BIST, moves the lane roots to ``core_clk``, widens the wake terms of the
+tone model, refit, output and packet roots, gates more register groups, keeps the SRAM
+wrapper pins still outside their accesses, closes review P2, and adds simulation checks that
+no unit loads while its root is closed. We read the RTL change from 4e0dd84 against the plan
+(Clock gating; Clocks, resets and test; Sample buffer and output; Memory BIST), the interface
+note and the testbench, and worked these cases through it cycle by cycle: a sample in the
+cycle a root closes, the FFT taking a symbol's last sample with no sample arriving,
+back-to-back symbols with one dropped, an AFE loss taken one cycle late, repeated
+realignment, BIST started in mid-traffic and restarted, a core or AFE reset alone and the
+first access after it, a register write in the cycle after the register root closes, tables
+loaded and cleared, and the clearing cycle after each one-cycle pulse (boundary, drop,
+queue push, realignment, BIST request, clear of counters, table loaded, BIST end, overrun,
+lost report). Every one of them finds its root open, except for the single case in the table.
+
+We ran:
+
+- ``signoff run --only design,bench`` on the change. All 16 items pass, with 17,664 cycles a
+  symbol, latency 26, refit 2,569 and worst refit 3,559.
+- ``make xcheck``, which passes with no unknown output after either reset alone or both.
+- The bench on a copy with ``start_symbol`` taken out of the write root's wake. The full run
+  stops at the write root's check in the sample buffer at 15,479 ns. So the immediate
+  assertions run in the bench's simulator, and W1's check is active in all twelve runs.
+- A probe of every register below one of the 13 root gates, on a flattened copy of the RTL
+  in all twelve runs. It reports each cycle in which a register's next value differs from
+  its present value while its root is closed. On 4e0dd84 it finds the lost output-path loads
+  that this change fixes (for example ``outstanding``, ``first_1`` and ``arm``), so the probe
+  does find missed loads. On the change it finds only the case below, registers that run
+  freely and stop by design (``second_cycle`` and the tone model's ``phase``), and registers
+  that keep stale values that are never read before they load again (lane pipelines, each
+  wrapper's ``loaded`` flags and BIST range delays).
+- A copy in which every root gate is open, run in step with the change. Its ports differ only
+  where a window-table packet access waits for its half of the sample slot, because the
+  output clock's two-cycle phase depends on how long that clock was stopped. The interface
+  note gives no cycle for that access, and the bench passes both ways.
+
+No mutants, coverage, scan shift simulation or synthesis were run, and the probe and copies
+are not kept in the repository. The two shifts that the ports show keep the interface note's
+rules. The refit ends two cycles sooner, and only its end before the next boundary is
+specified. The latency is 26 cycles over a symbol, against the limit of 64, and the report
+timing and the output rate are unchanged.
+
+W1 is answered by the RTL apart from G1. Each root's enable is decoded a cycle ahead with its
+clearing cycles. The arm states and arm A's reads sit under the read root, which is open
+while an arm is full or drains. The enable flops and synchronizers are ungated, and the
+checks run in all twelve runs. W5 is answered as far as the RTL goes. Each lane gate is a root
+on ``core_clk`` with its enable flop beside it, decoded one cycle ahead from the next values
+of the lane's activity and ``scan_en`` as test enable, and the lane check passes in all twelve
+runs. Each lane's branch power before and after belongs to the release run's power report.
+With ``scan_en`` as the only test enable, a capture cycle in ``test_mode`` clocks each group by
+its own enable flop, as the plan says. We found no fault there, but it was read only, not
+simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - G1
+     - A refit that is abandoned while its serial multiply runs leaves the multiplier shifting with the refit root closed. In the bench's afe_reset run, from 851,253 ns, the refit engine is in ``STATE_IDLE`` with ``refit_busy`` low, so ``refit_enable`` is low. Yet ``serial_multiplier`` is 0x002, so ``serial_busy`` asks its group to load in every cycle, and it does not load for 15,994 cycles, until the next refit start. The root check does not see this, because its refit terms leave out ``serial_busy``. Nothing is seen at the ports, because the next refit loads the multiplier in ``STATE_AGE`` before ``STATE_THRESHOLD`` or ``STATE_FRACTION`` reads its busy flag or product. 4e0dd84 does not show the case in that run.
+     - low
+     - Add ``serial_busy`` to the refit root's wake terms and to its check, which keeps the root open for at most 12 more cycles. The other way is to clear ``serial_multiplier`` when a refit is abandoned or released.
+     - afe_reset bench run with the extended check. The register probe over the twelve runs.
+     - open
