@@ -150,18 +150,22 @@ proc gate_unit {gate} {
 }
 
 # Each clock cell is also given the group it clocks, which is the unit of the nearest clock
-# gate above it or the ungated trunk of its clock port.
+# gate above it or the ungated trunk of its clock port, and the branch it lies on: the gate
+# whose clock pin is on the trunk above it, and the lane gate above it if any. A gate cell
+# belongs to the branch that clocks it.
 set clock_cells {}
+set cell_branch {}
+set top_gates {}
 set frontier {}
 foreach port {core_clk afe_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
         stop "no clock port $port"
     }
-    lappend frontier [list [$bterm getNet] "$port trunk"]
+    lappend frontier [list [$bterm getNet] "$port trunk" $port "" ""]
 }
 while {[llength $frontier]} {
-    lassign [lindex $frontier end] net domain
+    lassign [lindex $frontier end] net domain port top lane
     set frontier [lrange $frontier 0 end-1]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -173,16 +177,49 @@ while {[llength $frontier]} {
             continue
         }
         set below $domain
+        set top_below $top
+        set lane_below $lane
         if {[string match sg13g2_slgcp* [$master getName]]} {
-            set below "gated, [gate_unit $inst]"
+            set unit [gate_unit $inst]
+            set below "gated, $unit"
+            if {$top eq ""} {
+                set top_below [$inst getName]
+                dict set top_gates [$inst getName] [list $unit 0]
+            } else {
+                dict set top_gates $top [lreplace [dict get $top_gates $top] 1 1 1]
+            }
+            if {$lane eq "" && [string match "lane *" $unit]} {
+                set lane_below $unit
+            }
         }
         dict set clock_cells [$inst getName] [list $domain [clock_kind [$master getName]]]
+        dict set cell_branch [$inst getName] [list $port $top $lane]
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend frontier [list [$output getNet] $below]
+                lappend frontier [list [$output getNet] $below $port $top_below $lane_below]
             }
         }
     }
+}
+
+# Branch of each clock cell: its port's trunk, its lane's branch, the branch of a root gate
+# (a gate on the trunk that clocks other gates), or the gates on the trunk that clock only
+# registers, by unit
+dict for {name record} $cell_branch {
+    lassign $record port top lane
+    if {$top eq ""} {
+        set branch "$port trunk"
+    } elseif {$lane ne ""} {
+        set branch "$lane branch"
+    } else {
+        lassign [dict get $top_gates $top] unit clocks_gates
+        if {$clocks_gates} {
+            set branch "root [string map {\\[ [ \\] ]} $top]"
+        } else {
+            set branch "register gates on the trunk, $unit"
+        }
+    }
+    dict set clock_cells $name [concat [dict get $clock_cells $name] [list $branch]]
 }
 
 # Loads of an instance
@@ -282,6 +319,7 @@ set units [lsort -unique [dict values $unit_of]]
 set pins [pin_count]
 
 set clock_power {}
+set branch_power {}
 foreach workload $workloads {
     set file $activity_dir/$workload.saif
     if {![file readable $file]} {
@@ -317,9 +355,11 @@ foreach workload $workloads {
             stop "no power figure for [$db_inst getName]"
         }
         if {[dict exists $clock_cells [$db_inst getName]]} {
-            lassign [dict get $clock_cells [$db_inst getName]] domain kind
+            lassign [dict get $clock_cells [$db_inst getName]] domain kind branch
             dict set clock_power $workload "$domain|$kind" \
                 [expr {([dict exists $clock_power $workload "$domain|$kind"] ? [dict get $clock_power $workload "$domain|$kind"] : 0.0) + $total_power}]
+            dict set branch_power $workload $branch \
+                [expr {([dict exists $branch_power $workload $branch] ? [dict get $branch_power $workload $branch] : 0.0) + $total_power}]
         }
         if {[[$db_inst getMaster] isBlock]} {
             dict set macro_power $workload $unit [expr {[dict get $macro_power $workload $unit] + $total_power}]
@@ -393,6 +433,38 @@ foreach key [lsort [dict keys [dict get $clock_power full]]] {
     puts $row
 }
 puts ""
+puts [format "%-46s %8s %8s %8s   (mW)" "clock network, by branch" idle partial full]
+proc branch_order {branch} {
+    return [expr {[string match "* trunk" $branch] ? 0 : ([string match "root *" $branch] ? 1 : ([string match "lane *" $branch] ? 2 : 3))}]
+}
+set branches [lsort -command {apply {{a b} {
+    set order [expr {[branch_order $a] - [branch_order $b]}]
+    expr {$order ? $order : [string compare $a $b]}
+}}} [dict keys [dict get $branch_power full]]]
+foreach branch $branches {
+    set row [format "%-46s" [string range $branch 0 45]]
+    foreach workload $workloads {
+        append row " [mw [expr {[dict exists $branch_power $workload $branch] ? [dict get $branch_power $workload $branch] : 0.0}]]"
+    }
+    puts $row
+}
+puts "(trunk: its buffers and delay cells and the gate cells whose clock pin is on it; root: the cells"
+puts " below a root gate, lane gate cells included, lanes' branches apart)"
+puts ""
+
+# Lanes at full load, each with its branch
+set lanes [lsort [lmap unit $units {expr {[string match "lane *" $unit] ? $unit : [continue]}}]]
+if {[llength $lanes] == 0} {
+    stop "no lane among the units"
+}
+puts [format "%-22s %8s %8s %8s   (mW, full load)" "lane" cells branch total]
+set lane_cost {}
+foreach lane $lanes {
+    set branch [expr {[dict exists $branch_power full "$lane branch"] ? [dict get $branch_power full "$lane branch"] : 0.0}]
+    dict set lane_cost $lane [expr {[dict get $power full $lane] + $branch}]
+    puts [format "%-22s %s %s %s" $lane [mw [dict get $power full $lane]] [mw $branch] [mw [dict get $lane_cost $lane]]]
+}
+puts ""
 
 # RATIOS
 set full [dict get $power full cells]
@@ -406,6 +478,15 @@ foreach {workload limit} $limits {
         fail "$workload / full is [format %.3f $ratio], above $limit"
     }
 }
+
+# The bench's partial load runs lane 0. Its cost is swapped for the costliest lane's, both at full
+# load, to give the ratio that the costliest lane would give. It is not a limit of its own.
+set costliest [lindex [lsort -real -decreasing -stride 2 -index 1 $lane_cost] 0]
+if {![dict exists $lane_cost "lane 0"]} {
+    stop "no lane 0, which the bench's partial load runs"
+}
+set swapped [expr {([dict get $power partial cells] - [dict get $lane_cost "lane 0"] + [dict get $lane_cost $costliest]) / $full}]
+puts [format "partial / full   %.3f   with the costliest lane (%s) in place of lane 0" $swapped $costliest]
 if {[llength $failures]} {
     exit 1
 }
