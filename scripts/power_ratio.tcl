@@ -121,15 +121,19 @@ proc clock_kind {master_name} {
     }
 }
 
-# Unit of a clock gate
+# Unit of a clock gate: that of most registers and macros on its own branch, else of most
+# below its child gates. The first register reached is not enough, because a root gate's
+# branch can reach another unit's register before its own.
 proc gate_unit {gate} {
     set unit [named_unit [string map {\\[ [ \\] ]} [$gate getName]]]
     if {$unit ne "" && $unit ne "top level"} {
         return $unit
     }
-    set nets [list [[$gate findITerm GCLK] getNet]]
+    set own {}
+    set deeper {}
+    set nets [list [list [[$gate findITerm GCLK] getNet] 1]]
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net direct
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
@@ -137,16 +141,32 @@ proc gate_unit {gate} {
             }
             set inst [$iterm getInst]
             if {[is_sequential [$inst getMaster]] || [[$inst getMaster] isBlock]} {
-                return [named_unit [string map {\\[ [ \\] ]} [$inst getName]]]
+                set load_unit [named_unit [string map {\\[ [ \\] ]} [$inst getName]]]
+                if {$direct} {
+                    dict incr own $load_unit
+                } else {
+                    dict incr deeper $load_unit
+                }
+                continue
             }
+            set through [expr {$direct && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
+                    lappend nets [list [$output getNet] $through]
                 }
             }
         }
     }
-    return "no register"
+    set votes [expr {[dict size $own] ? $own : $deeper}]
+    set best "no register"
+    set most 0
+    foreach unit [lsort [dict keys $votes]] {
+        if {[dict get $votes $unit] > $most} {
+            set best $unit
+            set most [dict get $votes $unit]
+        }
+    }
+    return $best
 }
 
 # Each clock cell is also given the group it clocks, which is the unit of the nearest clock
@@ -188,8 +208,9 @@ while {[llength $frontier]} {
             } else {
                 dict set top_gates $top [lreplace [dict get $top_gates $top] 1 1 1]
             }
-            if {$lane eq "" && [string match "lane *" $unit]} {
-                set lane_below $unit
+            set own_unit [named_unit [string map {\\[ [ \\] ]} [$inst getName]]]
+            if {$lane eq "" && [string match "lane *" $own_unit]} {
+                set lane_below $own_unit
             }
         }
         dict set clock_cells [$inst getName] [list $domain [clock_kind [$master getName]]]
