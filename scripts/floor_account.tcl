@@ -479,8 +479,11 @@ foreach workload $workloads {
     }
 
     # Register power with the data pins still is that of the clock pin and leakage
-    foreach pin $data_pins {
-        sta::set_power_pin_activity $pin 0.0 [lindex [get_property $pin activity] 1]
+    # Duties are read before any is set, because each setting makes the next reading propagate
+    # the activity again.
+    set duties [lmap pin $data_pins {lindex [get_property $pin activity] 1}]
+    foreach pin $data_pins duty $duties {
+        sta::set_power_pin_activity $pin 0.0 $duty
     }
     dict for {name record} $registers {
         dict set clock_pin_power $workload $name [instance_total $name]
@@ -687,10 +690,35 @@ puts "r.data       the registers' power less their clock pins (data, reset and s
 puts "logic, bufs  cells that the registers' outputs reach through logic, buffers apart, shared among"
 puts "             the groups, macros and ports that reach them by their data transitions"
 
+# Sum of groups, each column taken before rounding
+proc group_sum {label keys} {
+    set count 0
+    foreach key $keys {
+        incr count [llength [dict get $::groups $key registers]]
+    }
+    set row [format "%-15s %-44s %5d %3s %5s %5s" "" $label $count "" "" ""]
+    foreach column $::columns {
+        set sum 0.0
+        foreach key $keys {
+            set sum [expr {$sum + [dict get $::account idle $key $column]}]
+        }
+        append row " [mw $sum]"
+    }
+    foreach workload $::workloads {
+        set sum 0.0
+        foreach key $keys {
+            set sum [expr {$sum + [group_total $workload $key]}]
+        }
+        append row " [mw $sum]"
+    }
+    return $row
+}
+
 # Groups by idle total
 set keys_by_idle [lsort -real -decreasing -index 1 [lmap key [dict keys $groups] {list $key [group_total idle $key]}]]
 set rows {}
 set quiet {}
+set clocked_keys {}
 foreach entry $keys_by_idle {
     set key [lindex $entry 0]
     set record [dict get $groups $key]
@@ -708,7 +736,9 @@ foreach entry $keys_by_idle {
     append row " [mw [group_total idle $key]] [mw [group_total partial $key]] [mw [group_total full $key]]"
     append row "  [dict get $record gate] < [expr {[llength $upper_gates] ? [join $upper_gates " < "] : [dict get $record clock]}]"
     lappend rows $row
+    lappend clocked_keys $key
 }
+lappend rows [group_sum "sum of the rows above" $clocked_keys]
 section "register groups clocked at idle, by idle power" \
     [format "%-15s %-44s %5s %3s %5s %5s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s  %s" unit registers count mac clk data \
         pins branch upper trunk r.data logic bufs idle partial full "gate < gates above"] $rows
@@ -725,6 +755,8 @@ foreach key $quiet {
 }
 section "register groups not clocked at idle" \
     [format "%-15s %-44s %5s %5s %5s %7s %7s %7s" unit registers count c.par c.ful idle partial full] $rows
+puts [group_sum "sum of these groups" $quiet]
+puts "(the sum in the columns of the groups clocked at idle)"
 
 # Gates that clock other gates
 set rows {}
