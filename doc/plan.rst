@@ -602,104 +602,473 @@ stage computes and writes to ``build/rfc/taps.txt``:
 Power budget
 ------------
 
-Both ratios are taken against full load, every lane's two components with a refit
-every symbol. With ``LANES`` = 3, a lane in use costs L and the rest of the block a
-floor F that runs in every workload, because every sample is buffered, corrected,
-windowed and output. Idle is then F / (F + 3L) and partial load, two components packed
-into one lane with a refit every fourth symbol, (F + L) / (F + 3L). Partial load at
-40% needs F <= L / 3, and then idle is at most 10%, within its 16%.
+Both ratios are taken over standard cells only, against full load, which is every lane's two
+components with a refit every symbol. Macros are outside the ratios. Each target is taken
+from the three totals of the run it judges. With partial load P and full load U, a cut D that
+is common to all three workloads meets partial load at 0.40 when
+(P - D) <= 0.40 (U - D), so D >= (P - 0.40 U) / 0.60, and idle then follows. An earlier
+version of this section bounded the common part by a third of one lane's cost. That bound
+does not fit the measured runs, because the lanes differ in cost and the refit engine and
+tone model differ by workload.
 
-The first estimate, from the bench's three workloads simulated on the placed netlist
-(run record: First power estimate), gave L = 2.7 mW and F = 3.1 mW, so idle was 0.28
-and partial load 0.52. The partial-load ratio binds: one active lane costs about 3.3 mW
-with its branch of the tree, so partial load at most 0.40 leaves the rest of the block
-about 1.8 mW in that workload, and idle then falls well within 0.16.
+The power ratio report gives the clock network by branch (trunk, each root gate's branch,
+each lane's branch), each lane's cost at full load with its branch, and beside the bench's
+partial ratio (lane 0) the one that the costliest lane would give. In release run 1.3:
 
-The budget per unit below sums to both limits. The measured columns are the routed
-netlist of the second layout (run record: Second layout of the full design), in mW at
-the slow corner, where "flow cells" are every cell that the flow inserted (clock tree,
-balancing delay, repair buffers and ties) and "clock gates" the gate cells of the RTL.
+.. list-table:: Clock network by branch, release run 1.3 (mW)
+   :header-rows: 1
 
-.. list-table::
+   * - branch
+     - idle
+     - partial
+     - full
+   * - ``core_clk`` trunk (buffers, delay cells and the 69 gate cells on it)
+     - 2.424
+     - 2.424
+     - 2.424
+   * - ``afe_clk`` trunk
+     - 0.127
+     - 0.127
+     - 0.127
+   * - output root's own branch
+     - 0.744
+     - 0.767
+     - 0.773
+   * - both arm roots, refit, tone model and packet roots
+     - 0.415
+     - 0.300
+     - 0.451
+   * - register-group gates on the trunk (buffer control 0.316 at idle)
+     - 0.629
+     - 0.629
+     - 0.640
+   * - lane 0, lane 1, lane 2
+     - 0.001, 0.001, 0.001
+     - 0.745, 0.001, 0.001
+     - 0.745, 0.948, 0.811
+
+Each lane at full load costs 4.009, 3.812 and 3.588 mW with its branch. Lane 0 is the
+costliest, so the costliest lane's partial ratio equals the bench's, 0.584. Lane 2's branch
+costs no more than the others in any workload. The 0.535 mW at idle that the report's
+older table gave as lane 2's is the output root's own branch: the report named a gate by the
+first register reached below it, and in this netlist that was one of lane 2's. A gate is
+now named by most registers on its own branch.
+
+Floor account of release run 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took the account from release run 1.3's ``final.odb`` with ``final_slow.spef`` and the
+activity of its power ratio run (the bench's idle, partial and full windows on
+``final.v``), with ``scripts/floor_account.tcl``::
+
+  DATABASE=build/rfc/final.odb PARASITICS=build/rfc/final_slow.spef \
+  ACTIVITY_DIR=build/power-ratio-final/activity \
+  openroad -exit -no_init scripts/floor_account.tcl
+
+A register group is the registers on one gate's branch, or a unit's ungated registers on a
+trunk. For each group the account gives:
+
+- the share of cycles in which its clock pins toggle (the gate passes a pulse) and the
+  share in which a register's data changes, averaged over the group;
+- the power of its clock pins (the registers with every other pin held still);
+- its own branch (the gate and the clock cells below it), its share of the branches of the
+  gates above it and of the trunk, with each clock cell shared equally among the register
+  and macro clock pins below it;
+- its data: the registers' other power and their output nets, and the logic and buffers
+  that their outputs reach before the next register or macro, the macro input buffers and
+  repair buffers included. A cell reached from several groups is shared by their data
+  transitions.
+
+The rows add up to the design's standard-cell power in each workload. The full report
+lists 162 groups clocked at idle (4,710 registers) and 3,211 registers in groups that are not.
+
+.. list-table:: Floor account by kind, release run 1.3 (mW)
+   :header-rows: 1
+
+   * - kind
+     - idle
+     - partial
+     - full
+   * - register clock pins
+     - 0.640
+     - 1.086
+     - 2.090
+   * - own branches
+     - 1.288
+     - 1.872
+     - 3.593
+   * - shares of the branches above
+     - 0.504
+     - 0.570
+     - 0.774
+   * - trunk shares (``core_clk`` and ``afe_clk``)
+     - 2.551
+     - 2.551
+     - 2.551
+   * - registers' data pins and output nets
+     - 0.803
+     - 1.437
+     - 2.765
+   * - logic reached
+     - 0.266
+     - 1.558
+     - 3.884
+   * - buffers reached (repair and macro input buffers)
+     - 1.068
+     - 1.893
+     - 3.129
+   * - logic from the input ports
+     - 0.015
+     - 0.014
+     - 0.014
+   * - standard cells
+     - 7.135
+     - 10.981
+     - 18.801
+
+.. list-table:: Largest register groups at idle, release run 1.3 (mW)
+   :header-rows: 1
+
+   * - group (unit)
+     - registers
+     - clock share
+     - data share
+     - clock pins
+     - branches
+     - trunk
+     - data, buffers
+     - idle total
+   * - FIFO read register (AFE capture)
+     - 24
+     - 0.294
+     - 0.132
+     - 0.023
+     - 0.046
+     - 0.033
+     - 0.074, 0.311
+     - 0.486
+   * - packing word of arm A, four quarters (buffer control)
+     - 64
+     - 0.074
+     - 0.037
+     - 0.016
+     - 0.028
+     - 0.140
+     - 0.074, 0.200
+     - 0.456
+   * - output stage flags and counters on the output root's branch (output path)
+     - 22
+     - 0.589
+     - 0.152
+     - 0.049
+     - 0.132
+     - 0
+     - 0.097, 0.166
+     - 0.445
+   * - write-pointer synchronizer, ungated (AFE capture)
+     - 15
+     - 1
+     - 0.079
+     - 0.055
+     - 0
+     - 0.286
+     - 0.015, 0.017
+     - 0.372
+   * - difference and window stages (output path)
+     - 44
+     - 0.295
+     - 0.121
+     - 0.043
+     - 0.158
+     - 0
+     - 0.093, 0.058
+     - 0.352
+   * - FFT port flags, ungated (top level)
+     - 8
+     - 1
+     - 0.074
+     - 0.033
+     - 0
+     - 0.181
+     - 0.009, 0.010
+     - 0.233
+   * - arm B read register (buffer control)
+     - 64
+     - 0.074
+     - 0.037
+     - 0.016
+     - 0.042
+     - 0.096
+     - 0.045, 0.005
+     - 0.204
+   * - symbol timer enables, ungated
+     - 6
+     - 1
+     - 0.000
+     - 0.023
+     - 0
+     - 0.147
+     - 0.001, 0
+     - 0.172
+   * - packing word of arm B, clocked in under 0.001 of the idle cycles
+     - 64
+     - 0.000
+     - 0.000
+     - 0
+     - 0
+     - 0.109
+     - 0.052, 0.001
+     - 0.162
+   * - output sample register, FFT output register, serial index
+     - 49
+     - 0.294 to 0.442
+     - 0.079 to 0.139
+     - 0.057
+     - 0.121
+     - 0.081
+     - 0.080, 0.040
+     - 0.380
+   * - 144 other groups clocked at idle
+     - 4,350
+     -
+     -
+     - 0.315
+     - 1.193
+     - 0.908
+     - 0.496, 0.253
+     - 3.166
+   * - groups not clocked at idle (register file 0.351, status port, tone input, BIST)
+     - 3,211
+     - 0
+     - 0
+     - 0.010
+     - 0.073
+     - 0.570
+     - 0.033, 0.006
+     - 0.692
+
+"Branches" are the group's own branch and its share of those above. The budget below gives
+the account by unit.
+
+Least per sample
+~~~~~~~~~~~~~~~~
+
+The sample stream cannot do without the loads below. Each register load is costed at
+0.0244 pJ (``sg13g2_dfrbp_1``'s clock pin with its data still, at 0.097 ns, and its pin
+capacitance), each bit change at 0.0512 pJ (its output at 0.0234 pF with that load's
+charge), from the slow-corner Liberty. Half of a word's bits change. The buffer macros take
+66.28 pJ a write and 55.88 pJ a read, the window macro 28.01 and 21.95 pJ. Figures are at
+35.328 MHz, the input rate, which the output matches over whole symbols (one sample every
+two core cycles while an arm drains). ``scripts/floor_account.tcl`` prints the same table.
+
+.. list-table:: Least per sample
+   :header-rows: 1
+
+   * - item
+     - loads
+     - changes
+     - cells (mW)
+     - macros (mW)
+   * - 16 bits through the FIFO (port register, entry, read register)
+     - 48
+     - 24
+     - 0.085
+     - 
+   * - FIFO pointers, binary and Gray, both sides
+     - 16
+     - 4
+     - 0.021
+     -
+   * - a quarter of a packing word
+     - 16
+     - 8
+     - 0.028
+     -
+   * - one 64-bit write per four samples, with its address
+     - 2.25
+     - 0.5
+     - 0.003
+     - 0.585
+   * - one 64-bit read per four samples, wrapper register and address
+     - 18.25
+     - 8.5
+     - 0.031
+     - 0.494
+   * - fold on 256 of 8,832 samples, about 128 bits each
+     - 3.7
+     - 1.9
+     - 0.007
+     - 0.026
+   * - two output entries
+     - 32
+     - 16
+     - 0.056
+     -
+   * - counters (sample count, sample index, window count, serial index)
+     - 17
+     - 7.5
+     - 0.028
+     -
+   * - pointer synchronizers, 8 flops a domain in every cycle
+     -
+     -
+     - 0.030
+     -
+   * - least
+     - 153
+     - 70
+     - 0.289
+     - 1.104
+
+The least is 0.29 mW of standard cells, 0.015 of full load. Against it the account's
+stream units take 5.10 mW at idle (AFE capture, buffer control and arms, output path), and
+their registers' clock pins alone take 0.42 mW.
+
+Targets and budget per unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 2's branch costs what lane 1's does at idle and partial load (0.001 mW) and 0.137 mW
+less at full load, so repairing it changes no total. From release run 1.3's totals
+(7.135, 10.981 and 18.801 mW) the common cut must be at least
+(10.981 - 0.40 x 18.801) / 0.60 = 5.77 mW, which leaves idle at 1.37 mW, 0.105 of the
+new full load. The budget below cuts about 5.9 mW in each workload, keeps every lane as
+measured and keeps each unit's difference between the workloads.
+
+.. list-table:: Budget per unit against release run 1.3 (mW, with each unit's clock shares)
    :header-rows: 1
 
    * - unit
-     - measured idle
-     - measured partial
-     - measured full
+     - idle
+     - partial
+     - full
      - budget idle
      - budget partial
      - budget full
-   * - lanes, all three
-     - 0.056
-     - 3.341
-     - 9.666
-     - 0.05
-     - 3.30
-     - 9.60
-   * - buffer control and both arms
-     - 0.956
-     - 0.967
-     - 0.978
-     - 0.30
-     - 0.30
-     - 0.35
-   * - output path without lanes (subtract, window, queue)
-     - 0.860
-     - 0.982
-     - 0.990
-     - 0.25
-     - 0.30
-     - 0.35
    * - AFE capture and FIFO
-     - 0.430
-     - 0.429
-     - 0.429
-     - 0.15
-     - 0.15
-     - 0.15
-   * - clock gates
-     - 0.341
-     - 0.339
-     - 0.348
-     - 0.10
-     - 0.12
-     - 0.15
-   * - refit engine, tone model, ports, registers, timer, BIST
-     - 0.481
-     - 0.323
-     - 0.565
-     - 0.15
+     - 1.282
+     - 1.273
+     - 1.275
      - 0.18
+     - 0.18
+     - 0.18
+   * - buffer control and both arms
+     - 2.316
+     - 2.319
+     - 2.325
+     - 0.30
+     - 0.30
+     - 0.30
+   * - output path without the lanes
+     - 1.506
+     - 1.821
+     - 2.025
+     - 0.25
      - 0.55
-   * - flow cells
-     - 2.680
-     - 3.202
-     - 4.596
-     - 0.60
      - 0.75
-     - 1.80
+   * - lanes
+     - 0.039
+     - 3.807
+     - 11.110
+     - 0.04
+     - 3.81
+     - 11.11
+   * - refit engine and tone model
+     - 0.416
+     - 0.200
+     - 0.498
+     - 0.35
+     - 0.15
+     - 0.45
+   * - register file, ports, timer, BIST, top level
+     - 1.575
+     - 1.562
+     - 1.568
+     - 0.12
+     - 0.12
+     - 0.12
    * - total
-     - 5.804
-     - 9.583
-     - 17.572
-     - 1.60
-     - 5.10
-     - 12.95
+     - 7.135
+     - 10.981
+     - 18.801
+     - 1.24
+     - 5.11
+     - 12.91
    * - share of full load
-     - 0.330
-     - 0.545
+     - 0.379
+     - 0.584
      - 1
-     - 0.124
-     - 0.394
+     - 0.096
+     - 0.396
      - 1
 
-The flow cells take the largest cut: a clock tree whose always-running part is a short
-trunk, leaves sized by load, balancing delay as one chain ahead of a gate rather than
-many cells at its leaves, and insertion near 2 ns. The stream units need the gating of Clock gating above,
-which follows the loads of each register group rather than the unit. Full load is the
-specification's, with every lane's two components and a refit every symbol, and no
-activity or cell is added anywhere to move a ratio.
+The lanes' branches are rebuilt under the same rules as every other branch (step 2). A lane
+branch that gets cheaper lowers full load more than partial load: if the three lanes lose
+30% of their branches (0.75 mW at full load, 0.22 mW of it in lane 0), the budget above gives
+0.402. The target is therefore derived again from the totals after step 2.
+
+Causes and steps
+~~~~~~~~~~~~~~~~
+
+The gap between the account and the least is the list below, with release run 1.3's
+figures at idle, which every workload carries.
+
+.. list-table:: Causes of the floor, release run 1.3 (mW at idle)
+   :header-rows: 1
+
+   * - cause
+     - figure
+     - step
+   * - the ungated ``core_clk`` trunk, balanced as one tree over every part of the L for 69
+       gates and 38 registers; 0.570 of its shares go to groups not clocked at idle (register
+       file 0.349), 0.614 to ungated registers that change in few cycles (write-pointer
+       synchronizer, FFT port flags, symbol timer enables)
+     - trunk shares 2.551 (``core_clk`` trunk 2.424)
+     - 2: root gates at the entry, spurs for the port registers and the AFE read side; 3:
+       gate the ungated registers that can be gated
+   * - branches open for loads that come less often: the output root's own branch is open in
+       0.589 of the cycles while its registers change in 0.152, the output stages are clocked
+       in 0.295 and change in 0.121
+     - own and upper branches 1.792 (output root 0.744, arm roots 0.219)
+     - 2: enables a cycle early, rebuilt branches; 3: each stage clocked on its load
+   * - repair and macro input buffers on nets that toggle where nothing is accessed: the FIFO
+       read register drives both arms' packing words (0.311), arm A's packing word its five
+       macros (0.200)
+     - buffers reached 1.068
+     - 3: macro inputs still except on access; 4: one sample bus to the filling arm only
+   * - registers clocked and changed beyond the least, with the logic they reach
+     - clock pins 0.640, data pins and outputs 0.803, logic 0.266, against the least's 0.29
+     - 3: clock each register only on its load; 4: fewer register stages per sample in
+       buffer control and the output path
+
+Expected ratios after each step, from the account's figures:
+
+.. list-table:: Expected ratios by step, from release run 1.3
+   :header-rows: 1
+
+   * - step
+     - common cut (mW)
+     - idle
+     - partial
+   * - release run 1.3
+     -
+     - 0.379
+     - 0.584
+   * - 2, clock architecture: trunk shares from 2.55 to about 0.45
+     - 2.1
+     - 0.301
+     - 0.532
+   * - 3, stream activity: output-stage clocks halved (0.4), macro and sample buses still
+       (0.35), clock pins toward the least (0.3)
+     - 1.05
+     - 0.255
+     - 0.500
+   * - 4, microarchitecture of buffer control and output path and the branches left
+     - 2.7
+     - 0.096
+     - 0.396
+
+Steps 2 and 3 alone leave partial load near 0.50. Step 4 must remove about 2.7 mW more,
+which is the rest of the stream's branches, buffers and register stages above the least.
 
 Clock tree of release run 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,14 +1283,6 @@ of its register groups, multiplied by the root's open share.
      -
 
 The proposal cuts 1.50 mW from every workload, and neither ratio reaches its limit. The
-data activity of the sample stream stops them. Without the clock network, apart from the
-lanes' own branches (0.006, 1.030 and 2.900 mW), release run 1.1 would take 2.423, 6.416
-and 14.039 mW, which is still idle 0.173 and partial 0.457. With a lane at
-L = 3.875 mW (partial less idle), partial load at 0.40 needs a floor of at most
-L / 3 = 1.29 mW. At idle the cells of the sample buffer (buffer control 0.579 and both
-arms 0.245 mW) and of the output path (0.500 mW) already exceed that, before the AFE
-capture (0.411 mW) and the macro input buffers counted at the top level (0.340 mW). These
-figures include the registers' own clock pins (0.026 pJ a cycle for ``sg13g2_dfrbp_1`` at
-the slow corner, 3.1 uW for a register clocked in every cycle). Gating alone cannot bring
-either ratio within its limit, so the sample buffer and the output path must lose data
-activity.
+data activity of the sample stream stops them: without the clock network, apart from the
+lanes' own branches, release run 1.1 would take 2.423, 6.416 and 14.039 mW, still idle 0.173
+and partial 0.457. The floor account above (release run 1.3) breaks that floor down.
