@@ -92,7 +92,9 @@ if {[llength $root_gates] == 0} {
   error "no root clock gates found"
 }
 
-# Rows above the clock pin
+# Rows above the clock pin, eight gates a row: the root gates, then their macro copies, then
+# their enable flops, each block as many rows deep as the gates take.
+set gate_rows [expr {([llength $root_gates] + 7) / 8}]
 set column 0
 foreach gate $root_gates {
   set x [expr {$entry_x + ($column % 8 - 4) * 12 * $dbu}]
@@ -102,8 +104,9 @@ foreach gate $root_gates {
   incr column
 }
 
-# Each root gate's enable flop, with any buffers in between, goes beside the gate, so that
-# the enable reaches the gate early in the cycle.
+# Each root gate's enable flop, with any buffers and inverters in between, goes beside the
+# gate, so that the enable reaches the gate early in the cycle. A set-type enable flop is
+# synthesized as a reset flop and an inverter.
 set enable_flops 0
 foreach gate $root_gates {
   lassign [$gate getLocation] x y
@@ -111,10 +114,10 @@ foreach gate $root_gates {
   while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
     set inst [$driver getInst]
     set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
-    if {!$flop && ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    if {!$flop && ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
       break
     }
-    $inst setLocation $x [expr {$y + 6 * $row_height}]
+    $inst setLocation $x [expr {$y + 2 * $gate_rows * $row_height}]
     if {$flop} {
       incr enable_flops
       break
@@ -123,6 +126,9 @@ foreach gate $root_gates {
   }
 }
 puts "enable flops beside their root gates: $enable_flops of [llength $root_gates]"
+if {$enable_flops < [llength $root_gates]} {
+  error "[expr {[llength $root_gates] - $enable_flops}] root gates have no enable flop behind buffers and inverters"
+}
 set entry_place [list $entry_x [expr {$core_bottom + $row_height}]]
 
 # MACRO CLOCK PINS
@@ -163,7 +169,7 @@ set gate_net [[$gate_buffer findITerm X] getNet]
 set memory_net [[$memory_buffer findITerm X] getNet]
 
 # Macro copies of root gates
-set memory_nets {}
+set memory_copies {}
 dict for {gate_name pins} $memory_gates {
   set gate [$block findInst $gate_name]
   set copy [odb::dbInst_create $block [master sg13g2_slgcp_1] "${gate_name}_memory"]
@@ -178,16 +184,18 @@ dict for {gate_name pins} $memory_gates {
     $iterm connect $net
   }
   lassign [$gate getLocation] x y
-  $copy setLocation $x [expr {$y + 2 * $row_height}]
+  $copy setLocation $x [expr {$y + $gate_rows * $row_height}]
   $copy setPlacementStatus PLACED
-  lappend memory_nets $net
+  lappend memory_copies $copy
 }
 
 # Each gate at the entry drives its tree through a strong buffer beside it, because the gate
 # is weak and its tree starts far away. A root gate that feeds other root gates (the output
 # gate feeds the lane gates) drives those directly, so that they stay at the entry too.
 set entry_nets [list $port_net $gate_net $memory_net]
-foreach gate [concat $root_gates [lmap name [dict keys $memory_gates] {$block findInst "${name}_memory"}]] {
+set register_entry_nets [list $port_net $gate_net]
+set spur_nets {}
+foreach gate [concat $root_gates $memory_copies] {
   set net [[$gate findITerm GCLK] getNet]
   set others {}
   foreach load [loads_of $net] {
@@ -195,15 +203,159 @@ foreach gate [concat $root_gates [lmap name [dict keys $memory_gates] {$block fi
       lappend others $load
     }
   }
-  insert_cell $net $others sg13g2_buf_16 clock_entry [location $gate]
+  set buffer [insert_cell $net $others sg13g2_buf_16 clock_entry [location $gate]]
   lappend entry_nets $net
+  if {[lsearch -exact $memory_copies $gate] >= 0} {
+    lappend spur_nets [[$buffer findITerm X] getNet]
+  } else {
+    lappend register_entry_nets $net
+  }
 }
+detailed_placement
+
+# MACRO SPURS
+# Each macro copy drives its macros over one repeated spur, which visits the macros nearest
+# first, so that no macro waits on a balanced tree: the farthest macro clock pin sets the
+# register insertion (macro lead). Every macro's two clock pins get a buffer of their own
+# beside them, because in release run 1.2 the tree's long leaf wires gave the arm B macros
+# 0.776 ns at A_CLK and A_BIST_CLK against their Liberty limit of 0.595 ns.
+set spur_spacing [expr {400 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+# Points of a leg, across first or up first
+proc leg_points {x y tap_x tap_y steps across_first} {
+  set points {}
+  set dx [expr {$tap_x - $x}]
+  set dy [expr {$tap_y - $y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set first [expr {$across_first ? abs($dx) : abs($dy)}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= $first} {
+      set part $along
+      set rest 0
+    } else {
+      set part $first
+      set rest [expr {$along - $first}]
+    }
+    if {$across_first} {
+      lappend points [list [expr {$x + ($dx < 0 ? -$part : $part)}] [expr {$y + ($dy < 0 ? -$rest : $rest)}]]
+    } else {
+      lappend points [list [expr {$x + ($dx < 0 ? -$rest : $rest)}] [expr {$y + ($dy < 0 ? -$part : $part)}]]
+    }
+  }
+  return $points
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# A repeater that still falls on a macro goes to the macro's nearest edge inside the core.
+proc off_macros {x y} {
+  set box [on_macro $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set margin [expr {5 * $::dbu}]
+  set moves {}
+  foreach {distance new_x new_y} [list \
+      [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y \
+      [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y \
+      [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}] \
+      [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]] {
+    if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} {
+      lappend moves [list $distance $new_x $new_y]
+    }
+  }
+  if {[llength $moves] == 0} {
+    return [list $x $y]
+  }
+  return [lrange [lindex [lsort -integer -index 0 $moves] 0] 1 2]
+}
+
+set spur_repeaters 0
+set macro_clock_buffers 0
+foreach net $spur_nets {
+  set taps {}
+  set macros {}
+  foreach load [loads_of $net] {
+    dict lappend macros [[$load getInst] getName] $load
+  }
+  dict for {name pins} $macros {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+      $iterm disconnect
+    }
+    lappend taps [list [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}] $pins]
+  }
+  lassign [location [[driver_of $net] getInst]] x y
+  while {[llength $taps] > 0} {
+    set nearest 0
+    set least ""
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+      lassign [lindex $taps $index] tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$least eq "" || $distance < $least} {
+        set least $distance
+        set nearest $index
+      }
+    }
+    lassign [lindex $taps $nearest] tap_x tap_y pins
+    set taps [lreplace $taps $nearest $nearest]
+
+    # Repeaters along the leg, on the bend that crosses fewer macros
+    set steps [expr {int(ceil(double($least) / $spur_spacing))}]
+    set best ""
+    foreach across_first {1 0} {
+      set points [leg_points $x $y $tap_x $tap_y $steps $across_first]
+      set covered 0
+      foreach point $points {
+        if {[on_macro {*}$point] ne ""} {
+          incr covered
+        }
+      }
+      if {$best eq "" || $covered < $best} {
+        set best $covered
+        set leg $points
+      }
+    }
+    foreach point $leg {
+      set repeater [insert_cell $net {} sg13g2_buf_8 clock_spur [off_macros {*}$point]]
+      set net [[$repeater findITerm X] getNet]
+      incr spur_repeaters
+    }
+    set buffer [insert_cell $net {} sg13g2_buf_4 clock_macro [list $tap_x $tap_y]]
+    foreach iterm $pins {
+      $iterm connect [[$buffer findITerm X] getNet]
+    }
+    incr macro_clock_buffers
+    set x $tap_x
+    set y $tap_y
+  }
+}
+puts "macro spurs: [llength $spur_nets], $spur_repeaters repeaters, $macro_clock_buffers macro clock pin buffers"
 detailed_placement
 
 # TREE NETS
 set tree_nets {}
 set pending [list [[$block findBTerm afe_clk] getNet]]
-foreach net $entry_nets {
+foreach net $register_entry_nets {
   foreach load [loads_of $net] {
     set output [[$load getInst] findITerm [expr {[[$load getMTerm] getName] eq "CLK" ? "GCLK" : "X"}]]
     if {$output ne "NULL" && [$output getNet] ne "NULL" && [lsearch -exact $entry_nets [$output getNet]] < 0} {
@@ -228,7 +380,7 @@ set tree_names {}
 foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
-puts "clock entry: [llength $root_gates] root gates, [llength $memory_nets] macro gates, [llength $tree_nets] tree nets"
+puts "clock entry: [llength $root_gates] root gates, [llength $memory_copies] macro gates, [llength $tree_nets] tree nets"
 
 # CLOCK TREE
 # Places of the entry cells
@@ -241,13 +393,14 @@ foreach inst [$block getInsts] {
 }
 
 # Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8 binds the tree too.
-# Levels are balanced across the register-group gates, which on the placement of the second
-# layout's RTL left 999 balancing delay cells where 1,325 were needed without it, and 1,135
-# repair cells after the tree where there had been 1,353.
+# The tree builder's own choice was sg13g2_buf_16 at every level of release run 1.3 (2,511
+# cells, 113,899 um2), so leaves take sg13g2_buf_4 and the levels above sg13g2_buf_8, at most
+# 400 um apart. Dummy loads are left out, because they only add switched capacitance (612
+# cells in release run 1.3).
 clock_tree_synthesis -clk_nets [join $tree_names " "] \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150 \
-  -balance_levels -apply_ndr none
+  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 400 -dont_use_dummy_load -apply_ndr none
 
 # The tree builder moves each tree's driver to the tree's root, so the entry cells go back in
 # place and their long wires to the roots are buffered.
@@ -291,35 +444,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "branch buffers for fanout: $split_buffers"
-
-# MACRO CLOCK PIN BUFFERS
-# Each macro's two clock pins get a clock buffer of their own beside them, on a net that
-# reaches no other pin, because the tree's leaves drive macro clock pins over long wires:
-# in release run 1.2 the arm B macros g_macro[4] and g_macro[2] read 0.776 ns at A_CLK and
-# A_BIST_CLK against their Liberty limit of 0.595 ns (0.629 against 0.476 ns at the typical
-# corner). The buffer's delay counts into the macro clock lead below.
-set macro_clock_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set sum_x [expr {$sum_x + $pin_x}]
-    set sum_y [expr {$sum_y + $pin_y}]
-  }
-  set net [[lindex $pins 0] getNet]
-  if {[[lindex $pins 1] getNet] ne $net} {
-    [lindex $pins 1] disconnect
-    [lindex $pins 1] connect $net
-  }
-  insert_cell $net $pins sg13g2_buf_4 clock_macro [list [expr {round($sum_x / 2)}] [expr {round($sum_y / 2)}]]
-  incr macro_clock_buffers
-}
-puts "macro clock pin buffers: $macro_clock_buffers"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -510,23 +634,31 @@ proc macro_latest {} {
   return $latest
 }
 
-# Delay cells go ahead of the root gates and the ungated buffer, one at a time, until every
-# macro clock pin leads the earliest core_clk register by 1.5 ns. A macro needs at least 1.1 ns
-# at the slow corner (about half as much at the fast corner), and the rest is margin for repair.
+# Insertion follows from the macro lead. Delay cells go ahead of the root gates and the
+# ungated buffer, as one chain on the register side of the entry, until every macro clock pin
+# leads the earliest core_clk register by 1.5 ns. A macro needs at least 1.1 ns at the slow
+# corner (about half as much at the fast corner), and the rest is margin for routing, which
+# took 0.29 ns of the lead in release run 1.3. A larger lead turns into hold misses on the
+# macro read data at the fast corner, so the chain grows in small steps.
 set least_lead 1.5
 set core_sinks [clock_sinks $port_net]
 set register_side [list [$gate_buffer findITerm A] [$register_buffer findITerm A]]
 set side_net $port_net
+set lead_cells 0
 while 1 {
   lassign [time_sinks $core_sinks] earliest latest
-  set lead [expr {$earliest - [macro_latest]}]
-  puts [format "core_clk: registers %.3f to %.3f ns, macro clock pins lead by %.3f ns" $earliest $latest $lead]
+  set macro_latency [macro_latest]
+  set lead [expr {$earliest - $macro_latency}]
+  puts [format "core_clk: registers %.3f to %.3f ns, latest macro clock pin %.3f ns, lead %.3f ns" \
+    $earliest $latest $macro_latency $lead]
   if {$lead >= $least_lead} {
     break
   }
   set cell [insert_cell $side_net $register_side sg13g2_dlygate4sd1_1 clock_delay $entry_place]
   set side_net [[$cell findITerm X] getNet]
+  incr lead_cells
 }
+puts "lead chain: $lead_cells delay cells"
 puts "clock tree balanced: [expr {[clock seconds] - $start}] s"
 detailed_placement
 
@@ -581,10 +713,99 @@ optimize_mirroring
 check_placement -verbose
 puts "timing repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
+# CLOCK WIRING
+# Every clock net above the leaves (the trunk, the macro spurs and each tree's upper levels)
+# takes double spacing on Metal4 and Metal5, where global routing keeps it. Leaf nets, which
+# reach register clock pins or macro clock buffers' pins, keep the default rule. The rule is
+# set after repair, because repair on a tree with non-default rules stopped with ODB-0445.
+create_ndr -name clock_double \
+  -width {Metal1 0.16 Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2} \
+  -spacing {Metal1 0.18 Metal2 0.21 Metal3 0.21 Metal4 0.42 Metal5 0.42}
+set clock_rule [$block findNonDefaultRule clock_double]
+
+# Clock nets from both ports
+set clock_nets {}
+set pending [list $port_net [[$block findBTerm afe_clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach load [loads_of $net] {
+    set output [clock_output $load]
+    if {$output ne "" && $output ne "NULL"} {
+      lappend pending $output
+    } elseif {[[$load getMTerm] getName] in {CLK A_CLK A_BIST_CLK}} {
+      set leaf 1
+    }
+  }
+  dict set clock_nets [$net getName] [list $net $leaf]
+}
+set upper 0
+dict for {name entry} $clock_nets {
+  lassign $entry net leaf
+  if {!$leaf} {
+    $net setNonDefaultRule $clock_rule
+    incr upper
+  }
+}
+puts "clock nets: [dict size $clock_nets], [expr {$upper}] above the leaves with the double-spacing rule"
+
 # REPORTS
 estimate_parasitics -placement
 report_slack "clock tree after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Macro lead
+lassign [time_sinks $core_sinks] earliest latest
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] isBlock]} {
+    puts [format "macro clock pin %-50s %.3f ns" [$inst getName] [pin_latency [$inst findITerm A_CLK]]]
+  }
+}
+puts [format "macro lead: registers %.3f to %.3f ns, latest macro clock pin %.3f ns, lead %.3f ns" \
+  $earliest $latest [macro_latest] [expr {$earliest - [macro_latest]}]]
+
+# Hold at the macro inputs
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+      lappend macro_inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+foreach corner {slow fast} {
+  puts "hold at the macro inputs, $corner corner"
+  report_checks -path_delay min -to $macro_inputs -scenes $corner -format end -group_path_count 3 -digits 3
+}
+
+# Paths across the L
+# Registers by part of the L: lower left, upper left (arm A) and lower right (arm B)
+set notch_x [expr {[[$block getDieArea] xMax] / 2}]
+set notch_y [expr {[[$block getDieArea] yMax] / 2}]
+foreach part {LL UL LR} {
+  set part_cells($part) {}
+}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [location $inst] x y
+  set part [expr {$y >= $notch_y ? "UL" : ($x >= $notch_x ? "LR" : "LL")}]
+  lappend part_cells($part) [$pin instance]
+}
+foreach {from to} {UL LR LR UL UL LL LL UL LR LL LL LR} {
+  puts "setup from $from to $to, slow corner"
+  report_checks -path_delay max -from $part_cells($from) -to $part_cells($to) -scenes slow -format end \
+    -group_path_count 1 -digits 3
+}
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap input_pin fanout} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
