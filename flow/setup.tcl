@@ -57,7 +57,8 @@ proc routing_setup {} {
     make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
   }
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  # Clock nets above the leaves take Metal4 and Metal5 only; leaf nets route as signals.
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
   # Metal2 and Metal3 are derated less than the usual 0.65 and 0.5, because the mouths of
   # the arms' channels overflowed in an early global routing trial with those, which has no
