@@ -607,14 +607,15 @@ proc balance {net target added least} {
   }
 }
 
-# Three passes per clock
+# Two passes per clock. A third pass at 0.1 ns took 330 delay cells for 0.07 ns less spread
+# on release run 1.3's placement, which timing repair covers at a smaller cost.
 set delay_cells 0
 foreach clock_name {core_clk afe_clk} {
   set root [[$block findBTerm $clock_name] getNet]
   set sinks [clock_sinks $root]
   lassign [time_sinks $sinks] earliest latest
   puts [format "%s: %d registers, latency %.3f to %.3f ns" $clock_name [llength $sinks] $earliest $latest]
-  foreach least {0.3 0.15 0.1} {
+  foreach least {0.3 0.15} {
     balance $root $latest 0 $least
     lassign [time_sinks $sinks] earliest latest
     puts [format "%s: latency %.3f to %.3f ns after a pass, %d delay cells in all" $clock_name $earliest $latest $delay_cells]
