@@ -258,7 +258,7 @@ run 1.1 also changed the tie cells, the macro input buffers and the clock tree.
      - low
      - Qualify the quarter loads with the dropping flag. Add an RTL assertion that a packing register loads only while its own arm fills, apart from a symbol's first sample.
      - Bench run ``stall`` with the assertion: it stops at the first load of the dropped symbol on the present RTL. With the fix, all 12 runs pass and the figures do not move.
-     - open: the RTL stays frozen for the closure release; fix and assertion go with the idle-power work
+     - closed in commit f1bb557: the assertion stops the stall run on the unfixed RTL, and all twelve runs pass with the fix
    * - P3
      - A first sample loads quarter 0 of both registers, because its arm is decided in that cycle, so the register of the arm not taken changes at every boundary. Worked through, with no fault: that arm's last word reaches its macro at the second edge after its last sample, samples reach the core at least three cycles apart, and the arm is not written again before its next fill.
      - none
@@ -426,4 +426,4 @@ simulated.
      - low
      - Add ``serial_busy`` to the refit root's wake terms and to its check, which keeps the root open for at most 12 more cycles. The other way is to clear ``serial_multiplier`` when a refit is abandoned or released.
      - afe_reset bench run with the extended check. The register probe over the twelve runs.
-     - open
+     - fixed in commit 39488a0 (the multiply's busy flag joins the refit wake and check): the afe_reset run stops at the refit check without the wake term, and all twelve runs pass with it
