@@ -416,14 +416,52 @@ Every ``A_MEN`` and ``A_BIST_MEN`` is low for one cycle on each side of an
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gating is in two levels. Each unit (lane, refit engine, tone model, window and
-fold, each buffer arm's write and read side, packet port, BIST) has a root gate near the
-core clock entry, driven by an enable flop beside it, so that the enable path does not
-lose the unit's insertion delay. The enables are decoded from symbol timing one cycle
-ahead. Register groups inside a unit are gated by Yosys ``clockgate``. All gates are
-``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en`` alone, so
-that a capture cycle in ``test_mode`` clocks each group by its own enable and scan tests
-the enables too.
+Clock gating is in two levels. Root gates sit at the ``core_clk`` entry and take the
+clock straight from it, one for each of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root
+     - registers below it
+     - open in a cycle after one in which the next cycle has
+   * - tone model, refit, output, packet
+     - the unit (the output root without the lanes)
+     - the unit's work, a pulse or request into it, or the cycle after one
+   * - each lane
+     - the lane's registers
+     - the output root open and either symbol using the lane
+   * - buffer write side
+     - packing quarters, sample index, symbol numbers, capture flags
+     - a sample arriving, a symbol start, loss of the AFE stream, BIST
+   * - buffer read side
+     - arm states, macro strobes and addresses, read word, serial index, output sample
+     - an arm full or draining, an output sample held, the read pipeline, a sample
+       arriving, a symbol start, loss of the AFE stream, BIST
+   * - each arm's wrapper registers
+     - the arm's five read registers and BIST flags
+     - a read of one of the arm's macros, BIST
+   * - register file
+     - control registers, counters, tables-loaded flags
+     - a register write decoded by the packet port, a drop, an overrun, a lost report,
+       the table clear, and the cycle after each command pulse
+   * - BIST
+     - the March sequencer and the run flags
+     - a request, a run pending or active, and its last cycle
+
+Each root's enable is registered in a flop beside the gate and decoded one cycle ahead as
+the OR of every group enable below it, the clearing cycle after each one-cycle pulse
+included, so that the enable reaches the gate early in the cycle. Enable flops,
+synchronizer stages and reset synchronizers stay on the ungated clock, as do the port
+registers, whose loads follow the port handshakes within the cycle (status port, tone
+input, FFT and status output registers), the register groups of the AFE capture's read
+side with their own gates, and the four low bits of the symbol timer, which count in
+every cycle. Register groups inside a unit are
+gated by Yosys ``clockgate``. All gates are ``sg13g2_slgcp_1``, the roots behind a
+wrapper, with the test enable driven by ``scan_en`` alone, so that a capture cycle in
+``test_mode`` clocks each group by its own enable and scan tests the enables too. A
+simulation check in the RTL, active in every bench run, stops the run when a group
+below a closed root would load.
 
 The gates follow the loads, not the units, wherever a group of registers loads in few
 cycles:
@@ -439,16 +477,49 @@ cycles:
   macro, functional or BIST, and each arm read register only in the cycle after one of
   its arm's wrapper registers loaded, selecting the wrapper that loaded;
 - each arm's packing register loads each 16-bit quarter with its own sample, and only
-  while its arm is filled (a symbol's first sample loads both).
+  while its arm is filled (a symbol's first sample loads both), and a dropped symbol
+  loads none;
+- the capture flags load only at a symbol's first and last sample, and the upper bits
+  of the read word count only on a carry;
+- the address and strobes of each buffer macro, and the address, strobes, data and mask
+  of the window macro, reach the macro pins only in a cycle with an access of that
+  macro, so that the macro's input pins and their buffers stay still otherwise. The
+  arm write data comes from the packing flops through buffers alone, whose quarters
+  each change once a word, and the tone and kernel macros' pins already change only
+  around their accesses, so these are left as they are.
 
 A gate costs about as much as a few flops, so a group of fewer than about eight flops
-that loads in most cycles keeps a plain enable. The clock tree for these gates has a
-short ungated trunk, and any balancing delay is one chain ahead of a gate rather than
-many cells behind it at the leaves.
+that loads in most cycles keeps a plain enable.
 
 Full scan uses 8 chains: chains 0 to 6 hold ``core_clk`` flops and chain 7
 ``afe_clk`` flops. In ``test_mode`` the reset synchronizers are bypassed by the reset
 ports.
+
+Clock tree
+~~~~~~~~~~
+
+The clock-tree stage builds the ``core_clk`` tree in this order:
+
+- every root gate, and a copy of it for its unit's macros, goes in the rows above the
+  ``core_clk`` pin, with its enable flop beside it (the walk from the gate's enable passes
+  buffers and inverters);
+- each macro copy drives its macros over one repeated spur (``sg13g2_buf_8`` at most
+  400 um apart, nearest macro first), and every macro's two clock pins get a buffer of
+  their own beside them, so that no macro waits on a balanced tree;
+- each root's register side is a tree of ``sg13g2_buf_4`` leaves of at most eight sinks
+  and ``sg13g2_buf_8`` upper levels at most 400 um apart, which the tree builder would
+  otherwise build of ``sg13g2_buf_16`` throughout;
+- early registers get delay behind their gate in two balancing passes, of at least 0.3
+  and then 0.15 ns, so that a delay cell runs only with its registers' clock;
+- the register insertion follows from the macro lead (review R12): one chain of delay
+  cells ahead of the register side puts every register 1.5 ns after the latest macro
+  clock pin at the slow corner (1.1 ns needed, and 0.4 ns for routing, which took 0.29 ns
+  of the lead in release run 1.3), with no delay on the macro spurs;
+- every clock net above the leaves (trunk, macro spurs, the trees' upper levels) takes a
+  double-spacing rule on Metal4 and Metal5, and leaf nets route as signals.
+
+The stage reports the macro lead, hold at the macro inputs at both corners and setup
+between the three parts of the L.
 
 Memories
 --------
