@@ -427,3 +427,53 @@ simulated.
      - Add ``serial_busy`` to the refit root's wake terms and to its check, which keeps the root open for at most 12 more cycles. The other way is to clear ``serial_multiplier`` when a refit is abandoned or released.
      - afe_reset bench run with the extended check. The register probe over the twelve runs.
      - fixed in commit 39488a0 (the multiply's busy flag joins the refit wake and check): the afe_reset run stops at the refit check without the wake term, and all twelve runs pass with it
+
+Power release work order
+------------------------
+
+The work order of the power release was read before it was issued by a reviewer with no
+part in it, against the requirements, the plan, the record of release run 1.3 and its power
+ratio report. Each finding below was checked against the RTL, the report or the Liberty
+that it cites, and the order was changed. The test or run that answers each is named in
+the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - W1
+     - Root enables decoded a cycle early from the sample stream miss loads below them: the arm state that clears on the FFT's acceptance of a symbol's last sample in a cycle with no sample arriving, arm A reads that follow the output's ready, and the clearing cycle after one-cycle pulses (realignment, BIST request, tables loaded or cleared).
+     - high
+     - Each root's enable is the one-cycle-early OR of every group enable below it, with the clearing cycles. Groups that follow a handshake sit under a root that is open for the whole window, or on the trunk. Enable flops and synchronizers stay ungated. A simulation check in the RTL stops a run when a group below a closed root would load.
+     - All twelve bench runs with the checks; the review Clock roots and stream gating; mutants.
+     - W1_STATE
+   * - W2
+     - The floor bound F <= L/3 from lane 0's cost does not fit the measured totals, because the lanes cost 4.00, 3.80 and 3.59 mW and the refit and tone model differ by workload, and lane 2's branch was taken to cost 0.535 mW at idle.
+     - medium
+     - Targets from each run's three totals: the cut common to all three workloads is at least (P - 0.4 U) / 0.6. A budget per unit in all three workloads.
+     - The plan's Power budget, with the floor account of release run 1.3 and the power ratio report of each step and of the release run.
+     - W2_STATE
+   * - W3
+     - Register insertion near 2 ns cannot give the 1.1 ns macro lead, because the farthest macros are about 2.6 mm of route from the clock pin. Registers held at 2 ns bring back R12's hold misses on the macro inputs.
+     - high
+     - Insertion follows from the lead: the latest macro clock pin plus 1.1 ns. Macro branches are repeated spurs, and one balancing chain sits ahead of the register side.
+     - The clock-tree stage's lead, macro-input hold and cross-L reports; the clock report of the release run.
+     - W3_STATE
+   * - W4
+     - Removing repair buffers because calibrated estimates no longer call for them reopens release 1.3's closure miss (nets detoured around macros, -5.5 ns and 91 slew pins at global route).
+     - medium
+     - Remove a buffer only where the global-route wires show that the net passes without it, keep the global-route repair round, and calibrate the wire RC per layer and net class again after the clock rebuild.
+     - Estimated against extracted slack on the worst 100 paths; the route stage's and the ECO's repair counts in the release run.
+     - W4_STATE
+   * - W5
+     - Rebuilding every branch but the lanes' would leave their old branches (3.05 mW at full load) in full load and flatter the ratio. The bench's partial run uses lane 0 alone.
+     - medium
+     - The same tree and gating rules for every branch, the lanes' included. Each lane's branch power before and after, and the partial ratio with the costliest lane.
+     - The power ratio report by branch and by lane in the release run.
+     - W5_STATE

@@ -71,6 +71,82 @@ proc violations {} {
 report_corners "routed, extracted"
 
 
+# CLOCK FANOUT AND LEAF SLEW
+# The clock tree stage leaves two kinds of clock miss that repair_design does not touch on
+# clock nets. The root gates' entry buffer drove 13 gates in release run 1.4, over the
+# Liberty fanout limit of 8: a clock buffer with more than 8 loads gets a copy of itself on
+# the same input, which takes the loads of one side. Two window wrapper clock pins had
+# 167.6 ps of slew at the typical corner, over the 150 ps limit, behind a sg13g2_buf_8 whose
+# slowest pin read 0.219 ns at the slow corner: a clock buffer with a register or gate pin
+# over 0.2 ns at the slow corner takes the next size.
+set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_splits {}
+set clock_sizes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[llength $loads] > 8} {
+    lappend clock_splits $driver
+  }
+  set worst 0.0
+  foreach load $loads {
+    set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  set master [[$driver getMaster] getName]
+  if {$worst > 0.2 && [dict exists $next_size $master]} {
+    lappend clock_sizes $driver
+  }
+}
+puts "clock buffers over 8 loads: [llength $clock_splits]; clock buffers with a pin over 0.2 ns: [llength $clock_sizes]"
+
+proc fix_clocks {} {
+  set block [ord::get_db_block]
+  foreach driver $::clock_sizes {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $::next_size [[$driver getMaster] getName]]]
+  }
+  foreach driver $::clock_splits {
+    set net [[$driver findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name "[$driver getName]_split"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $output
+    foreach entry $moved {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    puts "[$driver getName]: [llength $moved] of [llength $loads] loads moved to $name"
+  }
+}
+
 # Nets in the detail stage's last router violations are routed again too.
 set drc_nets {}
 set report [open $build_dir/route_drc.rpt]
@@ -86,7 +162,7 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "nets in router violations: [llength $drc_nets] ([join $drc_nets {, }])"
 
-if {[violations] || [llength $drc_nets] > 0} {
+if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [llength $clock_sizes] > 0} {
   # Cells as they stand before the repair, by name: master and location; and each net's pins.
   array set before {}
   foreach inst [$block getInsts] {
@@ -107,6 +183,7 @@ if {[violations] || [llength $drc_nets] > 0} {
   remove_fillers
   est::set_parasitics_src placement
   set cells_before [llength [$block getInsts]]
+  fix_clocks
   # New nets are estimated from their placement, which read short around the macros in the
   # route stage (transitions of 1.0 to 1.45 ns at tone-model macro pins with a limit of
   # 0.6 ns after two rounds), so slew and capacitance are repaired with a margin of 20%.
