@@ -452,28 +452,28 @@ the table.
      - high
      - Each root's enable is the one-cycle-early OR of every group enable below it, with the clearing cycles. Groups that follow a handshake sit under a root that is open for the whole window, or on the trunk. Enable flops and synchronizers stay ungated. A simulation check in the RTL stops a run when a group below a closed root would load.
      - All twelve bench runs with the checks; the review Clock roots and stream gating; mutants.
-     - W1_STATE
+     - closed: all twelve runs pass with a check on every root, each check seen to stop a run with one term taken out (commits 4bbd524, cae422c, 7e6b017, 39488a0); the review Clock roots and stream gating found G1, now fixed; mutants 24 of 30 and 20 of 20, two new survivors argued (run record: Release run 1.4)
    * - W2
      - The floor bound F <= L/3 from lane 0's cost does not fit the measured totals, because the lanes cost 4.00, 3.80 and 3.59 mW and the refit and tone model differ by workload, and lane 2's branch was taken to cost 0.535 mW at idle.
      - medium
      - Targets from each run's three totals: the cut common to all three workloads is at least (P - 0.4 U) / 0.6. A budget per unit in all three workloads.
      - The plan's Power budget, with the floor account of release run 1.3 and the power ratio report of each step and of the release run.
-     - W2_STATE
+     - closed: targets from each run's totals in the plan (Power budget), with the floor account of release run 1.3 and a budget per unit; lane 2's branch was a naming fault of the report, not of the tree; ratios per step and in release run 1.4 (0.318 and 0.551) in its run record
    * - W3
      - Register insertion near 2 ns cannot give the 1.1 ns macro lead, because the farthest macros are about 2.6 mm of route from the clock pin. Registers held at 2 ns bring back R12's hold misses on the macro inputs.
      - high
      - Insertion follows from the lead: the latest macro clock pin plus 1.1 ns. Macro branches are repeated spurs, and one balancing chain sits ahead of the register side.
      - The clock-tree stage's lead, macro-input hold and cross-L reports; the clock report of the release run.
-     - W3_STATE
+     - closed: the clock-tree stage puts the registers 1.5 ns after the latest macro clock pin; release run 1.4 has a least macro lead of 1.357 ns extracted, hold +0.074 ns at the fast corner over every endpoint, macro inputs included, and setup across the parts of the L reported by the stage
    * - W4
      - Removing repair buffers because calibrated estimates no longer call for them reopens release 1.3's closure miss (nets detoured around macros, -5.5 ns and 91 slew pins at global route).
      - medium
      - Remove a buffer only where the global-route wires show that the net passes without it, keep the global-route repair round, and calibrate the wire RC per layer and net class again after the clock rebuild.
      - Estimated against extracted slack on the worst 100 paths; the route stage's and the ECO's repair counts in the release run.
-     - W4_STATE
+     - open: no repair buffer was removed and the global-route repair round stays (the route stage ended at -0.075 ns and the ECO repaired 43 cells); the worst 100 paths read 0.12 ns optimistic on average at global route, and the clock nets 1.586 times their extracted capacitance, because the calibration was not repeated after the clock rebuild (run record: Release run 1.4)
    * - W5
      - Rebuilding every branch but the lanes' would leave their old branches (3.05 mW at full load) in full load and flatter the ratio. The bench's partial run uses lane 0 alone.
      - medium
      - The same tree and gating rules for every branch, the lanes' included. Each lane's branch power before and after, and the partial ratio with the costliest lane.
      - The power ratio report by branch and by lane in the release run.
-     - W5_STATE
+     - closed: every lane gate is a root on ``core_clk`` under the same tree rules; release run 1.4's report gives each lane's branch (0.508, 0.452 and 0.429 mW at full load, against 0.745, 0.948 and 0.811) and the partial ratio with the costliest lane (lane 0, 0.551)

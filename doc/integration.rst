@@ -124,16 +124,16 @@ level takes a share.
      - at 1.25 times full load
      - run
    * - VDD
-     - 0.551% (5.95 mV)
-     - 0.689% (7.44 mV)
-     - ``make reports`` on release run 1.1 at 18.4 mW, the bench's full-load run (run record: Release run 1.1)
+     - 0.599% (6.47 mV)
+     - 0.749% (8.09 mV)
+     - ``make reports`` on release run 1.4 at 15.33 mW, the bench's full-load run (run record: Release run 1.4)
    * - VSS
-     - 0.528% (5.70 mV)
-     - 0.660% (7.13 mV)
+     - 0.441% (4.76 mV)
+     - 0.551% (5.95 mV)
      - the same
 
 The sign-off command's own IR check on the same layout, with a point source at each tap,
-read 0.37% (4.0 mV) on the worse rail. The 1.25 column is scaled from the full-load
+read 0.32% (3.4 mV) on the worse rail. The 1.25 column is scaled from the full-load
 column, since the static drop is linear in the current.
 
 Clocks
@@ -165,8 +165,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the routed design of release run 1.3 (run record:
-Release run 1.3):
+that mean. From ``make report-clock`` on the routed design of release run 1.4 (run record:
+Release run 1.4):
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +175,11 @@ Release run 1.3):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 4.254 to 4.873
-     - 1.810 to 2.091
+     - 3.903 to 4.666
+     - 1.609 to 1.923
    * - ``afe_clk``
-     - 1.107 to 1.245
-     - 0.479 to 0.537
+     - 1.046 to 1.165
+     - 0.442 to 0.484
 
 Resets
 ------
@@ -358,19 +358,19 @@ stream.
      - share of full load
      - limit
    * - idle
-     - 7.135
-     - 0.379
+     - 4.897
+     - 0.318
      - 0.16
    * - partial load
-     - 10.981
-     - 0.584
+     - 8.488
+     - 0.551
      - 0.40
    * - full load
-     - 18.801
+     - 15.401
      - 1
      -
 
-These are ``make power-ratio`` on the routed netlist of release run 1.3 with its
-extracted wires at the slow corner (run record: Release run 1.3). Its whole sign-off run
-gave 19.049 mW at full load; the macros take 0.67 mW and the clock network 7.08 mW of
-the standard cells' 18.80 mW. Both ratios are above their limits.
+These are ``make power-ratio`` on the routed netlist of release run 1.4 with its
+extracted wires at the slow corner (run record: Release run 1.4). Its whole sign-off run
+gave 15.349 mW at full load; the macros take 0.32 mW, and the clock network 3.77 mW of
+the standard cells' 15.40 mW. Both ratios are above their limits.

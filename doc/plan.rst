@@ -1077,6 +1077,83 @@ branch that gets cheaper lowers full load more than partial load: if the three l
 30% of their branches (0.75 mW at full load, 0.22 mW of it in lane 0), the budget above gives
 0.402. The target is therefore derived again from the totals after step 2.
 
+Release run 1.4 measured the design of steps 2 and 3 on its final netlist with extracted
+wires. Its floor account by unit stands beside the budget below. The account's logic
+driven straight from the input ports (0.015 mW) is left out of the rows. From its totals
+the common cut for partial load at 0.40 is still (8.488 - 0.40 x 15.401) / 0.60 =
+3.89 mW.
+
+.. list-table:: Release run 1.4 against the budget per unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - idle
+     - partial
+     - full
+     - budget idle
+     - budget partial
+     - budget full
+   * - AFE capture and FIFO
+     - 1.086
+     - 1.073
+     - 1.078
+     - 0.18
+     - 0.18
+     - 0.18
+   * - buffer control and both arms
+     - 1.640
+     - 1.633
+     - 1.639
+     - 0.30
+     - 0.30
+     - 0.30
+   * - output path without the lanes
+     - 0.951
+     - 1.207
+     - 1.400
+     - 0.25
+     - 0.55
+     - 0.75
+   * - lanes
+     - 0.062
+     - 3.588
+     - 10.075
+     - 0.04
+     - 3.81
+     - 11.11
+   * - refit engine and tone model
+     - 0.321
+     - 0.156
+     - 0.378
+     - 0.35
+     - 0.15
+     - 0.45
+   * - register file, ports, timer, BIST, top level
+     - 0.822
+     - 0.814
+     - 0.816
+     - 0.12
+     - 0.12
+     - 0.12
+   * - total
+     - 4.897
+     - 8.488
+     - 15.401
+     - 1.24
+     - 5.11
+     - 12.91
+   * - share of full load
+     - 0.318
+     - 0.551
+     - 1
+     - 0.096
+     - 0.396
+     - 1
+
+The refit engine and tone model are within their budget. The stream units (AFE capture,
+buffer, output path) and the units on the trunk are three to seven times over theirs, and
+together they carry the common part that keeps both ratios above their limits.
+
 Causes and steps
 ~~~~~~~~~~~~~~~~
 
