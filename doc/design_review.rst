@@ -428,13 +428,13 @@ simulated.
      - afe_reset bench run with the extended check. The register probe over the twelve runs.
      - fixed in commit 39488a0 (the multiply's busy flag joins the refit wake and check): the afe_reset run stops at the refit check without the wake term, and all twelve runs pass with it
 
-Power release work order
-------------------------
+Power release plan
+------------------
 
-The work order of the power release was read before it was issued by a reviewer with no
-part in it, against the requirements, the plan, the record of release run 1.3 and its power
-ratio report. Each finding below was checked against the RTL, the report or the Liberty
-that it cites, and the order was changed. The test or run that answers each is named in
+The plan of the power release was read before work began by a reviewer with no part in
+it, against the requirements, the plan, the record of release run 1.3 and its power ratio
+report. Each finding below was checked against the RTL, the report or the Liberty that it
+cites, and the plan of the release was changed. The test or run that answers each is named in
 the table.
 
 .. list-table::

@@ -229,9 +229,33 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 3,032,671
+   * - release 1.4, step 4 on top of the release (Release run 1.4)
+     - clock tree, 4 threads
+     - -0.022
+     - -0.022
+     - +0.068
+     - not run
+     - not run
+     -
+   * - release run 1.4 (Release run 1.4)
+     - whole sign-off run
+     - +0.070
+     - 0
+     - +0.074
+     - 0
+     - 0 (router and the kit's deck)
+     - 2,973,776
+   * - release 1.4, the ECO's clock repair on a copy of release run 1.4's build (Release run 1.4)
+     - whole sign-off run
+     - +0.003
+     - 0
+     - +0.056
+     - 0
+     - 0 (router and the kit's deck)
+     - 2,974,264
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3.
+status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4.

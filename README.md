@@ -9,8 +9,8 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.3 (`make signoff` from a clean checkout of commit
-2e4c2d8; run record: Release run 1.3): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.4 (`make signoff` from a clean checkout of commit
+29d359b; run record: Release run 1.4): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
@@ -19,19 +19,22 @@ left empty.
 ![Cells by unit](doc/images/units.png)
 
 The same run without the supply grid (`flow/unit_image.py`): macros, standard cells
-coloured by unit, and the `core_clk` trunk with its clock gates.
+coloured by unit, and the `core_clk` trunk with the clock gates on it: the root gates in the
+rows above the clock pin, the port registers' gates and the AFE capture's read side.
 
-**Release 1.3 is commit 2e4c2d8.** Its layout, hand-off views and figures come from
-release run 1.3, one uninterrupted `make signoff` from a clean checkout of that commit
-(1 h 12 min). Release 1.2 is commit df679e2 (run record: Release run 1.2).
+**Release 1.4 is commit 29d359b.** Its layout, hand-off views and figures come from
+release run 1.4, one uninterrupted `make signoff` from a clean checkout of that commit
+(1 h 55 min). Release 1.3 is commit 2e4c2d8 (run record: Release run 1.3).
 
-**Status: SIGNOFF PASS; the project's own power and utilization checks fail.** Release
-run 1.3 ended SIGNOFF PASS with 30 checks passed. Setup is met at +0.053 ns
-(release run 1.2: -1.299 ns) and hold at +0.065 ns, no pin is over its transition
-limit at any corner (19 before), and DRC, LVS, IR drop, equivalence, gate simulation
-(24 of 24) and mutants (26 of 30) pass. The project's own checks that failed are open in
-`signoff/pending`: idle 0.379 and partial load 0.584 of full load, and utilization
-61.99% over the L.
+**Status: not signed off.** Release run 1.4 ended SIGNOFF FAIL with 25 checks passed.
+It failed the clock-pin slew at the typical corner (2 of 7,924 pins at 167.6 ps against
+150 ps) and the fanout of one clock entry buffer (13 loads against 8), both left by the
+rebuilt clock tree. Mutants (24 of 30 against 26) and the record were open on their
+pending rows. Setup is met at +0.070 ns and hold at +0.074 ns, and DRC, LVS, IR drop,
+equivalence and gate simulation (24 of 24) pass. The ECO stage now repairs both clock misses
+(commit 14e5a3b). A trial of that ECO on a copy of the run's build, not a clean run, ended
+SIGNOFF OPEN with only mutants and the record open. The own checks fail on idle 0.318 and partial load 0.551
+of full load (release 1.3: 0.379 and 0.584) and on utilization 60.79% (61.99%).
 
 ## RTL freeze
 
@@ -48,6 +51,7 @@ Changes since the freeze, each with the report that asked for it:
 | 34e3343 | each buffer arm selects the wrapper register that loaded into an arm read register, and the two arm registers join at the output register; arm states, sequence flags and output-path stage flags load only on their events; wrapper read-enable flops are reset | sign-off slack on the second layout: setup -0.525 ns on 5 endpoints, `u_sample_buffer.current_macro[2]` to `u_sample_buffer.out_data[3]` through the read multiplexer of all ten buffer macros; own power report on the second layout: idle 0.330 and partial load 0.545 of full load |
 | 1ca3266 | each buffer arm has a packing register of its own beside its stack, loaded only while its arm is filled, in place of one packing register whose output was gated to both arms | sign-off slack in the release run: setup -0.508 ns on 32 endpoints, `u_sample_buffer.fill_arm` through the gating of both arms' write data into `u_sample_buffer.g_macro[0].u_arm_b.u_macro/A_DIN[56]`; sign-off transitions in the same run: 18 arm macro pins over their 0.595 ns limit, 5 of them write data (the row first said 18 write-data pins; corrected after the review of this change in the design review, Packing register per arm) |
 | ac6257d | the tone model registers the noise floor's clipped tone power in the merge write cycle and adds it into the floor's sum in the next, so the live floor loads one cycle later | sign-off slack in release run 1.2: setup -1.299 ns on 21 endpoints, `u_tone_model.merge_clip[3]` to `u_tone_model.clipped_sum[12]`; the path read -1.2 ns at placement with ideal clocks (a 32-bit compare selecting the addend of a 40-bit sum) |
+| cbbd6fc to 39488a0 | root gates at the `core_clk` entry for the buffer's write and read sides, the register file, BIST and each lane, each enable decoded a cycle early with its clearing cycles and checked in simulation; more register groups gated by their loads; buffer and window macro pins qualified with their accesses; test enable from `scan_en` alone; the symbol timer's always-open gate removed; review P2 and G1 | floor account of release run 1.3 (plan, Power budget): trunk shares 2.551 mW, branches open beyond their loads 1.792 mW and buffers on nets with no access 1.068 mW at idle; idle 0.379 and partial 0.584 of full load |
 
 The outline is fixed from the synthesized area at 53% over the L
 (plan, Floorplan): a bounding box of 2,552.64 x 2,555.28 um less its upper-right quarter
@@ -57,23 +61,22 @@ rail are listed in the plan (Power grid).
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has their records.
-The sign-off command passed release run 1.3; the rows marked pending are the project's own
-limits that it still misses.
+Release run 1.4 is not signed off; the rows marked pending stand in `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.053 ns, `u_sample_buffer.loaded_a[3]` to `u_sample_buffer.arm_read_a[4]`; hold +0.065 ns at the fast corner | whole `signoff run` of release run 1.3 (record: Release run 1.3) |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.070 ns; hold +0.074 ns at the fast corner | whole `signoff run` of release run 1.4 |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
-| latency over one extended symbol | 64 core cycles | 27 | bench run `full`, `make bench` |
+| latency over one extended symbol | 64 core cycles | 26 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
-| worst refit at full load | 11,000 cycles | 2,571 at full load; 3,560 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 44,080 synthesized (signoff's count), 66,205 placed and routed without fill | release run 1.3: whole `signoff run` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.360 ns at the least, extracted | release run 1.3: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.379 on the routed netlist (pending) | release run 1.3: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.584 on the routed netlist (pending) | release run 1.3: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at full load, five taps a rail | 1.6% | the sign-off command's ir check passed; 0.551% on VDD and 0.528% on VSS at 18.4 mW (0.689% and 0.660% at 1.25 times) from `make reports`, which was not run on release runs 1.2 and 1.3 | whole `signoff run` of release run 1.3; `make reports` of release run 1.1 |
-| coverage, lines and branches | 90% | 99.72% and 97.20% | whole `signoff run` of release run 1.3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | whole `signoff run` of release run 1.3 (survivors argued in the record Report order on the status port) |
+| worst refit at full load | 11,000 cycles | 2,569 at full load; 3,559 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
+| cells | 62,000 ceiling (planned 31,000) | 44,299 synthesized (signoff's count), 66,283 placed and routed without fill | release run 1.4: whole `signoff run` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.357 ns at the least, extracted | release run 1.4: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.318 on the routed netlist, 4.897 of 15.401 mW (pending) | release run 1.4: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.551 on the routed netlist, 8.488 mW; lane 0 is the costliest lane, so its ratio is the same (pending) | release run 1.4: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at 1.25 times full load, five taps a rail | 2% | 0.749% on VDD and 0.551% on VSS (0.599% and 0.441% at 15.33 mW); the sign-off command's ir check passed at 0.317% | release run 1.4: `make reports` and the whole `signoff run` |
+| coverage, lines and branches | 90% | 99.72% and 97.21% | whole `signoff run` of release run 1.4 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30 (pending), 20 of 20 | whole `signoff run` of release run 1.4 (survivors argued in its run record) |
 
 ## Layout of the repository
 
@@ -125,14 +128,15 @@ The project's own checks, for what the sign-off command does not measure (each w
 |---|---|
 | `make scan-shift SCAN_NETLIST=...` | traces the eight chains in a netlist and shifts zeros, ones and a random pattern through them (Verilator; `SCAN_SIMULATOR=icarus` for four states) |
 | `make xcheck` (`XCHECK_NETLIST=...` for a netlist) | four-state Icarus run: no control output unknown after power-on, core reset, AFE reset and both |
-| `make power-ratio POWER_NETLIST=... POWER_PARASITICS=...` | idle and partial-load standard-cell power as shares of full load, from the bench's three workloads |
+| `make power-ratio POWER_NETLIST=... POWER_PARASITICS=...` | idle and partial-load standard-cell power as shares of full load, from the bench's three workloads, with the clock network by branch, each lane's cost at full load and the partial ratio with the costliest lane |
 | `make utilization UTILIZATION_DB=... UTILIZATION_LIMIT=...` | cells and macros over the L |
 | `make report-clock` | clock latency and skew at the registers, and each macro clock pin's lead over the registers around it; fails below 1.1 ns of lead |
 | `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
+| `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
-From a clean clone with an empty HOME, `.ci/run` took 9 min 10 s on the 15-core build
-machine (commit 2e4c2d8, at low priority beside the own checks of release run 1.3), most
+From a clean clone with an empty HOME, `.ci/run` took 10 min 6 s on the 15-core build
+machine (commit d63e298, beside the whole sign-off run of the ECO trial), most
 of it in global placement and the mutants.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
@@ -153,26 +157,36 @@ sets only the checks and reports. Each stage prints its count when it starts.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. By class,
-with the figures of release run 1.3 (run record: Release run 1.3) against those of
-release run 1.2:
+with the figures of release run 1.4 (run record: Release run 1.4) against those of
+release run 1.3:
 
-- Setup and hold: met, +0.053 ns and +0.065 ns (-1.299 ns and +0.081 ns before). The
-  tone model's clip sum now takes two cycles (commit ac6257d), and the route stage
-  repairs a third time on the global routes, which see the detours around macros that
-  placement estimates miss. The ECO found nothing to repair.
-- Transitions: none over the limit (19 before). Each macro's clock pins have a buffer of
-  their own beside them.
-- Scan: the clock tree stage adds 244 hold buffers (153 before), 30 of them on shift
-  paths; `final.odb` has 398 (232).
-- DRC: no violation with the kit's deck, as in release run 1.2; the cause of release
-  run 1.1's M2.b was not found, so it is not shown that it cannot return.
-- Power: idle 0.379 and partial load 0.584 (0.375 and 0.585 before; limits 0.16 and
-  0.40). The audit of the clock power and the proposal for the idle-power release are in
-  the plan (Power budget); on paper they reach idle 0.302 and partial 0.534, short of the
-  limits through the sample buffer's and the output path's data activity at idle.
-- Utilization over the L is 61.99% (own limit 60%; 61.88% before).
-- Review of the packing register per arm (design review, Packing register per arm): P2,
-  a dropped symbol loading arm A's packing register, is open with its fix proposed.
+- Power: idle 0.318 and partial load 0.551 (0.379 and 0.584; limits 0.16 and 0.40). Three
+  attempts were made (run record: Release run 1.4). The clock architecture (root gates at
+  the entry, a rebuilt tree) took the `core_clk` trunk from 2.424 to 0.819 mW. The stream's
+  gating by loads and the macro pins kept still took little, and the third attempt (a
+  sample bus gated per arm, a read root open only where it loads) saved 0.13 to 0.25 mW at
+  the clock-tree stage and was not released. What remains is the sample stream's data
+  activity and the branches of the buffer's read root and the output root, which are open
+  in 0.74 and 0.59 of the cycles at idle. Partial load at 0.40 needs 3.89 mW more off the
+  power common to all three workloads (plan, Power budget).
+- Lane 2's branch had no fault: the power ratio report named the output root's branch
+  after one of lane 2's registers. The report now names a gate by most registers below it.
+- Utilization over the L is 60.79% (own limit 60%; 61.99% before). The clock tree takes
+  68,720 um2 less, and hold buffers 6,205 um2 more.
+- Clocks: the rebuilt tree left one entry buffer over the fanout limit and two clock pins
+  over the slew limit at the typical corner. The ECO stage repairs both since commit
+  14e5a3b (trial on a copy of the release run's build: clocks and electrical pass, setup
+  +0.003 ns), which no clean `make signoff` has carried yet.
+- Mutants: 24 of 30 (bar 26) and 20 of 20. Two new survivors change no port output with
+  the locked bench; both are argued in the run record.
+- Estimates: at global route the worst 100 paths read 0.12 ns optimistic on average and the
+  clock nets 1.59 times their extracted capacitance. The wire RC was not calibrated again
+  after the clock rebuild.
+- Setup and hold: met, +0.070 ns and +0.074 ns (+0.053 and +0.065 ns). The ECO repaired
+  -0.676 ns on extracted wires with 43 cells.
+- DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
+  found, so it is not shown that it cannot return.
+- Review P2 and the review of the clock roots (G1) are fixed.
 - The model shows these weaknesses of the method: with feedback three symbols old,
   strong carriers off the eighth-tone grid can leave short-lived spurious components
   beside them; at one refit in four symbols an off-grid carrier is tracked slowly
