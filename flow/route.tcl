@@ -36,10 +36,11 @@ report_slack "global route"
 est::set_parasitics_src placement
 
 # REPAIR
-# Long wires are buffered first (at most 400 um), because routes around the macros are far
-# longer than placement estimated.
+# Wires are buffered for transition and capacitance only, not by length. In release run 1.4
+# a limit of 400 um buffered 2,236 nets with 2,609 cells (58,600 um2), and the worst setup
+# slack at global route went from -0.183 to -0.213 ns with them.
 set cells_before [llength [$block getInsts]]
-repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 repair_timing -setup -repair_tns 100 -max_passes 5
 
@@ -61,7 +62,7 @@ report_slack "global route after repair"
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
   est::set_parasitics_src placement
   set cells_before [llength [$block getInsts]]
-  repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 5 -skip_gate_cloning
   remove_rebuffer_chains "second round" -setup_margin 0.3 -skip_gate_cloning
   repair_timing -hold -hold_margin 0.1
