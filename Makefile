@@ -131,16 +131,28 @@ $(BUILD_DIR)/routed.odb: $(STAMPS)/detail
 
 # TIMING ECO
 # The routed database is extracted in a session of its own, and what it still misses is
-# repaired on those parasitics and routed again (eco.odb); with nothing to repair, eco.odb
-# is routed.odb.
+# repaired on those parasitics and routed again (eco_1.odb). A second pass does the same on
+# eco_1.odb, for what the first pass's own repair and diodes left (eco.odb). A pass with
+# nothing to repair passes its database through. Logs: extract_1, eco_1, extract_2, eco_2.
 eco: $(BUILD_DIR)/eco.odb
 
 $(STAMPS)/eco: $(BUILD_DIR)/routed.odb flow/extract.tcl flow/eco.tcl $(FLOW_SHARED) FORCE
 	$(call stamp,openroad -version)
 
+# One pass: number, input database, output database, router report of the input.
+define eco_pass
+	@echo "eco pass $(1): extract $(STAGE_THREADS_extract) threads, eco $(STAGE_THREADS_eco) threads"
+	ECO_INPUT=$(2) BUILD_DIR=$(BUILD_DIR) THREADS=$(STAGE_THREADS_extract) openroad -exit -no_init \
+		-threads $(STAGE_THREADS_extract) flow/extract.tcl > $(BUILD_DIR)/extract_$(1).log 2>&1 \
+		|| { tail -n 40 $(BUILD_DIR)/extract_$(1).log; exit 1; }
+	ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_DRC=$(4) BUILD_DIR=$(BUILD_DIR) THREADS=$(STAGE_THREADS_eco) \
+		openroad -exit -no_init -threads $(STAGE_THREADS_eco) flow/eco.tcl > $(BUILD_DIR)/eco_$(1).log 2>&1 \
+		|| { tail -n 40 $(BUILD_DIR)/eco_$(1).log; exit 1; }
+endef
+
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
-	$(call openroad_stage,extract)
-	$(call openroad_stage,eco)
+	$(call eco_pass,1,routed,eco_1,route_drc.rpt)
+	$(call eco_pass,2,eco_1,eco,eco_1_drc.rpt)
 
 # FINISHING
 finish: $(BUILD_DIR)/final.odb

@@ -1,4 +1,13 @@
-set stage_input routed.odb
+# The ECO runs in two passes (Makefile, TIMING ECO): routed.odb to eco_1.odb, then eco_1.odb
+# to eco.odb, each on the extraction of its input. The second pass repairs what the first
+# pass's own repair and antenna diodes left: in release run 1.4.1 a sg13g2_buf_2 that the
+# first pass put on a scan-enable net of 600 um, estimated from placement, reached 1.118 ns
+# at five clock gates' SCE pins with three diodes on it, over the 1 ns limit, and no later
+# stage repairs it.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+set eco_drc [expr {[info exists ::env(ECO_DRC)] ? $::env(ECO_DRC) : "route_drc.rpt"}]
+set stage_input $eco_input.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -24,11 +33,11 @@ set_propagated_clock [all_clocks]
 # New nets of the repair are estimated from placement. The extraction stage compares every
 # routed net's extracted wire capacitance with its placement estimate, and where the ratio
 # of the sums is above 1 the fitted signal wire values are scaled by it.
-set scale_file [open $build_dir/wire_scale.txt]
+set scale_file [open $build_dir/${eco_input}_wire_scale.txt]
 set wire_scale [string trim [read $scale_file]]
 close $scale_file
 if {![string is double -strict $wire_scale] || $wire_scale <= 0} {
-  error "no wire scale in $build_dir/wire_scale.txt"
+  error "no wire scale in $build_dir/${eco_input}_wire_scale.txt"
 }
 set wire_scale [expr {max(1.0, $wire_scale)}]
 puts [format "placement wire estimate scaled by %.3f" $wire_scale]
@@ -48,7 +57,7 @@ if {$scaled != 2} {
 }
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/routed_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
 }
 
 proc report_corners {label} {
@@ -68,7 +77,7 @@ proc violations {} {
   return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
 }
 
-report_corners "routed, extracted"
+report_corners "$eco_input, extracted"
 
 
 # CLOCK FANOUT AND LEAF SLEW
@@ -78,7 +87,10 @@ report_corners "routed, extracted"
 # the same input, which takes the loads of one side. Two window wrapper clock pins had
 # 167.6 ps of slew at the typical corner, over the 150 ps limit, behind a sg13g2_buf_8 whose
 # slowest pin read 0.219 ns at the slow corner: a clock buffer with a register or gate pin
-# over 0.2 ns at the slow corner takes the next size.
+# over 0.18 ns at the slow corner takes the next size. In release run 1.4.1, after a first
+# threshold of 0.2 ns, four BIST flops read 156.25 ps at the typical corner and 0.198 ns at
+# the slow one (the two runs give 1.27 to 1.31 from typical to slow); 150 ps at the typical
+# corner is thus 0.19 ns at the slow corner, less 5% for the repair's own changes.
 set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_splits {}
 set clock_sizes {}
@@ -109,11 +121,11 @@ foreach net [$block getNets] {
     }
   }
   set master [[$driver getMaster] getName]
-  if {$worst > 0.2 && [dict exists $next_size $master]} {
+  if {$worst > 0.18 && [dict exists $next_size $master]} {
     lappend clock_sizes $driver
   }
 }
-puts "clock buffers over 8 loads: [llength $clock_splits]; clock buffers with a pin over 0.2 ns: [llength $clock_sizes]"
+puts "clock buffers over 8 loads: [llength $clock_splits]; clock buffers with a pin over 0.18 ns: [llength $clock_sizes]"
 
 proc fix_clocks {} {
   set block [ord::get_db_block]
@@ -149,7 +161,7 @@ proc fix_clocks {} {
 
 # Nets in the detail stage's last router violations are routed again too.
 set drc_nets {}
-set report [open $build_dir/route_drc.rpt]
+set report [open $build_dir/$eco_drc]
 foreach line [split [read $report] "\n"] {
   if {[string match "*srcs:*" $line]} {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
@@ -252,10 +264,10 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
   # On the release run's database this global route ended with congestion (GRT-0116), while
   # the nets that keep their wires keep them anyway; the changed nets take its guides as
   # they are, and detailed routing has to clear what they cross.
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_eco.rpt \
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_$eco_output.rpt \
     -allow_congestion
-  detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-  set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+  detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set antenna_nets [check_antennas -report_file $build_dir/${eco_output}_antennas.rpt]
   puts "antenna violations after the ECO route: $antenna_nets nets"
 
   # ANTENNAS
@@ -270,8 +282,8 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
     detailed_placement
     check_placement -verbose
     global_connect
-    detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-    set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+    detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/${eco_output}_antennas.rpt]
     puts "antenna violations after repair round $round: $antenna_nets nets"
   }
   filler_placement $fill_masters
@@ -281,7 +293,7 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
     error "design has unrouted nets after the ECO"
   }
   set violations 0
-  set report [open $build_dir/eco_drc.rpt]
+  set report [open $build_dir/${eco_output}_drc.rpt]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr violations
@@ -290,11 +302,13 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
   close $report
   puts "detailed route violations after the ECO: $violations"
   puts "eco stage: [expr {[clock seconds] - $start}] s"
-  write_db $build_dir/eco.odb
+  write_db $build_dir/$eco_output.odb
 } else {
-  puts "nothing to repair: routed.odb passes through"
+  puts "nothing to repair: $eco_input.odb passes through"
   # The copy keeps routed.odb's date, which is older than the stage's stamp, so make would
   # run the stage again for every later target; the copy is dated now.
-  file copy -force $build_dir/routed.odb $build_dir/eco.odb
-  file mtime $build_dir/eco.odb [clock seconds]
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
+  # The next pass reads this pass's router report, which is its input's.
+  file copy -force $build_dir/$eco_drc $build_dir/${eco_output}_drc.rpt
+  file mtime $build_dir/$eco_output.odb [clock seconds]
 }
