@@ -199,7 +199,14 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
   # New nets are estimated from their placement, which read short around the macros in the
   # route stage (transitions of 1.0 to 1.45 ns at tone-model macro pins with a limit of
   # 0.6 ns after two rounds), so slew and capacitance are repaired with a margin of 20%.
+  # The repair's buffers are sg13g2_buf_4 or larger. In release run 1.4.1 and in the trial of
+  # the second pass on it, the repair put a sg13g2_buf_2 on a net whose fanout it counted with
+  # its antenna diodes (the sign-off command counts diodes as capacitance, not as fanout);
+  # on the routed wire of 430 to 600 um, with the diodes that the antenna rounds then added,
+  # its loads reached 1.118 and 1.17 ns against the 1 ns limit.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_gate_cloning
   source [file join [file dirname [info script]] rebuffer_chains.tcl]
   remove_rebuffer_chains "eco" -setup_margin 0.05 -skip_gate_cloning
