@@ -94,6 +94,7 @@ report_corners "$eco_input, extracted"
 set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_splits {}
 set clock_sizes {}
+set clock_moves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -123,12 +124,38 @@ foreach net [$block getNets] {
   set master [[$driver getMaster] getName]
   if {$worst > 0.18 && [dict exists $next_size $master]} {
     lappend clock_sizes $driver
+  } elseif {$worst > 0.18} {
+    lappend clock_moves $driver
   }
 }
-puts "clock buffers over 8 loads: [llength $clock_splits]; clock buffers with a pin over 0.18 ns: [llength $clock_sizes]"
+puts "clock buffers over 8 loads: [llength $clock_splits]; clock buffers with a pin over 0.18 ns: [llength $clock_sizes] sized up, [llength $clock_moves] at the largest size moved"
 
+# A clock buffer already at the largest size is moved to the centre of its loads. In release
+# run 1.4.1 the route stage's repair had put a sg13g2_buf_16 (wire29608) on the BIST flops'
+# clock net about 350 um from them, and four of its pins read 156.25 ps at the typical corner.
+# The ECO then legalizes it and routes its input and output nets again.
 proc fix_clocks {} {
   set block [ord::get_db_block]
+  foreach driver $::clock_moves {
+    set net [[$driver findITerm X] getNet]
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+        incr count
+      }
+    }
+    lassign [$driver getLocation] x_old y_old
+    set x [expr {$x_sum / $count}]
+    set y [expr {$y_sum / $count}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts "[$driver getName]: moved from ($x_old, $y_old) to the centre of its $count loads ($x, $y)"
+  }
   foreach driver $::clock_sizes {
     $driver swapMaster [[ord::get_db] findMaster [dict get $::next_size [[$driver getMaster] getName]]]
   }
@@ -174,7 +201,8 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "nets in router violations: [llength $drc_nets] ([join $drc_nets {, }])"
 
-if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [llength $clock_sizes] > 0} {
+if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [llength $clock_sizes] > 0
+    || [llength $clock_moves] > 0} {
   # Cells as they stand before the repair, by name: master and location; and each net's pins.
   array set before {}
   foreach inst [$block getInsts] {
