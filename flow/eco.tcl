@@ -115,7 +115,12 @@ foreach net [$block getNets] {
     lappend clock_splits $driver
   }
   set worst 0.0
+  set not_leaf 0
   foreach load $loads {
+    set load_master [[$load getInst] getMaster]
+    if {[$load_master isBlock] || [regexp {^sg13g2_(buf|inv|dlygate)} [$load_master getName]]} {
+      set not_leaf 1
+    }
     set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
     if {$pin ne ""} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -124,13 +129,15 @@ foreach net [$block getNets] {
   set master [[$driver getMaster] getName]
   if {$worst > 0.18 && [dict exists $next_size $master]} {
     lappend clock_sizes $driver
-  } elseif {$worst > 0.18} {
+  } elseif {$worst > 0.18 && !$not_leaf} {
     lappend clock_moves $driver
   }
 }
 puts "clock buffers over 8 loads: [llength $clock_splits]; clock buffers with a pin over 0.18 ns: [llength $clock_sizes] sized up, [llength $clock_moves] at the largest size moved"
 
-# A clock buffer already at the largest size is moved to the centre of its loads. In release
+# A clock buffer already at the largest size whose loads are all registers or clock gates
+# is moved to the centre of its loads. One that drives a macro or another buffer stays: the
+# clock-tree stage builds the macro spurs for the macro lead. In release
 # run 1.4.1 the route stage's repair had put a sg13g2_buf_16 (wire29608) on the BIST flops'
 # clock net about 350 um from them, and four of its pins read 156.25 ps at the typical corner.
 # The ECO then legalizes it and routes its input and output nets again.
