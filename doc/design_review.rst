@@ -470,7 +470,7 @@ the table.
      - medium
      - Remove a buffer only where the global-route wires show that the net passes without it, keep the global-route repair round, and calibrate the wire RC per layer and net class again after the clock rebuild.
      - Estimated against extracted slack on the worst 100 paths; the route stage's and the ECO's repair counts in the release run.
-     - open: no repair buffer was removed and the global-route repair round stays (the route stage ended at -0.075 ns and the ECO repaired 43 cells); the worst 100 paths read 0.12 ns optimistic on average at global route, and the clock nets 1.586 times their extracted capacitance, because the calibration was not repeated after the clock rebuild (run record: Release run 1.4)
+     - open: release 1.4.1's route stage no longer buffers wires by length (commit 28cdd2c), which is a change of the repair's rule, not a removal net by net on the global-route wires as the fix asks; its global-route repair round stays. Release run 1.4.1 put 168 route buffers in place of 3,145, ended the route stage at -0.194 ns (release run 1.4: -0.075 ns), and was at +0.048 ns extracted before the ECO (-0.676 ns), which repaired 89 cells; the worst 100 paths read 0.003 ns pessimistic on average at global route (0.12 ns optimistic), and the clock nets 1.55 times their extracted capacitance, because the calibration was not repeated after the clock rebuild (run records: Release run 1.4, Release run 1.4.1)
    * - W5
      - Rebuilding every branch but the lanes' would leave their old branches (3.05 mW at full load) in full load and flatter the ratio. The bench's partial run uses lane 0 alone.
      - medium

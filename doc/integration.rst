@@ -124,16 +124,16 @@ level takes a share.
      - at 1.25 times full load
      - run
    * - VDD
-     - 0.599% (6.47 mV)
-     - 0.749% (8.09 mV)
-     - ``make reports`` on release run 1.4 at 15.33 mW, the bench's full-load run (run record: Release run 1.4)
+     - 0.596% (6.44 mV)
+     - 0.745% (8.05 mV)
+     - ``make reports`` on release run 1.4.1 at 15.08 mW, the bench's full-load run (run record: Release run 1.4.1)
    * - VSS
-     - 0.441% (4.76 mV)
-     - 0.551% (5.95 mV)
+     - 0.446% (4.81 mV)
+     - 0.557% (6.02 mV)
      - the same
 
 The sign-off command's own IR check on the same layout, with a point source at each tap,
-read 0.32% (3.4 mV) on the worse rail. The 1.25 column is scaled from the full-load
+read 0.31% (3.4 mV) on the worse rail. The 1.25 column is scaled from the full-load
 column, since the static drop is linear in the current.
 
 Clocks
@@ -165,8 +165,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the routed design of release run 1.4 (run record:
-Release run 1.4):
+that mean. From ``make report-clock`` on the routed design of release run 1.4.1 (run record:
+Release run 1.4.1):
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +175,11 @@ Release run 1.4):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 3.903 to 4.666
-     - 1.609 to 1.923
+     - 4.016 to 4.766
+     - 1.679 to 1.966
    * - ``afe_clk``
-     - 1.046 to 1.165
-     - 0.442 to 0.484
+     - 1.049 to 1.157
+     - 0.443 to 0.480
 
 Resets
 ------
@@ -358,19 +358,19 @@ stream.
      - share of full load
      - limit
    * - idle
-     - 4.897
-     - 0.318
+     - 4.719
+     - 0.312
      - 0.16
    * - partial load
-     - 8.488
-     - 0.551
+     - 8.268
+     - 0.546
      - 0.40
    * - full load
-     - 15.401
+     - 15.149
      - 1
      -
 
-These are ``make power-ratio`` on the routed netlist of release run 1.4 with its
-extracted wires at the slow corner (run record: Release run 1.4). Its whole sign-off run
-gave 15.349 mW at full load; the macros take 0.32 mW, and the clock network 3.77 mW of
-the standard cells' 15.40 mW. Both ratios are above their limits.
+These are ``make power-ratio`` on the routed netlist of release run 1.4.1 with its
+extracted wires at the slow corner (run record: Release run 1.4.1). Its whole sign-off run
+gave 15.097 mW at full load; the macros take 0.32 mW, and the clock network 3.79 mW of
+the standard cells' 15.15 mW. Both ratios are above their limits.

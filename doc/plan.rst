@@ -1154,6 +1154,85 @@ The refit engine and tone model are within their budget. The stream units (AFE c
 buffer, output path) and the units on the trunk are three to seven times over theirs, and
 together they carry the common part that keeps both ratios above their limits.
 
+Release run 1.4.1 (run record: Release run 1.4.1) measured the same RTL with fewer route
+buffers, with ``scripts/floor_account.tcl`` on its final netlist, extracted wires and
+the three workloads' activity. Its logic driven straight from the input ports (0.016 mW)
+is left out of the rows. From its totals the common cut for partial load at 0.40 is
+(8.268 - 0.40 x 15.149) / 0.60 = 3.68 mW.
+
+.. list-table:: Release run 1.4.1 against the budget per unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - idle
+     - partial
+     - full
+     - budget idle
+     - budget partial
+     - budget full
+   * - AFE capture and FIFO
+     - 0.989
+     - 0.980
+     - 0.983
+     - 0.18
+     - 0.18
+     - 0.18
+   * - buffer control and both arms
+     - 1.558
+     - 1.555
+     - 1.559
+     - 0.30
+     - 0.30
+     - 0.30
+   * - output path without the lanes
+     - 0.943
+     - 1.186
+     - 1.377
+     - 0.25
+     - 0.55
+     - 0.75
+   * - lanes
+     - 0.068
+     - 3.559
+     - 10.020
+     - 0.04
+     - 3.81
+     - 11.11
+   * - refit engine and tone model
+     - 0.321
+     - 0.157
+     - 0.377
+     - 0.35
+     - 0.15
+     - 0.45
+   * - register file, ports, timer, BIST, top level
+     - 0.822
+     - 0.813
+     - 0.817
+     - 0.12
+     - 0.12
+     - 0.12
+   * - total
+     - 4.719
+     - 8.268
+     - 15.149
+     - 1.24
+     - 5.11
+     - 12.91
+   * - share of full load
+     - 0.312
+     - 0.546
+     - 1
+     - 0.096
+     - 0.396
+     - 1
+
+Against release run 1.4 the AFE capture fell by 0.10 mW and the buffer control with both
+arms by 0.08 mW at idle, and the lanes by 0.06 mW at full load; the other rows moved by
+0.03 mW or less. The route
+buffers that the route stage no longer puts on long wires took 0.18 mW at idle, 0.22 mW at
+partial load and 0.25 mW at full load, so both ratios fell by only 0.005 to 0.006.
+
 Causes and steps
 ~~~~~~~~~~~~~~~~
 

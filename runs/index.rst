@@ -253,9 +253,49 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 2,974,264
+   * - release 1.4.1, route stage without buffering by length on release run 1.4's global route, 7 threads (Release run 1.4.1)
+     - route stage
+     - -0.194
+     - -0.904
+     - +0.101
+     - 0
+     - not run
+     -
+   * - release 1.4.1, hold margin 0.05 ns (Release run 1.4.1)
+     - clock tree
+     -
+     -
+     - +0.044
+     - not run
+     - not run
+     -
+   * - release run 1.4.1 (Release run 1.4.1)
+     - whole sign-off run
+     - +0.098
+     - 0
+     - +0.042
+     - 0
+     - 0 (router and the kit's deck)
+     - 2,916,996
+   * - release 1.4.1, second ECO pass of commit 4d3d684 on a copy of release run 1.4.1's build, trial A (Release run 1.4.1)
+     - five sign-off checks
+     - -0.112
+     - -0.221
+     - +0.066
+     - 0
+     - not run
+     -
+   * - release 1.4.1, second ECO pass of commit 93698dd on a copy of release run 1.4.1's build, trial C (Release run 1.4.1)
+     - five sign-off checks
+     - +0.103
+     - 0
+     - +0.066
+     - 0
+     - not run
+     - 2,918,520
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4.
+status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4; Release run 1.4.1.

@@ -9,8 +9,8 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.4 (`make signoff` from a clean checkout of commit
-29d359b; run record: Release run 1.4): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.4.1 (`make signoff` from a clean checkout of commit
+425a8ab; run record: Release run 1.4.1): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
@@ -22,19 +22,37 @@ The same run without the supply grid (`flow/unit_image.py`): macros, standard ce
 coloured by unit, and the `core_clk` trunk with the clock gates on it: the root gates in the
 rows above the clock pin, the port registers' gates and the AFE capture's read side.
 
-**Release 1.4 is commit 29d359b.** Its layout, hand-off views and figures come from
-release run 1.4, one uninterrupted `make signoff` from a clean checkout of that commit
-(1 h 55 min). Release 1.3 is commit 2e4c2d8 (run record: Release run 1.3).
+**Release 1.4.1 is commit 425a8ab.** Its layout, hand-off views and figures come from
+release run 1.4.1, one uninterrupted `make signoff` from a clean checkout of that commit
+(3 h 59 min on this build machine; most stages took 1.5 to 2.3 times as long as in
+release run 1.4, and detailed routing needed a third diode round). Release 1.4 is commit 29d359b (run record: Release run 1.4), release 1.3
+commit 2e4c2d8 (run record: Release run 1.3).
 
-**Status: not signed off.** Release run 1.4 ended SIGNOFF FAIL with 25 checks passed.
-It failed the clock-pin slew at the typical corner (2 of 7,924 pins at 167.6 ps against
-150 ps) and the fanout of one clock entry buffer (13 loads against 8), both left by the
-rebuilt clock tree. Mutants (24 of 30 against 26) and the record were open on their
-pending rows. Setup is met at +0.070 ns and hold at +0.074 ns, and DRC, LVS, IR drop,
-equivalence and gate simulation (24 of 24) pass. The ECO stage now repairs both clock misses
-(commit 14e5a3b). A trial of that ECO on a copy of the run's build, not a clean run, ended
-SIGNOFF OPEN with only mutants and the record open. The own checks fail on idle 0.318 and partial load 0.551
-of full load (release 1.3: 0.379 and 0.584) and on utilization 60.79% (61.99%).
+**Status: not signed off.** Release run 1.4.1 ended SIGNOFF FAIL with 25 checks passed.
+It failed two checks that the ECO left:
+- transitions: 12 pins at up to 1.118 ns against 1 ns, all on one scan-enable net of five
+  clock gates, behind a `sg13g2_buf_2` that the ECO's repair added with diodes that its
+  antenna rounds put on it;
+- clock-pin slew at the typical corner: 4 clock pins over 150 ps, the worst the BIST flop
+  `mbist_done` at 156.25 ps, whose clock net is driven by a `sg13g2_buf_16` that the
+  route stage's repair put about 350 um from its flops; they read 0.198 ns at the slow
+  corner, under the ECO's threshold of 0.2 ns.
+
+Mutants (24 of 30 against 26) were open on their pending row, and the record of release
+run 1.4 was open on its own (renewed from this run after it). Setup is met at +0.098 ns and
+hold at +0.042 ns, and DRC, LVS, IR drop, equivalence and gate simulation (24 of 24) pass.
+The own checks pass utilization at 59.63% of the L (release run 1.4: 60.79%), since the
+route stage no longer buffers wires by length (commit 28cdd2c), and fail on idle 0.312 and
+partial load 0.546 of full load (0.318 and 0.551).
+
+The ECO now runs in two passes, each on the extraction of its input, and sizes clock
+buffers up from 0.18 ns at the slow corner (commit 4d3d684); its repair buffers are
+`sg13g2_buf_4` or larger (commit c272b9e), and a clock buffer at the largest size whose
+loads are all registers or clock gates moves to their centre (commits b5dbb4d, 93698dd).
+A trial of that second pass on a copy of the run's build, not a clean run, passed the
+sign-off command's electrical, slack (+0.103 ns, hold +0.066 ns), clocks (113.0 ps),
+antenna and routing checks, with utilization 59.66%; the other checks were not run on it
+(run record: Release run 1.4.1).
 
 ## RTL freeze
 
@@ -61,22 +79,22 @@ rail are listed in the plan (Power grid).
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has their records.
-Release run 1.4 is not signed off; the rows marked pending stand in `signoff/pending`.
+Release run 1.4.1 is not signed off; the rows marked pending stand in `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.070 ns; hold +0.074 ns at the fast corner | whole `signoff run` of release run 1.4 |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.098 ns; hold +0.042 ns at the fast corner | whole `signoff run` of release run 1.4.1 |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 26 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | 2,569 at full load; 3,559 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 44,299 synthesized (signoff's count), 66,283 placed and routed without fill | release run 1.4: whole `signoff run` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.357 ns at the least, extracted | release run 1.4: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.318 on the routed netlist, 4.897 of 15.401 mW (pending) | release run 1.4: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.551 on the routed netlist, 8.488 mW; lane 0 is the costliest lane, so its ratio is the same (pending) | release run 1.4: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at 1.25 times full load, five taps a rail | 2% | 0.749% on VDD and 0.551% on VSS (0.599% and 0.441% at 15.33 mW); the sign-off command's ir check passed at 0.317% | release run 1.4: `make reports` and the whole `signoff run` |
-| coverage, lines and branches | 90% | 99.72% and 97.21% | whole `signoff run` of release run 1.4 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30 (pending), 20 of 20 | whole `signoff run` of release run 1.4 (survivors argued in its run record) |
+| cells | 62,000 ceiling (planned 31,000) | 44,299 synthesized (signoff's count), 63,574 placed and routed without fill | release run 1.4.1: whole `signoff run` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.361 ns at the least, extracted | release run 1.4.1: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.312 on the routed netlist, 4.719 of 15.149 mW (pending) | release run 1.4.1: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.546 on the routed netlist, 8.268 mW; lane 0 is the costliest lane, so its ratio is the same (pending) | release run 1.4.1: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at 1.25 times full load, five taps a rail | 2% | 0.745% on VDD and 0.557% on VSS (0.596% and 0.446% at 15.08 mW); the sign-off command's ir check passed at 0.311% | release run 1.4.1: `make reports` and the whole `signoff run` |
+| coverage, lines and branches | 90% | 99.72% and 97.21% | whole `signoff run` of release run 1.4.1 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30 (pending), 20 of 20 | whole `signoff run` of release run 1.4.1 (survivors argued in the run record of release run 1.4) |
 
 ## Layout of the repository
 
@@ -135,16 +153,18 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 | `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
-From a clean clone with an empty HOME, `.ci/run` took 10 min 6 s on the 15-core build
-machine (commit d63e298, beside the whole sign-off run of the ECO trial), most
-of it in global placement and the mutants.
+From a clean clone with an empty HOME, `.ci/run` took 20 min 41 s on the 15-core build
+machine (commit c272b9e, beside a trial of the ECO and the whole sign-off run that renewed
+the record; the later commits change only the ECO script and documents, which CI does not
+run). Global placement took 16 min of it; the mutants (8 min) ran beside it.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
 `make groute`, `make route` (repair on placement estimates in two rounds, a third round on
 the global routes rerouted incrementally, antennas, fill, then detailed routing with
 antenna rounds), `make eco` (extraction of the routed
-database, then repair of what it still misses and routing of the changed nets),
+database, then repair of what it still misses and routing of the changed nets, in two
+passes, the second on the extraction of the first),
 `make finish` (database, DEF, netlist and SPEF per corner), each saving
 a database under `build/rfc/` and rerun when the content of its inputs changes. Then
 `make gds` streams the GDS with KLayout, `make views` writes the hand-off views (LEF with
@@ -157,33 +177,37 @@ sets only the checks and reports. Each stage prints its count when it starts.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. By class,
-with the figures of release run 1.4 (run record: Release run 1.4) against those of
-release run 1.3:
+with the figures of release run 1.4.1 (run record: Release run 1.4.1) against those of
+release run 1.4:
 
-- Power: idle 0.318 and partial load 0.551 (0.379 and 0.584; limits 0.16 and 0.40). Three
-  attempts were made (run record: Release run 1.4). The clock architecture (root gates at
-  the entry, a rebuilt tree) took the `core_clk` trunk from 2.424 to 0.819 mW. The stream's
-  gating by loads and the macro pins kept still took little, and the third attempt (a
-  sample bus gated per arm, a read root open only where it loads) saved 0.13 to 0.25 mW at
-  the clock-tree stage and was not released. What remains is the sample stream's data
-  activity and the branches of the buffer's read root and the output root, which are open
-  in 0.74 and 0.59 of the cycles at idle. Partial load at 0.40 needs 3.89 mW more off the
-  power common to all three workloads (plan, Power budget).
+- Power: idle 0.312 and partial load 0.546 (0.318 and 0.551; limits 0.16 and 0.40). Three
+  attempts were made in release 1.4 (run record: Release run 1.4). The clock architecture
+  (root gates at the entry, a rebuilt tree) took the `core_clk` trunk from 2.424 to 0.84
+  mW. The stream's gating by loads and the macro pins kept still took little, and the
+  third attempt (a sample bus gated per arm, a read root open only where it loads) saved
+  0.13 to 0.25 mW at the clock-tree stage and was not released. What remains is the sample
+  stream's data activity and the branches of the buffer's read root and the output root
+  (0.353 and 0.384 mW at idle). Partial load at 0.40 needs 3.68 mW more off the power
+  common to all three workloads. Release 1.4.1 made no fourth attempt; its fewer route
+  buffers took 0.18 mW off idle.
 - Lane 2's branch had no fault: the power ratio report named the output root's branch
   after one of lane 2's registers. The report now names a gate by most registers below it.
-- Utilization over the L is 60.79% (own limit 60%; 61.99% before). The clock tree takes
-  68,720 um2 less, and hold buffers 6,205 um2 more.
-- Clocks: the rebuilt tree left one entry buffer over the fanout limit and two clock pins
-  over the slew limit at the typical corner. The ECO stage repairs both since commit
-  14e5a3b (trial on a copy of the release run's build: clocks and electrical pass, setup
-  +0.003 ns), which no clean `make signoff` has carried yet.
-- Mutants: 24 of 30 (bar 26) and 20 of 20. Two new survivors change no port output with
-  the locked bench; both are argued in the run record.
-- Estimates: at global route the worst 100 paths read 0.12 ns optimistic on average and the
-  clock nets 1.59 times their extracted capacitance. The wire RC was not calibrated again
-  after the clock rebuild.
-- Setup and hold: met, +0.070 ns and +0.074 ns (+0.053 and +0.065 ns). The ECO repaired
-  -0.676 ns on extracted wires with 43 cells.
+- Utilization over the L: 59.63%, within the own limit of 60% (60.79%), with 2,977 route
+  buffers fewer (58,624 um2).
+- Transitions and clocks: release run 1.4.1 failed 12 pins at up to 1.118 ns on one net
+  that the ECO's repair made, and 4 BIST clock pins at 156.25 ps at the typical corner.
+  The ECO in two passes with a lower clock threshold (commit 4d3d684) has no clean
+  `make signoff` yet; a trial of its second pass on a copy of the run's build passed the
+  electrical, slack, clocks, antenna and routing checks.
+- Mutants: 24 of 30 (bar 26) and 20 of 20. The six survivors change no port output with
+  the locked bench; they are argued in the run records of release 1.4 and of the report
+  order on the status port.
+- Estimates: without the buffers by length the global-route estimate reads the worst 100
+  paths 0.003 ns pessimistic on average (0.12 ns optimistic before) and the worst path 0.19
+  ns pessimistic (0.60 ns optimistic). The clock nets still read 1.55 times their
+  extracted capacitance, and the wire RC was not calibrated again after the clock rebuild.
+- Setup and hold: met, +0.098 ns and +0.042 ns (+0.070 and +0.074 ns). Extraction left
+  +0.048 ns before the ECO (-0.676 ns in release run 1.4).
 - DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
   found, so it is not shown that it cannot return.
 - Review P2 and the review of the clock roots (G1) are fixed.
