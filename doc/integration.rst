@@ -125,15 +125,15 @@ level takes a share.
      - run
    * - VDD
      - 0.596% (6.44 mV)
-     - 0.745% (8.05 mV)
-     - ``make reports`` on release run 1.4.1 at 15.08 mW, the bench's full-load run (run record: Release run 1.4.1)
+     - 0.746% (8.05 mV)
+     - ``make reports`` on release run 1.4.2 at 15.08 mW, the bench's full-load run (run record: Release run 1.4.2)
    * - VSS
      - 0.446% (4.81 mV)
      - 0.557% (6.02 mV)
      - the same
 
 The sign-off command's own IR check on the same layout, with a point source at each tap,
-read 0.31% (3.4 mV) on the worse rail. The 1.25 column is scaled from the full-load
+read 0.311% (3.36 mV) on the worse rail in release run 1.4.2. The 1.25 column is scaled from the full-load
 column, since the static drop is linear in the current.
 
 Clocks
@@ -165,8 +165,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the routed design of release run 1.4.1 (run record:
-Release run 1.4.1):
+that mean. From ``make report-clock`` on the routed design of release run 1.4.2 (run record:
+Release run 1.4.2):
 
 .. list-table::
    :header-rows: 1
@@ -175,10 +175,10 @@ Release run 1.4.1):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 4.016 to 4.766
-     - 1.679 to 1.966
+     - 4.019 to 4.764
+     - 1.680 to 1.965
    * - ``afe_clk``
-     - 1.049 to 1.157
+     - 1.050 to 1.157
      - 0.443 to 0.480
 
 Resets
@@ -362,15 +362,15 @@ stream.
      - 0.312
      - 0.16
    * - partial load
-     - 8.268
+     - 8.266
      - 0.546
      - 0.40
    * - full load
-     - 15.149
+     - 15.147
      - 1
      -
 
-These are ``make power-ratio`` on the routed netlist of release run 1.4.1 with its
-extracted wires at the slow corner (run record: Release run 1.4.1). Its whole sign-off run
-gave 15.097 mW at full load; the macros take 0.32 mW, and the clock network 3.79 mW of
+These are ``make power-ratio`` on the routed netlist of release run 1.4.2 with its
+extracted wires at the slow corner (run record: Release run 1.4.2). Its whole sign-off run
+gave 15.096 mW at full load; the macros take 0.32 mW, and the clock network 3.78 mW of
 the standard cells' 15.15 mW. Both ratios are above their limits.

@@ -1233,6 +1233,11 @@ arms by 0.08 mW at idle, and the lanes by 0.06 mW at full load; the other rows m
 buffers that the route stage no longer puts on long wires took 0.18 mW at idle, 0.22 mW at
 partial load and 0.25 mW at full load, so both ratios fell by only 0.005 to 0.006.
 
+Release run 1.4.2 (run record: Release run 1.4.2) changed only the ECO. Its floor account,
+by the same script on its final netlist with extracted wires, moves no unit by more than
+0.002 mW in any workload against release run 1.4.1, so the table above stands for it; its
+totals are 4.719, 8.266 and 15.147 mW, 0.312 and 0.546 of full load.
+
 Causes and steps
 ~~~~~~~~~~~~~~~~
 

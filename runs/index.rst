@@ -293,9 +293,25 @@ Runs
      - 0
      - not run
      - 2,918,520
+   * - release 1.4.2, its ECO on release run 1.4.1's routed database, trial D (Release run 1.4.2)
+     - five sign-off checks
+     - +0.109
+     - 0
+     - +0.063
+     - 0
+     - not run
+     - 2,917,411
+   * - release run 1.4.2 (Release run 1.4.2)
+     - whole sign-off run
+     - +0.109
+     - 0
+     - +0.063
+     - 0
+     - 0 (router and the kit's deck)
+     - 2,917,411
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4; Release run 1.4.1.
+status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4; Release run 1.4.1; Release run 1.4.2.

@@ -9,8 +9,8 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.4.1 (`make signoff` from a clean checkout of commit
-425a8ab; run record: Release run 1.4.1): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.4.2 (`make signoff` from a clean checkout of commit
+db2ca89; run record: Release run 1.4.2): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
@@ -22,37 +22,29 @@ The same run without the supply grid (`flow/unit_image.py`): macros, standard ce
 coloured by unit, and the `core_clk` trunk with the clock gates on it: the root gates in the
 rows above the clock pin, the port registers' gates and the AFE capture's read side.
 
-**Release 1.4.1 is commit 425a8ab.** Its layout, hand-off views and figures come from
-release run 1.4.1, one uninterrupted `make signoff` from a clean checkout of that commit
-(3 h 59 min on this build machine; most stages took 1.5 to 2.3 times as long as in
-release run 1.4, and detailed routing needed a third diode round). Release 1.4 is commit 29d359b (run record: Release run 1.4), release 1.3
-commit 2e4c2d8 (run record: Release run 1.3).
+**Release 1.4.2 is commit db2ca89.** Its layout, hand-off views and figures come from
+release run 1.4.2, one uninterrupted `make signoff` from a clean checkout of that commit
+(5 h 33 min on this build machine, with trials beside it; run record: Release run 1.4.2).
+Release 1.4.1 is commit 425a8ab (run record: Release run 1.4.1), release 1.4 commit
+29d359b (run record: Release run 1.4), release 1.3 commit 2e4c2d8 (run record: Release run
+1.3).
 
-**Status: not signed off.** Release run 1.4.1 ended SIGNOFF FAIL with 25 checks passed.
-It failed two checks that the ECO left:
-- transitions: 12 pins at up to 1.118 ns against 1 ns, all on one scan-enable net of five
-  clock gates, behind a `sg13g2_buf_2` that the ECO's repair added with diodes that its
-  antenna rounds put on it;
-- clock-pin slew at the typical corner: 4 clock pins over 150 ps, the worst the BIST flop
-  `mbist_done` at 156.25 ps, whose clock net is driven by a `sg13g2_buf_16` that the
-  route stage's repair put about 350 um from its flops; they read 0.198 ns at the slow
-  corner, under the ECO's threshold of 0.2 ns.
+**Status: not signed off.** Release run 1.4.2 ended SIGNOFF OPEN with 28 checks passed. Only the mutants check is open, on its
+pending row (24 of 30 against 26, with the locked bench); electrical and clocks, which
+release run 1.4.1 failed, pass, and so does the record against release run 1.4.1's.
+Setup is met at +0.109 ns and hold at +0.063 ns, and DRC, LVS, IR drop, equivalence and
+gate simulation (24 of 24) pass. `make signoff` failed only on the own power ratios,
+idle 0.312 and partial load 0.546 of full load (limits 0.16 and 0.40); utilization over
+the L passed at 59.64%.
 
-Mutants (24 of 30 against 26) were open on their pending row, and the record of release
-run 1.4 was open on its own (renewed from this run after it). Setup is met at +0.098 ns and
-hold at +0.042 ns, and DRC, LVS, IR drop, equivalence and gate simulation (24 of 24) pass.
-The own checks pass utilization at 59.63% of the L (release run 1.4: 60.79%), since the
-route stage no longer buffers wires by length (commit 28cdd2c), and fail on idle 0.312 and
-partial load 0.546 of full load (0.318 and 0.551).
-
-The ECO now runs in two passes, each on the extraction of its input, and sizes clock
-buffers up from 0.18 ns at the slow corner (commit 4d3d684); its repair buffers are
-`sg13g2_buf_4` or larger (commit c272b9e), and a clock buffer at the largest size whose
-loads are all registers or clock gates moves to their centre (commits b5dbb4d, 93698dd).
-A trial of that second pass on a copy of the run's build, not a clean run, passed the
-sign-off command's electrical, slack (+0.103 ns, hold +0.066 ns), clocks (113.0 ps),
-antenna and routing checks, with utilization 59.66%; the other checks were not run on it
-(run record: Release run 1.4.1).
+The ECO that release 1.4.2 adds to release 1.4.1 runs in two passes, each on the
+extraction of its input; it sizes clock buffers up from 0.18 ns at the slow corner (commit
+4d3d684), repairs with `sg13g2_buf_4` or larger (commit c272b9e), and moves a clock
+buffer at the largest size whose loads are all registers or clock gates to their centre
+(commits b5dbb4d, 93698dd). In release run 1.4.2 its first pass split the clock entry
+buffer, sized 9 clock buffers up, moved the BIST flops' `sg13g2_buf_16` to them and
+repaired 92 cells; the second found nothing to repair. The transition and clock-pin misses
+of release run 1.4.1 are gone.
 
 ## RTL freeze
 
@@ -79,22 +71,22 @@ rail are listed in the plan (Power grid).
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has their records.
-Release run 1.4.1 is not signed off; the rows marked pending stand in `signoff/pending`.
+Release run 1.4.2 is not signed off; the rows marked pending stand in `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.098 ns; hold +0.042 ns at the fast corner | whole `signoff run` of release run 1.4.1 |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.109 ns; hold +0.063 ns at the fast corner | whole `signoff run` of release run 1.4.2 |
 | output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
 | latency over one extended symbol | 64 core cycles | 26 | bench run `full`, `make bench` |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
 | worst refit at full load | 11,000 cycles | 2,569 at full load; 3,559 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 44,299 synthesized (signoff's count), 63,574 placed and routed without fill | release run 1.4.1: whole `signoff run` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.361 ns at the least, extracted | release run 1.4.1: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.312 on the routed netlist, 4.719 of 15.149 mW (pending) | release run 1.4.1: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.546 on the routed netlist, 8.268 mW; lane 0 is the costliest lane, so its ratio is the same (pending) | release run 1.4.1: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at 1.25 times full load, five taps a rail | 2% | 0.745% on VDD and 0.557% on VSS (0.596% and 0.446% at 15.08 mW); the sign-off command's ir check passed at 0.311% | release run 1.4.1: `make reports` and the whole `signoff run` |
-| coverage, lines and branches | 90% | 99.72% and 97.21% | whole `signoff run` of release run 1.4.1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30 (pending), 20 of 20 | whole `signoff run` of release run 1.4.1 (survivors argued in the run record of release run 1.4) |
+| cells | 62,000 ceiling (planned 31,000) | 44,299 synthesized (signoff's count), 63,586 placed and routed without fill | release run 1.4.2: whole `signoff run` and `make utilization` |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.391 ns at the least, extracted | release run 1.4.2: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.312 on the routed netlist, 4.719 of 15.147 mW (pending) | release run 1.4.2: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.546 on the routed netlist, 8.266 mW; lane 0 is the costliest lane, so its ratio is the same (pending) | release run 1.4.2: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at 1.25 times full load, five taps a rail | 2% | 0.746% on VDD and 0.557% on VSS (0.596% and 0.446% at 15.08 mW); the sign-off command's ir check passed | release run 1.4.2: `make reports` and the whole `signoff run` |
+| coverage, lines and branches | 90% | 99.72% and 97.21% | whole `signoff run` of release run 1.4.2 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30 (pending), 20 of 20 | whole `signoff run` of release run 1.4.2 (survivors argued in the run record of release run 1.4) |
 
 ## Layout of the repository
 
@@ -177,37 +169,38 @@ sets only the checks and reports. Each stage prints its count when it starts.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. By class,
-with the figures of release run 1.4.1 (run record: Release run 1.4.1) against those of
-release run 1.4:
+with the figures of release run 1.4.2 (run record: Release run 1.4.2) against those of
+release run 1.4.1:
 
-- Power: idle 0.312 and partial load 0.546 (0.318 and 0.551; limits 0.16 and 0.40). Three
+- Power: idle 0.312 and partial load 0.546 (0.312 and 0.546; limits 0.16 and 0.40). Three
   attempts were made in release 1.4 (run record: Release run 1.4). The clock architecture
   (root gates at the entry, a rebuilt tree) took the `core_clk` trunk from 2.424 to 0.84
   mW. The stream's gating by loads and the macro pins kept still took little, and the
   third attempt (a sample bus gated per arm, a read root open only where it loads) saved
   0.13 to 0.25 mW at the clock-tree stage and was not released. What remains is the sample
   stream's data activity and the branches of the buffer's read root and the output root
-  (0.353 and 0.384 mW at idle). Partial load at 0.40 needs 3.68 mW more off the power
-  common to all three workloads. Release 1.4.1 made no fourth attempt; its fewer route
-  buffers took 0.18 mW off idle.
+  (0.353 and 0.382 mW at idle). Partial load at 0.40 needs 3.68 mW more off the power
+  common to all three workloads. Releases 1.4.1 and 1.4.2 made no fourth attempt.
 - Lane 2's branch had no fault: the power ratio report named the output root's branch
   after one of lane 2's registers. The report now names a gate by most registers below it.
-- Utilization over the L: 59.63%, within the own limit of 60% (60.79%), with 2,977 route
-  buffers fewer (58,624 um2).
-- Transitions and clocks: release run 1.4.1 failed 12 pins at up to 1.118 ns on one net
-  that the ECO's repair made, and 4 BIST clock pins at 156.25 ps at the typical corner.
-  The ECO in two passes with a lower clock threshold (commit 4d3d684) has no clean
-  `make signoff` yet; a trial of its second pass on a copy of the run's build passed the
-  electrical, slack, clocks, antenna and routing checks.
+- Utilization over the L: 59.64%, within the own limit of 60% (59.63%).
+- Transitions and clocks: pass in release run 1.4.2 (release run 1.4.1: 12 pins at up to
+  1.118 ns on one ECO-made net, and 4 BIST clock pins at 156.25 ps at the typical corner).
 - Mutants: 24 of 30 (bar 26) and 20 of 20. The six survivors change no port output with
   the locked bench; they are argued in the run records of release 1.4 and of the report
   order on the status port.
+- Equivalence: the release run's equiv check passed, but the whole sign-off run that
+  renewed the record, on a build of the same design run at lower priority beside it, left
+  the next states of 10 registers (`u_refit_engine.phase_offset`, bits of the tone model's
+  squares) undecided and ended in ERROR on equiv; the proof of those points depends on
+  the run (run record: Release run 1.4.2).
 - Estimates: without the buffers by length the global-route estimate reads the worst 100
   paths 0.003 ns pessimistic on average (0.12 ns optimistic before) and the worst path 0.19
-  ns pessimistic (0.60 ns optimistic). The clock nets still read 1.55 times their
-  extracted capacitance, and the wire RC was not calibrated again after the clock rebuild.
-- Setup and hold: met, +0.098 ns and +0.042 ns (+0.070 and +0.074 ns). Extraction left
-  +0.048 ns before the ECO (-0.676 ns in release run 1.4).
+  ns pessimistic (0.60 ns optimistic), read on release run 1.4.1's routed database, which
+  is byte for byte this run's. The clock nets still read 1.55 times their extracted
+  capacitance, and the wire RC was not calibrated again after the clock rebuild.
+- Setup and hold: met, +0.109 ns and +0.063 ns (+0.098 and +0.042 ns). Extraction left
+  +0.048 ns before the ECO, as in release run 1.4.1.
 - DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
   found, so it is not shown that it cannot return.
 - Review P2 and the review of the clock roots (G1) are fixed.
