@@ -278,5 +278,6 @@ Not run or not checked
   (design review W4).
 - The ECO still counts antenna diodes as fanout in its repair; only its buffer size is
   limited. Here it repaired 92 cells in its first pass and none in its second.
-- ``.ci/run`` was not run again on this commit; the CI of commit db2ca89 at its landing
-  passed in 1,135 s.
+- ``.ci/run`` ran after the release run on a clean clone of commit db2ca89 with this run's
+  ``signoff/pending`` and ``runs/signoff.csv``, with an empty HOME, 17:59:48 to 18:18:48
+  (19 min 0 s): passed.

@@ -145,10 +145,10 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 | `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
-From a clean clone with an empty HOME, `.ci/run` took 20 min 41 s on the 15-core build
-machine (commit c272b9e, beside a trial of the ECO and the whole sign-off run that renewed
-the record; the later commits change only the ECO script and documents, which CI does not
-run). Global placement took 16 min of it; the mutants (8 min) ran beside it.
+From a clean clone with an empty HOME, `.ci/run` took 19 min 0 s on the 15-core build
+machine (commit db2ca89 with the pending rows and record of release run 1.4.2, which CI
+reads; the other later changes are documents). Global placement took most of it; the
+mutants ran beside it.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
