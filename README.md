@@ -147,8 +147,7 @@ The project's own checks, for what the sign-off command does not measure (each w
 
 From a clean clone with an empty HOME, `.ci/run` took 19 min 0 s on the 15-core build
 machine (commit db2ca89 with the pending rows and record of release run 1.4.2, which CI
-reads; the other later changes are documents). Global placement took most of it; the
-mutants ran beside it.
+reads; the other later changes are documents).
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
