@@ -1,5 +1,9 @@
 include = "signoff/rfc.limits.toml"
 design = "design.json"
+# Each tool's time-out three times over: at 63,000 cells, a whole sign-off run beside another
+# build (release run 1.4.2's record run) left 10 registers' next states undecided in equiv,
+# which the same netlist proved alone. The mutants' proofs keep their own limit.
+patience = 3
 
 [files]
 synth = "build/rfc/synth.v"
