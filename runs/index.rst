@@ -309,9 +309,17 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 2,917,411
+   * - wire RC fitted again on release run 1.4.2's extraction (Wire RC calibration after the clock rebuild)
+     - calibration only: placement estimate of the worst 100 paths -0.185 ns, global route -0.138 ns, extracted +0.048 ns; clock nets at 0.989 (placement) and 1.549 (global route) of their extracted capacitance
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4; Release run 1.4.1; Release run 1.4.2.
+status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4; Release run 1.4.1; Release run 1.4.2; Wire RC calibration after the clock rebuild.
