@@ -470,7 +470,7 @@ the table.
      - medium
      - Remove a buffer only where the global-route wires show that the net passes without it, keep the global-route repair round, and calibrate the wire RC per layer and net class again after the clock rebuild.
      - Estimated against extracted slack on the worst 100 paths; the route stage's and the ECO's repair counts in the release run.
-     - open: release 1.4.1's route stage no longer buffers wires by length (commit 28cdd2c), which is a change of the repair's rule, not a removal net by net on the global-route wires as the fix asks; its global-route repair round stays. Release run 1.4.1 put 168 route buffers in place of 3,145, ended the route stage at -0.194 ns (release run 1.4: -0.075 ns), and was at +0.048 ns extracted before the ECO (-0.676 ns), which repaired 89 cells; the worst 100 paths read 0.003 ns pessimistic on average at global route (0.12 ns optimistic), and the clock nets 1.55 times their extracted capacitance, because the calibration was not repeated after the clock rebuild (run records: Release run 1.4, Release run 1.4.1)
+     - open: the calibration was repeated on release run 1.4.2's extraction after the clock rebuild (run record: Wire RC calibration after the clock rebuild): the clock wires had been estimated at 1.54 times their extracted capacitance at placement and now at 0.989, the signal wires at 1.15 and now 1.028, and the global-route estimate reads the worst 100 paths 0.003 ns pessimistic on average; the global-route estimate still puts the clock nets at 1.55 times, since one value per layer serves both net classes. Release run 1.4.3, the first layout with these values, ended with setup +0.199 ns and hold +0.091 ns after 101 ECO-repaired cells in two passes, 319 hold buffers at the clock tree stage against 610, and cell area 2.3% lower (run record: Release run 1.4.3); W4 stays open for the global-route estimate of clock nets. Before that: release 1.4.1's route stage no longer buffers wires by length (commit 28cdd2c), which is a change of the repair's rule, not a removal net by net on the global-route wires as the fix asks; its global-route repair round stays. Release run 1.4.1 put 168 route buffers in place of 3,145, ended the route stage at -0.194 ns (release run 1.4: -0.075 ns), and was at +0.048 ns extracted before the ECO (-0.676 ns), which repaired 89 cells; the worst 100 paths read 0.003 ns pessimistic on average at global route (0.12 ns optimistic), and the clock nets 1.55 times their extracted capacitance, because the calibration was not repeated after the clock rebuild (run records: Release run 1.4, Release run 1.4.1)
    * - W5
      - Rebuilding every branch but the lanes' would leave their old branches (3.05 mW at full load) in full load and flatter the ratio. The bench's partial run uses lane 0 alone.
      - medium

@@ -124,16 +124,16 @@ level takes a share.
      - at 1.25 times full load
      - run
    * - VDD
-     - 0.596% (6.44 mV)
-     - 0.746% (8.05 mV)
-     - ``make reports`` on release run 1.4.2 at 15.08 mW, the bench's full-load run (run record: Release run 1.4.2)
+     - 0.853% (9.21 mV)
+     - 1.066% (11.51 mV)
+     - ``make reports`` on release run 1.4.3 at 14.83 mW, the bench's full-load run (run record: Release run 1.4.3)
    * - VSS
-     - 0.446% (4.81 mV)
-     - 0.557% (6.02 mV)
+     - 0.489% (5.28 mV)
+     - 0.611% (6.60 mV)
      - the same
 
 The sign-off command's own IR check on the same layout, with a point source at each tap,
-read 0.311% (3.36 mV) on the worse rail in release run 1.4.2. The 1.25 column is scaled from the full-load
+read 0.342% (3.69 mV) on the worse rail in release run 1.4.3. The 1.25 column is scaled from the full-load
 column, since the static drop is linear in the current.
 
 Clocks
@@ -165,8 +165,8 @@ other, and the chip can treat the two as asynchronous.
 Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
-that mean. From ``make report-clock`` on the routed design of release run 1.4.2 (run record:
-Release run 1.4.2):
+that mean. From ``make report-clock`` on the routed design of release run 1.4.3 (run record:
+Release run 1.4.3):
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +175,11 @@ Release run 1.4.2):
      - slow corner, earliest to latest register (ns)
      - fast corner (ns)
    * - ``core_clk``
-     - 4.019 to 4.764
-     - 1.680 to 1.965
+     - 3.966 to 4.409
+     - 1.659 to 1.961
    * - ``afe_clk``
-     - 1.050 to 1.157
-     - 0.443 to 0.480
+     - 1.022 to 1.116
+     - 0.430 to 0.466
 
 Resets
 ------
@@ -358,19 +358,19 @@ stream.
      - share of full load
      - limit
    * - idle
-     - 4.719
-     - 0.312
+     - 4.572
+     - 0.307
      - 0.16
    * - partial load
-     - 8.266
-     - 0.546
+     - 8.082
+     - 0.543
      - 0.40
    * - full load
-     - 15.147
+     - 14.895
      - 1
      -
 
-These are ``make power-ratio`` on the routed netlist of release run 1.4.2 with its
-extracted wires at the slow corner (run record: Release run 1.4.2). Its whole sign-off run
-gave 15.096 mW at full load; the macros take 0.32 mW, and the clock network 3.78 mW of
-the standard cells' 15.15 mW. Both ratios are above their limits.
+These are the power ratio run of ``make reports`` on the routed netlist of release run
+1.4.3 with its extracted wires at the slow corner (run record: Release run 1.4.3). Its
+whole sign-off run gave 14.842 mW at full load; the macros take 0.32 mW, and the clock
+network 3.65 mW of the standard cells' 14.90 mW. Both ratios are above their limits.

@@ -1238,6 +1238,13 @@ by the same script on its final netlist with extracted wires, moves no unit by m
 0.002 mW in any workload against release run 1.4.1, so the table above stands for it; its
 totals are 4.719, 8.266 and 15.147 mW, 0.312 and 0.546 of full load.
 
+Release run 1.4.3 (run record: Release run 1.4.3) estimated wires with the RC fitted again
+after the clock rebuild, and changed nothing else. ``make reports`` on its build gives
+4.572, 8.082 and 14.895 mW, 0.307 and 0.543 of full load: the clock network 2.245, 2.700
+and 3.649 mW (release run 1.4.2: 2.322, 2.790 and 3.784), the output root 0.389 mW and the
+buffer read root 0.329 mW at idle (0.382 and 0.353). The floor account was not run again
+on it.
+
 Causes and steps
 ~~~~~~~~~~~~~~~~
 

@@ -9,8 +9,8 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.4.2 (`make signoff` from a clean checkout of commit
-db2ca89; run record: Release run 1.4.2): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.4.3 (`make signoff` from a clean checkout of commit
+4221a62; run record: Release run 1.4.3): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
@@ -22,29 +22,29 @@ The same run without the supply grid (`flow/unit_image.py`): macros, standard ce
 coloured by unit, and the `core_clk` trunk with the clock gates on it: the root gates in the
 rows above the clock pin, the port registers' gates and the AFE capture's read side.
 
-**Release 1.4.2 is commit db2ca89.** Its layout, hand-off views and figures come from
-release run 1.4.2, one uninterrupted `make signoff` from a clean checkout of that commit
-(5 h 33 min on this build machine, with trials beside it; run record: Release run 1.4.2).
-Release 1.4.1 is commit 425a8ab (run record: Release run 1.4.1), release 1.4 commit
-29d359b (run record: Release run 1.4), release 1.3 commit 2e4c2d8 (run record: Release run
-1.3).
+**Release 1.4.3 is commit 4221a62.** Its layout, hand-off views and figures come from
+release run 1.4.3, one uninterrupted `make signoff` from a clean checkout of that commit
+(5 h 17 min on this build machine; run record: Release run 1.4.3). Release 1.4.2 is commit
+db2ca89 (run record: Release run 1.4.2), release 1.4.1 commit 425a8ab, release 1.4 commit
+29d359b and release 1.3 commit 2e4c2d8, each with a run record of its name.
 
-**Status: not signed off.** Release run 1.4.2 ended SIGNOFF OPEN with 28 checks passed. Only the mutants check is open, on its
-pending row (24 of 30 against 26, with the locked bench); electrical and clocks, which
-release run 1.4.1 failed, pass, and so does the record against release run 1.4.1's.
-Setup is met at +0.109 ns and hold at +0.063 ns, and DRC, LVS, IR drop, equivalence and
-gate simulation (24 of 24) pass. `make signoff` failed only on the own power ratios,
-idle 0.312 and partial load 0.546 of full load (limits 0.16 and 0.40); utilization over
-the L passed at 59.64%.
+**Status: not signed off.** Release run 1.4.3 ended SIGNOFF FAIL with 27 checks passed: record failed on cell area alone (1.0753e6 um2 against the recorded 1.1008e6, outside 2%, since the recalibrated estimates buffered less; the release commit had no pending row for it), and mutants were open on their pending row. Every other check passed: setup +0.199 ns, hold +0.091 ns, clock-pin slew 115.8 ps, DRC, LVS, IR (0.342%), equivalence and gate simulation. `make signoff` failed on that run and on the own power ratios (idle 0.307, partial 0.543); utilization over the L passed at 59.12%. The record was then renewed with `--record` (run record: Release run 1.4.3).
 
-The ECO that release 1.4.2 adds to release 1.4.1 runs in two passes, each on the
-extraction of its input; it sizes clock buffers up from 0.18 ns at the slow corner (commit
-4d3d684), repairs with `sg13g2_buf_4` or larger (commit c272b9e), and moves a clock
-buffer at the largest size whose loads are all registers or clock gates to their centre
-(commits b5dbb4d, 93698dd). In release run 1.4.2 its first pass split the clock entry
-buffer, sized 9 clock buffers up, moved the BIST flops' `sg13g2_buf_16` to them and
-repaired 92 cells; the second found nothing to repair. The transition and clock-pin misses
-of release run 1.4.1 are gone.
+Release 1.4.3 changes two things against release 1.4.2. The wire RC that every stage
+estimates with was fitted again on release run 1.4.2's extraction, after the clock
+rebuild (run record: Wire RC calibration after the clock rebuild): the placement estimate
+had put the clock wires at 1.54 times and the signal wires at 1.15 times their extracted
+capacitance. With the new values placement ended at +0.038 ns with 2,271 buffers from
+its design repair and 4 from its timing repair (release run 1.4.2: -0.809 ns, 2,478 and 91), and the clock tree stage put in 319 hold buffers
+(610), with a register latency of 3.84 to 4.32 ns at the slow corner (4.26 to 5.02 ns).
+The sign-off command's time-outs are three times over (`patience = 3`), because a whole
+sign-off run beside another build had left 10 points of equiv undecided.
+
+The ECO runs in two passes, each on the extraction of its input; it sizes clock buffers up
+from 0.18 ns at the slow corner, repairs with `sg13g2_buf_4` or larger, and moves a clock
+buffer at the largest size whose loads are all registers or clock gates to their centre.
+In release run 1.4.3 its first pass split the clock entry buffer, sized 10 clock buffers
+up and repaired 78 cells; the second repaired 23.
 
 ## RTL freeze
 
@@ -168,38 +168,40 @@ sets only the checks and reports. Each stage prints its count when it starts.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. By class,
-with the figures of release run 1.4.2 (run record: Release run 1.4.2) against those of
-release run 1.4.1:
+with the figures of release run 1.4.3 (run record: Release run 1.4.3) against those of
+release run 1.4.2:
 
-- Power: idle 0.312 and partial load 0.546 (0.312 and 0.546; limits 0.16 and 0.40). Three
-  attempts were made in release 1.4 (run record: Release run 1.4). The clock architecture
-  (root gates at the entry, a rebuilt tree) took the `core_clk` trunk from 2.424 to 0.84
-  mW. The stream's gating by loads and the macro pins kept still took little, and the
-  third attempt (a sample bus gated per arm, a read root open only where it loads) saved
-  0.13 to 0.25 mW at the clock-tree stage and was not released. What remains is the sample
-  stream's data activity and the branches of the buffer's read root and the output root
-  (0.353 and 0.382 mW at idle). Partial load at 0.40 needs 3.68 mW more off the power
-  common to all three workloads. Releases 1.4.1 and 1.4.2 made no fourth attempt.
+- Power: idle 0.307 and partial load 0.543 (0.312 and 0.546; limits 0.16 and 0.40), from
+  `make reports` on the release build. Three attempts were made in release 1.4 (run
+  record: Release run 1.4). The clock architecture (root gates at the entry, a rebuilt
+  tree) took the `core_clk` trunk from 2.424 to 0.84 mW. The stream's gating by loads and
+  the macro pins kept still took little, and the third attempt (a sample bus gated per
+  arm, a read root open only where it loads) saved 0.13 to 0.25 mW at the clock-tree stage
+  and was not released. What remains is the sample stream's data activity and the
+  branches of the output root and the buffer's read root (0.389 and 0.329 mW at idle).
+  Partial load at 0.40 needs 3.54 mW more off the power common to all three workloads.
+  The recalibrated wire RC took 0.15 mW off idle and 0.25 mW off full load; no fourth
+  attempt was made.
 - Lane 2's branch had no fault: the power ratio report named the output root's branch
   after one of lane 2's registers. The report now names a gate by most registers below it.
-- Utilization over the L: 59.64%, within the own limit of 60% (59.63%).
-- Transitions and clocks: pass in release run 1.4.2 (release run 1.4.1: 12 pins at up to
-  1.118 ns on one ECO-made net, and 4 BIST clock pins at 156.25 ps at the typical corner).
-- Mutants: 24 of 30 (bar 26) and 20 of 20. The six survivors change no port output with
-  the locked bench; they are argued in the run records of release 1.4 and of the report
-  order on the status port.
-- Equivalence: the release run's equiv check passed, but the whole sign-off run that
-  renewed the record, on a build of the same design run at lower priority beside it, left
-  the next states of 10 registers (`u_refit_engine.phase_offset`, bits of the tone model's
-  squares) undecided and ended in ERROR on equiv; the proof of those points depends on
-  the run (run record: Release run 1.4.2).
-- Estimates: without the buffers by length the global-route estimate reads the worst 100
-  paths 0.003 ns pessimistic on average (0.12 ns optimistic before) and the worst path 0.19
-  ns pessimistic (0.60 ns optimistic), read on release run 1.4.1's routed database, which
-  is byte for byte this run's. The clock nets still read 1.55 times their extracted
-  capacitance, and the wire RC was not calibrated again after the clock rebuild.
-- Setup and hold: met, +0.109 ns and +0.063 ns (+0.098 and +0.042 ns). Extraction left
-  +0.048 ns before the ECO, as in release run 1.4.1.
+- Utilization over the L: 59.12% (59.64%; own limit 60%).
+- Transitions and clocks: pass in release run 1.4.3; clock-pin slew 115.8 ps at the typical corner (102.4 ps), skew 0.422 ns (0.710 ns), least macro lead 1.643 ns (1.391 ns).
+- Mutants: 24 of 30 (bar 26) and 20 of 20, the same six survivors. They change no port
+  output with the locked bench, and are argued in the run records of release 1.4 and of
+  the report order on the status port. The mutants' proofs kept their own limit with
+  `patience = 3`: a run of the mutants check with it left the same six survivors.
+- Equivalence: passed in release run 1.4.3 with `patience = 3`; no whole sign-off run beside another build was repeated to show the undecided points of release run 1.4.2 gone.
+- Estimates: the wire RC was fitted again after the clock rebuild (design review W4). The
+  placement estimate now reads the clock nets at 0.989 and the signal nets at 1.028 of
+  their extracted capacitance. The global-route estimate still puts the clock nets at 1.55
+  times, because OpenROAD's estimate from the global route has one value per layer for
+  every net. Release run 1.4.3 read -1.124 ns at global route (release run 1.4.2: -0.183
+  ns), since placement buffered less; the route stage's repair on the global routes took
+  it to +0.033 ns (-0.194 ns), and extraction to -0.076 ns before the ECO (+0.048 ns).
+- Setup and hold: met, +0.199 ns and +0.091 ns (+0.109 and +0.063 ns).
+- IR drop: `make reports` reads 0.853% on VDD at full load and 1.066% at 1.25 times
+  (release run 1.4.2: 0.596% and 0.746%), within the block's 2.0%; the worst pin is a
+  buffer at the inner corner of the L. The cause of the rise was not looked into.
 - DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
   found, so it is not shown that it cannot return.
 - Review P2 and the review of the clock roots (G1) are fixed.
