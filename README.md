@@ -145,9 +145,9 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 | `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
-From a clean clone with an empty HOME, `.ci/run` took 19 min 0 s on the 15-core build
-machine (commit db2ca89 with the pending rows and record of release run 1.4.2, which CI
-reads; the other later changes are documents).
+From a clean clone with an empty HOME, `.ci/run` took 19 min 44 s on the 15-core build
+machine (commit 7be2e86, beside the start of release run 1.4.3, passed; the later changes
+are documents, the pending rows and the record, and CI was not run on them).
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
