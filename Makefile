@@ -229,7 +229,7 @@ report-clock: $(BUILD_DIR)/cts.odb
 early: $(CHECK_DB)
 	signoff run $(CONFIG) --early $(CHECK_DB) -j $(THREADS)
 
-test: bench check-placed check-floorplan early scan-shift
+test: bench check-placed check-floorplan early scan-shift mutant-trace
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -239,7 +239,7 @@ clean:
 # project's own checks on the final netlist, each to the end, and fails if any of them fails.
 SIGNOFF_JOBS ?= 11
 SIGNOFF_OUT ?= build/signoff/rfc
-OWN_CHECKS := signoff-scan-shift signoff-xcheck-rtl signoff-xcheck-netlist signoff-power-ratio \
+OWN_CHECKS := signoff-scan-shift signoff-xcheck-rtl signoff-mutant-trace signoff-xcheck-netlist signoff-power-ratio \
 	signoff-utilization signoff-report-clock
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
@@ -260,6 +260,9 @@ signoff-scan-shift: $(BUILD_DIR)/final.v
 
 signoff-xcheck-rtl:
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST= XCHECK_DIR=build/xcheck-rtl
+
+signoff-mutant-trace:
+	$(MAKE) --no-print-directory mutant-trace
 
 signoff-xcheck-netlist: $(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD_DIR)/final.v XCHECK_DIR=build/xcheck-final
@@ -289,7 +292,16 @@ SCAN_NETLIST ?= $(BUILD_DIR)/gplaced.v
 SCAN_DIR ?= build/scan-shift
 SCAN_SIMULATOR ?= verilator
 
-.PHONY: power-ratio xcheck utilization scan-shift
+.PHONY: power-ratio xcheck utilization scan-shift mutant-trace
+
+# The stand-in for the sign-off command's equivalence proofs of the surviving mutants: the
+# bench's runs with and without each survivor, compared port by port in every core_clk cycle
+# (scripts/mutant_trace.sh). MUTANT_PATCHES=... names other patches, such as the caught mutant
+# in tests/cases/mutants/caught_00.patch, on which the check must fail.
+MUTANT_PATCHES ?= $(wildcard tests/cases/mutants/survivor_*.patch)
+MUTANT_TRACE_DIR ?= build/mutant-trace
+mutant-trace:
+	TRACE_DIR=$(MUTANT_TRACE_DIR) THREADS=$(THREADS) bash scripts/mutant_trace.sh $(MUTANT_PATCHES)
 
 # The placement and finish stages write their netlists beside their databases.
 $(BUILD_DIR)/gplaced.v: $(BUILD_DIR)/gplaced.odb ;

@@ -98,7 +98,7 @@ Release run 1.4.2 is not signed off; the rows marked pending stand in `signoff/p
 | `tb/` | self-checking testbench (Verilator) |
 | `tests/cases/` | generated stimulus and expected outputs of the twelve bench runs |
 | `tests/model/` | tests of the reference model's loop |
-| `tests/scan/`, `tests/xcheck/`, `tests/power/` | harnesses of the scan shift, four-state reset and power ratio checks |
+| `tests/scan/`, `tests/xcheck/`, `tests/power/`, `tests/mutants/` | harnesses of the scan shift, four-state reset, power ratio and mutant trace checks |
 | `flow/` | Yosys and OpenROAD scripts, one per stage; `flow/constraints/` holds the SDC by mode |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration; `rfc.limits.toml` holds the specification's limits |
@@ -119,13 +119,13 @@ It runs `signoff run signoff/rfc.toml --only lock,design,bench,mutants,coverage`
 flow through global placement and scan stitching (`build/rfc/gplaced.odb`) with its gate
 checks (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan check, `signoff run signoff/rfc.toml --early` on that
-database and the scan shift check on its netlist. `make place` and the stages after it
-are left out of CI.
+database, the scan shift check on its netlist, and the mutant trace check. `make place` and
+the stages after it are left out of CI.
 
 Sign-off is `make signoff`: from a clean checkout it builds synthesis through GDS, the
 hand-off views and the layout picture, runs the whole `signoff run`, and then the own
 checks below on the final netlist (scan shift, the four-state reset check on the RTL and
-on the netlist, both power ratios with extracted wires, utilization over the L at 60%,
+on the netlist, the mutant trace check on the RTL, both power ratios with extracted wires, utilization over the L at 60%,
 and the clock report with the macro clock lead). It runs each to the end and fails if
 any of them fails or cannot run.
 
@@ -142,6 +142,7 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make utilization UTILIZATION_DB=... UTILIZATION_LIMIT=...` | cells and macros over the L |
 | `make report-clock` | clock latency and skew at the registers, and each macro clock pin's lead over the registers around it; fails below 1.1 ns of lead |
 | `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
+| `make mutant-trace` (`MUTANT_PATCHES=...` for other patches) | the stand-in for the sign-off command's proofs of the six surviving mutants: the bench's twelve runs, from an all-zeros and an all-ones start, on the RTL with and without each survivor (`tests/cases/mutants/`), and every output port compared in every `core_clk` cycle; it fails on the caught mutant in `tests/cases/mutants/caught_00.patch` |
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 | `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
@@ -186,10 +187,16 @@ release run 1.4.2:
   after one of lane 2's registers. The report now names a gate by most registers below it.
 - Utilization over the L: 59.12% (59.64%; own limit 60%).
 - Transitions and clocks: pass in release run 1.4.3; clock-pin slew 115.8 ps at the typical corner (102.4 ps), skew 0.422 ns (0.710 ns), least macro lead 1.643 ns (1.391 ns).
-- Mutants: 24 of 30 (bar 26) and 20 of 20, the same six survivors. They change no port
-  output with the locked bench, and are argued in the run records of release 1.4 and of
-  the report order on the status port. The mutants' proofs kept their own limit with
-  `patience = 3`: a run of the mutants check with it left the same six survivors.
+- Mutants (a 'tool:' row): 24 of 30 (bar 26) and 20 of 20, the same six survivors. The
+  sign-off command replaces a mutant that its proof shows to change no output, but its
+  proofs run under a CPU limit of 20 s that `patience = 3` does not raise, though its help
+  says that patience multiplies every tool's time-out, and on this design they show none of
+  the six equivalent. The project's own `make mutant-trace` stands in: it runs the
+  bench's twelve runs with each survivor patched into a copy of the RTL, from zeros and
+  from ones, and finds every output port equal to the unchanged RTL's in every `core_clk`
+  cycle (run record: Mutant trace check). That is simulation of the bench's runs, not a
+  proof. The arguments stand in the run records of release 1.4 and of the report order on
+  the status port.
 - Equivalence: passed in release run 1.4.3 with `patience = 3`; no whole sign-off run beside another build was repeated to show the undecided points of release run 1.4.2 gone.
 - Estimates: the wire RC was fitted again after the clock rebuild (design review W4). The
   placement estimate now reads the clock nets at 0.989 and the signal nets at 1.028 of
