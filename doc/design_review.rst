@@ -82,7 +82,7 @@ and passes; the state column gives where it stands.
      - high
      - Components are packed two to a lane, with at most one half-used lane. A per-unit power budget from the first synthesis.
      - Power on idle, partial and full-load activity, placed and then routed; bench run ``partial`` with releases that leave components scattered.
-     - open: packing in RTL and model; on the second routed netlist idle is 0.330 and partial load 0.545 of full load (first: 0.470 and 0.635), the flow's clock tree and repair cells taking 2.68 mW of the 5.81 mW at idle (run record: Second layout of the full design)
+     - open: packing in RTL and model; in release runs 1.4.3 and 1.4.4 (the same layout) idle is 0.307 and partial load 0.543 of full load (4.572, 8.082 and 14.895 mW), after the three attempts of release 1.4, and stays in ``signoff/pending`` (run records: Release run 1.4, Release run 1.4.4); on the second routed netlist it was 0.330 and 0.545 (first: 0.470 and 0.635), the flow's clock tree and repair cells taking 2.68 mW of the 5.81 mW at idle (run record: Second layout of the full design)
    * - R12
      - SRAM inputs need about 1.0 ns of hold at the slow corner; a balanced tree misses by about 0.8 ns on some 3,000 macro input pins.
      - medium
@@ -470,7 +470,7 @@ the table.
      - medium
      - Remove a buffer only where the global-route wires show that the net passes without it, keep the global-route repair round, and calibrate the wire RC per layer and net class again after the clock rebuild.
      - Estimated against extracted slack on the worst 100 paths; the route stage's and the ECO's repair counts in the release run.
-     - open: the calibration was repeated on release run 1.4.2's extraction after the clock rebuild (run record: Wire RC calibration after the clock rebuild): the clock wires had been estimated at 1.54 times their extracted capacitance at placement and now at 0.989, the signal wires at 1.15 and now 1.028, and the global-route estimate reads the worst 100 paths 0.003 ns pessimistic on average; the global-route estimate still puts the clock nets at 1.55 times, since one value per layer serves both net classes. Release run 1.4.3, the first layout with these values, ended with setup +0.199 ns and hold +0.091 ns after 101 ECO-repaired cells in two passes, 319 hold buffers at the clock tree stage against 610, and cell area 2.3% lower (run record: Release run 1.4.3); W4 stays open for the global-route estimate of clock nets. Before that: release 1.4.1's route stage no longer buffers wires by length (commit 28cdd2c), which is a change of the repair's rule, not a removal net by net on the global-route wires as the fix asks; its global-route repair round stays. Release run 1.4.1 put 168 route buffers in place of 3,145, ended the route stage at -0.194 ns (release run 1.4: -0.075 ns), and was at +0.048 ns extracted before the ECO (-0.676 ns), which repaired 89 cells; the worst 100 paths read 0.003 ns pessimistic on average at global route (0.12 ns optimistic), and the clock nets 1.55 times their extracted capacitance, because the calibration was not repeated after the clock rebuild (run records: Release run 1.4, Release run 1.4.1)
+     - open: the calibration was repeated on release run 1.4.2's extraction after the clock rebuild (run record: Wire RC calibration after the clock rebuild): the clock wires had been estimated at 1.54 times their extracted capacitance at placement and now at 0.989, the signal wires at 1.15 and now 1.028, and the global-route estimate reads the worst 100 paths 0.003 ns pessimistic on average; the global-route estimate still puts the clock nets at 1.55 times, since one value per layer serves both net classes. Release run 1.4.3, the first layout with these values, ended with setup +0.199 ns and hold +0.091 ns after 101 ECO-repaired cells in two passes, 319 hold buffers at the clock tree stage against 610, and cell area 2.3% lower (run record: Release run 1.4.3); W4 stays open for the global-route estimate of clock nets. Release run 1.4.4, the same layout, read the worst 100 paths on its routed database: the placement estimate 0.069 ns optimistic on average, the global-route estimate 0.047 ns pessimistic with the clock nets at 1.569 times their extracted capacitance, and a fit on its extraction within 1.1% of the committed wire C of both net classes (run record: Release run 1.4.4). Before that: release 1.4.1's route stage no longer buffers wires by length (commit 28cdd2c), which is a change of the repair's rule, not a removal net by net on the global-route wires as the fix asks; its global-route repair round stays. Release run 1.4.1 put 168 route buffers in place of 3,145, ended the route stage at -0.194 ns (release run 1.4: -0.075 ns), and was at +0.048 ns extracted before the ECO (-0.676 ns), which repaired 89 cells; the worst 100 paths read 0.003 ns pessimistic on average at global route (0.12 ns optimistic), and the clock nets 1.55 times their extracted capacitance, because the calibration was not repeated after the clock rebuild (run records: Release run 1.4, Release run 1.4.1)
    * - W5
      - Rebuilding every branch but the lanes' would leave their old branches (3.05 mW at full load) in full load and flatter the ratio. The bench's partial run uses lane 0 alone.
      - medium

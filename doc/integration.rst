@@ -126,15 +126,19 @@ level takes a share.
    * - VDD
      - 0.853% (9.21 mV)
      - 1.066% (11.51 mV)
-     - ``make reports`` on release run 1.4.3 at 14.83 mW, the bench's full-load run (run record: Release run 1.4.3)
+     - the reports on release run 1.4.4 at 14.83 mW, the bench's full-load run (run record: Release run 1.4.4; release run 1.4.3 gave the same)
    * - VSS
      - 0.489% (5.28 mV)
      - 0.611% (6.60 mV)
      - the same
 
 The sign-off command's own IR check on the same layout, with a point source at each tap,
-read 0.342% (3.69 mV) on the worse rail in release run 1.4.3. The 1.25 column is scaled from the full-load
-column, since the static drop is linear in the current.
+read 0.342% (3.69 mV) on the worse rail in release runs 1.4.3 and 1.4.4. The 1.25 column is scaled from the full-load
+column, since the static drop is linear in the current. The worst VDD pin lies in the rows
+just above the notch's inner corner, whose Metal1 rails end 73.5 um beyond the last
+TopMetal1 VDD strap (the strap at the notch's edge stops at the notch) and are fed from one
+side; elsewhere the VDD drop stays below 5.1 mV at the 99.9th percentile of pins (run
+record: Release run 1.4.4).
 
 Clocks
 ------
@@ -166,7 +170,7 @@ Each clock has a tree of its own inside the block. The timing model carries its
 insertion delay as clock tree paths. Port budgets count from the mean arrival of the
 clock at the block's registers, so the chip's registers on these paths must be clocked at
 that mean. From ``make report-clock`` on the routed design of release run 1.4.3 (run record:
-Release run 1.4.3):
+Release run 1.4.3; release run 1.4.4's layout is the same):
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +375,7 @@ stream.
      -
 
 These are the power ratio run of ``make reports`` on the routed netlist of release run
-1.4.3 with its extracted wires at the slow corner (run record: Release run 1.4.3). Its
+1.4.3 with its extracted wires at the slow corner (run record: Release run 1.4.3), and
+release run 1.4.4 gave the same figures (run record: Release run 1.4.4). Its
 whole sign-off run gave 14.842 mW at full load; the macros take 0.32 mW, and the clock
 network 3.65 mW of the standard cells' 14.90 mW. Both ratios are above their limits.

@@ -1245,6 +1245,17 @@ and 3.649 mW (release run 1.4.2: 2.322, 2.790 and 3.784), the output root 0.389 
 buffer read root 0.329 mW at idle (0.382 and 0.353). The floor account was not run again
 on it.
 
+Release run 1.4.4 (run record: Release run 1.4.4) gave release run 1.4.3's layout again,
+figure for figure. Its floor account, by the same script on its final netlist with
+extracted wires, reads at idle, against release run 1.3's above: trunk shares 0.875 mW
+(2.551), own branches 0.704 (1.288), shares of the branches above 0.575 (0.504), register
+clock pins 0.619 (0.640), the registers' data pins and outputs 0.833 (0.803), logic reached
+0.267 (0.266) and buffers reached 0.683 (1.068), 4.572 mW in all (7.135). The clock
+architecture took the trunk shares and branches, and the macro pins kept still part of the
+buffers; the registers' data and the logic they reach did not move, and the least that the
+sample stream needs stays 0.289 mW. The largest units at idle are the buffer control (1.052
+mW), the output path without the lanes (0.950 mW) and the AFE capture (0.913 mW).
+
 Causes and steps
 ~~~~~~~~~~~~~~~~
 

@@ -9,8 +9,8 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.4.3 (`make signoff` from a clean checkout of commit
-4221a62; run record: Release run 1.4.3): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.4.4 (`make signoff` from a clean checkout of commit
+7d7bdf0; run record: Release run 1.4.4; the picture is byte for byte release run 1.4.3's): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
@@ -22,28 +22,38 @@ The same run without the supply grid (`flow/unit_image.py`): macros, standard ce
 coloured by unit, and the `core_clk` trunk with the clock gates on it: the root gates in the
 rows above the clock pin, the port registers' gates and the AFE capture's read side.
 
-**Release 1.4.3 is commit 4221a62.** Its layout, hand-off views and figures come from
-release run 1.4.3, one uninterrupted `make signoff` from a clean checkout of that commit
-(5 h 17 min on this build machine; run record: Release run 1.4.3). Release 1.4.2 is commit
-db2ca89 (run record: Release run 1.4.2), release 1.4.1 commit 425a8ab, release 1.4 commit
-29d359b and release 1.3 commit 2e4c2d8, each with a run record of its name.
+**Release 1.4.4 is commit 7d7bdf0.** Its layout, hand-off views and figures come from
+release run 1.4.4, one uninterrupted `make signoff` from a clean checkout of that commit
+(2 h 5 min on this build machine; run record: Release run 1.4.4). Release 1.4.3 is commit
+4221a62 (run record: Release run 1.4.3), release 1.4.2 commit db2ca89, release 1.4.1 commit
+425a8ab, release 1.4 commit 29d359b and release 1.3 commit 2e4c2d8, each with a run record
+of its name.
 
-**Status: not signed off.** Release run 1.4.3 ended SIGNOFF FAIL with 27 checks passed: record failed on cell area alone (1.0753e6 um2 against the recorded 1.1008e6, outside 2%, since the recalibrated estimates buffered less; the release commit had no pending row for it), and mutants were open on their pending row. Every other check passed: setup +0.199 ns, hold +0.091 ns, clock-pin slew 115.8 ps, DRC, LVS, IR (0.342%), equivalence and gate simulation. `make signoff` failed on that run and on the own power ratios (idle 0.307, partial 0.543); utilization over the L passed at 59.12%. The record was then renewed with `--record` (run record: Release run 1.4.3).
+**Status: not signed off.** Release run 1.4.4 ended SIGNOFF OPEN with 28 checks passed and
+only mutants open, on its 'tool:' row in `signoff/pending` (see Open items); lock is not
+applicable in a clone outside the project's folder and passed in the project's own
+checkout. Every other check passed: setup +0.199 ns, hold +0.091 ns, clock-pin slew 115.8
+ps, DRC, LVS, IR (0.342%), equivalence, gate simulation and the record (19 of 19 figures).
+`make signoff` failed on the own power ratios alone (idle 0.307, partial 0.543, in
+`signoff/pending`); utilization over the L passed at 59.12%, and the mutant trace check,
+scan shift, the four-state checks and the clock report passed.
 
-Release 1.4.3 changes two things against release 1.4.2. The wire RC that every stage
-estimates with was fitted again on release run 1.4.2's extraction, after the clock
-rebuild (run record: Wire RC calibration after the clock rebuild): the placement estimate
-had put the clock wires at 1.54 times and the signal wires at 1.15 times their extracted
-capacitance. With the new values placement ended at +0.038 ns with 2,271 buffers from
-its design repair and 4 from its timing repair (release run 1.4.2: -0.809 ns, 2,478 and 91), and the clock tree stage put in 319 hold buffers
-(610), with a register latency of 3.84 to 4.32 ns at the slow corner (4.26 to 5.02 ns).
-The sign-off command's time-outs are three times over (`patience = 3`), because a whole
-sign-off run beside another build had left 10 points of equiv undecided.
+Release 1.4.4 changes nothing that a stage reads: it carries the record of release run
+1.4.3's build, the mutants row as a 'tool:' row and the mutant trace check. Its run gave
+release run 1.4.3's layout, figure for figure, in 1 h 41 min to the pictures against 4 h
+24 min (run record: Release run 1.4.4). Release 1.4.3 had fitted the wire RC again on
+release run 1.4.2's extraction, after the clock rebuild (run record: Wire RC calibration
+after the clock rebuild): the placement estimate had put the clock wires at 1.54 times and
+the signal wires at 1.15 times their extracted capacitance. With the new values placement
+ends at +0.038 ns with 2,271 buffers from its design repair and 4 from its timing repair
+(release run 1.4.2: -0.809 ns, 2,478 and 91), and the clock tree stage puts in 319 hold
+buffers (610). The sign-off command's time-outs are three times over (`patience = 3`),
+because a whole sign-off run beside another build had left 10 points of equiv undecided.
 
 The ECO runs in two passes, each on the extraction of its input; it sizes clock buffers up
 from 0.18 ns at the slow corner, repairs with `sg13g2_buf_4` or larger, and moves a clock
 buffer at the largest size whose loads are all registers or clock gates to their centre.
-In release run 1.4.3 its first pass split the clock entry buffer, sized 10 clock buffers
+In release runs 1.4.3 and 1.4.4 its first pass split the clock entry buffer, sized 10 clock buffers
 up and repaired 78 cells; the second repaired 23.
 
 ## RTL freeze
@@ -71,22 +81,22 @@ rail are listed in the plan (Power grid).
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` has their records.
-Release run 1.4.2 is not signed off; the rows marked pending stand in `signoff/pending`.
+Release run 1.4.4 is not signed off; the rows marked pending stand in `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.109 ns; hold +0.063 ns at the fast corner | whole `signoff run` of release run 1.4.2 |
-| output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, `make bench` |
-| latency over one extended symbol | 64 core cycles | 26 | bench run `full`, `make bench` |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.199 ns; hold +0.091 ns at the fast corner | whole `signoff run` of release run 1.4.4 |
+| output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, whole `signoff run` of release run 1.4.4 |
+| latency over one extended symbol | 64 core cycles | 26 | bench run `full`, whole `signoff run` of release run 1.4.4 |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
-| worst refit at full load | 11,000 cycles | 2,569 at full load; 3,559 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, `make bench` |
-| cells | 62,000 ceiling (planned 31,000) | 44,299 synthesized (signoff's count), 63,586 placed and routed without fill | release run 1.4.2: whole `signoff run` and `make utilization` |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.391 ns at the least, extracted | release run 1.4.2: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.312 on the routed netlist, 4.719 of 15.147 mW (pending) | release run 1.4.2: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.546 on the routed netlist, 8.266 mW; lane 0 is the costliest lane, so its ratio is the same (pending) | release run 1.4.2: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at 1.25 times full load, five taps a rail | 2% | 0.746% on VDD and 0.557% on VSS (0.596% and 0.446% at 15.08 mW); the sign-off command's ir check passed | release run 1.4.2: `make reports` and the whole `signoff run` |
-| coverage, lines and branches | 90% | 99.72% and 97.21% | whole `signoff run` of release run 1.4.2 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30 (pending), 20 of 20 | whole `signoff run` of release run 1.4.2 (survivors argued in the run record of release run 1.4) |
+| worst refit at full load | 11,000 cycles | 2,569 at full load; 3,559 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, whole `signoff run` of release run 1.4.4 |
+| cells | 62,000 ceiling (planned 31,000) | 44,297 logic cells and 61,864 placed cells (signoff's counts) | whole `signoff run` of release run 1.4.4 |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.643 ns at the least, extracted | release run 1.4.4: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.307 on the routed netlist, 4.572 of 14.895 mW (pending) | release run 1.4.4: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.543 on the routed netlist, 8.082 mW; lane 0 is the costliest lane, so its ratio is the same (pending) | release run 1.4.4: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at 1.25 times full load, five taps a rail | 2% | 1.066% on VDD and 0.611% on VSS (0.853% and 0.489% at 14.83 mW); the sign-off command's ir check passed at 0.342% | release run 1.4.4: the reports' script and the whole `signoff run` |
+| coverage, lines and branches | 90% | 99.72% and 97.21% | whole `signoff run` of release run 1.4.4 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 24 of 30 (pending, 'tool:'), 20 of 20; the six survivors change no output port in the bench's runs (`make mutant-trace`) | whole `signoff run` of release run 1.4.4 |
 
 ## Layout of the repository
 
@@ -146,9 +156,9 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 | `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
-From a clean clone with an empty HOME, `.ci/run` took 19 min 44 s on the 15-core build
-machine (commit 7be2e86, beside the start of release run 1.4.3, passed; the later changes
-are documents, the pending rows and the record, and CI was not run on them).
+From a clean clone with an empty HOME, `.ci/run` took 8 min 38 s on the 15-core build
+machine (commit 7d7bdf0, the release commit, beside the start of release run 1.4.4,
+passed); on commit 7be2e86, beside release run 1.4.3, it had taken 19 min 44 s.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
@@ -169,8 +179,8 @@ sets only the checks and reports. Each stage prints its count when it starts.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. By class,
-with the figures of release run 1.4.3 (run record: Release run 1.4.3) against those of
-release run 1.4.2:
+with the figures of release run 1.4.4 (run record: Release run 1.4.4), which are release
+run 1.4.3's, against those of release run 1.4.2:
 
 - Power: idle 0.307 and partial load 0.543 (0.312 and 0.546; limits 0.16 and 0.40), from
   `make reports` on the release build. Three attempts were made in release 1.4 (run
@@ -185,8 +195,10 @@ release run 1.4.2:
   attempt was made.
 - Lane 2's branch had no fault: the power ratio report named the output root's branch
   after one of lane 2's registers. The report now names a gate by most registers below it.
-- Utilization over the L: 59.12% (59.64%; own limit 60%).
-- Transitions and clocks: pass in release run 1.4.3; clock-pin slew 115.8 ps at the typical corner (102.4 ps), skew 0.422 ns (0.710 ns), least macro lead 1.643 ns (1.391 ns).
+- Utilization over the L: 59.12% (59.64%; own limit 60%). Against release run 1.3 the clock
+  tree and its delay cells hold 72,761 um2 less, the placement repair 14,310 um2 less and
+  the route repair 58,467 um2 less (run record: Release run 1.4.4, Cells added by the flow).
+- Transitions and clocks: pass in release run 1.4.4; clock-pin slew 115.8 ps at the typical corner (102.4 ps), skew 0.422 ns (0.710 ns), least macro lead 1.643 ns (1.391 ns).
 - Mutants (a 'tool:' row): 24 of 30 (bar 26) and 20 of 20, the same six survivors. The
   sign-off command replaces a mutant that its proof shows to change no output, but its
   proofs run under a CPU limit of 20 s that `patience = 3` does not raise, though its help
@@ -197,18 +209,26 @@ release run 1.4.2:
   cycle (run record: Mutant trace check). That is simulation of the bench's runs, not a
   proof. The arguments stand in the run records of release 1.4 and of the report order on
   the status port.
-- Equivalence: passed in release run 1.4.3 with `patience = 3`; no whole sign-off run beside another build was repeated to show the undecided points of release run 1.4.2 gone.
+- Equivalence: passed in release runs 1.4.3 and 1.4.4 with `patience = 3`, the latter
+  beside the reports, the floor account and the cell report on the same build. The rtl
+  check still rests 10 of 27,894 compare points on 20,000 random cycles rather than a proof.
 - Estimates: the wire RC was fitted again after the clock rebuild (design review W4). The
   placement estimate now reads the clock nets at 0.989 and the signal nets at 1.028 of
   their extracted capacitance. The global-route estimate still puts the clock nets at 1.55
   times, because OpenROAD's estimate from the global route has one value per layer for
-  every net. Release run 1.4.3 read -1.124 ns at global route (release run 1.4.2: -0.183
+  every net. On release run 1.4.4's routed database the worst 100 paths read 0.069 ns
+  optimistic on average at placement and 0.047 ns pessimistic at global route, with the
+  clock nets at 1.569 times. Release runs 1.4.3 and 1.4.4 read -1.124 ns at global route (release run 1.4.2: -0.183
   ns), since placement buffered less; the route stage's repair on the global routes took
   it to +0.033 ns (-0.194 ns), and extraction to -0.076 ns before the ECO (+0.048 ns).
 - Setup and hold: met, +0.199 ns and +0.091 ns (+0.109 and +0.063 ns).
-- IR drop: `make reports` reads 0.853% on VDD at full load and 1.066% at 1.25 times
-  (release run 1.4.2: 0.596% and 0.746%), within the block's 2.0%; the worst pin is a
-  buffer at the inner corner of the L. The cause of the rise was not looked into.
+- IR drop: the reports read 0.853% on VDD at full load and 1.066% at 1.25 times (release
+  run 1.4.2: 0.596% and 0.746%), within the block's 2.0%. The worst drop is one row's Metal1
+  rail above the notch's inner corner, which ends 73.5 um beyond the last TopMetal1 VDD
+  strap and is fed from one side only, because the strap at the notch's edge stops there;
+  two `sg13g2_buf_8` and a clock leaf buffer sit at its far end. Elsewhere the drop stays
+  below 5.1 mV at the 99.9th percentile. The grid was not changed for it (run record:
+  Release run 1.4.4, The IR drop's worst pin).
 - DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
   found, so it is not shown that it cannot return.
 - Review P2 and the review of the clock roots (G1) are fixed.
