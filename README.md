@@ -158,7 +158,8 @@ The project's own checks, for what the sign-off command does not measure (each w
 
 From a clean clone with an empty HOME, `.ci/run` took 8 min 38 s on the 15-core build
 machine (commit 7d7bdf0, the release commit, beside the start of release run 1.4.4,
-passed); on commit 7be2e86, beside release run 1.4.3, it had taken 19 min 44 s.
+passed), and 9 min 30 s on commit 86728b3, which adds the release run's record and documents
+(passed); on commit 7be2e86, beside release run 1.4.3, it had taken 19 min 44 s.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
