@@ -95,6 +95,20 @@ for entry in "${windows[@]}"; do
     window=$(grep '^POWER WINDOW' "$log") || { tail -n 5 "$log"; fail "$workload run ended before its window closed"; }
     read -r _ _ start_ns end_ns <<< "$window"
     [ -s "$saif" ] || fail "$workload wrote no activity file"
+    # Verilator can write the unnamed primitive inside the kit's clock gate model as an empty
+    # INSTANCE named $unnamedudpN, which OpenSTA's SAIF reader rejects (STA-0169; seen on one
+    # gate of a trial netlist). Such an instance carries no signal and is left out; one that
+    # carries signals stops the run.
+    awk '
+        held != "" {
+            if ($0 ~ /^[ \t]*\)[ \t]*$/) { held = ""; next }
+            bad = 1; print held; held = ""
+        }
+        /^[ \t]*\(INSTANCE \$/ { held = $0; next }
+        { print }
+        END { exit (bad || held != "") }' "$saif" > "$saif.named" \
+        || fail "$workload activity holds a traced instance without a name"
+    mv "$saif.named" "$saif"
     awk -v start="$start_ns" -v end="$end_ns" '
         BEGIN { start_ps = sprintf("%.0f", start * 1000); bad = 0 }
         /^\(TIMESCALE / { if ($2 != "1ps)") { bad = 1 } }
