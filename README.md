@@ -228,8 +228,15 @@ run 1.4.3's, against those of release run 1.4.2:
   rail above the notch's inner corner, which ends 73.5 um beyond the last TopMetal1 VDD
   strap and is fed from one side only, because the strap at the notch's edge stops there;
   two `sg13g2_buf_8` and a clock leaf buffer sit at its far end. Elsewhere the drop stays
-  below 5.1 mV at the 99.9th percentile. The grid was not changed for it (run record:
-  Release run 1.4.4, The IR drop's worst pin).
+  below 5.1 mV at the 99.9th percentile (run record: Release run 1.4.4, The IR drop's worst
+  pin). A trial with every TopMetal1 strap 4.2 um to the left took the VDD drop at 1.25
+  times to 0.605%, but its layout needed 283 more hold buffers and ended 163 ps closer to
+  the setup limit, and its sign-off run failed on the configuration's old tap points and
+  on the record; the grid was not changed (run record: Trial: TopMetal1 straps off the
+  notch's edge).
+- The power ratio script now leaves out an empty SAIF instance that Verilator wrote for the
+  unnamed primitive of a clock gate model on the trial's netlist (commit fbedd0e); no
+  release run has used it yet.
 - DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
   found, so it is not shown that it cannot return.
 - Review P2 and the review of the clock roots (G1) are fixed.
