@@ -158,8 +158,9 @@ The project's own checks, for what the sign-off command does not measure (each w
 
 From a clean clone with an empty HOME, `.ci/run` took 8 min 38 s on the 15-core build
 machine (commit 7d7bdf0, the release commit, beside the start of release run 1.4.4,
-passed), and 9 min 30 s on commit 86728b3, which adds the release run's record and documents
-(passed); on commit 7be2e86, beside release run 1.4.3, it had taken 19 min 44 s.
+passed), 9 min 30 s on commit 86728b3, which adds the release run's record and documents
+(passed), and 9 min 43 s on commit f6bf783, which adds the power ratio script's fix and the
+trial's record (passed); on commit 7be2e86, beside release run 1.4.3, it had taken 19 min 44 s.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
@@ -236,7 +237,8 @@ run 1.4.3's, against those of release run 1.4.2:
   notch's edge).
 - The power ratio script now leaves out an empty SAIF instance that Verilator wrote for the
   unnamed primitive of a clock gate model on the trial's netlist (commit fbedd0e); no
-  release run has used it yet.
+  release run has used it yet. On release run 1.4.4's netlist and extraction it gives the
+  same figures as before, idle 0.307 and partial 0.543.
 - DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
   found, so it is not shown that it cannot return.
 - Review P2 and the review of the clock roots (G1) are fixed.
