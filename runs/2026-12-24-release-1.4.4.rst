@@ -163,7 +163,7 @@ Floor account
 
 ``scripts/floor_account.tcl`` on the final netlist of this run with its extracted wires and
 the activity of the reports' power ratio run (one thread, after the reports), at idle
-(mW), against the account of release run 1.3 (plan, Power budget), the issue's "before",
+(mW), against the account of release run 1.3 (plan, Power budget), the first account,
 and release run 1.4.2's (run record: Release run 1.4.2):
 
 .. list-table::
