@@ -227,10 +227,11 @@ module rfc_registers #(
             overruns <= 16'd0;
             lost_reports <= 16'd0;
         end else if (clear_counters) begin
-            packet_errors <= 16'd0;
-            drops <= 16'd0;
-            overruns <= 16'd0;
-            lost_reports <= 16'd0;
+            // an event in the cycle of the clear counts after it
+            packet_errors <= {14'd0, error_increment};
+            drops <= {15'd0, drop_pulse};
+            overruns <= {15'd0, overrun_pulse};
+            lost_reports <= {15'd0, lost_report_pulse};
         end else begin
             if (error_increment != 2'd0) begin
                 packet_errors <= packet_errors_next;
