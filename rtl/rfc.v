@@ -178,6 +178,7 @@ module rfc #(
 
     wire              copy_request;
     wire              copy_done;
+    wire              copy_active;
     wire              held_men;
     wire              held_wen;
     wire [7:0]        held_addr;
@@ -232,12 +233,13 @@ module rfc #(
     // The refit engine reaches the held macro through the tone model, whose clock it therefore keeps.
     // Each wake holds the next cycle's pulses and requests and the cycle after each pulse, so that a
     // unit is never closed in the cycle after it has started work. The output clock runs while an arm
-    // drains, since a sample can be offered in any cycle of it.
+    // drains, since a sample can be offered in any cycle of it. A copy that the boundary cuts runs to
+    // its end, and its done pulse must reach the refit engine.
     wire bist_clocks = bist_pending | bist_wake;
     wire tone_model_wake = tone_busy | packet_busy | word_valid | queue_push_next | copy_request | refit_busy
                          | bist_end_pulse | bist_clocks;
     wire refit_wake = refit_busy | refit_multiply_busy | refit_start_next | refit_start | boundary_next | boundary | kernel_request_next
-                    | kernel_request | bist_clocks;
+                    | kernel_request | copy_active | bist_clocks;
     wire output_wake = output_busy | ~output_idle | stream_valid | path_valid | window_request_next | window_request
                      | bist_clocks;
     wire packet_wake = packet_busy | word_valid | tone_incoming | bist_clocks;
@@ -593,6 +595,7 @@ module rfc #(
         .clearing      (tone_clearing),
         .copy_request  (copy_request),
         .copy_done     (copy_done),
+        .copying       (copy_active),
         .merging       (tone_merging),
         .held_men      (held_men),
         .held_wen      (held_wen),

@@ -557,6 +557,7 @@ module rfc_refit_engine #(
         .clk           (clk),
         .rst_n         (rst_n),
         .start         (search_start | search_after_component),
+        .abort         (boundary | release_all),
         .slot_active   (work_active),
         .slot_entry    (work_entry),
         .held_power    (held_rdata[31:0]),

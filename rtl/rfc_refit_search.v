@@ -5,6 +5,7 @@ module rfc_refit_search #(
     input  wire                    clk,
     input  wire                    rst_n,
     input  wire                    start,
+    input  wire                    abort,          // the refit is abandoned; wins over start
     input  wire [2*LANES-1:0]      slot_active,
     input  wire [8*2*LANES-1:0]    slot_entry,
     input  wire [31:0]             held_power,     // smoothed power of the entry read two cycles ago
@@ -37,6 +38,9 @@ module rfc_refit_search #(
         if (!rst_n) begin
             scan_active <= 1'b0;
             scan_address <= 9'd0;
+            stage_valid <= 5'd0;
+        end else if (abort) begin
+            scan_active <= 1'b0;
             stage_valid <= 5'd0;
         end else begin
             stage_valid <= {stage_valid[4:1], read_enable};
@@ -95,7 +99,7 @@ module rfc_refit_search #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             metric_entry <= 8'd0;
-        end else if (start) begin
+        end else if (start | abort) begin
             metric_entry <= 8'd0;
         end else if (stage_valid[4]) begin
             metric_entry <= metric_entry + 8'd1;
@@ -115,7 +119,7 @@ module rfc_refit_search #(
             capture_right <= 1'b0;
             found <= 1'b0;
             done <= 1'b0;
-        end else if (start) begin
+        end else if (start | abort) begin
             compare_entry <= 8'd0;
             capture_right <= 1'b0;
             found <= 1'b0;

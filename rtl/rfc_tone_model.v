@@ -31,6 +31,7 @@ module rfc_tone_model (
     output wire        merging,
     input  wire        copy_request,
     output reg         copy_done,
+    output wire        copying,
     input  wire        held_men,
     input  wire        held_wen,
     input  wire [7:0]  held_addr,
@@ -416,6 +417,8 @@ module rfc_tone_model (
     wire copy_read = copy_active & ~copy_address[8];
     wire copy_write = copy_read_delay2;
     wire copy_finish = copy_active & copy_address[8] & ~copy_read_delay1 & ~copy_read_delay2;
+
+    assign copying = copy_active;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
