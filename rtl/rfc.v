@@ -441,10 +441,12 @@ module rfc #(
     );
 
     // TONE FEEDBACK
+    // The ports and the parser are held from the cycle in which the BIST start condition holds, so
+    // that no word is taken, parsed or offered at the edge at which a run starts.
     rfc_tone_input u_tone_input (
         .clk         (core_clk),
         .rst_n       (core_rst_sync_n),
-        .hold        (tone_clearing | bist_active | bist_end_pulse),
+        .hold        (tone_clearing | bist_wake | bist_end_pulse),
         .tone_valid  (tone_valid),
         .tone_data   (tone_data),
         .tone_ready  (tone_ready),
@@ -457,7 +459,7 @@ module rfc #(
     rfc_packet_port u_packet_port (
         .clk                (packet_clk),
         .rst_n              (core_rst_sync_n),
-        .hold               (tone_clearing | bist_active | bist_end_pulse),
+        .hold               (tone_clearing | bist_wake | bist_end_pulse),
         .word_valid         (word_valid),
         .word_data          (word_data),
         .word_accept        (word_accept),
@@ -551,7 +553,7 @@ module rfc #(
     rfc_status_port u_status_port (
         .clk                 (core_clk),
         .rst_n               (core_rst_sync_n),
-        .hold                (bist_active),
+        .hold                (bist_wake),
         .response_valid      (response_valid & packet_enable),
         .response_data       (response_data),
         .response_ready      (response_ready),
