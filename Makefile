@@ -229,7 +229,7 @@ report-clock: $(BUILD_DIR)/cts.odb
 early: $(CHECK_DB)
 	signoff run $(CONFIG) --early $(CHECK_DB) -j $(THREADS)
 
-test: bench check-placed check-floorplan early scan-shift mutant-trace
+test: bench check-placed check-floorplan early scan-shift mutant-trace reset-reach
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -239,7 +239,7 @@ clean:
 # project's own checks on the final netlist, each to the end, and fails if any of them fails.
 SIGNOFF_JOBS ?= 11
 SIGNOFF_OUT ?= build/signoff/rfc
-OWN_CHECKS := signoff-scan-shift signoff-xcheck-rtl signoff-mutant-trace signoff-xcheck-netlist signoff-power-ratio \
+OWN_CHECKS := signoff-scan-shift signoff-xcheck-rtl signoff-mutant-trace signoff-reset-reach signoff-xcheck-netlist signoff-power-ratio \
 	signoff-utilization signoff-report-clock
 
 .PHONY: signoff signoff-run $(OWN_CHECKS)
@@ -263,6 +263,9 @@ signoff-xcheck-rtl:
 
 signoff-mutant-trace:
 	$(MAKE) --no-print-directory mutant-trace
+
+signoff-reset-reach:
+	$(MAKE) --no-print-directory reset-reach
 
 signoff-xcheck-netlist: $(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD_DIR)/final.v XCHECK_DIR=build/xcheck-final
@@ -292,7 +295,7 @@ SCAN_NETLIST ?= $(BUILD_DIR)/gplaced.v
 SCAN_DIR ?= build/scan-shift
 SCAN_SIMULATOR ?= verilator
 
-.PHONY: power-ratio xcheck utilization scan-shift mutant-trace
+.PHONY: power-ratio xcheck utilization scan-shift mutant-trace reset-reach
 
 # The stand-in for the sign-off command's equivalence proofs of the surviving mutants: the
 # bench's runs with and without each survivor, compared port by port in every core_clk cycle
@@ -302,6 +305,13 @@ MUTANT_PATCHES ?= $(wildcard tests/cases/mutants/survivor_*.patch)
 MUTANT_TRACE_DIR ?= build/mutant-trace
 mutant-trace:
 	TRACE_DIR=$(MUTANT_TRACE_DIR) THREADS=$(THREADS) bash scripts/mutant_trace.sh $(MUTANT_PATCHES)
+
+# The registers that each reset port reaches asynchronously, from the RTL; fails when afe_rst_n
+# reaches the reset of a core_clk register. RESET_PATCH=tests/cases/reset_reach/... is a bad input.
+RESET_DIR ?= build/reset-reach
+RESET_PATCH ?=
+reset-reach:
+	RESET_DIR=$(RESET_DIR) RESET_PATCH=$(RESET_PATCH) bash scripts/reset_reach.sh
 
 # The placement and finish stages write their netlists beside their databases.
 $(BUILD_DIR)/gplaced.v: $(BUILD_DIR)/gplaced.odb ;

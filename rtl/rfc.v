@@ -37,12 +37,12 @@ module rfc #(
     assign scan_out = 8'd0;
 
     // RESETS
-    // The FIFO pointers on both sides are reset by either reset, so that they always restart together.
+    // The FIFO pointers on both sides follow the core reset alone. An AFE reset leaves them running,
+    // and the core drops what it reads while it sees the AFE reset, so afe_rst_n resets no core
+    // register.
     wire core_rst_sync_n;
     wire afe_rst_sync_n;
     wire fifo_write_rst_n;
-    wire fifo_read_rst_n;
-    wire either_rst_n = core_rst_n & afe_rst_n;
 
     rfc_reset_sync u_core_reset (
         .clk       (core_clk),
@@ -60,16 +60,9 @@ module rfc #(
 
     rfc_reset_sync u_fifo_write_reset (
         .clk       (afe_clk),
-        .rst_n_in  (either_rst_n),
+        .rst_n_in  (core_rst_n),
         .test_mode (test_mode),
         .rst_n_out (fifo_write_rst_n)
-    );
-
-    rfc_reset_sync u_fifo_read_reset (
-        .clk       (core_clk),
-        .rst_n_in  (either_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (fifo_read_rst_n)
     );
 
     // WIRES
@@ -327,7 +320,6 @@ module rfc #(
         .afe_data        (afe_data),
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_sync_n),
-        .read_rst_n      (fifo_read_rst_n),
         .realign_request (realign_pulse),
         .sample_valid    (sample_valid),
         .sample_incoming (sample_incoming),

@@ -7,7 +7,6 @@ module rfc_afe_capture (
     input  wire [15:0] afe_data,
     input  wire        core_clk,
     input  wire        core_rst_n,
-    input  wire        read_rst_n,
     input  wire        realign_request,
     output wire        sample_valid,
     output wire        sample_incoming,
@@ -55,7 +54,8 @@ module rfc_afe_capture (
     end
 
     // REALIGNMENT, AFE SIDE
-    // These flops follow the FIFO write side reset, so that a core reset alone leaves no request behind.
+    // These flops follow the FIFO write side reset, which is the core reset alone. A core reset then
+    // leaves no request behind, and an AFE reset leaves both sides in step.
     wire realign_toggle_synced;
     reg  realign_done;
     wire realign_pending = realign_toggle_synced ^ realign_done;
@@ -117,7 +117,7 @@ module rfc_afe_capture (
         .write_valid     (port_valid),
         .write_data      ({first_sample, port_data}),
         .read_clk        (core_clk),
-        .read_rst_n      (read_rst_n),
+        .read_rst_n      (core_rst_n),
         .read_valid      (sample_valid),
         .read_valid_next (sample_incoming),
         .read_data       (fifo_read_data)
