@@ -161,8 +161,8 @@ Clocks
 
 The two clocks are asynchronous. Every crossing between them is inside the block: the
 sample FIFO with Gray pointers through two-flop synchronizers, the realignment request
-and acknowledge, the core-reset and BIST-busy indications into the AFE domain, and the
-AFE-reset indication into the core (plan, Clock domains). The block's constraints bound
+and acknowledge, the core-reset indication into the AFE domain, and the AFE-reset
+indication into the core (plan, Clock domains). The block's constraints bound
 each of them to one core period. No path at the block's pins runs from one clock to the
 other, and the chip can treat the two as asynchronous.
 

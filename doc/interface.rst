@@ -8,8 +8,8 @@ This note gives what is seen at the ports, the packet formats, the registers and
 status words. The estimation method and the symbol timing behind them are in the
 Weisshorn-RFC plan, whose terms this note uses.
 
-All values are two's complement unless a field is called unsigned. Bit ranges are
-inclusive, most significant bit first.
+Samples, tone values, kernel entries and component amplitudes are two's complement, and
+every other value is unsigned. Bit ranges are inclusive, most significant bit first.
 
 Ports
 -----
@@ -155,7 +155,10 @@ rate. The FFT selects its frame by position and restarts its count with
 
 While the core is in reset, during the tone-model clear after reset and while memory
 BIST runs, ``tone_ready``, ``fft_valid`` and ``stat_valid`` are low, and samples are
-dropped. While ``afe_rst_n`` is low, samples are ignored.
+dropped. During the tone-model clear at the end of BIST, ``tone_ready`` is low and samples
+are dropped, but a status word may be offered. Samples dropped in reset, in a tone-model
+clear or during BIST make no boundary, and ``SYMBOL`` does not count those symbols. While
+``afe_rst_n`` is low, samples are ignored.
 
 Tone-feedback packets
 ---------------------
@@ -245,6 +248,8 @@ Conflicts on one resource
      - The packet waits, with ``tone_ready`` low, until the refit ends. The refit reads the table as it was at its start. A refit never waits for ``fft_ready``, so the wait ends.
    * - register write while a refit runs
      - The refit uses the values it sampled at its start; a written value takes effect at the next refit.
+   * - REG_WRITE of ``SMOOTH_SHIFT``, ``CLIP_SHIFT`` or ``FLOOR_MIN`` right after a TONES packet
+     - Packets take effect in the order in which they arrive. A merge and its floor update use the settings written before its packet.
    * - register write while a symbol is output
      - ``CTRL.cancel``, ``FRAME_START`` and ``WIN_LEN`` are sampled when a symbol's output starts and hold for the whole symbol.
    * - TONES packet while the refit copies the live model
@@ -254,22 +259,23 @@ Conflicts on one resource
    * - output symbol starts while a TONES header takes a queue number
      - The header takes the oldest number first, then the new number is added.
    * - read response and ingress report on the status port
-     - Once a report is due, at most one more read response word enters the status output buffer ahead of it, so at the port a report follows at most the words that the buffer held when it fell due and one more read response. Within each kind, order is kept. The two words of an ingress report are never separated by a read response, but a report can go out between the two words of a kernel MEM_READ.
+     - Once a report is due, at most one more read response word enters the status output buffer ahead of it, so at the port a report follows at most the words that the buffer held when it fell due, the second word of an earlier report whose first word the buffer held, and one more read response. Within each kind, order is kept. The two words of an ingress report are never separated by a read response, but a report can go out between the two words of a kernel MEM_READ.
    * - ingress report while an earlier report is still unsent
      - The newer report replaces the unsent one and ``LOST_REPORTS`` counts one. A report already partly sent is completed first.
    * - register read while a read response is still unsent
      - The parser waits with ``tone_ready`` low until the response buffer is free.
    * - ``CTRL.bist`` or ``mbist_start`` while a symbol is output
-     - BIST starts in the first cycle in which the current output symbol has been fully accepted, no status word is offered or waiting, and no packet is open or has an access outstanding. No new output symbol starts meanwhile, but the tone-feedback and status ports work as usual, so the wait never depends on one port while another is stalled. Words already taken stay in the input buffer through the run and are parsed after it.
+     - BIST starts in the first cycle in which the current output symbol has been fully accepted, no status word is offered or waiting, and no packet is open or has an access outstanding. No new output symbol starts meanwhile, but the tone-feedback and status ports work as usual, so the wait never depends on one port while another is stalled. Words already taken stay in the input buffer through the run and are parsed after it. Whether a flagged sample that reaches the core in the cycle in which BIST starts makes its boundary before the run, or is dropped with the run, is free.
    * - refit start while BIST is requested or running
      - A refit starts at ``REFIT_START`` while BIST is only requested; one that is running when BIST starts is abandoned and its result discarded. No refit starts while BIST runs.
 
 Registers
 ---------
 
-Registers are 16 bits wide. Unused bits read 0 and ignore writes. Writes to RO registers
-and to unused addresses are ignored, and reads of unused addresses return 0. Counters
-saturate at their largest value and are cleared by ``core_rst_n`` and by writing 1 to
+Registers are 16 bits wide. A value register keeps all 16 bits as written and reads them
+back. Unused bits read 0 and ignore writes. Writes to RO registers and to unused
+addresses are ignored, and reads of unused addresses return 0. Counters saturate at
+their largest value and are cleared by ``core_rst_n`` and by writing 1 to
 ``CTRL.clear_counters``.
 
 .. list-table::
@@ -420,8 +426,11 @@ Slots run from 0 to 2 x ``LANES`` - 1; addresses of slots beyond that read 0, an
 all COMP registers of a free slot. The COMP registers show the parameters committed at
 the last symbol boundary. A REG_WRITE that runs past address 0xFF wraps to 0x00.
 
-A value written out of its range is clipped into it when it is used. ``CTRL.realign``
-makes the next sample taken on the AFE side the first sample of a symbol (see the plan).
+Written values are unsigned 16-bit numbers. A value written out of its range is clipped
+into it when it is used (0xFFFF in ``THRESH`` is used as 255). ``CTRL.realign`` makes
+the next sample taken on the AFE side the first sample of a symbol (see the plan). A
+second write made before the first has taken effect makes a boundary of its own, after
+the first.
 
 Tables
 ~~~~~~
@@ -437,13 +446,14 @@ Tables
      - entry = 64 x frac_index + (offset mod 64), frac_index = frac mod 8 for frac in -4..3, offset in -32..31; bits 31:16 I, bits 15:0 Q, both Q2.14. Offset -32 holds W, the inverse of the offset-0 value; the others hold the leakage K(offset, frac).
    * - window (2)
      - 256
-     - coefficient c(i), unsigned Q1.15 in 0..32,767
+     - coefficient c(i), unsigned Q1.15 in 0..32,767; a larger value is used as 32,767 and reads back as written
 
 A MEM_READ of the window table returns the coefficient alone. ``STATUS.kernel_loaded``
 and ``STATUS.window_loaded`` are set when a MEM_WRITE to that table completes without
 being cut, and ``tables_valid`` is both. All three are cleared by ``core_rst_n`` and at
-the end of memory BIST. While ``tables_valid`` is low the refit does not run and the
-output is neither corrected nor windowed.
+the end of memory BIST. A core reset keeps the kernel and window entries. While
+``tables_valid`` is low the refit does not run and the output is neither corrected nor
+windowed.
 
 Status words
 ------------
@@ -456,7 +466,7 @@ Status words
      - other bits
    * - 001
      - read response
-     - 28:27 source (0 register, 1 kernel, 2 window), 26 kernel half (1 for I, 0 for Q), 25:16 address, 15:0 data
+     - 28:27 source (0 register, 1 kernel, 2 window), 26 kernel half (1 for I, 0 for Q, 0 for other sources), 25:16 address, 15:0 data
    * - 010
      - report, first word
      - 28:13 symbol number, 12:9 active components, 8 overrun, 7 refit ran, 6 stale (feedback older than ``MAX_AGE``), 5 tables_valid, 4:0 zero
@@ -467,18 +477,23 @@ Status words
 A REG_READ gives one response word. A kernel MEM_READ gives two, the I half first; a
 window MEM_READ gives one. An ingress report is sent at every symbol boundary while
 ``CTRL.report`` is set; it describes the parameters committed at that boundary for the
-symbol that has just been completed. Its symbol number is that symbol's. A report is due
-within 13 core cycles of the rising edge of ``afe_clk`` that takes the first sample of the
-next symbol.
+symbol that has just been completed. Its symbol number is that symbol's. Clearing
+``CTRL.report`` stops the reports of later boundaries, and a report already due is still
+sent. A report is offered at the status port within 13 core cycles of the rising edge of
+``afe_clk`` that takes the first sample of the next symbol, when no status word waits
+ahead of it.
 
 Memory BIST
 -----------
 
 A rising edge of ``mbist_start`` (registered at the port) or a write of 1 to
-``CTRL.bist`` requests a run. The run starts after the current output symbol and any
-status word in flight have been taken. While it runs, the ports behave as during a core
-reset. It tests all 14 macros with March C- and ends by setting ``mbist_done`` and, on
-any mismatch, ``mbist_fail``; both stay until the next request, and fall within three
-cycles of it. After the run both
-arms are discarded, the tone model is cleared, all components are released, the tables
-are marked not loaded, and output resumes with the next whole symbol.
+``CTRL.bist`` requests a run. ``mbist_start`` high when ``core_rst_n`` is released
+counts as a rising edge. The run starts after the current output symbol and any status
+word in flight have been taken. While it runs, the ports behave as during a core reset.
+It tests all 14 macros with March C- and ends by setting ``mbist_done`` and, on any
+mismatch, ``mbist_fail``. Both stay until the next request. They fall within 3 cycles of
+a rising edge of ``mbist_start``, and within 5 cycles of the cycle in which the
+tone-feedback port takes the payload word that writes ``CTRL.bist``. After the run both
+arms are discarded, the tone model is cleared with ``tone_ready`` low (see Samples), all
+components are released, the tables are marked not loaded, and output resumes with the
+next whole symbol.

@@ -89,9 +89,11 @@ is not counted as a drop. With a continuous sample stream the boundary follows t
 symbol's last sample by one sample period. Full arms are output in the order they
 were filled. An arm becomes free when its last sample has been accepted by the FFT.
 
-The output of a full arm starts as soon as no other arm drains. Its samples leave in
-input order, one every two cycles at most. Each passes the subtractor and the window
-fold (below) and enters the two-entry FFT output buffer.
+The output of a full arm starts as soon as no other arm drains. A full arm that waits
+for a draining one offers its first sample at the FFT port 17 to 18 cycles after the FFT
+takes the draining arm's last sample. Its samples leave in input order, one every two
+cycles at most. Each passes the subtractor and the window fold (below) and enters the
+two-entry FFT output buffer.
 
 Read data reaches the output in three registers. The wrapper register at the macro pins
 captures the word in the cycle after the macro's read. In the next cycle each arm
@@ -120,10 +122,12 @@ Refit timing
 ~~~~~~~~~~~~
 
 The refit starts when the symbol timer reaches ``REFIT_START`` (16,000 after reset),
-whatever the output is doing, and must end before the next boundary. Its results are
-committed at that boundary to the symbol that ends there, the target symbol. A refit
-that has not ended at the boundary is abandoned: the target symbol gets the previous
-parameters, ``OVERRUNS`` counts one, and the report sets its overrun bit.
+whatever the output is doing, and must end before the next boundary. ``REFIT_START`` is
+compared with the timer as it stands, not as it was at the boundary, and at most one
+refit starts in a symbol. Its results are committed at that boundary to the symbol that
+ends there, the target symbol. A refit that has not ended at the boundary is abandoned:
+the target symbol gets the previous parameters, ``OVERRUNS`` counts one, and the report
+sets its overrun bit.
 
 The FFT returns one TONES packet for every output symbol, in output order. A symbol
 whose tones should not be used (an impulse hit, or a refit rate below one a symbol) is
@@ -341,18 +345,21 @@ step 9 pulling an off-grid carrier (7.0500 MHz) in.
 Per-symbol report
 ~~~~~~~~~~~~~~~~~
 
-At each boundary, after the commit, an ingress report is queued (interface note,
-Status words) with the symbol number of the symbol that has ended (0 at the first
-boundary after a reset, which ends no symbol), the number of active slots committed to
-it, the refit's overrun, ran and stale flags, and the held floor of the last copy. Ran
-is set whenever the refit copied the live model, stale and overrunning refits included.
+At each boundary, after the commit, an ingress report is queued (interface note, Status
+words) with the symbol number of the symbol that has ended (0 at the first boundary
+after a reset, which ends no symbol), the number of active slots committed to it, the
+refit's overrun, ran and stale flags, ``tables_valid`` at the boundary, and the held
+floor of the last copy. Ran is set whenever the refit copied the live model, stale and
+overrunning refits included. A refit cut by the boundary after its copy has begun
+reports ran 1 and stale 0.
 
 Refit and BIST
 ~~~~~~~~~~~~~~
 
 A refit in progress when memory BIST starts is abandoned and its result discarded, and
-no refit starts while BIST runs; all components are released at its end anyway. The
-symbol timer keeps counting through BIST.
+no refit starts while BIST runs; all components are released at its end anyway. The next
+report has ran, stale and overrun 0, and ``OVERRUNS`` does not count the abandoned
+refit. The symbol timer keeps counting through BIST.
 
 Other rules
 ~~~~~~~~~~~
@@ -381,8 +388,10 @@ The AFE domain holds the sample input registers, the symbol counter, the FIFO wr
 and its reset synchronizer. The only crossings are the FIFO (Gray pointers through
 two-flop synchronizers, data read only at entries that the synchronized pointer has
 passed), the realignment request and acknowledge (a toggle each way, two-flop
-synchronizers), the core-reset and BIST-busy indications into the AFE domain, and the
-AFE-reset indication into the core. Each is bounded by set_max_delay of one core period.
+synchronizers), the core-reset indication into the AFE domain, and the AFE-reset
+indication into the core. Each is bounded by set_max_delay of one core period. No BIST
+indication crosses, because the AFE side keeps writing the FIFO during BIST and the core
+drops the samples.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
