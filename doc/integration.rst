@@ -203,8 +203,9 @@ next whole symbol. The FFT selects its frame by position, so its framing must be
 with ``core_rst_n``, and the chip must route the same reset to the FFT's frame counter.
 A packet cut by the reset is not resumed.
 
-An AFE reset alone returns the AFE registers, the symbol counter and the FIFO write side
-to reset. The core empties the FIFO and discards the symbol being filled. Symbols that
+An AFE reset alone returns the AFE registers and the symbol counter to reset. The FIFO
+and the realignment request follow the core reset alone, so ``afe_rst_n`` resets no
+core register. The core drops what the FIFO holds and discards the symbol being filled. Symbols that
 are already complete are output as usual, and the configuration, tables and components
 are kept. Samples offered in the first two ``afe_clk`` cycles after ``afe_rst_n`` rises
 are ignored, and the first sample taken after that starts a new symbol (plan, Reset of

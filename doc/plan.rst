@@ -253,7 +253,9 @@ The steps below are numbered for reference. The refit engine keeps the committed
 ``REFIT_START``:
 
 1. If ``tables_valid`` is low, or ``MERGED`` has not moved since the last copy, the
-   refit does not run (report: refit ran = 0) and the committed parameters stand.
+   refit does not run (report: refit ran = 0) and the committed parameters stand. A
+   copy that has begun always completes and counts as the last copy, also when the
+   boundary or BIST cuts its refit.
 2. Otherwise it waits for any merge in progress to end, holds ``tone_ready`` low, and
    copies live to held, with the floor G\ :sub:`h` and the symbol number m. The copy
    runs only between merges, so the held copy is never torn between two symbols, and a
@@ -404,10 +406,13 @@ at the next flagged sample, so output resumes with the next whole symbol and the
 framing, reset with ``core_rst_n``, matches. A packet cut by the reset is not resumed:
 the parser waits for a header.
 
-AFE reset alone: the AFE registers, the counter and the FIFO write side return to
-reset; the core sees the AFE-reset indication, empties the FIFO read side and discards
-the filling arm. Arms already full or draining are output as usual, and registers,
-tables and components are kept. The release passes a two-flop synchronizer, so samples
+AFE reset alone: the AFE registers and the counter return to reset, and nothing is
+written into the FIFO. The FIFO pointers and the realignment request and acknowledge
+follow the core reset alone, so that ``afe_rst_n`` resets no core register. The core
+sees the AFE-reset indication, drops what it reads from the FIFO while the indication
+is high, and discards the filling arm. A realignment request still in flight meets the
+first sample after the release, which starts a symbol anyway. Arms already full or
+draining are output as usual, and registers, tables and components are kept. The release passes a two-flop synchronizer, so samples
 offered in the first two ``afe_clk`` cycles after ``afe_rst_n`` rises are ignored;
 counting restarts with the first sample taken after that, which is flagged.
 
