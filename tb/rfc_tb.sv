@@ -619,7 +619,8 @@ module rfc_tb;
   // one cycle of four (at most three in a row), stat_ready low in one of two (at most eight)
   // and leaves one idle cycle in four between tone words (at most three), config ties
   // fft_ready to tone_ready and ends with the report order case, full prints the figures and
-  // ends with the worst-case refit, and bist needs a passing and a failing BIST result and ties
+  // ends with the worst-case refit, impulse ends with a refit copy cut by the boundary and stall
+  // with a refit search cut by it, and bist needs a passing and a failing BIST result and ties
   // fft_ready to tone_ready from each mbist_start request until mbist_done rises, so that the
   // wait for the output symbol hangs if a stalled status port stalls the tone port. Runs with
   // a continuous AFE stream and no BIST or deliberate refit conflict probe every refit, and a
@@ -643,6 +644,8 @@ module rfc_tb;
     refit_probe = test_name inside {"full", "partial", "idle", "impulse", "backpressure", "stall", "core_reset"};
     worst_refit = test_name == "full";
     order_run = test_name == "config";
+    copy_cut_run = test_name == "impulse";
+    search_cut_run = test_name == "stall";
     case_dir = {"tests/cases/", test_name, "/"};
     random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
     if (random_state == 0)
@@ -786,7 +789,7 @@ module rfc_tb;
     // capture of the sample driven at the previous edge
     if (capture_due) begin
       capture_time[driven_index] = $realtime;
-      if (refit_probe && driven_index % SYMBOL_SAMPLES == 0)
+      if (refit_probe && !cut_active && driven_index % SYMBOL_SAMPLES == 0)
         schedule_probe();
     end
     capture_due = 1'b0;
@@ -850,6 +853,8 @@ module rfc_tb;
   int       tone_wait = 0;
   int       tone_gap_run = 0;
   longint unsigned tone_hold_until = 0;
+  int       tone_word_cycles = 1;      // cycles from one tone word to the next, at least
+  longint unsigned tone_word_hold = 0;
   logic     final_reads_enabled = 1'b0;
 
   int       events_served = 0;
@@ -994,7 +999,7 @@ module rfc_tb;
       end
       if (measure_figures)
         measure_latency();
-    end else if (tail_active || order_active) begin
+    end else if (tail_active || order_active || cut_active) begin
       // outputs after the case are not judged
     end else if (mismatch_sample < 0) begin
       mismatch_sample = frame_index;
@@ -1119,6 +1124,10 @@ module rfc_tb;
           if (word[28:16] !== 13'(tail_reads[tail_values.size()]))
             fail($sformatf("read response %08h for register %02h", word, tail_reads[tail_values.size()]));
           tail_values.push_back(word[15:0]);
+        end else if (cut_active && cut_values.size() < cut_reads.size()) begin
+          if (word[28:16] !== 13'(cut_reads[cut_values.size()]))
+            fail($sformatf("read response %08h for register %02h", word, cut_reads[cut_values.size()]));
+          cut_values.push_back(word[15:0]);
         end else if (order_active)
           receive_order_response(word);
         else
@@ -1130,6 +1139,10 @@ module rfc_tb;
                          report_second_due ? "second" : "first"));
         else if (tail_active && report_words_received >= expected_reports.size()) begin
           receive_tail_report(word);
+          report_words_received++;
+          report_second_due = !report_second_due;
+        end else if (cut_active && report_words_received >= expected_reports.size()) begin
+          cut_reports.push_back(word);
           report_words_received++;
           report_second_due = !report_second_due;
         end else if (order_active && report_words_received >= expected_reports.size()) begin
@@ -1210,6 +1223,7 @@ module rfc_tb;
       end
       tone_presenting = 1'b0;
       tone_wait = 0;
+      tone_word_hold = cycle + longint'(tone_word_cycles) - 1;
     end
     while (block_pointer < block_at.size() && block_length[block_pointer] == 0)
       block_pointer++;
@@ -1247,7 +1261,8 @@ module rfc_tb;
       return;
     end
 
-    idle = cycle < tone_hold_until || block_pointer >= block_at.size() || !block_eligible(block_pointer);
+    idle = cycle < tone_hold_until || cycle < tone_word_hold || block_pointer >= block_at.size()
+        || !block_eligible(block_pointer);
     if (!idle && random_ready && tone_gap_run < 3 && next_random() % 4 == 0) begin
       tone_gap_run++;
       idle = 1'b1;
@@ -1464,7 +1479,8 @@ module rfc_tb;
 
   function automatic logic probe_now();
     int window_samples = $rtoi($ceil(real'(REFIT_LIMIT_CYCLES) * core_period_ns / AFE_PERIOD_NS));
-    if (probe_times.size() == 0 || $realtime < probe_times[0] + real'(PROBE_DELAY_CYCLES) * core_period_ns)
+    if (cut_active || probe_times.size() == 0
+        || $realtime < probe_times[0] + real'(PROBE_DELAY_CYCLES) * core_period_ns)
       return 1'b0;
     probe_start = probe_times.pop_front();
     probe_boundary = probe_boundary_times.pop_front();
@@ -1605,6 +1621,8 @@ module rfc_tb;
     if (!failed) run_listed_bist();
     if (!failed && worst_refit) run_worst_refit();
     if (!failed && order_run) run_order_case();
+    if (!failed && copy_cut_run) run_copy_cut();
+    if (!failed && search_cut_run) run_search_cut();
     finish_run();
   end
 
@@ -1902,6 +1920,319 @@ module rfc_tb;
              order_judged, order_judged_full, order_worst);
   endtask
 
+  // REFIT CUT BY THE BOUNDARY
+  // After the impulse run's case and after the stall run's, the AFE stream goes on with zeros
+  // over three boundaries. Each tail answers the output symbols still queued with impulse-flagged
+  // packets, and then the bench reads every slot's COMP registers, OVERRUNS, MERGED, the floor and
+  // TONE_BASE early in each tail symbol. A TONES packet of a tail that is not impulse-flagged
+  // carries I = 16,000 at three model entries and zeros elsewhere. The cases' kernel is exactly 1
+  // at offset 0 and 0 elsewhere at fraction 0, so a refit that runs to its end finds exactly these
+  // three components, each on its entry's tone, and leaves the other components as they are,
+  // since their entries hold zeros. Outputs of the tails are not judged.
+  //
+  // Copy cut (impulse run): THRESH 2 and REFIT_START 29,000, and the tail's tone words go one
+  // every four cycles. The packet of the first tail symbol starts at symbol-timer phase about
+  // 28,850, so its merge ends near 29,870 and the refit's copy, which waits for it, is cut by the
+  // boundary. That symbol's report has overrun and ran set, and the previous parameters stand.
+  // The next symbol's feedback is impulse-flagged and its refit starts at 25,000. MERGED has not
+  // moved since the cut copy, so that refit does not run, its report has ran clear and the floor
+  // of the cut copy, and the parameters stand again.
+  //
+  // Search cut (stall run): THRESH 1, FLOOR_MIN 0, MAX_AGE 3 and REFIT_START 28,200, with
+  // feedback after each output. The first tail refit creates components and is cut during its
+  // search. The next refit starts at 20,000 and ends in time, with the three components added.
+  localparam int CUT_SYMBOLS = 4;                  // watchdog allowance
+  localparam int CUT_PEAKS[3] = '{120, 190, 230};
+  localparam int CUT_READ_SAMPLES = 300;           // reads after a boundary
+  localparam int CUT_FEEDBACK_SAMPLES = 5300;      // feedback after the output, at about 18,000 cycles
+  localparam int CUT_END_SAMPLES = 400;
+  localparam int COPY_CUT_SAMPLES = 8495;          // feedback at about 28,850 cycles
+  localparam int COPY_CUT_WORD_CYCLES = 4;
+  localparam int COPY_CUT_NEXT_START = 25000;
+  localparam int SEARCH_CUT_START = 28200;
+  localparam int SEARCH_CUT_NEXT_START = 20000;
+  localparam int PEAK_LOW = 15900;                 // bounds of a new amplitude
+  localparam int PEAK_HIGH = 16100;
+  localparam int SNAPSHOT_REGISTERS = 4 * SLOTS + 5;
+  localparam int SNAPSHOT_OVERRUNS = 4 * SLOTS;
+  localparam int SNAPSHOT_MERGED = 4 * SLOTS + 1;
+  localparam int SNAPSHOT_FLOOR_LO = 4 * SLOTS + 2;
+  localparam int SNAPSHOT_FLOOR_HI = 4 * SLOTS + 3;
+  localparam int SNAPSHOT_TONE_BASE = 4 * SLOTS + 4;
+
+  typedef logic [31:0] word_list[$];
+
+  logic        copy_cut_run = 1'b0;
+  logic        search_cut_run = 1'b0;
+  logic        cut_active = 1'b0;
+  int          cut_reads[$];
+  logic [15:0] cut_values[$];
+  logic [31:0] cut_reports[$];                     // both words of each report
+
+  function automatic logic is_peak(int entry);
+    foreach (CUT_PEAKS[i])
+      if (CUT_PEAKS[i] == entry)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic word_list tones_packet(logic impulse);
+    word_list words = '{TONES_HEADER | 32'(impulse)};
+    for (int entry = 0; entry < 256; entry++)
+      words.push_back(!impulse && is_peak(entry) ? FLAT_TONE_WORD : 32'h0000_0000);
+    return words;
+  endfunction
+
+  // settings, then the queued output symbols answered
+  task automatic begin_cut(word_list words, output int first_flag);
+    int queued = case_output_symbols;
+    word_list packet = tones_packet(1'b1);
+    foreach (tone_words[i])
+      if (tone_words[i][31:28] == 4'h8)
+        queued--;
+    queued = queued > 4 ? 4 : queued;
+    for (int i = 0; i < queued; i++)
+      foreach (packet[j])
+        words.push_back(packet[j]);
+    add_block(samples_driven, words);
+    first_flag = ((samples_driven + SYMBOL_SAMPLES - 1) / SYMBOL_SAMPLES) * SYMBOL_SAMPLES;
+    cut_active = 1'b1;
+  endtask
+
+  // COMP registers of every slot, then OVERRUNS, MERGED, FLOOR_LO, FLOOR_HI and TONE_BASE
+  task automatic read_snapshot(int at, word_list words);
+    int addresses[$];
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int base = 'h20; base <= 'h50; base += 'h10)
+        addresses.push_back(base + slot);
+    addresses.push_back('h12);
+    addresses.push_back('h16);
+    addresses.push_back('h14);
+    addresses.push_back('h15);
+    addresses.push_back('h03);
+    foreach (addresses[i]) begin
+      words.push_back(REG_READ_HEADER | 32'(addresses[i]));
+      cut_reads.push_back(addresses[i]);
+    end
+    add_block(at, words);
+  endtask
+
+  task automatic extend_stream(int last);
+    for (int i = afe_sample_total; i < last; i++)
+      afe_lines.push_back(0);
+    capture_time = new[last](capture_time);
+    for (int i = afe_sample_total; i < last; i++)
+      capture_time[i] = -1.0;
+    afe_sample_total = last;
+    afe_done = 1'b0;
+  endtask
+
+  task automatic wait_snapshot(string what, int number);
+    int waited = 0;
+    while (!failed && cut_values.size() < (number + 1) * SNAPSHOT_REGISTERS) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2 * EXTENDED_SYMBOL_CYCLES) begin
+        fail($sformatf("%s: registers of tail symbol %0d not read back: %s", what, number, progress()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] snapshot(int number, int index);
+    return cut_values[number * SNAPSHOT_REGISTERS + index];
+  endfunction
+
+  function automatic logic slot_active(int number, int slot);
+    logic [15:0] value = snapshot(number, 4 * slot);
+    return value[15];
+  endfunction
+
+  function automatic int active_slots(int number);
+    int count = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot_active(number, slot))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int slot_frequency(int number, int slot);
+    logic [15:0] high = snapshot(number, 4 * slot);
+    return int'({high[6:0], snapshot(number, 4 * slot + 3)});
+  endfunction
+
+  function automatic logic [31:0] report_word(int symbol, int active, logic overrun, logic ran);
+    return {3'b010, 16'(symbol), 4'(active), overrun, ran, 1'b0, 1'b1, 5'd0};
+  endfunction
+
+  function automatic logic [31:0] floor_word(int number);
+    logic [31:0] floor = {snapshot(number, SNAPSHOT_FLOOR_HI), snapshot(number, SNAPSHOT_FLOOR_LO)};
+    return {3'b011, floor > 32'h1fff_ffff ? 29'h1fff_ffff : floor[28:0]};
+  endfunction
+
+  task automatic check_report(string what, int symbol, logic [31:0] first, logic floor_known, logic [31:0] second);
+    int index = -1;
+    for (int i = 0; i + 1 < cut_reports.size(); i += 2)
+      if (cut_reports[i][28:13] == 16'(symbol))
+        index = i;
+    if (index < 0)
+      fail($sformatf("%s: no report of symbol %0d", what, symbol));
+    else if (cut_reports[index] !== first)
+      fail($sformatf("%s: report of symbol %0d word 0: got %08h, expected %08h", what, symbol,
+                     cut_reports[index], first));
+    else if (floor_known && cut_reports[index + 1] !== second)
+      fail($sformatf("%s: report of symbol %0d word 1: got %08h, expected %08h", what, symbol,
+                     cut_reports[index + 1], second));
+  endtask
+
+  task automatic check_counter(string what, int number, int index, int added);
+    logic [15:0] expected = snapshot(0, index) + 16'(added);
+    if (snapshot(number, index) !== expected)
+      fail($sformatf("%s: register %02h reads %0d in tail symbol %0d, expected %0d", what, cut_reads[index],
+                     snapshot(number, index), number, expected));
+  endtask
+
+  task automatic check_slots_stand(string what, int number);
+    for (int index = 0; index < 4 * SLOTS; index++)
+      if (snapshot(number, index) !== snapshot(0, index)) begin
+        fail($sformatf("%s: register %02h reads %04h in tail symbol %0d, %04h before", what, cut_reads[index],
+                       snapshot(number, index), number, snapshot(0, index)));
+        return;
+      end
+  endtask
+
+  task automatic run_copy_cut();
+    string what = "refit copy cut";
+    word_list words;
+    int flag;
+    int symbol;
+    int active;
+
+    // reports on, THRESH 2, REFIT_START 29,000
+    words = '{32'h9001_0001, 32'h0000_0003, 32'h9001_0007, 32'd2, 32'h9001_000d, 32'(REFIT_START_MAX)};
+    begin_cut(words, flag);
+    symbol = flag / SYMBOL_SAMPLES + 1;
+    tone_word_cycles = COPY_CUT_WORD_CYCLES;
+    read_snapshot(flag + CUT_READ_SAMPLES, '{});
+    add_block(flag + COPY_CUT_SAMPLES, tones_packet(1'b0));
+    read_snapshot(flag + SYMBOL_SAMPLES + CUT_READ_SAMPLES, '{32'h9001_000d, 32'(COPY_CUT_NEXT_START)});
+    add_block(flag + SYMBOL_SAMPLES + CUT_FEEDBACK_SAMPLES, tones_packet(1'b1));
+    read_snapshot(flag + 2 * SYMBOL_SAMPLES + CUT_READ_SAMPLES, '{});
+    extend_stream(flag + 2 * SYMBOL_SAMPLES + CUT_END_SAMPLES);
+
+    wait_snapshot(what, 0);
+    if (failed)
+      return;
+    active = active_slots(0);
+
+    // copy cut by the boundary
+    wait_snapshot(what, 1);
+    if (failed)
+      return;
+    check_report(what, symbol, report_word(symbol, active, 1'b1, 1'b1), 1'b0, 32'h0);
+    if (!failed) check_slots_stand(what, 1);
+    if (!failed) check_counter(what, 1, SNAPSHOT_OVERRUNS, 1);
+    if (!failed) check_counter(what, 1, SNAPSHOT_MERGED, 1);
+    if (failed)
+      return;
+
+    // next refit, with MERGED as at the cut copy
+    wait_snapshot(what, 2);
+    if (failed)
+      return;
+    check_report(what, symbol + 1, report_word(symbol + 1, active, 1'b0, 1'b0), 1'b1, floor_word(1));
+    if (!failed) check_slots_stand(what, 2);
+    if (!failed) check_counter(what, 2, SNAPSHOT_OVERRUNS, 1);
+    if (!failed) check_counter(what, 2, SNAPSHOT_MERGED, 1);
+    tone_word_cycles = 1;
+    if (!failed)
+      $display("rfc_tb: refit copy of symbol %0d cut by the boundary, refit of symbol %0d not run, %0d components standing",
+               symbol, symbol + 1, active);
+  endtask
+
+  task automatic run_search_cut();
+    string what = "refit search cut";
+    word_list words;
+    int flag;
+    int symbol;
+    int active;
+    int tone_base;
+    int found[$];
+
+    // reports on, THRESH to REFIT_START
+    words = '{32'h9001_0001, 32'h0000_0003, 32'h9007_0007, 32'd1, 32'd0, 32'd2, 32'd3, 32'd2, 32'd3,
+              32'(SEARCH_CUT_START)};
+    begin_cut(words, flag);
+    symbol = flag / SYMBOL_SAMPLES + 1;
+    read_snapshot(flag + CUT_READ_SAMPLES, '{});
+    add_block(flag + CUT_FEEDBACK_SAMPLES, tones_packet(1'b0));
+    read_snapshot(flag + SYMBOL_SAMPLES + CUT_READ_SAMPLES, '{32'h9001_000d, 32'(SEARCH_CUT_NEXT_START)});
+    add_block(flag + SYMBOL_SAMPLES + CUT_FEEDBACK_SAMPLES, tones_packet(1'b0));
+    read_snapshot(flag + 2 * SYMBOL_SAMPLES + CUT_READ_SAMPLES, '{});
+    extend_stream(flag + 2 * SYMBOL_SAMPLES + CUT_END_SAMPLES);
+
+    // components of the case, clear of the peaks
+    wait_snapshot(what, 0);
+    if (failed)
+      return;
+    active = active_slots(0);
+    tone_base = int'(snapshot(0, SNAPSHOT_TONE_BASE));
+    if (active > SLOTS - 3)
+      fail($sformatf("%s: %0d components at the end of the case leave no room for three", what, active));
+    for (int slot = 0; slot < SLOTS && !failed; slot++) begin
+      int entry = (slot_frequency(0, slot) + 1024) / 2048 - tone_base;
+      if (slot_active(0, slot))
+        foreach (CUT_PEAKS[i])
+          if (entry >= CUT_PEAKS[i] - 2 && entry <= CUT_PEAKS[i] + 2)
+            fail($sformatf("%s: slot %0d at entry %0d hides the peak at entry %0d", what, slot, entry, CUT_PEAKS[i]));
+    end
+    if (failed)
+      return;
+
+    // search cut by the boundary
+    wait_snapshot(what, 1);
+    if (failed)
+      return;
+    check_report(what, symbol, report_word(symbol, active, 1'b1, 1'b1), 1'b1, floor_word(1));
+    if (!failed) check_slots_stand(what, 1);
+    if (!failed) check_counter(what, 1, SNAPSHOT_OVERRUNS, 1);
+    if (failed)
+      return;
+
+    // next refit in time
+    wait_snapshot(what, 2);
+    if (failed)
+      return;
+    check_report(what, symbol + 1, report_word(symbol + 1, active + 3, 1'b0, 1'b1), 1'b1, floor_word(2));
+    if (!failed) check_counter(what, 2, SNAPSHOT_OVERRUNS, 1);
+    for (int slot = 0; slot < SLOTS && !failed; slot++) begin
+      int frequency = slot_frequency(2, slot);
+      int entry = frequency / 2048 - tone_base;
+      longint power = squared(snapshot(2, 4 * slot + 1), snapshot(2, 4 * slot + 2));
+      if (slot_active(0, slot)) begin
+        for (int index = 4 * slot; index < 4 * slot + 4; index++)
+          if (snapshot(2, index) !== snapshot(0, index))
+            fail($sformatf("%s: register %02h of a component of the case reads %04h, %04h before", what,
+                           cut_reads[index], snapshot(2, index), snapshot(0, index)));
+      end else if (!slot_active(2, slot)) begin
+        for (int index = 4 * slot; index < 4 * slot + 4; index++)
+          if (snapshot(2, index) !== 16'h0000)
+            fail($sformatf("%s: register %02h of free slot %0d reads %04h", what, cut_reads[index], slot,
+                           snapshot(2, index)));
+      end else if (frequency % 2048 != 0 || !is_peak(entry) || entry inside {found})
+        fail($sformatf("%s: slot %0d has frequency %06h, not the tone of a peak entry", what, slot, frequency));
+      else if (power < longint'(PEAK_LOW) * PEAK_LOW || power > longint'(PEAK_HIGH) * PEAK_HIGH)
+        fail($sformatf("%s: slot %0d at entry %0d has a squared amplitude of %0d", what, slot, entry, power));
+      else
+        found.push_back(entry);
+    end
+    if (!failed && found.size() != 3)
+      fail($sformatf("%s: %0d of the three peaks found", what, found.size()));
+    if (!failed)
+      $display("rfc_tb: refit search of symbol %0d cut by the boundary, refit of symbol %0d added entries %0d, %0d and %0d to %0d components",
+               symbol, symbol + 1, found[0], found[1], found[2], active);
+  endtask
+
   // WATCHDOG
   initial begin
     realtime limit_ns;
@@ -1920,6 +2251,8 @@ module rfc_tb;
       limit_ns += real'(3 * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
     if (order_run)
       limit_ns += real'((ORDER_BOUNDARIES + 1) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+    if (copy_cut_run || search_cut_run)
+      limit_ns += real'(CUT_SYMBOLS * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
     #(limit_ns);
     fail($sformatf("watchdog after %0.0f ns: %s", limit_ns, progress()));
   end
