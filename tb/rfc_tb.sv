@@ -907,6 +907,7 @@ module rfc_tb;
   always @(posedge core_clk) begin
     cycle++;
     core_reset_control();
+    check_release_ready();
     receive_fft();
     check_start();
     receive_status();
@@ -949,6 +950,60 @@ module rfc_tb;
         release_now = 1'b1;
       end
     end
+  endtask
+
+  // TONE READY AFTER RELEASE
+  // The bench raises core_rst_n just after a core_clk rising edge, and the next rising edge is
+  // the first one counted. tone_ready must be high after exactly RELEASE_READY_EDGES edges and
+  // low after every edge before (interface note, Samples, and integration notes, Resets). Every
+  // release after the power-on pulses is judged, the power-on release included, because the
+  // pulses have made every synchronized reset act by then. An mbist_start high at the release or
+  // in the tone-model clear can start BIST before tone_ready rises, so a late rise is then not
+  // judged. An early rise always fails, because BIST only holds tone_ready low.
+  localparam int RELEASE_READY_EDGES = 259;   // synchronizer 2, tone-model clear 256, ready register 1
+
+  logic    release_watch = 1'b0;
+  int      release_edges = 0;
+  logic    release_bist = 1'b0;
+  realtime release_time = 0.0;
+
+  task automatic check_release_ready();
+    if (!pulses_done)
+      return;
+    if (!core_rst_n) begin
+      release_watch = 1'b1;
+      release_edges = 0;
+      release_bist = 1'b0;
+      release_time = $realtime;
+      return;
+    end
+    if (!release_watch)
+      return;
+    if (mbist_start)
+      release_bist = 1'b1;
+
+    // tone_ready as left by the last edge counted
+    if (tone_ready) begin
+      release_watch = 1'b0;
+      if (release_edges != RELEASE_READY_EDGES)
+        fail($sformatf("tone_ready rose %0d core_clk edges after core_rst_n rose at %0.3f ns, not %0d",
+                       release_edges, release_time, RELEASE_READY_EDGES));
+      else
+        $display("rfc_tb: tone_ready rose %0d core_clk edges after core_rst_n rose at %0.3f ns",
+                 release_edges, release_time);
+      return;
+    end
+    if (release_edges == RELEASE_READY_EDGES) begin
+      release_watch = 1'b0;
+      if (release_bist)
+        $display("rfc_tb: tone_ready after core_rst_n rose at %0.3f ns not judged, mbist_start was high",
+                 release_time);
+      else
+        fail($sformatf("tone_ready still low %0d core_clk edges after core_rst_n rose at %0.3f ns",
+                       RELEASE_READY_EDGES, release_time));
+      return;
+    end
+    release_edges++;
   endtask
 
   // FFT OUTPUT
