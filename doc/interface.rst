@@ -155,7 +155,10 @@ rate. The FFT selects its frame by position and restarts its count with
 
 While the core is in reset, during the tone-model clear after reset and while memory
 BIST runs, ``tone_ready``, ``fft_valid`` and ``stat_valid`` are low, and samples are
-dropped. During the tone-model clear at the end of BIST, ``tone_ready`` is low and samples
+dropped. After a core reset, ``tone_ready`` rises at the 259th rising edge of ``core_clk``
+at which ``core_rst_n`` is high (two edges for the reset synchronizer, 256 for the clear
+and one for the port register), unless memory BIST starts first. During the tone-model
+clear at the end of BIST, ``tone_ready`` is low and samples
 are dropped, but a status word may be offered. Samples dropped in reset, in a tone-model
 clear or during BIST make no boundary, and ``SYMBOL`` does not count those symbols. While
 ``afe_rst_n`` is low, samples are ignored.
