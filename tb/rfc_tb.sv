@@ -623,7 +623,8 @@ module rfc_tb;
   // fft_ready to tone_ready from each mbist_start request until mbist_done rises, so that the
   // wait for the output symbol hangs if a stalled status port stalls the tone port. Runs with
   // a continuous AFE stream and no BIST or deliberate refit conflict probe every refit, and a
-  // run with faults.txt ends with the BIST runs that it lists.
+  // run with faults.txt ends with the BIST runs that it lists. The run malformed ends with a
+  // late case of its own (LATE CASES).
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -994,6 +995,8 @@ module rfc_tb;
       end
       if (measure_figures)
         measure_latency();
+    end else if (late_active) begin
+      receive_late_sample();
     end else if (tail_active || order_active) begin
       // outputs after the case are not judged
     end else if (mismatch_sample < 0) begin
@@ -1119,7 +1122,9 @@ module rfc_tb;
           if (word[28:16] !== 13'(tail_reads[tail_values.size()]))
             fail($sformatf("read response %08h for register %02h", word, tail_reads[tail_values.size()]));
           tail_values.push_back(word[15:0]);
-        end else if (order_active)
+        end else if (late_active && late_values.size() < late_reads.size())
+          receive_late_response(word);
+        else if (order_active)
           receive_order_response(word);
         else
           fail($sformatf("read response %08h beyond the %0d expected", word, expected_responses.size()));
@@ -1133,6 +1138,10 @@ module rfc_tb;
           report_words_received++;
           report_second_due = !report_second_due;
         end else if (order_active && report_words_received >= expected_reports.size()) begin
+          report_words_received++;
+          report_second_due = !report_second_due;
+        end else if (late_active && report_words_received >= expected_reports.size()) begin
+          receive_late_report(word);
           report_words_received++;
           report_second_due = !report_second_due;
         end else if (report_words_received >= expected_reports.size())
@@ -1560,6 +1569,8 @@ module rfc_tb;
     fft_ready_drive <= ready;
     if (order_active)
       stat_ready <= order_stat_ready();
+    if (late_active)
+      stat_ready <= late_stat_ready;
 
     if (bist_pulse_left > 0) begin
       mbist_start <= 1'b1;
@@ -1605,6 +1616,7 @@ module rfc_tb;
     if (!failed) run_listed_bist();
     if (!failed && worst_refit) run_worst_refit();
     if (!failed && order_run) run_order_case();
+    if (!failed) run_late_case();
     finish_run();
   end
 
@@ -1902,6 +1914,239 @@ module rfc_tb;
              order_judged, order_judged_full, order_worst);
   endtask
 
+  // LATE CASES
+  // Some runs end with a case of their own once everything above is done. Reads, reports and
+  // output symbols after the run's case are collected here and judged by the case. The cases set
+  // the bench's inputs at falling edges of core_clk or afe_clk, so that the next rising edge
+  // takes them in a known cycle.
+  localparam int PKT_ERRORS_ADDRESS = 'h10;
+  localparam int SYMBOL_ADDRESS = 'h17;
+  localparam logic [31:0] CTRL_WRITE_HEADER = 32'h9001_0001;
+  localparam int RESET_GAP = 2;                  // lines after an AFE reset: the probe, then none
+  localparam int REPORT_WAIT_CYCLES = 100;
+
+  logic        late_active = 1'b0;
+  logic        late_stat_ready = 1'b1;
+  int          late_reads[$];                    // register address of each read sent
+  logic [15:0] late_values[$];
+  logic [31:0] late_reports[$];                  // first word of each report
+  realtime     late_report_times[$];
+  logic [15:0] late_outputs[$];                  // output samples, in whole symbols
+  realtime     late_output_times[$];             // handshake of sample 0 of each output symbol
+  realtime     first_core_edge = -1.0;
+
+  always @(posedge core_clk)
+    if (first_core_edge < 0.0)
+      first_core_edge = $realtime;
+
+  task automatic run_late_case();
+    case (test_name)
+      "malformed": run_clear_case();
+      default: ;
+    endcase
+  endtask
+
+  function automatic real late_case_ns();
+    case (test_name)
+      "malformed": return real'(QUIET_CYCLES) * core_period_ns;
+      default:     return 0.0;
+    endcase
+  endfunction
+
+  // tone words
+  task automatic late_block(int at, logic [31:0] words[$]);
+    foreach (words[i])
+      if (words[i][31:28] == 4'ha)
+        late_reads.push_back(int'(words[i][7:0]));
+    add_block(at, words);
+  endtask
+
+  task automatic late_wait_block(int cycles, string what);
+    int waited = 0;
+    while (!failed && (block_pointer < block_at.size() || tone_presenting)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > cycles)
+        fail($sformatf("%s: tone words not taken within %0d cycles", what, cycles));
+    end
+  endtask
+
+  task automatic late_wait_values(int count, int cycles, string what);
+    int waited = 0;
+    while (!failed && late_values.size() < count) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > cycles)
+        fail($sformatf("%s: no read response within %0d cycles", what, cycles));
+    end
+  endtask
+
+  // AFE stream
+  // Sample i is i times 40,503 modulo 2^16, so no two samples within 65,536 of each other are
+  // equal, and an output sample from a neighbour shows its offset.
+  task automatic late_samples(int count);
+    int total = afe_sample_total + count;
+    for (int i = afe_sample_total; i < total; i++) begin
+      logic [15:0] value = 16'(i * 40503);
+      afe_lines.push_back(int'(value));
+      afe_samples.push_back(value);
+    end
+    capture_time = new[total](capture_time);
+    for (int i = afe_sample_total; i < total; i++)
+      capture_time[i] = -1.0;
+    afe_sample_total = total;
+    afe_done = 1'b0;
+  endtask
+
+  task automatic late_gap(int lines);
+    for (int i = 0; i < lines; i++)
+      afe_lines.push_back(-1);
+    afe_done = 1'b0;
+  endtask
+
+  // An AFE reset of whole afe_clk cycles, once the stream has reached its end so far
+  task automatic late_afe_reset(int cycles);
+    event_index.push_back(afe_sample_total);
+    event_kind.push_back(EVENT_AFE_RESET);
+    event_argument.push_back(cycles);
+    late_gap(RESET_GAP);
+    order_restarts.push_back(afe_sample_total);
+  endtask
+
+  task automatic late_wait_capture(int index, string what);
+    realtime limit = $realtime + 2.0 * real'(SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+    while (!failed && capture_time[index] < 0.0) begin
+      @(negedge afe_clk);
+      if ($realtime > limit)
+        fail($sformatf("%s: AFE sample %0d not taken", what, index));
+    end
+  endtask
+
+  function automatic real core_phase(realtime time_ns);
+    real cycles = (time_ns - first_core_edge) / core_period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // collection
+  task automatic receive_late_sample();
+    if (frame_index == 0)
+      late_output_times.push_back($realtime);
+    late_outputs.push_back(fft_data);
+  endtask
+
+  task automatic receive_late_response(logic [31:0] word);
+    int address = late_reads[late_values.size()];
+    if (word[28:16] !== 13'(address))
+      fail($sformatf("read response %08h for register %02h", word, address));
+    late_values.push_back(word[15:0]);
+  endtask
+
+  task automatic receive_late_report(logic [31:0] word);
+    if (word[29])
+      return;
+    late_reports.push_back(word);
+    late_report_times.push_back($realtime);
+  endtask
+
+  function automatic int late_report_after(realtime time_ns);
+    foreach (late_report_times[i])
+      if (late_report_times[i] > time_ns)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int late_output_after(realtime time_ns);
+    foreach (late_output_times[i])
+      if (late_output_times[i] > time_ns)
+        return i;
+    return -1;
+  endfunction
+
+  // The first output symbol to start after the time given, within the latency limit's margin
+  task automatic late_wait_output(realtime after, output int symbol);
+    realtime limit = after + real'(START_LIMIT_CYCLES) * core_period_ns;
+    symbol = late_output_after(after);
+    while (!failed && symbol < 0 && $realtime <= limit) begin
+      @(negedge core_clk);
+      symbol = late_output_after(after);
+    end
+    if (symbol >= 0 && late_output_times[symbol] > limit)
+      symbol = -1;
+  endtask
+
+  task automatic late_wait_report(realtime after, string what, output int report);
+    int waited = 0;
+    report = late_report_after(after);
+    while (!failed && report < 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > REPORT_WAIT_CYCLES)
+        fail($sformatf("%s: no report within %0d cycles", what, REPORT_WAIT_CYCLES));
+      report = late_report_after(after);
+    end
+  endtask
+
+  // With no subtraction every sample outside the frame end is its own input sample. The frame
+  // settings are the case's last.
+  task automatic judge_late_output(int symbol, int first, string what);
+    int waited = 0;
+    int settings = fft_symbol_number.size() - 1;
+    while (!failed && late_outputs.size() < (symbol + 1) * SYMBOL_SAMPLES) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > EXTENDED_SYMBOL_CYCLES)
+        fail($sformatf("%s: output symbol not complete", what));
+    end
+    for (int i = 0; i < SYMBOL_SAMPLES && !failed; i++) begin
+      logic [15:0] got = late_outputs[symbol * SYMBOL_SAMPLES + i];
+      int source = 0;
+      if (in_frame_end(settings, i) || got === afe_samples[first + i])
+        continue;
+      for (int offset = -ORDER_SEARCH; offset <= ORDER_SEARCH; offset++)
+        if (offset != 0 && first + i + offset >= 0 && first + i + offset < afe_sample_total
+            && got === afe_samples[first + i + offset])
+          source = offset;
+      if (source != 0)
+        fail($sformatf("%s: output sample %0d is input sample %0d of the symbol, %0d from its own", what, i,
+                       i + source, source));
+      else
+        fail($sformatf("%s: output sample %0d is %04h, not its input sample %04h", what, i, got,
+                       afe_samples[first + i]));
+    end
+  endtask
+
+  // COUNTER CLEAR CASE
+  // A REG_WRITE of CTRL with clear_counters, one header with tag 6 in the next cycle and a read of
+  // PKT_ERRORS, then the same with two such headers. Packets are parsed in order, so every
+  // rejection after the clear counts, in whatever cycle it falls (interface note, Registers).
+  localparam logic [31:0] CLEAR_WORD = 32'h0000_0013;        // cancel, report, clear_counters
+  localparam logic [31:0] BAD_TAG_HEADER = 32'he000_0000;
+
+  task automatic run_clear_case();
+    logic [31:0] words[$];
+    string headers;
+    late_active = 1'b1;
+    for (int errors = 1; errors <= 2; errors++) begin
+      words = '{CTRL_WRITE_HEADER, CLEAR_WORD};
+      for (int i = 0; i < errors; i++)
+        words.push_back(BAD_TAG_HEADER);
+      words.push_back(REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS));
+      late_block(samples_driven, words);
+    end
+    late_wait_values(2, QUIET_CYCLES, "counter clear case");
+    for (int errors = 1; errors <= 2 && !failed; errors++) begin
+      if (errors == 1)
+        headers = "one header";
+      else
+        headers = "two headers";
+      if (late_values[errors - 1] != 16'(errors))
+        fail($sformatf("counter clear case: PKT_ERRORS reads %0d after a clear and %s with tag 6 in the cycles right behind it, expected %0d",
+                       late_values[errors - 1], headers, errors));
+    end
+    if (!failed)
+      $display("rfc_tb: counter clear case: headers rejected in the cycles after a clear counted");
+  endtask
+
   // WATCHDOG
   initial begin
     realtime limit_ns;
@@ -1920,6 +2165,7 @@ module rfc_tb;
       limit_ns += real'(3 * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
     if (order_run)
       limit_ns += real'((ORDER_BOUNDARIES + 1) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+    limit_ns += late_case_ns();
     #(limit_ns);
     fail($sformatf("watchdog after %0.0f ns: %s", limit_ns, progress()));
   end
