@@ -623,8 +623,8 @@ module rfc_tb;
   // fft_ready to tone_ready from each mbist_start request until mbist_done rises, so that the
   // wait for the output symbol hangs if a stalled status port stalls the tone port. Runs with
   // a continuous AFE stream and no BIST or deliberate refit conflict probe every refit, and a
-  // run with faults.txt ends with the BIST runs that it lists. The run malformed ends with a
-  // late case of its own (LATE CASES).
+  // run with faults.txt ends with the BIST runs that it lists. The runs malformed and bist end
+  // with a late case of their own (LATE CASES).
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -864,7 +864,7 @@ module rfc_tb;
   logic     done_before = 1'b0;
   int       bist_pass_count = 0;
   int       bist_fail_count = 0;
-  int       own_bist_requests = 0;   // requests of the listed runs, served with the events
+  int       own_bist_requests = 0;   // requests the bench adds, served with the events
   logic     last_bist_fail = 1'b0;
   int       case_bist_runs = 0;      // results before the listed runs, for expect.txt
   int       case_bist_fail_runs = 0;
@@ -1942,6 +1942,7 @@ module rfc_tb;
   task automatic run_late_case();
     case (test_name)
       "malformed": run_clear_case();
+      "bist":      run_bist_start_case();
       default: ;
     endcase
   endtask
@@ -1949,6 +1950,7 @@ module rfc_tb;
   function automatic real late_case_ns();
     case (test_name)
       "malformed": return real'(QUIET_CYCLES) * core_period_ns;
+      "bist":      return real'((2 * BIST_START_DELAYS + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
       default:     return 0.0;
     endcase
   endfunction
@@ -2145,6 +2147,98 @@ module rfc_tb;
     end
     if (!failed)
       $display("rfc_tb: counter clear case: headers rejected in the cycles after a clear counted");
+  endtask
+
+  // BIST START CASE
+  // Each round waits for an output symbol sent whole, whose number then waits in the
+  // symbol-number queue. With stat_ready low, four REG_READs are taken and their responses
+  // wait, mbist_start is raised, and stat_ready rises 100 cycles later, so that BIST starts as
+  // the last response leaves. A TONES header follows 0 to 4 cycles after stat_ready rises, one
+  // delay a round, with its payload and a read of PKT_ERRORS. A header taken before the run is
+  // parsed after it, and the run clears the queue, so the header is rejected and the port goes
+  // on taking words (interface note, Conflicts).
+  localparam int BIST_START_DELAYS = 5;
+  localparam int BIST_START_READS = 4;
+  localparam int BIST_START_HOLD_CYCLES = 100;
+  localparam int BIST_START_WATCH_CYCLES = 4000;   // from mbist_done to the read response
+
+  task automatic run_bist_start_case();
+    logic [31:0] words[$];
+    int errors;
+    int symbols;
+    int results;
+    int waited;
+    int tones_block;
+    int taken;
+    int ready_low;
+    late_active = 1'b1;
+    late_samples((2 * BIST_START_DELAYS + 2) * SYMBOL_SAMPLES);
+    late_block(samples_driven, '{REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS)});
+    late_wait_values(1, QUIET_CYCLES, "BIST start case");
+    errors = late_values[0];
+
+    for (int delay = 0; delay < BIST_START_DELAYS && !failed; delay++) begin
+      // an output symbol sent whole
+      symbols = late_output_times.size();
+      waited = 0;
+      while (!failed && !(late_output_times.size() > symbols && frame_index == 0)) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 3 * EXTENDED_SYMBOL_CYCLES)
+          fail("BIST start case: no output symbol");
+      end
+
+      // reads behind a stalled status port, then the request
+      late_stat_ready = 1'b0;
+      words.delete();
+      for (int i = 0; i < BIST_START_READS; i++)
+        words.push_back(REG_READ_HEADER | 32'(SYMBOL_ADDRESS));
+      late_block(samples_driven, words);
+      late_wait_block(BIST_START_HOLD_CYCLES, "BIST start case, reads with stat_ready low");
+      results = bist_pass_count + bist_fail_count;
+      own_bist_requests++;
+      repeat (BIST_START_HOLD_CYCLES) @(negedge core_clk);
+
+      // stat_ready, and the header delay cycles after it
+      late_stat_ready = 1'b1;
+      tone_hold_until = cycle + 1 + longint'(delay);
+      words = '{TONES_HEADER};
+      for (int entry = 0; entry < 256; entry++)
+        words.push_back(FLAT_TONE_WORD);
+      tones_block = block_at.size();
+      late_block(samples_driven, words);
+      late_block(samples_driven, '{REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS)});
+
+      waited = 0;
+      while (!failed && bist_pass_count + bist_fail_count == results) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > LISTED_BIST_CYCLES)
+          fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: no BIST result", delay));
+      end
+      if (!failed && last_bist_fail)
+        fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: mbist_fail high", delay));
+
+      // the port goes on after the run
+      waited = 0;
+      ready_low = 0;
+      while (!failed && late_values.size() < late_reads.size()) begin
+        @(negedge core_clk);
+        waited++;
+        ready_low = tone_ready ? 0 : ready_low + 1;
+        if (waited > BIST_START_WATCH_CYCLES) begin
+          taken = block_pointer > tones_block ? 257 : (block_pointer == tones_block ? word_pointer : 0);
+          fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: no response to the read behind the TONES packet %0d cycles after mbist_done, tone_ready low for the last %0d cycles, %0d of the packet's 257 words taken",
+                         delay, BIST_START_WATCH_CYCLES, ready_low, taken));
+        end
+      end
+      errors++;
+      if (!failed && late_values[late_values.size() - 1] != 16'(errors))
+        fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: PKT_ERRORS reads %0d, expected %0d, since a header taken before the run is rejected after it",
+                       delay, late_values[late_values.size() - 1], errors));
+      if (!failed)
+        $display("rfc_tb: BIST start case, header %0d cycles after stat_ready rose: rejected after the run", delay);
+    end
   endtask
 
   // WATCHDOG
