@@ -623,8 +623,8 @@ module rfc_tb;
   // fft_ready to tone_ready from each mbist_start request until mbist_done rises, so that the
   // wait for the output symbol hangs if a stalled status port stalls the tone port. Runs with
   // a continuous AFE stream and no BIST or deliberate refit conflict probe every refit, and a
-  // run with faults.txt ends with the BIST runs that it lists. The runs malformed and bist end
-  // with a late case of their own (LATE CASES).
+  // run with faults.txt ends with the BIST runs that it lists. The runs malformed, bist and
+  // realign end with a late case of their own (LATE CASES).
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -1943,6 +1943,7 @@ module rfc_tb;
     case (test_name)
       "malformed": run_clear_case();
       "bist":      run_bist_start_case();
+      "realign":   run_realign_reset_case();
       default: ;
     endcase
   endtask
@@ -1951,6 +1952,7 @@ module rfc_tb;
     case (test_name)
       "malformed": return real'(QUIET_CYCLES) * core_period_ns;
       "bist":      return real'((2 * BIST_START_DELAYS + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+      "realign":   return real'((REALIGN_ROUNDS + 1) * (SYMBOL_SAMPLES + 400)) * AFE_PERIOD_NS;
       default:     return 0.0;
     endcase
   endfunction
@@ -2048,6 +2050,8 @@ module rfc_tb;
       return;
     late_reports.push_back(word);
     late_report_times.push_back($realtime);
+    if (realign_first >= 0)
+      judge_realign_report(word);
   endtask
 
   function automatic int late_report_after(realtime time_ns);
@@ -2239,6 +2243,126 @@ module rfc_tb;
       if (!failed)
         $display("rfc_tb: BIST start case, header %0d cycles after stat_ready rose: rejected after the run", delay);
     end
+  endtask
+
+  // AFE RESET AFTER REALIGNMENT
+  // Each round is a REG_WRITE of CTRL = 0x0007 (realign, with cancel and report), one of
+  // CTRL = 0x0002 so that the symbol judged below is output without subtraction, and an AFE reset
+  // 200 samples after the realigned first sample. The two rounds follow an odd and an even number
+  // of realignments in the run. The first sample taken after the reset is a boundary, the next
+  // one comes a symbol later with the symbol number one up, and the symbol in between is output
+  // from that sample on (plan, Reset of one domain alone).
+  localparam int REALIGN_ROUNDS = 2;
+  localparam int REALIGN_GAP = 80;               // lines without a sample while the request crosses
+  localparam int REALIGN_LEAD_SAMPLES = 200;
+  localparam int REALIGN_RESET_CYCLES = 5;
+
+  int          realign_first = -1;               // first sample taken after the round's reset
+  int          realign_reports = 0;              // reports from its capture to the next boundary
+  logic [15:0] realign_number = 16'd0;           // symbol that the reset cuts
+  realtime     realign_time = 0.0;
+  int          realign_count = 0;
+
+  // REG_WRITEs of the case's tone stream that set CTRL.realign
+  function automatic int case_realignments();
+    int count = 0;
+    int left = 0;
+    int address = 0;
+    int end_word = file_blocks < block_first.size() ? block_first[file_blocks] : tone_words.size();
+    for (int i = 0; i < end_word; i++) begin
+      logic [31:0] word = tone_words[i];
+      if (word[31]) begin
+        left = word[30:28] == 3'd1 && word[27:16] >= 1 && word[27:16] <= 64 && word[15:8] == 8'd0
+             ? int'(word[27:16]) : 0;
+        address = int'(word[7:0]);
+      end else if (left > 0) begin
+        if (address == 1 && word[2])
+          count++;
+        address = (address + 1) & 255;
+        left--;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic realign_window();
+    return capture_time[realign_first] >= 0.0 && capture_time[realign_first + SYMBOL_SAMPLES] < 0.0;
+  endfunction
+
+  // Reports are judged as they are offered as well, ahead of the report order check.
+  always @(negedge core_clk)
+    if (late_active && realign_first >= 0 && stat_valid && stat_data[31:29] == 3'b010 && realign_window()
+        && stat_data[28:13] != realign_number)
+      fail($sformatf("AFE reset after %0d realignments: report %08h of symbol %0d offered %0d cycles after the first sample taken after the reset, which ends symbol %0d; the next boundary is due a symbol later",
+                     realign_count, stat_data, stat_data[28:13],
+                     $rtoi(($realtime - capture_time[realign_first]) / core_period_ns), realign_number));
+
+  task automatic judge_realign_report(logic [31:0] word);
+    if (!realign_window())
+      return;
+    realign_reports++;
+    if (realign_reports == 1) begin
+      realign_time = $realtime;
+      if (word[28:13] != realign_number)
+        fail($sformatf("AFE reset after %0d realignments: report %08h of symbol %0d at the first sample taken after the reset, expected symbol %0d, the one that the reset cut",
+                       realign_count, word, word[28:13], realign_number));
+    end else
+      fail($sformatf("AFE reset after %0d realignments: report %08h of symbol %0d %0d cycles after the report of symbol %0d, which the first sample taken after the reset ended; the next boundary is due a symbol later",
+                     realign_count, word, word[28:13], $rtoi(($realtime - realign_time) / core_period_ns),
+                     realign_number));
+  endtask
+
+  task automatic run_realign_reset_case();
+    int firsts[$];
+    int counts[$];
+    int realigned;
+    int report;
+    int symbol;
+    string what;
+    late_active = 1'b1;
+    realign_count = case_realignments();
+    for (int round = 0; round < REALIGN_ROUNDS && !failed; round++) begin
+      // writes once the stream so far has been driven, with no sample while they cross
+      late_block(afe_sample_total, '{CTRL_WRITE_HEADER, 32'h0000_0007, CTRL_WRITE_HEADER, 32'h0000_0002});
+      late_gap(REALIGN_GAP);
+      realigned = afe_sample_total;
+      order_restarts.push_back(realigned);
+      late_samples(REALIGN_LEAD_SAMPLES);
+      late_afe_reset(REALIGN_RESET_CYCLES);
+      realign_first = afe_sample_total;
+      late_samples(SYMBOL_SAMPLES + 100);
+      realign_count++;
+      what = $sformatf("AFE reset after %0d realignments", realign_count);
+
+      late_wait_capture(realigned, what);
+      late_wait_report(capture_time[realigned], what, report);
+      if (failed)
+        break;
+      realign_number = late_reports[report][28:13] + 16'd1;
+      realign_reports = 0;
+
+      late_wait_capture(realign_first + SYMBOL_SAMPLES, what);
+      late_wait_report(capture_time[realign_first + SYMBOL_SAMPLES], what, report);
+      if (!failed && realign_reports == 0)
+        fail($sformatf("%s: no report of the boundary at the first sample taken", what));
+      if (!failed && late_reports[report][28:13] != realign_number + 16'd1)
+        fail($sformatf("%s: report %08h of symbol %0d at the boundary a symbol after the reset, expected symbol %0d",
+                       what, late_reports[report], late_reports[report][28:13], realign_number + 16'd1));
+      firsts.push_back(realign_first);
+      counts.push_back(realign_count);
+    end
+
+    for (int round = 0; round < firsts.size() && !failed; round++) begin
+      what = $sformatf("AFE reset after %0d realignments", counts[round]);
+      late_wait_output(capture_time[firsts[round] + SYMBOL_SAMPLES], symbol);
+      if (symbol < 0)
+        fail($sformatf("%s: the symbol from the first sample taken was not output", what));
+      else
+        judge_late_output(symbol, firsts[round], what);
+    end
+    if (!failed)
+      $display("rfc_tb: AFE reset after %0d and %0d realignments: one boundary each, at the first sample taken",
+               counts[0], counts[REALIGN_ROUNDS - 1]);
   endtask
 
   // WATCHDOG
