@@ -623,8 +623,8 @@ module rfc_tb;
   // fft_ready to tone_ready from each mbist_start request until mbist_done rises, so that the
   // wait for the output symbol hangs if a stalled status port stalls the tone port. Runs with
   // a continuous AFE stream and no BIST or deliberate refit conflict probe every refit, and a
-  // run with faults.txt ends with the BIST runs that it lists. The runs malformed, bist and
-  // realign end with a late case of their own (LATE CASES).
+  // run with faults.txt ends with the BIST runs that it lists. The runs malformed, bist, realign
+  // and afe_reset end with a late case of their own (LATE CASES).
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -1944,6 +1944,7 @@ module rfc_tb;
       "malformed": run_clear_case();
       "bist":      run_bist_start_case();
       "realign":   run_realign_reset_case();
+      "afe_reset": run_lead_case();
       default: ;
     endcase
   endtask
@@ -1953,6 +1954,7 @@ module rfc_tb;
       "malformed": return real'(QUIET_CYCLES) * core_period_ns;
       "bist":      return real'((2 * BIST_START_DELAYS + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
       "realign":   return real'((REALIGN_ROUNDS + 1) * (SYMBOL_SAMPLES + 400)) * AFE_PERIOD_NS;
+      "afe_reset": return real'((LEAD_TRIALS + 2) * (SYMBOL_SAMPLES + 50)) * AFE_PERIOD_NS;
       default:     return 0.0;
     endcase
   endfunction
@@ -2363,6 +2365,81 @@ module rfc_tb;
     if (!failed)
       $display("rfc_tb: AFE reset after %0d and %0d realignments: one boundary each, at the first sample taken",
                counts[0], counts[REALIGN_ROUNDS - 1]);
+  endtask
+
+  // AFE RESET AFTER A FLAGGED SAMPLE
+  // afe_rst_n falls AFE_RESET_LEAD afe_clk periods after the rising edge of afe_clk that takes
+  // the first sample of a symbol, which ends a whole symbol. At two periods the sample has been
+  // in the crossing FIFO for one period. The core empties the FIFO read side only once it sees
+  // the AFE-reset indication, so the symbol that the sample ends is full: it is output with its
+  // report, and only the symbol that the sample starts is discarded (plan, Reset of one domain
+  // alone). Successive flagged samples are 8,845 afe_clk cycles apart, which moves each one by
+  // 0.19 of a core cycle against core_clk. A REG_WRITE of CTRL = 0x0002 first turns subtraction
+  // off, so that the output can be compared with the input.
+  localparam real AFE_RESET_LEAD = 2.0;          // afe_clk periods
+  localparam int LEAD_TRIALS = 5;
+  localparam int LEAD_RESET_CYCLES = 5;
+  localparam int LEAD_GAP = 12;                  // lines after the flagged sample: the reset, two ignored edges
+
+  task automatic run_lead_case();
+    int firsts[$];
+    int flagged[$];
+    int numbers[$];
+    int report;
+    int symbol;
+    real phase;
+    string what;
+    late_active = 1'b1;
+    late_block(samples_driven, '{CTRL_WRITE_HEADER, 32'h0000_0002});
+    late_wait_block(QUIET_CYCLES, "AFE reset lead case");
+
+    // a count restarted by an AFE reset, then whole symbols each ended by a flagged sample
+    late_afe_reset(LEAD_RESET_CYCLES);
+    firsts.push_back(afe_sample_total);
+    for (int trial = 0; trial < LEAD_TRIALS; trial++) begin
+      late_samples(SYMBOL_SAMPLES);
+      flagged.push_back(afe_sample_total);
+      late_samples(1);
+      late_gap(LEAD_GAP);
+      firsts.push_back(afe_sample_total);
+      order_restarts.push_back(afe_sample_total);
+    end
+    late_samples(1);
+
+    for (int trial = 0; trial < LEAD_TRIALS && !failed; trial++) begin
+      late_wait_capture(firsts[trial], "AFE reset lead case");
+      late_wait_report(capture_time[firsts[trial]], "AFE reset lead case", report);
+      if (failed)
+        break;
+      numbers.push_back(int'(late_reports[report][28:13]) + 1);
+
+      late_wait_capture(flagged[trial], "AFE reset lead case");
+      if (failed || capture_time[flagged[trial]] + AFE_RESET_LEAD * AFE_PERIOD_NS < $realtime) begin
+        fail($sformatf("AFE reset lead case: AFE sample %0d taken before the bench could time the reset", flagged[trial]));
+        break;
+      end
+      #(capture_time[flagged[trial]] + AFE_RESET_LEAD * AFE_PERIOD_NS - $realtime);
+      afe_rst_n = 1'b0;
+      repeat (LEAD_RESET_CYCLES) @(negedge afe_clk);
+      afe_rst_n = 1'b1;
+
+      phase = core_phase(capture_time[flagged[trial]]);
+      what = $sformatf("AFE reset %0.2f afe_clk periods after the first sample of a symbol (AFE sample %0d, taken %0.2f of a core cycle after a core_clk edge)",
+                       AFE_RESET_LEAD, flagged[trial], phase);
+      late_wait_capture(firsts[trial + 1], what);
+      report = late_report_after(capture_time[flagged[trial]]);
+      if (!failed && (report < 0 || late_report_times[report] > capture_time[firsts[trial + 1]]
+                      || late_reports[report][28:13] != 16'(numbers[trial])))
+        fail($sformatf("%s: no report of symbol %0d, which that sample ends, before the first sample after the reset",
+                       what, numbers[trial]));
+      late_wait_output(capture_time[flagged[trial]], symbol);
+      if (!failed && symbol < 0)
+        fail($sformatf("%s: symbol %0d, which that sample ends, not output", what, numbers[trial]));
+      if (!failed)
+        judge_late_output(symbol, firsts[trial], what);
+      if (!failed)
+        $display("rfc_tb: %s: symbol %0d output with its report", what, numbers[trial]);
+    end
   endtask
 
   // WATCHDOG
