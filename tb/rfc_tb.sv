@@ -624,7 +624,8 @@ module rfc_tb;
   // fft_ready to tone_ready from each mbist_start request until mbist_done rises, so that the
   // wait for the output symbol hangs if a stalled status port stalls the tone port. Runs with
   // a continuous AFE stream and no BIST or deliberate refit conflict probe every refit, and a
-  // run with faults.txt ends with the BIST runs that it lists.
+  // run with faults.txt ends with the BIST runs that it lists. The runs malformed, bist, realign
+  // and afe_reset end with a late case of their own (LATE CASES).
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME plusarg");
@@ -868,7 +869,7 @@ module rfc_tb;
   logic     done_before = 1'b0;
   int       bist_pass_count = 0;
   int       bist_fail_count = 0;
-  int       own_bist_requests = 0;   // requests of the listed runs, served with the events
+  int       own_bist_requests = 0;   // requests the bench adds, served with the events
   logic     last_bist_fail = 1'b0;
   int       case_bist_runs = 0;      // results before the listed runs, for expect.txt
   int       case_bist_fail_runs = 0;
@@ -1054,6 +1055,8 @@ module rfc_tb;
       end
       if (measure_figures)
         measure_latency();
+    end else if (late_active) begin
+      receive_late_sample();
     end else if (tail_active || order_active || cut_active) begin
       // outputs after the case are not judged
     end else if (mismatch_sample < 0) begin
@@ -1183,7 +1186,9 @@ module rfc_tb;
           if (word[28:16] !== 13'(cut_reads[cut_values.size()]))
             fail($sformatf("read response %08h for register %02h", word, cut_reads[cut_values.size()]));
           cut_values.push_back(word[15:0]);
-        end else if (order_active)
+        end else if (late_active && late_values.size() < late_reads.size())
+          receive_late_response(word);
+        else if (order_active)
           receive_order_response(word);
         else
           fail($sformatf("read response %08h beyond the %0d expected", word, expected_responses.size()));
@@ -1201,6 +1206,10 @@ module rfc_tb;
           report_words_received++;
           report_second_due = !report_second_due;
         end else if (order_active && report_words_received >= expected_reports.size()) begin
+          report_words_received++;
+          report_second_due = !report_second_due;
+        end else if (late_active && report_words_received >= expected_reports.size()) begin
+          receive_late_report(word);
           report_words_received++;
           report_second_due = !report_second_due;
         end else if (report_words_received >= expected_reports.size())
@@ -1631,6 +1640,8 @@ module rfc_tb;
     fft_ready_drive <= ready;
     if (order_active)
       stat_ready <= order_stat_ready();
+    if (late_active)
+      stat_ready <= late_stat_ready;
 
     if (bist_pulse_left > 0) begin
       mbist_start <= 1'b1;
@@ -1678,6 +1689,7 @@ module rfc_tb;
     if (!failed && order_run) run_order_case();
     if (!failed && copy_cut_run) run_copy_cut();
     if (!failed && search_cut_run) run_search_cut();
+    if (!failed) run_late_case();
     finish_run();
   end
 
@@ -2288,6 +2300,534 @@ module rfc_tb;
                symbol, symbol + 1, found[0], found[1], found[2], active);
   endtask
 
+  // LATE CASES
+  // Some runs end with a case of their own once everything above is done. Reads, reports and
+  // output symbols after the run's case are collected here and judged by the case. The cases set
+  // the bench's inputs at falling edges of core_clk or afe_clk, so that the next rising edge
+  // takes them in a known cycle.
+  localparam int PKT_ERRORS_ADDRESS = 'h10;
+  localparam int SYMBOL_ADDRESS = 'h17;
+  localparam logic [31:0] CTRL_WRITE_HEADER = 32'h9001_0001;
+  localparam int RESET_GAP = 2;                  // lines after an AFE reset: the probe, then none
+  localparam int REPORT_WAIT_CYCLES = 100;
+
+  logic        late_active = 1'b0;
+  logic        late_stat_ready = 1'b1;
+  int          late_reads[$];                    // register address of each read sent
+  logic [15:0] late_values[$];
+  logic [31:0] late_reports[$];                  // first word of each report
+  realtime     late_report_times[$];
+  logic [15:0] late_outputs[$];                  // output samples, in whole symbols
+  realtime     late_output_times[$];             // handshake of sample 0 of each output symbol
+  realtime     first_core_edge = -1.0;
+
+  always @(posedge core_clk)
+    if (first_core_edge < 0.0)
+      first_core_edge = $realtime;
+
+  task automatic run_late_case();
+    case (test_name)
+      "malformed": run_clear_case();
+      "bist":      run_bist_start_case();
+      "realign":   run_realign_reset_case();
+      "afe_reset": run_lead_case();
+      default: ;
+    endcase
+  endtask
+
+  function automatic real late_case_ns();
+    case (test_name)
+      "malformed": return real'(QUIET_CYCLES) * core_period_ns;
+      "bist":      return real'((2 * BIST_START_DELAYS + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+      "realign":   return real'((REALIGN_ROUNDS + 1) * (SYMBOL_SAMPLES + 400)) * AFE_PERIOD_NS;
+      "afe_reset": return real'((LEAD_TRIALS + 2) * (SYMBOL_SAMPLES + 50)) * AFE_PERIOD_NS;
+      default:     return 0.0;
+    endcase
+  endfunction
+
+  // tone words
+  task automatic late_block(int at, logic [31:0] words[$]);
+    foreach (words[i])
+      if (words[i][31:28] == 4'ha)
+        late_reads.push_back(int'(words[i][7:0]));
+    add_block(at, words);
+  endtask
+
+  task automatic late_wait_block(int cycles, string what);
+    int waited = 0;
+    while (!failed && (block_pointer < block_at.size() || tone_presenting)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > cycles)
+        fail($sformatf("%s: tone words not taken within %0d cycles", what, cycles));
+    end
+  endtask
+
+  task automatic late_wait_values(int count, int cycles, string what);
+    int waited = 0;
+    while (!failed && late_values.size() < count) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > cycles)
+        fail($sformatf("%s: no read response within %0d cycles", what, cycles));
+    end
+  endtask
+
+  // AFE stream
+  // Sample i is i times 40,503 modulo 2^16, so no two samples within 65,536 of each other are
+  // equal, and an output sample from a neighbour shows its offset.
+  task automatic late_samples(int count);
+    int total = afe_sample_total + count;
+    for (int i = afe_sample_total; i < total; i++) begin
+      logic [15:0] value = 16'(i * 40503);
+      afe_lines.push_back(int'(value));
+      afe_samples.push_back(value);
+    end
+    capture_time = new[total](capture_time);
+    for (int i = afe_sample_total; i < total; i++)
+      capture_time[i] = -1.0;
+    afe_sample_total = total;
+    afe_done = 1'b0;
+  endtask
+
+  task automatic late_gap(int lines);
+    for (int i = 0; i < lines; i++)
+      afe_lines.push_back(-1);
+    afe_done = 1'b0;
+  endtask
+
+  // An AFE reset of whole afe_clk cycles, once the stream has reached its end so far
+  task automatic late_afe_reset(int cycles);
+    event_index.push_back(afe_sample_total);
+    event_kind.push_back(EVENT_AFE_RESET);
+    event_argument.push_back(cycles);
+    late_gap(RESET_GAP);
+    order_restarts.push_back(afe_sample_total);
+  endtask
+
+  task automatic late_wait_capture(int index, string what);
+    realtime limit = $realtime + 2.0 * real'(SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+    while (!failed && capture_time[index] < 0.0) begin
+      @(negedge afe_clk);
+      if ($realtime > limit)
+        fail($sformatf("%s: AFE sample %0d not taken", what, index));
+    end
+  endtask
+
+  function automatic real core_phase(realtime time_ns);
+    real cycles = (time_ns - first_core_edge) / core_period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // collection
+  task automatic receive_late_sample();
+    if (frame_index == 0)
+      late_output_times.push_back($realtime);
+    late_outputs.push_back(fft_data);
+  endtask
+
+  task automatic receive_late_response(logic [31:0] word);
+    int address = late_reads[late_values.size()];
+    if (word[28:16] !== 13'(address))
+      fail($sformatf("read response %08h for register %02h", word, address));
+    late_values.push_back(word[15:0]);
+  endtask
+
+  task automatic receive_late_report(logic [31:0] word);
+    if (word[29])
+      return;
+    late_reports.push_back(word);
+    late_report_times.push_back($realtime);
+    if (realign_first >= 0)
+      judge_realign_report(word);
+  endtask
+
+  function automatic int late_report_after(realtime time_ns);
+    foreach (late_report_times[i])
+      if (late_report_times[i] > time_ns)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int late_output_after(realtime time_ns);
+    foreach (late_output_times[i])
+      if (late_output_times[i] > time_ns)
+        return i;
+    return -1;
+  endfunction
+
+  // The first output symbol to start after the time given, within the latency limit's margin
+  task automatic late_wait_output(realtime after, output int symbol);
+    realtime limit = after + real'(START_LIMIT_CYCLES) * core_period_ns;
+    symbol = late_output_after(after);
+    while (!failed && symbol < 0 && $realtime <= limit) begin
+      @(negedge core_clk);
+      symbol = late_output_after(after);
+    end
+    if (symbol >= 0 && late_output_times[symbol] > limit)
+      symbol = -1;
+  endtask
+
+  task automatic late_wait_report(realtime after, string what, output int report);
+    int waited = 0;
+    report = late_report_after(after);
+    while (!failed && report < 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > REPORT_WAIT_CYCLES)
+        fail($sformatf("%s: no report within %0d cycles", what, REPORT_WAIT_CYCLES));
+      report = late_report_after(after);
+    end
+  endtask
+
+  // With no subtraction every sample outside the frame end is its own input sample. The frame
+  // settings are the case's last.
+  task automatic judge_late_output(int symbol, int first, string what);
+    int waited = 0;
+    int settings = fft_symbol_number.size() - 1;
+    while (!failed && late_outputs.size() < (symbol + 1) * SYMBOL_SAMPLES) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > EXTENDED_SYMBOL_CYCLES)
+        fail($sformatf("%s: output symbol not complete", what));
+    end
+    for (int i = 0; i < SYMBOL_SAMPLES && !failed; i++) begin
+      logic [15:0] got = late_outputs[symbol * SYMBOL_SAMPLES + i];
+      int source = 0;
+      if (in_frame_end(settings, i) || got === afe_samples[first + i])
+        continue;
+      for (int offset = -ORDER_SEARCH; offset <= ORDER_SEARCH; offset++)
+        if (offset != 0 && first + i + offset >= 0 && first + i + offset < afe_sample_total
+            && got === afe_samples[first + i + offset])
+          source = offset;
+      if (source != 0)
+        fail($sformatf("%s: output sample %0d is input sample %0d of the symbol, %0d from its own", what, i,
+                       i + source, source));
+      else
+        fail($sformatf("%s: output sample %0d is %04h, not its input sample %04h", what, i, got,
+                       afe_samples[first + i]));
+    end
+  endtask
+
+  // COUNTER CLEAR CASE
+  // A REG_WRITE of CTRL with clear_counters, one header with tag 6 in the next cycle and a read of
+  // PKT_ERRORS, then the same with two such headers. Packets are parsed in order, so every
+  // rejection after the clear counts, in whatever cycle it falls (interface note, Registers).
+  localparam logic [31:0] CLEAR_WORD = 32'h0000_0013;        // cancel, report, clear_counters
+  localparam logic [31:0] BAD_TAG_HEADER = 32'he000_0000;
+
+  task automatic run_clear_case();
+    logic [31:0] words[$];
+    string headers;
+    late_active = 1'b1;
+    for (int errors = 1; errors <= 2; errors++) begin
+      words = '{CTRL_WRITE_HEADER, CLEAR_WORD};
+      for (int i = 0; i < errors; i++)
+        words.push_back(BAD_TAG_HEADER);
+      words.push_back(REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS));
+      late_block(samples_driven, words);
+    end
+    late_wait_values(2, QUIET_CYCLES, "counter clear case");
+    for (int errors = 1; errors <= 2 && !failed; errors++) begin
+      if (errors == 1)
+        headers = "one header";
+      else
+        headers = "two headers";
+      if (late_values[errors - 1] != 16'(errors))
+        fail($sformatf("counter clear case: PKT_ERRORS reads %0d after a clear and %s with tag 6 in the cycles right behind it, expected %0d",
+                       late_values[errors - 1], headers, errors));
+    end
+    if (!failed)
+      $display("rfc_tb: counter clear case: headers rejected in the cycles after a clear counted");
+  endtask
+
+  // BIST START CASE
+  // Each round waits for an output symbol sent whole, whose number then waits in the
+  // symbol-number queue. With stat_ready low, four REG_READs are taken and their responses
+  // wait, mbist_start is raised, and stat_ready rises 100 cycles later, so that BIST starts as
+  // the last response leaves. A TONES header follows 0 to 4 cycles after stat_ready rises, one
+  // delay a round, with its payload and a read of PKT_ERRORS. A header taken before the run is
+  // parsed after it, and the run clears the queue, so the header is rejected and the port goes
+  // on taking words (interface note, Conflicts).
+  localparam int BIST_START_DELAYS = 5;
+  localparam int BIST_START_READS = 4;
+  localparam int BIST_START_HOLD_CYCLES = 100;
+  localparam int BIST_START_WATCH_CYCLES = 4000;   // from mbist_done to the read response
+
+  task automatic run_bist_start_case();
+    logic [31:0] words[$];
+    int errors;
+    int symbols;
+    int results;
+    int waited;
+    int tones_block;
+    int taken;
+    int ready_low;
+    late_active = 1'b1;
+    late_samples((2 * BIST_START_DELAYS + 2) * SYMBOL_SAMPLES);
+    late_block(samples_driven, '{REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS)});
+    late_wait_values(1, QUIET_CYCLES, "BIST start case");
+    errors = late_values[0];
+
+    for (int delay = 0; delay < BIST_START_DELAYS && !failed; delay++) begin
+      // an output symbol sent whole
+      symbols = late_output_times.size();
+      waited = 0;
+      while (!failed && !(late_output_times.size() > symbols && frame_index == 0)) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 3 * EXTENDED_SYMBOL_CYCLES)
+          fail("BIST start case: no output symbol");
+      end
+
+      // reads behind a stalled status port, then the request
+      late_stat_ready = 1'b0;
+      words.delete();
+      for (int i = 0; i < BIST_START_READS; i++)
+        words.push_back(REG_READ_HEADER | 32'(SYMBOL_ADDRESS));
+      late_block(samples_driven, words);
+      late_wait_block(BIST_START_HOLD_CYCLES, "BIST start case, reads with stat_ready low");
+      results = bist_pass_count + bist_fail_count;
+      own_bist_requests++;
+      repeat (BIST_START_HOLD_CYCLES) @(negedge core_clk);
+
+      // stat_ready, and the header delay cycles after it
+      late_stat_ready = 1'b1;
+      tone_hold_until = cycle + 1 + longint'(delay);
+      words = '{TONES_HEADER};
+      for (int entry = 0; entry < 256; entry++)
+        words.push_back(FLAT_TONE_WORD);
+      tones_block = block_at.size();
+      late_block(samples_driven, words);
+      late_block(samples_driven, '{REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS)});
+
+      waited = 0;
+      while (!failed && bist_pass_count + bist_fail_count == results) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > LISTED_BIST_CYCLES)
+          fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: no BIST result", delay));
+      end
+      if (!failed && last_bist_fail)
+        fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: mbist_fail high", delay));
+
+      // the port goes on after the run
+      waited = 0;
+      ready_low = 0;
+      while (!failed && late_values.size() < late_reads.size()) begin
+        @(negedge core_clk);
+        waited++;
+        ready_low = tone_ready ? 0 : ready_low + 1;
+        if (waited > BIST_START_WATCH_CYCLES) begin
+          taken = block_pointer > tones_block ? 257 : (block_pointer == tones_block ? word_pointer : 0);
+          fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: no response to the read behind the TONES packet %0d cycles after mbist_done, tone_ready low for the last %0d cycles, %0d of the packet's 257 words taken",
+                         delay, BIST_START_WATCH_CYCLES, ready_low, taken));
+        end
+      end
+      errors++;
+      if (!failed && late_values[late_values.size() - 1] != 16'(errors))
+        fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: PKT_ERRORS reads %0d, expected %0d, since a header taken before the run is rejected after it",
+                       delay, late_values[late_values.size() - 1], errors));
+      if (!failed)
+        $display("rfc_tb: BIST start case, header %0d cycles after stat_ready rose: rejected after the run", delay);
+    end
+  endtask
+
+  // AFE RESET AFTER REALIGNMENT
+  // Each round is a REG_WRITE of CTRL = 0x0007 (realign, with cancel and report), one of
+  // CTRL = 0x0002 so that the symbol judged below is output without subtraction, and an AFE reset
+  // 200 samples after the realigned first sample. The two rounds follow an odd and an even number
+  // of realignments in the run. The first sample taken after the reset is a boundary, the next
+  // one comes a symbol later with the symbol number one up, and the symbol in between is output
+  // from that sample on (plan, Reset of one domain alone).
+  localparam int REALIGN_ROUNDS = 2;
+  localparam int REALIGN_GAP = 80;               // lines without a sample while the request crosses
+  localparam int REALIGN_LEAD_SAMPLES = 200;
+  localparam int REALIGN_RESET_CYCLES = 5;
+
+  int          realign_first = -1;               // first sample taken after the round's reset
+  int          realign_reports = 0;              // reports from its capture to the next boundary
+  logic [15:0] realign_number = 16'd0;           // symbol that the reset cuts
+  realtime     realign_time = 0.0;
+  int          realign_count = 0;
+
+  // REG_WRITEs of the case's tone stream that set CTRL.realign
+  function automatic int case_realignments();
+    int count = 0;
+    int left = 0;
+    int address = 0;
+    int end_word = file_blocks < block_first.size() ? block_first[file_blocks] : tone_words.size();
+    for (int i = 0; i < end_word; i++) begin
+      logic [31:0] word = tone_words[i];
+      if (word[31]) begin
+        left = word[30:28] == 3'd1 && word[27:16] >= 1 && word[27:16] <= 64 && word[15:8] == 8'd0
+             ? int'(word[27:16]) : 0;
+        address = int'(word[7:0]);
+      end else if (left > 0) begin
+        if (address == 1 && word[2])
+          count++;
+        address = (address + 1) & 255;
+        left--;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic realign_window();
+    return capture_time[realign_first] >= 0.0 && capture_time[realign_first + SYMBOL_SAMPLES] < 0.0;
+  endfunction
+
+  // Reports are judged as they are offered as well, ahead of the report order check.
+  always @(negedge core_clk)
+    if (late_active && realign_first >= 0 && stat_valid && stat_data[31:29] == 3'b010 && realign_window()
+        && stat_data[28:13] != realign_number)
+      fail($sformatf("AFE reset after %0d realignments: report %08h of symbol %0d offered %0d cycles after the first sample taken after the reset, which ends symbol %0d; the next boundary is due a symbol later",
+                     realign_count, stat_data, stat_data[28:13],
+                     $rtoi(($realtime - capture_time[realign_first]) / core_period_ns), realign_number));
+
+  task automatic judge_realign_report(logic [31:0] word);
+    if (!realign_window())
+      return;
+    realign_reports++;
+    if (realign_reports == 1) begin
+      realign_time = $realtime;
+      if (word[28:13] != realign_number)
+        fail($sformatf("AFE reset after %0d realignments: report %08h of symbol %0d at the first sample taken after the reset, expected symbol %0d, the one that the reset cut",
+                       realign_count, word, word[28:13], realign_number));
+    end else
+      fail($sformatf("AFE reset after %0d realignments: report %08h of symbol %0d %0d cycles after the report of symbol %0d, which the first sample taken after the reset ended; the next boundary is due a symbol later",
+                     realign_count, word, word[28:13], $rtoi(($realtime - realign_time) / core_period_ns),
+                     realign_number));
+  endtask
+
+  task automatic run_realign_reset_case();
+    int firsts[$];
+    int counts[$];
+    int realigned;
+    int report;
+    int symbol;
+    string what;
+    late_active = 1'b1;
+    realign_count = case_realignments();
+    for (int round = 0; round < REALIGN_ROUNDS && !failed; round++) begin
+      // writes once the stream so far has been driven, with no sample while they cross
+      late_block(afe_sample_total, '{CTRL_WRITE_HEADER, 32'h0000_0007, CTRL_WRITE_HEADER, 32'h0000_0002});
+      late_gap(REALIGN_GAP);
+      realigned = afe_sample_total;
+      order_restarts.push_back(realigned);
+      late_samples(REALIGN_LEAD_SAMPLES);
+      late_afe_reset(REALIGN_RESET_CYCLES);
+      realign_first = afe_sample_total;
+      late_samples(SYMBOL_SAMPLES + 100);
+      realign_count++;
+      what = $sformatf("AFE reset after %0d realignments", realign_count);
+
+      late_wait_capture(realigned, what);
+      late_wait_report(capture_time[realigned], what, report);
+      if (failed)
+        break;
+      realign_number = late_reports[report][28:13] + 16'd1;
+      realign_reports = 0;
+
+      late_wait_capture(realign_first + SYMBOL_SAMPLES, what);
+      late_wait_report(capture_time[realign_first + SYMBOL_SAMPLES], what, report);
+      if (!failed && realign_reports == 0)
+        fail($sformatf("%s: no report of the boundary at the first sample taken", what));
+      if (!failed && late_reports[report][28:13] != realign_number + 16'd1)
+        fail($sformatf("%s: report %08h of symbol %0d at the boundary a symbol after the reset, expected symbol %0d",
+                       what, late_reports[report], late_reports[report][28:13], realign_number + 16'd1));
+      firsts.push_back(realign_first);
+      counts.push_back(realign_count);
+    end
+
+    for (int round = 0; round < firsts.size() && !failed; round++) begin
+      what = $sformatf("AFE reset after %0d realignments", counts[round]);
+      late_wait_output(capture_time[firsts[round] + SYMBOL_SAMPLES], symbol);
+      if (symbol < 0)
+        fail($sformatf("%s: the symbol from the first sample taken was not output", what));
+      else
+        judge_late_output(symbol, firsts[round], what);
+    end
+    if (!failed)
+      $display("rfc_tb: AFE reset after %0d and %0d realignments: one boundary each, at the first sample taken",
+               counts[0], counts[REALIGN_ROUNDS - 1]);
+  endtask
+
+  // AFE RESET AFTER A FLAGGED SAMPLE
+  // afe_rst_n falls AFE_RESET_LEAD afe_clk periods after the rising edge of afe_clk that takes
+  // the first sample of a symbol, which ends a whole symbol. At two periods the sample has been
+  // in the crossing FIFO for one period. The core empties the FIFO read side only once it sees
+  // the AFE-reset indication, so the symbol that the sample ends is full: it is output with its
+  // report, and only the symbol that the sample starts is discarded (plan, Reset of one domain
+  // alone). Successive flagged samples are 8,845 afe_clk cycles apart, which moves each one by
+  // 0.19 of a core cycle against core_clk. A REG_WRITE of CTRL = 0x0002 first turns subtraction
+  // off, so that the output can be compared with the input.
+  localparam real AFE_RESET_LEAD = 2.0;          // afe_clk periods
+  localparam int LEAD_TRIALS = 5;
+  localparam int LEAD_RESET_CYCLES = 5;
+  localparam int LEAD_GAP = 12;                  // lines after the flagged sample: the reset, two ignored edges
+
+  task automatic run_lead_case();
+    int firsts[$];
+    int flagged[$];
+    int numbers[$];
+    int report;
+    int symbol;
+    real phase;
+    string what;
+    late_active = 1'b1;
+    late_block(samples_driven, '{CTRL_WRITE_HEADER, 32'h0000_0002});
+    late_wait_block(QUIET_CYCLES, "AFE reset lead case");
+
+    // a count restarted by an AFE reset, then whole symbols each ended by a flagged sample
+    late_afe_reset(LEAD_RESET_CYCLES);
+    firsts.push_back(afe_sample_total);
+    for (int trial = 0; trial < LEAD_TRIALS; trial++) begin
+      late_samples(SYMBOL_SAMPLES);
+      flagged.push_back(afe_sample_total);
+      late_samples(1);
+      late_gap(LEAD_GAP);
+      firsts.push_back(afe_sample_total);
+      order_restarts.push_back(afe_sample_total);
+    end
+    late_samples(1);
+
+    for (int trial = 0; trial < LEAD_TRIALS && !failed; trial++) begin
+      late_wait_capture(firsts[trial], "AFE reset lead case");
+      late_wait_report(capture_time[firsts[trial]], "AFE reset lead case", report);
+      if (failed)
+        break;
+      numbers.push_back(int'(late_reports[report][28:13]) + 1);
+
+      late_wait_capture(flagged[trial], "AFE reset lead case");
+      if (failed || capture_time[flagged[trial]] + AFE_RESET_LEAD * AFE_PERIOD_NS < $realtime) begin
+        fail($sformatf("AFE reset lead case: AFE sample %0d taken before the bench could time the reset", flagged[trial]));
+        break;
+      end
+      #(capture_time[flagged[trial]] + AFE_RESET_LEAD * AFE_PERIOD_NS - $realtime);
+      afe_rst_n = 1'b0;
+      repeat (LEAD_RESET_CYCLES) @(negedge afe_clk);
+      afe_rst_n = 1'b1;
+
+      phase = core_phase(capture_time[flagged[trial]]);
+      what = $sformatf("AFE reset %0.2f afe_clk periods after the first sample of a symbol (AFE sample %0d, taken %0.2f of a core cycle after a core_clk edge)",
+                       AFE_RESET_LEAD, flagged[trial], phase);
+      late_wait_capture(firsts[trial + 1], what);
+      report = late_report_after(capture_time[flagged[trial]]);
+      if (!failed && (report < 0 || late_report_times[report] > capture_time[firsts[trial + 1]]
+                      || late_reports[report][28:13] != 16'(numbers[trial])))
+        fail($sformatf("%s: no report of symbol %0d, which that sample ends, before the first sample after the reset",
+                       what, numbers[trial]));
+      late_wait_output(capture_time[flagged[trial]], symbol);
+      if (!failed && symbol < 0)
+        fail($sformatf("%s: symbol %0d, which that sample ends, not output", what, numbers[trial]));
+      if (!failed)
+        judge_late_output(symbol, firsts[trial], what);
+      if (!failed)
+        $display("rfc_tb: %s: symbol %0d output with its report", what, numbers[trial]);
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     realtime limit_ns;
@@ -2308,6 +2848,7 @@ module rfc_tb;
       limit_ns += real'((ORDER_BOUNDARIES + 1) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
     if (copy_cut_run || search_cut_run)
       limit_ns += real'(CUT_SYMBOLS * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+    limit_ns += late_case_ns();
     #(limit_ns);
     fail($sformatf("watchdog after %0.0f ns: %s", limit_ns, progress()));
   end
