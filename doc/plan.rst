@@ -410,7 +410,9 @@ AFE reset alone: the AFE registers and the counter return to reset, and nothing 
 written into the FIFO. The FIFO pointers and the realignment request and acknowledge
 follow the core reset alone, so that ``afe_rst_n`` resets no core register. The core
 sees the AFE-reset indication, drops what it reads from the FIFO while the indication
-is high, and discards the filling arm. A realignment request still in flight meets the
+is high, and discards the filling arm. A sample taken at the port two ``afe_clk`` periods
+or more before ``afe_rst_n`` falls reaches the core ahead of the indication, so a symbol
+that it completes is output. A realignment request still in flight meets the
 first sample after the release, which starts a symbol anyway. Arms already full or
 draining are output as usual, and registers, tables and components are kept. The release passes a two-flop synchronizer, so samples
 offered in the first two ``afe_clk`` cycles after ``afe_rst_n`` rises are ignored;
