@@ -238,10 +238,14 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
   # the second pass on it, the repair put a sg13g2_buf_2 on a net whose fanout it counted with
   # its antenna diodes (the sign-off command counts diodes as capacitance, not as fanout);
   # on the routed wire of 430 to 600 um, with the diodes that the antenna rounds then added,
-  # its loads reached 1.118 and 1.17 ns against the 1 ns limit.
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # its loads reached 1.118 and 1.17 ns against the 1 ns limit. Delay cells are kept out as
+  # well: with the two small buffers barred, the repair took sg13g2_dlygate4sd3_1 as its fanout
+  # buffer, and in release run 1.5's first build a chain of three of them on scan_en reached
+  # 1.6 ns at the clock gates' test enables.
+  set repair_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use $repair_dont_use
   repair_design -slew_margin 20 -cap_margin 20
-  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  unset_dont_use $repair_dont_use
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_gate_cloning
   source [file join [file dirname [info script]] rebuffer_chains.tcl]
   remove_rebuffer_chains "eco" -setup_margin 0.05 -skip_gate_cloning
