@@ -165,7 +165,8 @@ The project's own checks, for what the sign-off command does not measure (each w
 
 From a clean clone with an empty HOME, `.ci/run` took 17 min 2 s on the 15-core build
 machine on commit 24e6f5a (the code of release 1.5 without its record, beside the ECO of
-release run 1.5, at lower priority; passed). CI_FINAL
+release run 1.5, at lower priority; passed). It took 11 min 33 s on commit 21609ff, which adds the run record of
+release run 1.5 and this README, with nothing else running (passed).
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
