@@ -188,6 +188,7 @@ module rfc #(
     wire [PARAMS-1:0] arm_params_a;
     wire [PARAMS-1:0] arm_params_b;
     wire [PARAMS-1:0] committed_params;
+    wire              report_due;
     wire              report_valid;
     wire [3:0]        report_active_count;
     wire              report_overrun;
@@ -329,6 +330,8 @@ module rfc #(
     );
 
     // SAMPLE BUFFER
+    // A sample that reaches the core in the cycle in which BIST starts is dropped with the run,
+    // because the report of a boundary that it made would wait through the whole run.
     rfc_sample_buffer u_sample_buffer (
         .clk              (core_clk),
         .rst_n            (core_rst_sync_n),
@@ -338,7 +341,7 @@ module rfc #(
         .sample_data      (sample_data),
         .sample_first     (sample_first),
         .afe_running      (afe_running),
-        .input_hold       (tone_clearing | bist_end_pulse),
+        .input_hold       (tone_clearing | bist_end_pulse | bist_wake),
         .bist_active      (bist_active),
         .bist_wake        (bist_clocks),
         .output_hold      (bist_pending),
@@ -552,6 +555,7 @@ module rfc #(
         .report_enable       (report_enable),
         .boundary            (boundary),
         .symbol_number       (symbol_number),
+        .report_due          (report_due & refit_enable),
         .report_valid        (report_valid & refit_enable),
         .report_active_count (report_active_count),
         .report_overrun      (report_overrun),
@@ -657,6 +661,7 @@ module rfc #(
         .arm_params_a        (arm_params_a),
         .arm_params_b        (arm_params_b),
         .committed_params    (committed_params),
+        .report_due          (report_due),
         .report_valid        (report_valid),
         .report_active_count (report_active_count),
         .report_overrun      (report_overrun),

@@ -54,6 +54,7 @@ module rfc_refit_engine #(
     output wire [80*2*LANES-1:0]   committed_params,
 
     // REPORT
+    output wire                    report_due,
     output reg                     report_valid,
     output reg  [3:0]              report_active_count,
     output reg                     report_overrun,
@@ -1068,6 +1069,7 @@ module rfc_refit_engine #(
     end
 
     assign busy = running | store_busy | report_pending | report_valid;
+    assign report_due = report_pending;
 
     // RESIDUAL UPDATE CHECK
     // Every write-back of the image subtraction must follow the held read of the same entry

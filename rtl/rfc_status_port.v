@@ -11,6 +11,7 @@ module rfc_status_port (
     input  wire        report_enable,
     input  wire        boundary,
     input  wire [15:0] symbol_number,
+    input  wire        report_due,
     input  wire        report_valid,
     input  wire [3:0]  report_active_count,
     input  wire        report_overrun,
@@ -105,6 +106,9 @@ module rfc_status_port (
         .out_ready (stat_ready)
     );
 
-    assign idle = ~stat_valid & ~second_pending;
+    // A report is waiting from its boundary on, and a response from the cycle it is offered, because
+    // the hold keeps both out of the buffer for a whole BIST run.
+    assign idle = ~stat_valid & ~second_pending & ~report_pending & ~response_valid
+                  & ~(report_enable & (boundary | report_due | report_valid));
 
 endmodule

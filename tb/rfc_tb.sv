@@ -2338,7 +2338,7 @@ module rfc_tb;
   function automatic real late_case_ns();
     case (test_name)
       "malformed": return real'(QUIET_CYCLES) * core_period_ns;
-      "bist":      return real'((2 * BIST_START_DELAYS + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+      "bist":      return real'((2 * (BIST_START_DELAYS + BIST_EDGE_DELAYS) + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
       "realign":   return real'((REALIGN_ROUNDS + 1) * (SYMBOL_SAMPLES + 400)) * AFE_PERIOD_NS;
       "afe_reset": return real'((LEAD_TRIALS + 2) * (SYMBOL_SAMPLES + 50)) * AFE_PERIOD_NS;
       default:     return 0.0;
@@ -2546,10 +2546,13 @@ module rfc_tb;
   // symbol-number queue. With stat_ready low, four REG_READs are taken and their responses
   // wait, mbist_start is raised, and stat_ready rises 100 cycles later, so that BIST starts as
   // the last response leaves. A TONES header follows 0 to 4 cycles after stat_ready rises, one
-  // delay a round, with its payload and a read of PKT_ERRORS. A header taken before the run is
-  // parsed after it, and the run clears the queue, so the header is rejected and the port goes
-  // on taking words (interface note, Conflicts).
+  // delay a round, and in three more rounds 0 to 2 cycles after the last response leaves, with
+  // its payload and a read of PKT_ERRORS. A packet whose words were all taken
+  // before the run was parsed before it and is accepted. Otherwise its header is parsed after the
+  // run, which clears the queue, so the header is rejected and the port goes on taking words
+  // (interface note, Conflicts). At least one round must meet the run with its packet cut.
   localparam int BIST_START_DELAYS = 5;
+  localparam int BIST_EDGE_DELAYS = 3;
   localparam int BIST_START_READS = 4;
   localparam int BIST_START_HOLD_CYCLES = 100;
   localparam int BIST_START_WATCH_CYCLES = 4000;   // from mbist_done to the read response
@@ -2563,13 +2566,19 @@ module rfc_tb;
     int tones_block;
     int taken;
     int ready_low;
+    int rejected = 0;
+    int delay;
+    int responses;
+    string after;
     late_active = 1'b1;
-    late_samples((2 * BIST_START_DELAYS + 2) * SYMBOL_SAMPLES);
+    late_samples((2 * (BIST_START_DELAYS + BIST_EDGE_DELAYS) + 2) * SYMBOL_SAMPLES);
     late_block(samples_driven, '{REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS)});
     late_wait_values(1, QUIET_CYCLES, "BIST start case");
     errors = late_values[0];
 
-    for (int delay = 0; delay < BIST_START_DELAYS && !failed; delay++) begin
+    for (int round = 0; round < BIST_START_DELAYS + BIST_EDGE_DELAYS && !failed; round++) begin
+      delay = round < BIST_START_DELAYS ? round : round - BIST_START_DELAYS;
+      after = round < BIST_START_DELAYS ? "stat_ready rose" : "the last response left";
       // an output symbol sent whole
       symbols = late_output_times.size();
       waited = 0;
@@ -2594,6 +2603,21 @@ module rfc_tb;
       // stat_ready, and the header delay cycles after it
       late_stat_ready = 1'b1;
       tone_hold_until = cycle + 1 + longint'(delay);
+      if (round >= BIST_START_DELAYS) begin
+        tone_hold_until = '1;
+        responses = 0;
+        waited = 0;
+        while (!failed && responses < BIST_START_READS) begin
+          @(negedge core_clk);
+          if (stat_valid && stat_ready && stat_data[31:29] == 3'b001)
+            responses++;
+          waited++;
+          if (waited > BIST_START_HOLD_CYCLES)
+            fail($sformatf("BIST start case: %0d of %0d responses left in %0d cycles after stat_ready rose",
+                           responses, BIST_START_READS, BIST_START_HOLD_CYCLES));
+        end
+        tone_hold_until = cycle + 1 + longint'(delay);
+      end
       words = '{TONES_HEADER};
       for (int entry = 0; entry < 256; entry++)
         words.push_back(FLAT_TONE_WORD);
@@ -2606,10 +2630,11 @@ module rfc_tb;
         @(negedge core_clk);
         waited++;
         if (waited > LISTED_BIST_CYCLES)
-          fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: no BIST result", delay));
+          fail($sformatf("BIST start case, header %0d cycles after %s: no BIST result", delay, after));
       end
       if (!failed && last_bist_fail)
-        fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: mbist_fail high", delay));
+        fail($sformatf("BIST start case, header %0d cycles after %s: mbist_fail high", delay, after));
+      taken = block_pointer > tones_block ? 257 : (block_pointer == tones_block ? word_pointer : 0);
 
       // the port goes on after the run
       waited = 0;
@@ -2620,17 +2645,28 @@ module rfc_tb;
         ready_low = tone_ready ? 0 : ready_low + 1;
         if (waited > BIST_START_WATCH_CYCLES) begin
           taken = block_pointer > tones_block ? 257 : (block_pointer == tones_block ? word_pointer : 0);
-          fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: no response to the read behind the TONES packet %0d cycles after mbist_done, tone_ready low for the last %0d cycles, %0d of the packet's 257 words taken",
-                         delay, BIST_START_WATCH_CYCLES, ready_low, taken));
+          fail($sformatf("BIST start case, header %0d cycles after %s: no response to the read behind the TONES packet %0d cycles after mbist_done, tone_ready low for the last %0d cycles, %0d of the packet's 257 words taken",
+                         delay, after, BIST_START_WATCH_CYCLES, ready_low, taken));
         end
       end
-      errors++;
-      if (!failed && late_values[late_values.size() - 1] != 16'(errors))
-        fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: PKT_ERRORS reads %0d, expected %0d, since a header taken before the run is rejected after it",
-                       delay, late_values[late_values.size() - 1], errors));
-      if (!failed)
-        $display("rfc_tb: BIST start case, header %0d cycles after stat_ready rose: rejected after the run", delay);
+      if (taken < 257) begin
+        errors++;
+        rejected++;
+        if (!failed && late_values[late_values.size() - 1] != 16'(errors))
+          fail($sformatf("BIST start case, header %0d cycles after %s: PKT_ERRORS reads %0d, expected %0d, since a header parsed after the run is rejected (%0d of the packet's 257 words taken before it)",
+                         delay, after, late_values[late_values.size() - 1], errors, taken));
+        if (!failed)
+          $display("rfc_tb: BIST start case, header %0d cycles after %s: rejected after the run", delay, after);
+      end else begin
+        if (!failed && late_values[late_values.size() - 1] != 16'(errors))
+          fail($sformatf("BIST start case, header %0d cycles after %s: PKT_ERRORS reads %0d, expected %0d, since a packet taken whole before the run is accepted",
+                         delay, after, late_values[late_values.size() - 1], errors));
+        if (!failed)
+          $display("rfc_tb: BIST start case, header %0d cycles after %s: packet accepted before the run", delay, after);
+      end
     end
+    if (!failed && rejected == 0)
+      fail("BIST start case: no round met the run with its packet cut");
   endtask
 
   // AFE RESET AFTER REALIGNMENT
