@@ -306,8 +306,9 @@ MUTANT_TRACE_DIR ?= build/mutant-trace
 mutant-trace:
 	TRACE_DIR=$(MUTANT_TRACE_DIR) THREADS=$(THREADS) bash scripts/mutant_trace.sh $(MUTANT_PATCHES)
 
-# The registers that each reset port reaches asynchronously, from the RTL; fails when afe_rst_n
-# reaches the reset of a core_clk register. RESET_PATCH=tests/cases/reset_reach/... is a bad input.
+# The registers that each reset port reaches asynchronously, from the RTL. Fails when afe_rst_n
+# reaches the reset of a core_clk register, or when a reset port clears a register of the other
+# clock that feeds a register it does not clear. RESET_PATCH=tests/cases/reset_reach/... is a bad input.
 RESET_DIR ?= build/reset-reach
 RESET_PATCH ?=
 reset-reach:

@@ -39,10 +39,9 @@ module rfc #(
     // RESETS
     // The FIFO pointers on both sides follow the core reset alone. An AFE reset leaves them running,
     // and the core drops what it reads while it sees the AFE reset, so afe_rst_n resets no core
-    // register.
+    // register. The AFE side learns of a core reset through the capture's reset indication.
     wire core_rst_sync_n;
     wire afe_rst_sync_n;
-    wire fifo_write_rst_n;
 
     rfc_reset_sync u_core_reset (
         .clk       (core_clk),
@@ -56,13 +55,6 @@ module rfc #(
         .rst_n_in  (afe_rst_n),
         .test_mode (test_mode),
         .rst_n_out (afe_rst_sync_n)
-    );
-
-    rfc_reset_sync u_fifo_write_reset (
-        .clk       (afe_clk),
-        .rst_n_in  (core_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (fifo_write_rst_n)
     );
 
     // WIRES
@@ -316,7 +308,6 @@ module rfc #(
     rfc_afe_capture u_afe_capture (
         .afe_clk         (afe_clk),
         .afe_rst_n       (afe_rst_sync_n),
-        .write_rst_n     (fifo_write_rst_n),
         .afe_valid       (afe_valid),
         .afe_data        (afe_data),
         .core_clk        (core_clk),

@@ -2,7 +2,6 @@
 module rfc_afe_capture (
     input  wire        afe_clk,
     input  wire        afe_rst_n,
-    input  wire        write_rst_n,
     input  wire        afe_valid,
     input  wire [15:0] afe_data,
     input  wire        core_clk,
@@ -53,22 +52,60 @@ module rfc_afe_capture (
         end
     end
 
+    // CORE RESET INDICATION
+    // The AFE side clears its FIFO pointers and realignment flag synchronously while it sees the
+    // core in reset, because an asynchronous clear could split the symbol counter's next value. A
+    // reset shorter than an afe_clk period must still be seen, so the indication stays low until
+    // the clear has been seen back in the core, and the read side waits for the release after it.
+    reg  core_alive;
+    reg  write_cleared;
+    wire write_running;
+    wire write_running_synced;
+    wire read_running = write_cleared & write_running_synced;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            write_cleared <= 1'b0;
+            core_alive <= 1'b0;
+        end else begin
+            write_cleared <= write_cleared | ~write_running_synced;
+            core_alive <= write_cleared;
+        end
+    end
+
+    rfc_sync2 u_core_alive_sync (
+        .clk   (afe_clk),
+        .rst_n (1'b1),
+        .d     (core_alive),
+        .q     (write_running)
+    );
+
+    rfc_sync2 u_write_running_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (write_running),
+        .q     (write_running_synced)
+    );
+
     // REALIGNMENT, AFE SIDE
-    // These flops follow the FIFO write side reset, which is the core reset alone. A core reset then
-    // leaves no request behind, and an AFE reset leaves both sides in step.
-    wire realign_toggle_synced;
+    // The request passes one stage more than the reset indication. The toggle and core_alive fall
+    // together at a core reset, so the indication masks the request first and the fall of the
+    // toggle makes no realignment.
+    wire realign_toggle_early;
+    reg  realign_toggle_synced;
     reg  realign_done;
-    wire realign_pending = realign_toggle_synced ^ realign_done;
+    wire realign_pending = (realign_toggle_synced ^ realign_done) & write_running;
 
     rfc_sync2 u_realign_request_sync (
         .clk   (afe_clk),
-        .rst_n (write_rst_n),
+        .rst_n (1'b1),
         .d     (realign_toggle),
-        .q     (realign_toggle_synced)
+        .q     (realign_toggle_early)
     );
 
-    always @(posedge afe_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    always @(posedge afe_clk) begin
+        realign_toggle_synced <= realign_toggle_early;
+        if (!write_running) begin
             realign_done <= 1'b0;
         end else if (port_valid & realign_pending) begin
             realign_done <= realign_toggle_synced;
@@ -113,11 +150,12 @@ module rfc_afe_capture (
         .DEPTH_LOG2 (3)
     ) u_fifo (
         .write_clk       (afe_clk),
-        .write_rst_n     (write_rst_n),
+        .write_clear     (~write_running),
         .write_valid     (port_valid),
         .write_data      ({first_sample, port_data}),
         .read_clk        (core_clk),
         .read_rst_n      (core_rst_n),
+        .read_enable     (read_running),
         .read_valid      (sample_valid),
         .read_valid_next (sample_incoming),
         .read_data       (fifo_read_data)

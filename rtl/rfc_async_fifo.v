@@ -4,11 +4,12 @@ module rfc_async_fifo #(
     parameter DEPTH_LOG2 = 3
 ) (
     input  wire             write_clk,
-    input  wire             write_rst_n,
+    input  wire             write_clear,
     input  wire             write_valid,
     input  wire [WIDTH-1:0] write_data,
     input  wire             read_clk,
     input  wire             read_rst_n,
+    input  wire             read_enable,
     output reg              read_valid,
     output wire             read_valid_next,
     output reg  [WIDTH-1:0] read_data
@@ -29,7 +30,7 @@ module rfc_async_fifo #(
     wire [DEPTH_LOG2:0]   write_binary_next = write_binary + 1'b1;
     wire [DEPTH_LOG2:0]   full_pattern = {~read_gray_synced[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_synced[DEPTH_LOG2-2:0]};
     wire                  full = (write_gray == full_pattern);
-    wire                  write_accept = write_valid & ~full;
+    wire                  write_accept = write_valid & ~full & ~write_clear;
 
     always @(posedge write_clk) begin
         if (write_accept) begin
@@ -37,8 +38,9 @@ module rfc_async_fifo #(
         end
     end
 
-    always @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    // The write side has no asynchronous reset. It clears while the read side is held in reset.
+    always @(posedge write_clk) begin
+        if (write_clear) begin
             write_binary <= {(DEPTH_LOG2+1){1'b0}};
             write_gray <= {(DEPTH_LOG2+1){1'b0}};
         end else if (write_accept) begin
@@ -48,8 +50,8 @@ module rfc_async_fifo #(
     end
 
     // The core reads far faster than samples arrive, so the FIFO never fills
-    always @(posedge write_clk or negedge write_rst_n) begin
-        if (write_rst_n) begin
+    always @(posedge write_clk) begin
+        if (!write_clear) begin
             assert (!(write_valid & full));
         end
     end
@@ -58,15 +60,16 @@ module rfc_async_fifo #(
         .WIDTH (DEPTH_LOG2 + 1)
     ) u_read_pointer_sync (
         .clk   (write_clk),
-        .rst_n (write_rst_n),
+        .rst_n (1'b1),
         .d     (read_gray),
         .q     (read_gray_synced)
     );
 
     // READ SIDE
-    // A word is read only when the synchronized write pointer has passed its entry.
+    // A word is read only when the synchronized write pointer has passed its entry, and only once
+    // read_enable shows that the write side has been cleared since the read side's reset.
     wire [DEPTH_LOG2:0]   read_binary_next = read_binary + 1'b1;
-    wire                  empty = (read_gray == write_gray_synced);
+    wire                  empty = (read_gray == write_gray_synced) | ~read_enable;
 
     assign read_valid_next = ~empty;
 

@@ -8,6 +8,7 @@ GATE_CELL = "sg13g2_slgcp_1"
 TEST_PORT = "test_mode"
 AFE_RESET = "afe_rst_n"
 CORE_CLOCK = "core_clk"
+RESET_CLOCKS = {"core_rst_n": "core_clk", "afe_rst_n": "afe_clk"}
 
 
 def fail(message):
@@ -42,8 +43,9 @@ def main(design_file, report_file):
     test_bits = set(module["ports"][TEST_PORT]["bits"]) if TEST_PORT in module["ports"] else set()
     if not test_bits:
         fail(f"the top has no {TEST_PORT} port")
-    if AFE_RESET not in module["ports"] or CORE_CLOCK not in module["ports"]:
-        fail(f"the top lacks {AFE_RESET} or {CORE_CLOCK}")
+    for port in list(RESET_CLOCKS) + list(RESET_CLOCKS.values()):
+        if port not in module["ports"]:
+            fail(f"the top lacks {port}")
 
     cells = module["cells"]
     bit_names = {}
@@ -145,17 +147,56 @@ def main(design_file, report_file):
         if clock == CORE_CLOCK and AFE_RESET in ports:
             offenders.append(register_name(name))
 
+    # CROSS-DOMAIN CLEARS
+    # A reset port that clears a register of the other clock asynchronously races that clock's
+    # edges. It is allowed only where every register of that clock which the cleared register
+    # feeds is cleared by the same port.
+    clocks = {name: clock_of(cells[name]["connections"]["CLK"][0]) for name in registers}
+    feeders = {}
+    for name in registers:
+        cell = cells[name]
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] != "input" or pin in ("CLK", FLOPS_WITH_RESET.get(cell["type"])):
+                continue
+            for bit in bits:
+                feeders.setdefault(name, set()).update(fan_in(bit)[1])
+    crossings = []
+    for target in sorted(registers):
+        for source in sorted(feeders.get(target, ())):
+            if source not in clocks or clocks[source] != clocks[target]:
+                continue
+            for port in sorted(reach_of(source)):
+                if RESET_CLOCKS.get(port, clocks[source]) != clocks[source] and port not in reach_of(target):
+                    crossings.append((port, clocks[source], register_name(source), register_name(target)))
+
     with open(report_file, "w") as handle:
         handle.write("clock    reached by             register\n")
         handle.write("\n".join(lines) + "\n")
+        handle.write("\nreset port  clock     cleared register -> register that the port does not clear\n")
+        for port, clock, source, target in crossings:
+            handle.write(f"{port:11} {clock:9} {source} -> {target}\n")
     print("register bits by clock and by the reset ports that reach them asynchronously:")
     for (clock, ports), bits in sorted(by_clock.items()):
         print(f"  {clock:8} {ports:22} {bits:6}")
+    status = 0
     if offenders:
         for name in sorted(offenders)[:20]:
             print(f"  {AFE_RESET} resets {name} ({CORE_CLOCK})")
-        fail(f"{AFE_RESET} reaches the asynchronous reset of {len(offenders)} {CORE_CLOCK} registers")
-    print(f"PASS reset reach: {AFE_RESET} reaches no {CORE_CLOCK} register's asynchronous reset")
+        print(f"FAIL reset reach: {AFE_RESET} reaches the asynchronous reset of {len(offenders)} {CORE_CLOCK} registers")
+        status = 1
+    else:
+        print(f"PASS reset reach: {AFE_RESET} reaches no {CORE_CLOCK} register's asynchronous reset")
+    if crossings:
+        groups = {}
+        for port, clock, source, target in crossings:
+            groups.setdefault((port, clock, source), set()).add(target.split("[")[0])
+        for (port, clock, source), targets in sorted(groups.items()):
+            print(f"  {port} clears {source} ({clock}), which feeds {', '.join(sorted(targets))}, not cleared by {port}")
+        print(f"FAIL reset reach: a reset port clears {len(groups)} registers of the other clock that feed registers it does not clear")
+        status = 1
+    else:
+        print("PASS reset reach: no reset port clears a register of the other clock that feeds a register it does not clear")
+    sys.exit(status)
 
 
 if __name__ == "__main__":

@@ -22,5 +22,7 @@ foreach file [dict get $design files] {
 yosys hierarchy -check -top [dict get $design top]
 yosys proc
 yosys flatten
+yosys memory
+yosys memory_map
 yosys opt_clean
 yosys write_json $work/design.json

@@ -52,8 +52,19 @@ reason = "Gray-coded FIFO pointers into two-flop synchronizers. The top bit of a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_afe_capture.realign_toggle", "u_afe_capture.realign_done"]
-reason = "realignment request and acknowledge, each a toggle into a two-flop synchronizer"
+from = ["u_afe_capture.realign_toggle"]
+stages = 3
+reason = "realignment request, a toggle into a three-flop synchronizer, one stage longer than the core-reset indication so that the indication masks the toggle's fall at a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afe_capture.realign_done"]
+reason = "realignment acknowledge, a toggle into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afe_capture.core_alive", "u_afe_capture.write_running"]
+reason = "core-reset indication into the AFE domain and the FIFO write side's state back into the core, each a level into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
