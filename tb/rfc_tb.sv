@@ -871,6 +871,8 @@ module rfc_tb;
   int       bist_fail_count = 0;
   int       own_bist_requests = 0;   // requests the bench adds, served with the events
   logic     last_bist_fail = 1'b0;
+  longint unsigned done_rise_cycle = 0;
+  realtime  done_rise_time = 0.0;
   int       case_bist_runs = 0;      // results before the listed runs, for expect.txt
   int       case_bist_fail_runs = 0;
   int       case_output_symbols = 0;
@@ -1252,6 +1254,8 @@ module rfc_tb;
       else
         bist_pass_count++;
       last_bist_fail = mbist_fail;
+      done_rise_cycle = cycle;
+      done_rise_time = $realtime;
       // A BIST request waits until the symbol being output has been taken whole.
       if (frame_index > 0)
         fail($sformatf("BIST ran while output symbol %0d was sent up to sample %0d", output_symbol, frame_index));
@@ -2313,8 +2317,9 @@ module rfc_tb;
 
   logic        late_active = 1'b0;
   logic        late_stat_ready = 1'b1;
-  int          late_reads[$];                    // register address of each read sent
+  int          late_reads[$];                    // bits 28:16 of each response due
   logic [15:0] late_values[$];
+  longint unsigned late_value_cycles[$];         // handshake of each response
   logic [31:0] late_reports[$];                  // first word of each report
   realtime     late_report_times[$];
   logic [15:0] late_outputs[$];                  // output samples, in whole symbols
@@ -2328,7 +2333,11 @@ module rfc_tb;
   task automatic run_late_case();
     case (test_name)
       "malformed": run_clear_case();
-      "bist":      run_bist_start_case();
+      "bist": begin
+        run_bist_start_case();
+        if (!failed) run_table_read_case();
+        if (!failed) run_report_sweep();
+      end
       "realign":   run_realign_reset_case();
       "afe_reset": run_lead_case();
       default: ;
@@ -2338,7 +2347,7 @@ module rfc_tb;
   function automatic real late_case_ns();
     case (test_name)
       "malformed": return real'(QUIET_CYCLES) * core_period_ns;
-      "bist":      return real'((2 * BIST_START_DELAYS + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+      "bist":      return real'((2 * BIST_START_DELAYS + 3) * SYMBOL_SAMPLES) * AFE_PERIOD_NS + bist_tail_ns();
       "realign":   return real'((REALIGN_ROUNDS + 1) * (SYMBOL_SAMPLES + 400)) * AFE_PERIOD_NS;
       "afe_reset": return real'((LEAD_TRIALS + 2) * (SYMBOL_SAMPLES + 50)) * AFE_PERIOD_NS;
       default:     return 0.0;
@@ -2347,11 +2356,27 @@ module rfc_tb;
 
   // tone words
   task automatic late_block(int at, logic [31:0] words[$]);
-    foreach (words[i])
+    foreach (words[i]) begin
       if (words[i][31:28] == 4'ha)
         late_reads.push_back(int'(words[i][7:0]));
+      if (words[i][31:28] == 4'hc && words[i][15:14] == 2'd1) begin
+        late_reads.push_back(int'({2'd1, 1'b1, words[i][9:0]}));
+        late_reads.push_back(int'({2'd1, 1'b0, words[i][9:0]}));
+      end
+      if (words[i][31:28] == 4'hc && words[i][15:14] == 2'd2)
+        late_reads.push_back(int'({2'd2, 1'b0, words[i][9:0]}));
+    end
     add_block(at, words);
   endtask
+
+  function automatic string response_name(int code);
+    logic [12:0] fields = 13'(code);
+    case (fields[12:11])
+      2'd0:    return $sformatf("register %02h", fields[9:0]);
+      2'd1:    return $sformatf("kernel entry %0d, %s half", fields[9:0], fields[10] ? "I" : "Q");
+      default: return $sformatf("window entry %0d", fields[9:0]);
+    endcase
+  endfunction
 
   task automatic late_wait_block(int cycles, string what);
     int waited = 0;
@@ -2429,8 +2454,9 @@ module rfc_tb;
   task automatic receive_late_response(logic [31:0] word);
     int address = late_reads[late_values.size()];
     if (word[28:16] !== 13'(address))
-      fail($sformatf("read response %08h for register %02h", word, address));
+      fail($sformatf("read response %08h for %s", word, response_name(address)));
     late_values.push_back(word[15:0]);
+    late_value_cycles.push_back(cycle);
   endtask
 
   task automatic receive_late_report(logic [31:0] word);
@@ -2548,11 +2574,31 @@ module rfc_tb;
   // the last response leaves. A TONES header follows 0 to 4 cycles after stat_ready rises, one
   // delay a round, with its payload and a read of PKT_ERRORS. A header taken before the run is
   // parsed after it, and the run clears the queue, so the header is rejected and the port goes
-  // on taking words (interface note, Conflicts).
+  // on taking words (interface note, Conflicts). A response still waiting when the rest of the
+  // start condition holds must go out first, so all four must be taken before the run.
   localparam int BIST_START_DELAYS = 5;
   localparam int BIST_START_READS = 4;
   localparam int BIST_START_HOLD_CYCLES = 100;
   localparam int BIST_START_WATCH_CYCLES = 4000;   // from mbist_done to the read response
+  localparam int BIST_MARCH_CYCLES = 5120;         // March C-, ten accesses on each of 512 addresses
+
+  // The run lasts at least BIST_MARCH_CYCLES, so a response taken later than that before
+  // mbist_done rises was held into the run or past it.
+  task automatic judge_responses_before_run(int first, int last, string what);
+    string when;
+    for (int i = first; i < last && !failed; i++) begin
+      if (i >= late_values.size())
+        late_wait_values(i + 1, BIST_START_WATCH_CYCLES, what);
+      if (failed || late_value_cycles[i] + BIST_MARCH_CYCLES <= done_rise_cycle)
+        continue;
+      if (late_value_cycles[i] > done_rise_cycle)
+        when = $sformatf("%0d cycles after", late_value_cycles[i] - done_rise_cycle);
+      else
+        when = $sformatf("only %0d cycles before", done_rise_cycle - late_value_cycles[i]);
+      fail($sformatf("%s: response %0d of %0d (%s) taken %s mbist_done rose, so BIST started while it waited",
+                     what, i - first + 1, last - first, response_name(late_reads[i]), when));
+    end
+  endtask
 
   task automatic run_bist_start_case();
     logic [31:0] words[$];
@@ -2563,6 +2609,8 @@ module rfc_tb;
     int tones_block;
     int taken;
     int ready_low;
+    int first_read;
+    string what;
     late_active = 1'b1;
     late_samples((2 * BIST_START_DELAYS + 2) * SYMBOL_SAMPLES);
     late_block(samples_driven, '{REG_READ_HEADER | 32'(PKT_ERRORS_ADDRESS)});
@@ -2581,10 +2629,12 @@ module rfc_tb;
       end
 
       // reads behind a stalled status port, then the request
+      what = $sformatf("BIST start case, header %0d cycles after stat_ready rose", delay);
       late_stat_ready = 1'b0;
       words.delete();
       for (int i = 0; i < BIST_START_READS; i++)
         words.push_back(REG_READ_HEADER | 32'(SYMBOL_ADDRESS));
+      first_read = late_reads.size();
       late_block(samples_driven, words);
       late_wait_block(BIST_START_HOLD_CYCLES, "BIST start case, reads with stat_ready low");
       results = bist_pass_count + bist_fail_count;
@@ -2610,6 +2660,7 @@ module rfc_tb;
       end
       if (!failed && last_bist_fail)
         fail($sformatf("BIST start case, header %0d cycles after stat_ready rose: mbist_fail high", delay));
+      judge_responses_before_run(first_read, first_read + BIST_START_READS, what);
 
       // the port goes on after the run
       waited = 0;
@@ -2631,6 +2682,272 @@ module rfc_tb;
       if (!failed)
         $display("rfc_tb: BIST start case, header %0d cycles after stat_ready rose: rejected after the run", delay);
     end
+  endtask
+
+  // BIST START BEHIND TABLE READS
+  // Once the stream has ended and its last symbol is out, the reads of the BIST start case are
+  // repeated with kernel and window MEM_READs, which answer through the table read stages. With
+  // stat_ready low the reads are taken until one waits in the parser, mbist_start is raised, and
+  // stat_ready rises BIST_START_HOLD_CYCLES later. Every response must be taken before the run.
+  localparam int TABLE_KERNEL_READS = 3;           // two words each
+  localparam int TABLE_WINDOW_READS = 4;
+  localparam logic [31:0] WINDOW_READ_HEADER = 32'hc000_8000;
+
+  function automatic int first_sample_before(int index);
+    int restart = 0;
+    foreach (order_restarts[i])
+      if (order_restarts[i] <= index)
+        restart = order_restarts[i];
+    return restart + (index - restart) / SYMBOL_SAMPLES * SYMBOL_SAMPLES;
+  endfunction
+
+  // The last whole symbol starts within START_LIMIT_CYCLES of its boundary and takes two cycles
+  // a sample.
+  task automatic late_wait_quiet(string what);
+    int waited = 0;
+    int last_first;
+    while (!failed && samples_driven < afe_sample_total) begin
+      @(negedge afe_clk);
+      waited++;
+      if (waited > 2 * SYMBOL_SAMPLES)
+        fail($sformatf("%s: AFE stream not driven to its end", what));
+    end
+    last_first = first_sample_before(afe_sample_total - 1);
+    waited = 0;
+    while (!failed && (frame_index != 0 || $realtime < capture_time[last_first]
+                       + real'(START_LIMIT_CYCLES + 2 * SYMBOL_SAMPLES) * core_period_ns)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 2 * EXTENDED_SYMBOL_CYCLES)
+        fail($sformatf("%s: output symbol not complete", what));
+    end
+  endtask
+
+  task automatic late_wait_tone_ready(int cycles, string what);
+    int waited = 0;
+    while (!failed && !tone_ready) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > cycles)
+        fail($sformatf("%s: tone_ready low for %0d cycles", what, cycles));
+    end
+  endtask
+
+  task automatic late_wait_bist(int results, string what);
+    int waited = 0;
+    while (!failed && bist_pass_count + bist_fail_count == results) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > LISTED_BIST_CYCLES)
+        fail($sformatf("%s: no BIST result", what));
+    end
+    if (!failed && last_bist_fail)
+      fail($sformatf("%s: mbist_fail high", what));
+  endtask
+
+  task automatic run_table_read_case();
+    logic [31:0] words[$];
+    string what;
+    int first_read;
+    int results;
+    late_active = 1'b1;
+    late_wait_quiet("BIST start behind table reads");
+    for (int table_number = 1; table_number <= 2 && !failed; table_number++) begin
+      words.delete();
+      if (table_number == 1) begin
+        what = "BIST start behind kernel reads";
+        for (int i = 0; i < TABLE_KERNEL_READS; i++)
+          words.push_back(KERNEL_READ_HEADER | 32'(PROBE_ENTRY + i));
+      end else begin
+        what = "BIST start behind window reads";
+        for (int i = 0; i < TABLE_WINDOW_READS; i++)
+          words.push_back(WINDOW_READ_HEADER | 32'(i));
+      end
+
+      // reads behind a stalled status port, then the request
+      late_wait_tone_ready(QUIET_CYCLES, what);
+      late_stat_ready = 1'b0;
+      first_read = late_reads.size();
+      late_block(samples_driven, words);
+      late_wait_block(BIST_START_HOLD_CYCLES, what);
+      results = bist_pass_count + bist_fail_count;
+      own_bist_requests++;
+      repeat (BIST_START_HOLD_CYCLES) @(negedge core_clk);
+      late_stat_ready = 1'b1;
+
+      late_wait_bist(results, what);
+      judge_responses_before_run(first_read, late_reads.size(), what);
+      if (!failed)
+        $display("rfc_tb: %s: %0d responses taken before the run", what, late_reads.size() - first_read);
+    end
+  endtask
+
+  // BIST START AT A REPORT
+  // Each trial makes a boundary with CTRL.realign and raises mbist_start so that it is first
+  // sampled a set number of core_clk edges after the afe_clk edge that takes the flagged sample,
+  // one edge later in each trial. The gap before that sample puts the edge near the middle of a
+  // core cycle, so the sample reaches the core in the same cycle of every trial. An early request
+  // starts the run before the sample arrives, and the boundary is dropped with it. A later one
+  // meets the report on its way, which must then be offered within REPORT_DUE_CYCLES of the edge,
+  // ahead of the run. Where the run starts in the very cycle in which the sample arrives, the
+  // boundary may stand and its report follow the run, so one late report is let through, in the
+  // trial right after the last one without a report and right after the run. The sweep must see
+  // both outcomes, report numbers must go up by one, and SYMBOL must read one above the last
+  // report after the last run (interface note, Conflicts).
+  localparam int SWEEP_FIRST = -4;               // edges from the flagged sample to the request
+  localparam int SWEEP_LAST = 13;
+  localparam int SWEEP_SAMPLES = 32;             // from the flagged sample on
+  localparam int SWEEP_GAP_CHOICES = 16;         // gap lengths past REALIGN_GAP tried for the phase
+  localparam real SWEEP_PHASE = 0.5;             // of a core cycle, after a core_clk edge
+  localparam logic [31:0] SWEEP_CTRL = 32'h0000_0006;   // report, realign
+  localparam int SWEEP_NONE = 0;
+  localparam int SWEEP_ON_TIME = 1;
+  localparam int SWEEP_LATE = 2;
+
+  realtime request_edge_time = 0.0;              // core_clk edge that first samples mbist_start high
+  logic    request_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (mbist_start && !request_before)
+      request_edge_time = $realtime;
+    request_before = mbist_start;
+  end
+
+  // watchdog allowance of the quiet wait, table reads and sweep
+  function automatic real bist_tail_ns();
+    real trial_ns = real'(LISTED_BIST_CYCLES) * core_period_ns
+                  + real'(REALIGN_GAP + SWEEP_GAP_CHOICES + SWEEP_SAMPLES) * AFE_PERIOD_NS;
+    return real'(SWEEP_LAST - SWEEP_FIRST + 4) * trial_ns + real'(4 * SYMBOL_SAMPLES) * AFE_PERIOD_NS;
+  endfunction
+
+  // rising edges of core_clk in (from, to], negative when to is earlier
+  function automatic int core_edges(realtime from, realtime to);
+    return int'($floor((to - first_core_edge) / core_period_ns + 0.001))
+         - int'($floor((from - first_core_edge) / core_period_ns + 0.001));
+  endfunction
+
+  function automatic real distance_to_phase(realtime time_ns);
+    real offset = core_phase(time_ns) - SWEEP_PHASE;
+    return offset < 0.0 ? -offset : offset;
+  endfunction
+
+  task automatic run_report_sweep();
+    string what = "BIST start at a report";
+    string trial;
+    string result;
+    int gap;
+    int flagged;
+    realtime flagged_edge;
+    realtime candidate;
+    realtime target;
+    int results;
+    int waited;
+    int report;
+    int taken;
+    int after_done;
+    int outcome;
+    int previous = SWEEP_NONE;
+    int counts[3] = '{0, 0, 0};
+    int number = -1;
+    int symbol_read;
+
+    for (int edges = SWEEP_FIRST; edges <= SWEEP_LAST && !failed; edges++) begin
+      if (edges < 0)
+        trial = $sformatf("%s, mbist_start sampled %0d core_clk edges before the flagged sample", what, -edges);
+      else
+        trial = $sformatf("%s, mbist_start sampled %0d core_clk edges after the flagged sample", what, edges);
+
+      // boundary by realignment, with its edge near mid-cycle
+      late_wait_tone_ready(QUIET_CYCLES, trial);
+      late_wait_block(QUIET_CYCLES, trial);
+      @(negedge afe_clk);
+      gap = REALIGN_GAP;
+      flagged_edge = $realtime + AFE_PERIOD_NS / 2.0 + real'(afe_lines.size() + gap - afe_line + 1) * AFE_PERIOD_NS;
+      for (int lines = REALIGN_GAP + 1; lines < REALIGN_GAP + SWEEP_GAP_CHOICES; lines++) begin
+        candidate = $realtime + AFE_PERIOD_NS / 2.0 + real'(afe_lines.size() + lines - afe_line + 1) * AFE_PERIOD_NS;
+        if (distance_to_phase(candidate) < distance_to_phase(flagged_edge)) begin
+          gap = lines;
+          flagged_edge = candidate;
+        end
+      end
+      late_block(afe_sample_total, '{CTRL_WRITE_HEADER, SWEEP_CTRL});
+      late_gap(gap);
+      flagged = afe_sample_total;
+      order_restarts.push_back(flagged);
+      late_samples(SWEEP_SAMPLES);
+
+      // request timed from that edge; mbist_start goes high at the edge after the bench counts it
+      target = first_core_edge + core_high_ns
+             + real'(core_edges(first_core_edge, flagged_edge) + edges - 2) * core_period_ns;
+      if ($realtime > target) begin
+        fail($sformatf("%s: request due before the bench could time it", trial));
+        break;
+      end
+      while ($realtime < target - 0.001)
+        @(negedge core_clk);
+      results = bist_pass_count + bist_fail_count;
+      own_bist_requests++;
+      late_wait_bist(results, trial);
+      if (failed)
+        break;
+      if (capture_time[flagged] < 0.0 || core_edges(flagged_edge, capture_time[flagged]) != 0
+          || core_edges(flagged_edge, request_edge_time) != edges) begin
+        fail($sformatf("%s: flagged sample taken at %0.3f ns and mbist_start sampled at %0.3f ns, not as timed from %0.3f ns",
+                       trial, capture_time[flagged], request_edge_time, flagged_edge));
+        break;
+      end
+
+      // report of that boundary
+      late_wait_tone_ready(QUIET_CYCLES, trial);
+      report = late_report_after(flagged_edge);
+      outcome = SWEEP_NONE;
+      if (!failed && report >= 0) begin
+        taken = core_edges(flagged_edge, late_report_times[report]);
+        after_done = core_edges(done_rise_time, late_report_times[report]);
+        outcome = taken <= REPORT_DUE_CYCLES + 1 ? SWEEP_ON_TIME : SWEEP_LATE;
+        if (report + 1 < late_reports.size())
+          fail($sformatf("%s: %0d reports of one boundary", trial, late_reports.size() - report));
+        else if (number >= 0 && late_reports[report][28:13] != 16'(number + 1))
+          fail($sformatf("%s: report %08h of symbol %0d after the report of symbol %0d", trial, late_reports[report],
+                         late_reports[report][28:13], number));
+        number = int'(late_reports[report][28:13]);
+      end
+      if (!failed && outcome == SWEEP_LATE
+          && (previous != SWEEP_NONE || edges == SWEEP_FIRST || after_done > REPORT_DUE_CYCLES + 1))
+        fail($sformatf("%s: report %08h of symbol %0d taken %0d cycles after that sample's edge and %0d cycles after mbist_done rose; it was due before the run",
+                       trial, late_reports[report], number, taken, after_done));
+      if (!failed && outcome == SWEEP_NONE && previous != SWEEP_NONE)
+        fail($sformatf("%s: no report of the boundary, though an earlier request let the report through", trial));
+      counts[outcome]++;
+      previous = outcome;
+      if (outcome == SWEEP_NONE)
+        result = "boundary dropped with the run";
+      else if (outcome == SWEEP_ON_TIME)
+        result = $sformatf("report of symbol %0d taken %0d cycles after that sample's edge", number, taken);
+      else
+        result = $sformatf("report of symbol %0d taken %0d cycles after mbist_done rose", number, after_done);
+      if (!failed)
+        $display("rfc_tb: %s: %s", trial, result);
+    end
+
+    if (!failed && (counts[SWEEP_NONE] == 0 || counts[SWEEP_ON_TIME] == 0))
+      fail($sformatf("%s: %0d trials dropped the boundary and %0d sent the report before the run, so the sweep does not cross the report",
+                     what, counts[SWEEP_NONE], counts[SWEEP_ON_TIME]));
+
+    // SYMBOL after the last run
+    if (!failed) begin
+      late_block(samples_driven, '{REG_READ_HEADER | 32'(SYMBOL_ADDRESS)});
+      late_wait_values(late_reads.size(), QUIET_CYCLES, what);
+    end
+    if (!failed) begin
+      symbol_read = int'(late_values[late_values.size() - 1]);
+      if (symbol_read != ((number + 1) & 16'hffff))
+        fail($sformatf("%s: SYMBOL reads %0d after the last run, expected %0d, one above the last report", what,
+                       symbol_read, (number + 1) & 16'hffff));
+    end
+    if (!failed)
+      $display("rfc_tb: %s: %0d trials dropped the boundary, %0d sent the report first and %0d after the run",
+               what, counts[SWEEP_NONE], counts[SWEEP_ON_TIME], counts[SWEEP_LATE]);
   endtask
 
   // AFE RESET AFTER REALIGNMENT
