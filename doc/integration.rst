@@ -197,9 +197,10 @@ release, and while memory BIST runs, ``tone_ready``, ``fft_valid`` and ``stat_va
 are low and samples are dropped. While ``afe_rst_n`` is low, samples are ignored.
 
 A core reset alone returns every core register to its reset value and empties the read
-side of the sample FIFO. The AFE side stops writing the FIFO while the core is in reset
-but keeps counting samples into symbols, so after the release output resumes with the
-next whole symbol. The FFT selects its frame by position, so its framing must be reset
+side of the sample FIFO. The AFE side learns of the core reset through a synchronized indication, so
+``core_rst_n`` clears no AFE register directly. It stops writing the FIFO while the core
+is in reset but keeps counting samples into symbols, so after the release output resumes
+with the next whole symbol. The FFT selects its frame by position, so its framing must be reset
 with ``core_rst_n``, and the chip must route the same reset to the FFT's frame counter.
 A packet cut by the reset is not resumed.
 

@@ -389,11 +389,25 @@ Clock domains
 The AFE domain holds the sample input registers, the symbol counter, the FIFO write side
 and its reset synchronizer. The only crossings are the FIFO (Gray pointers through
 two-flop synchronizers, data read only at entries that the synchronized pointer has
-passed), the realignment request and acknowledge (a toggle each way, two-flop
-synchronizers), the core-reset indication into the AFE domain, and the AFE-reset
-indication into the core. Each is bounded by set_max_delay of one core period. No BIST
-indication crosses, because the AFE side keeps writing the FIFO during BIST and the core
-drops the samples.
+passed), the realignment request (a toggle through three flops) and acknowledge (a
+toggle through two), the core-reset indication into the AFE domain with the write side's
+state back into the core (a level each way, two flops), and the AFE-reset indication into
+the core. Each is bounded by set_max_delay of one core period. No BIST indication
+crosses, because the AFE side keeps writing the FIFO during BIST and the core drops the
+samples.
+
+No reset port clears a register of the other domain asynchronously. A core reset drops
+the core-reset indication (``core_alive``) at once, and the AFE side clears its FIFO
+pointers and realignment flag synchronously while it sees the indication low, since an
+asynchronous clear landing in an ``afe_clk`` capture window could split the symbol
+counter's next value. The indication stays low until the core has seen the write side
+cleared, so a core reset shorter than an ``afe_clk`` period is not missed, and the FIFO
+read side reads nothing until it has then seen the write side running again. That takes
+about four ``afe_clk`` periods after the core's reset synchronizer releases, well inside
+the 256-cycle tone-model clear in which samples are dropped anyway. The request toggle
+passes one flop more than the indication, so at a core reset the indication masks the
+request before the toggle's fall arrives, and the fall makes no realignment. A request
+in flight when the core reset comes may take effect or not.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -234,14 +234,10 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
   # New nets are estimated from their placement, which read short around the macros in the
   # route stage (transitions of 1.0 to 1.45 ns at tone-model macro pins with a limit of
   # 0.6 ns after two rounds), so slew and capacitance are repaired with a margin of 20%.
-  # The repair's buffers are sg13g2_buf_4 or larger. In release run 1.4.1 and in the trial of
-  # the second pass on it, the repair put a sg13g2_buf_2 on a net whose fanout it counted with
-  # its antenna diodes (the sign-off command counts diodes as capacitance, not as fanout);
-  # on the routed wire of 430 to 600 um, with the diodes that the antenna rounds then added,
-  # its loads reached 1.118 and 1.17 ns against the 1 ns limit. Delay cells are kept out as
-  # well: with the two small buffers barred, the repair took sg13g2_dlygate4sd3_1 as its fanout
-  # buffer, and in release run 1.5's first build a chain of three of them on scan_en reached
-  # 1.6 ns at the clock gates' test enables.
+  # The repair's buffers are sg13g2_buf_4 or larger, and never delay cells. The repair counts a
+  # net's antenna diodes as fanout (the sign-off command counts them as capacitance), so a small
+  # buffer that it picks can leave the routed wire and the diodes added later over the 1 ns
+  # slew limit, and with the small buffers barred it would take delay cells as fanout buffers.
   set repair_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use $repair_dont_use
   repair_design -slew_margin 20 -cap_margin 20
