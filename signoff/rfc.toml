@@ -63,7 +63,7 @@ reason = "realignment acknowledge, a toggle into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_afe_capture.core_alive", "u_afe_capture.write_running"]
+from = ["u_afe_capture.core_alive", "u_afe_capture.u_core_alive_sync.stage2[0]"]
 reason = "core-reset indication into the AFE domain and the FIFO write side's state back into the core, each a level into a two-flop synchronizer"
 
 [[crossing]]
