@@ -7,11 +7,13 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n af
 set_false_path -hold -from [get_ports {core_rst_n afe_rst_n}]
 
 # AFE TO CORE
-# The FIFO write pointer, the realignment acknowledge and the AFE running flag enter two-flop synchronizers.
+# The FIFO write pointer, the realignment acknowledge, the AFE running flag and the write side's
+# state enter two-flop synchronizers.
 set core_first_stages [get_cells {
     u_afe_capture.u_fifo.u_write_pointer_sync.stage1*
     u_afe_capture.u_realign_acknowledge_sync.stage1*
     u_afe_capture.u_afe_running_sync.stage1*
+    u_afe_capture.u_write_running_sync.stage1*
 }]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks afe_clk] -to $core_first_stages
 set_false_path -hold -from [get_clocks afe_clk] -to $core_first_stages
@@ -22,10 +24,12 @@ set_max_delay $core_period -ignore_clock_latency -from $fifo_storage -to [get_cl
 set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
 
 # CORE TO AFE
-# The FIFO read pointer and the realignment request enter two-flop synchronizers.
+# The FIFO read pointer, the realignment request and the core-reset indication enter
+# synchronizers.
 set afe_first_stages [get_cells {
     u_afe_capture.u_fifo.u_read_pointer_sync.stage1*
     u_afe_capture.u_realign_request_sync.stage1*
+    u_afe_capture.u_core_alive_sync.stage1*
 }]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $afe_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $afe_first_stages
