@@ -163,7 +163,33 @@ foreach load [loads_of $port_net] {
 }
 lassign $entry_place x y
 set gate_buffer [insert_cell $port_net $gate_loads sg13g2_buf_16 clock_entry $entry_place]
-set register_buffer [insert_cell $port_net $register_loads sg13g2_buf_16 clock_entry [list [expr {$x + 24 * $dbu}] $y]]
+
+# The other gates and the ungated registers go in groups by place, each behind a buffer of its
+# own at the entry and with a tree of its own: those within 700 um of the entry, and the rest
+# below and above 900 um. One tree over the whole L reached a register beside the pin over
+# 2,575 um of trunk in release run 1.5, and latency balancing then added delay to it anyway.
+set register_groups {}
+foreach load $register_loads {
+  lassign [location [$load getInst]] load_x load_y
+  set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+  if {$distance <= 700} {
+    dict lappend register_groups near $load
+  } elseif {$load_y < 900 * $dbu} {
+    dict lappend register_groups lower $load
+  } else {
+    dict lappend register_groups upper $load
+  }
+}
+set register_buffers {}
+set offset 24
+foreach group {near lower upper} {
+  if {[dict exists $register_groups $group]} {
+    set loads [dict get $register_groups $group]
+    lappend register_buffers [insert_cell $port_net $loads sg13g2_buf_16 clock_entry [list [expr {$x + $offset * $dbu}] $y]]
+    puts "ungated group $group: [llength $loads] loads"
+    incr offset 12
+  }
+}
 set memory_buffer [insert_cell $port_net {} sg13g2_buf_8 clock_entry [list [expr {$x - 24 * $dbu}] $y]]
 set gate_net [[$gate_buffer findITerm X] getNet]
 set memory_net [[$memory_buffer findITerm X] getNet]
@@ -447,7 +473,12 @@ puts "branch buffers for fanout: $split_buffers"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Long clock wires take sg13g2_buf_8 at most 400 um apart, as the trees do. The repair's own
+# choice, sg13g2_buf_16, runs in every cycle on the trunk at twice the input capacitance.
+set_dont_use sg13g2_buf_16
 repair_clock_nets -max_wire_length 400
+unset_dont_use sg13g2_buf_16
 detailed_placement
 estimate_parasitics -placement
 puts "clock tree: [expr {[clock seconds] - $start}] s"
@@ -643,7 +674,10 @@ proc macro_latest {} {
 # macro read data at the fast corner, so the chain grows in small steps.
 set least_lead 1.5
 set core_sinks [clock_sinks $port_net]
-set register_side [list [$gate_buffer findITerm A] [$register_buffer findITerm A]]
+set register_side [list [$gate_buffer findITerm A]]
+foreach buffer $register_buffers {
+  lappend register_side [$buffer findITerm A]
+}
 set side_net $port_net
 set lead_cells 0
 while 1 {
