@@ -539,6 +539,13 @@ The clock-tree stage builds the ``core_clk`` tree in this order:
 - each root's register side is a tree of ``sg13g2_buf_4`` leaves of at most eight sinks
   and ``sg13g2_buf_8`` upper levels at most 400 um apart, which the tree builder would
   otherwise build of ``sg13g2_buf_16`` throughout;
+- the other gates and the ungated registers on the trunk go in groups by place (within
+  700 um of the pin, and the rest below and above 900 um), each with a buffer of its own
+  at the entry and a tree of its own, because one tree over the whole L gave a register
+  beside the pin 2,575 um of trunk (release run 1.5) and its length followed wherever
+  placement put the farthest trunk sinks;
+- long clock wires are repaired with ``sg13g2_buf_8`` at most 400 um apart, not the
+  repair's own ``sg13g2_buf_16``;
 - early registers get delay behind their gate in two balancing passes, of at least 0.3
   and then 0.15 ns, so that a delay cell runs only with its registers' clock;
 - the register insertion follows from the macro lead (review R12): one chain of delay
