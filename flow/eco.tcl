@@ -300,6 +300,18 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
     }
   }
   puts "nets to route again: [array size nets]"
+
+  # A net that the repair splits off a clock net keeps the clock wiring rule, on which global
+  # routing can stop at GRT-0183 (heap underflow) once it has dropped the rule for congestion.
+  # The repair's new nets route without it.
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {![info exists pins_before([$net getName])] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rule_nets
+    }
+  }
+  puts "new nets with the clock wiring rule taken off: $rule_nets"
   # Global routing gives the new nets their guides. It runs on the whole design: incremental
   # global routing (global_route -start_incremental ahead of the repair) stopped the repair
   # with GRT-0703 on this database. Nets that keep their wires keep them in detailed routing.
