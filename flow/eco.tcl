@@ -301,17 +301,17 @@ if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [l
   }
   puts "nets to route again: [array size nets]"
 
-  # A net that the repair splits off a clock net keeps the clock wiring rule, on which global
-  # routing can stop at GRT-0183 (heap underflow) once it has dropped the rule for congestion.
-  # The repair's new nets route without it.
-  set rule_nets 0
-  foreach net [$block getNets] {
-    if {![info exists pins_before([$net getName])] && [$net getNonDefaultRule] ne "NULL"} {
+  # Clock nets routed again here route without the clock wiring rule. On a net that keeps it,
+  # global routing can drop the rule for congestion and then stop at GRT-0183 (heap underflow)
+  # in the antenna round.
+  set rule_nets {}
+  foreach {name net} [array get nets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
-      incr rule_nets
+      lappend rule_nets $name
     }
   }
-  puts "new nets with the clock wiring rule taken off: $rule_nets"
+  puts "nets routed again without the clock wiring rule: [llength $rule_nets] ([join [lsort $rule_nets] {, }])"
   # Global routing gives the new nets their guides. It runs on the whole design: incremental
   # global routing (global_route -start_incremental ahead of the repair) stopped the repair
   # with GRT-0703 on this database. Nets that keep their wires keep them in detailed routing.
