@@ -131,9 +131,10 @@ $(BUILD_DIR)/routed.odb: $(STAMPS)/detail
 
 # TIMING ECO
 # The routed database is extracted in a session of its own, and what it still misses is
-# repaired on those parasitics and routed again (eco_1.odb). A second pass does the same on
-# eco_1.odb, for what the first pass's own repair and diodes left (eco.odb). A pass with
-# nothing to repair passes its database through. Logs: extract_1, eco_1, extract_2, eco_2.
+# repaired on those parasitics and routed again (eco_1.odb). Each later pass does the same on
+# the database of the one before, for what that pass's own repair, routing and diodes left
+# (eco_2.odb, then eco.odb). A pass with nothing to repair passes its database through.
+# Logs: extract_1, eco_1, extract_2, eco_2, extract_3, eco_3.
 eco: $(BUILD_DIR)/eco.odb
 
 $(STAMPS)/eco: $(BUILD_DIR)/routed.odb flow/extract.tcl flow/eco.tcl $(FLOW_SHARED) FORCE
@@ -152,7 +153,8 @@ endef
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	$(call eco_pass,1,routed,eco_1,route_drc.rpt)
-	$(call eco_pass,2,eco_1,eco,eco_1_drc.rpt)
+	$(call eco_pass,2,eco_1,eco_2,eco_1_drc.rpt)
+	$(call eco_pass,3,eco_2,eco,eco_2_drc.rpt)
 
 # FINISHING
 finish: $(BUILD_DIR)/final.odb
