@@ -1,9 +1,7 @@
-# The ECO runs in two passes (Makefile, TIMING ECO): routed.odb to eco_1.odb, then eco_1.odb
-# to eco.odb, each on the extraction of its input. The second pass repairs what the first
-# pass's own repair and antenna diodes left: in release run 1.4.1 a sg13g2_buf_2 that the
-# first pass put on a scan-enable net of 600 um, estimated from placement, reached 1.118 ns
-# at five clock gates' SCE pins with three diodes on it, over the 1 ns limit, and no later
-# stage repairs it.
+# The ECO runs in three passes (Makefile, TIMING ECO): routed.odb to eco_1.odb, eco_1.odb to
+# eco_2.odb and eco_2.odb to eco.odb, each on the extraction of its input. A later pass
+# repairs what the pass before it left with its own repair, routing and antenna diodes, which
+# no later stage repairs.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 set eco_drc [expr {[info exists ::env(ECO_DRC)] ? $::env(ECO_DRC) : "route_drc.rpt"}]
@@ -133,6 +131,36 @@ foreach net [$block getNets] {
     lappend clock_moves $driver
   }
 }
+
+# SIGNAL SLEW IN THE LAST PASS
+# repair_design below works on the placement estimate, so a routed wire longer than its
+# estimate can keep a pin over the 1 ns slew limit through every pass. In the last pass a buffer
+# that drives a pin over 0.95 ns on the extracted wires takes the next size.
+set signal_sizes {}
+if {$eco_output eq "eco"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$driver ne "" && $worst > 0.95 && [dict exists $next_size [[$driver getMaster] getName]]} {
+      lappend signal_sizes $driver
+      puts [format "%s: %s drives a pin at %.3f ns, sized up" [$net getName] [$driver getName] $worst]
+    }
+  }
+}
+puts "signal buffers over 0.95 ns in the last pass: [llength $signal_sizes] sized up"
 puts "clock buffers over 8 loads: [llength $clock_splits]; clock buffers with a pin over 0.18 ns: [llength $clock_sizes] sized up, [llength $clock_moves] at the largest size moved"
 
 # A clock buffer already at the largest size whose loads are all registers or clock gates
@@ -163,7 +191,7 @@ proc fix_clocks {} {
     $driver setPlacementStatus PLACED
     puts "[$driver getName]: moved from ($x_old, $y_old) to the centre of its $count loads ($x, $y)"
   }
-  foreach driver $::clock_sizes {
+  foreach driver [concat $::clock_sizes $::signal_sizes] {
     $driver swapMaster [[ord::get_db] findMaster [dict get $::next_size [[$driver getMaster] getName]]]
   }
   foreach driver $::clock_splits {
@@ -209,7 +237,7 @@ close $report
 puts "nets in router violations: [llength $drc_nets] ([join $drc_nets {, }])"
 
 if {[violations] || [llength $drc_nets] > 0 || [llength $clock_splits] > 0 || [llength $clock_sizes] > 0
-    || [llength $clock_moves] > 0} {
+    || [llength $clock_moves] > 0 || [llength $signal_sizes] > 0} {
   # Cells as they stand before the repair, by name: master and location; and each net's pins.
   array set before {}
   foreach inst [$block getInsts] {

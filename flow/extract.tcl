@@ -1,4 +1,4 @@
-# ECO_INPUT names the database: routed for the ECO's first pass, eco_1 for its second.
+# ECO_INPUT names the database: routed for the ECO's first pass, eco_1 and eco_2 for the later ones.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
 set stage_input $eco_input.odb
 source [file join [file dirname [info script]] setup.tcl]
