@@ -349,9 +349,17 @@ Runs
      - 0
      - 0 (router and the kit's deck)
      - 2,895,557
+   * - release run 1.6, two RTL mends, the trunk per place group and a new layout (Release run 1.6)
+     - whole sign-off run (SIGNOFF PASS)
+     - +0.066
+     - 0
+     - +0.079
+     - 0
+     - 0 (router and the kit's deck)
+     - 2,890,939
 
 Records in this folder: Lane count from the first synthesis; Synthesis choices; First
 placements of the full design; Mutants after the first passing bench; First power
 estimate; First layout of the full design; Second layout of the full design; Clock tree and floorplan
 trials for closure; Release run of the closure flow; Release run 1.1; Report order on the
-status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4; Release run 1.4.1; Release run 1.4.2; Wire RC calibration after the clock rebuild; Release run 1.4.3; Mutant trace check; Release run 1.4.4; Trial: TopMetal1 straps off the notch's edge; Release run 1.5.
+status port; Clock audit of release run 1.1; Wire RC calibration; Release run 1.2; Release run 1.3; Release run 1.4; Release run 1.4.1; Release run 1.4.2; Wire RC calibration after the clock rebuild; Release run 1.4.3; Mutant trace check; Release run 1.4.4; Trial: TopMetal1 straps off the notch's edge; Release run 1.5; Release run 1.6.

@@ -9,8 +9,8 @@ macros in an L-shaped outline, full scan, memory BIST and clock gating.
 
 ![Routed block](doc/images/layout.png)
 
-The routed block from release run 1.5 (`make signoff` on commit 0993267; run record:
-Release run 1.5): the two buffer arms of five 512x64 macros against the left and right
+The routed block from release run 1.6 (`make signoff` on commit 580f646; run record:
+Release run 1.6): the two buffer arms of five 512x64 macros against the left and right
 edges, the two tone macros and the kernel macro down the left edge of the lower-left
 quarter with their pins down, each facing a channel of its own, the window macro above
 the bottom pins, the logic between them, and the AFE interface's quarter (upper right)
@@ -22,40 +22,33 @@ The same run without the supply grid (`flow/unit_image.py`): macros, standard ce
 coloured by unit, and the `core_clk` trunk with the clock gates on it: the root gates in the
 rows above the clock pin, the port registers' gates and the AFE capture's read side.
 
-**Release 1.5 is commit 0993267.** Its layout, hand-off views and figures come from
-release run 1.5 (run record: Release run 1.5). Release 1.4.4 is commit 7d7bdf0, release
-1.4.3 commit 4221a62, release 1.4.2 commit db2ca89, release 1.4.1 commit 425a8ab, release
-1.4 commit 29d359b and release 1.3 commit 2e4c2d8, each with a run record of its name.
+**Release 1.6 is commit 580f646.** Its layout, hand-off views and figures come from
+release run 1.6 (run record: Release run 1.6). Release 1.5 is commit 0993267, release 1.4.4
+commit 7d7bdf0, release 1.4.3 commit 4221a62, release 1.4.2 commit db2ca89, release 1.4.1
+commit 425a8ab, release 1.4 commit 29d359b and release 1.3 commit 2e4c2d8, each with a run
+record of its name.
 
-**Status: signed off by the sign-off command; two own targets missed.** Release run 1.5's
+**Status: signed off by the sign-off command; two own targets missed.** Release run 1.6's
 whole sign-off run ended SIGNOFF PASS with 29 checks passed (lock not applicable in a clone
-outside the project's folder; it passed in the project's own checkout): setup +0.154 ns,
-hold +0.071 ns, clock-pin slew 130.2 ps, DRC, LVS, IR (0.320%), equivalence, gate
+outside the project's folder; it passed in the project's own checkout): setup +0.066 ns,
+hold +0.079 ns, clock-pin slew 100.7 ps, DRC, LVS, IR (0.304%), equivalence, gate
 simulation, mutants (26 of 30 and 20 of 20) and the record (19 of 19). `make signoff`
-failed on the own power ratios alone (idle 0.317 and partial 0.551, against 0.307 and
-0.543 in release 1.4.4; in `signoff/pending`); utilization over the L passed at 59.19%, and scan shift,
-the four-state checks, the mutant trace check, the reset reach check and the clock report
-passed.
+failed on the own power ratios alone (idle 0.300 and partial 0.530, against 0.317 and 0.551
+in release 1.5 and 0.307 and 0.543 in release 1.4.4; in `signoff/pending`); utilization over
+the L passed at 59.09%, and scan shift, the four-state checks, the mutant trace check, the
+reset reach check and the clock report passed.
 
-Release 1.5 mends five faults of the RTL, each with a test in the bench that failed before
-its mend: a refit cut by the boundary left a copy or a peak search running under closed
-root gates; a counter event in the cycle of the counter clear was lost; a TONES header
-parsed at the edge at which memory BIST started hung the tone-feedback port; an AFE reset
-after an odd number of realignments made a second boundary; and the AFE reset cleared the
-FIFO read side asynchronously in the running core domain. The FIFO and the realignment
-flops now follow the core reset alone, which the new reset reach check shows
-(`make reset-reach`). Every RTL change went into one new layout run from synthesis; no ECO
-script, patch or metal change was written for an earlier layout. A check of the release
-latency of the core reset, added to the bench, catches mutant 28, so the sign-off
-command's mutant check passes (26 of 30 and 20 of 20) and its pending row is gone.
-
-The ECO runs in two passes, each on the extraction of its input; it sizes clock buffers up
-from 0.18 ns at the slow corner, repairs with `sg13g2_buf_4` or larger, and moves a clock
-buffer at the largest size whose loads are all registers or clock gates to their centre.
-In release run 1.5 its first pass split the clock entry buffer and repaired 107 cells; the
-second repaired 22. Its design repair may not use `sg13g2_buf_1`, `sg13g2_buf_2` or a delay
-cell: in the first build of release run 1.5 it took delay cells as fanout buffers on
-`scan_en`, and the clock gates' test enables saw 1.6 ns of slew.
+Memory BIST starts only once no read response or report is waiting anywhere on its way to
+the status port, and `core_rst_n` clears no register of the AFE domain: the AFE side clears
+its FIFO pointers and realignment flag synchronously from a synchronized core-reset
+indication (plan, Clock domains). The `core_clk` trunk is built as one tree for each group
+of its sinks by place, so its length no longer follows where placement puts the farthest
+of them (plan, Clock tree). The ECO runs in three passes, each on the extraction of its input.
+Its design repair uses `sg13g2_buf_4` or larger and no delay cell, because it counts
+antenna diodes as fanout; in the last pass a buffer that drives a pin over 0.95 ns on the
+extracted wires takes the next size, since the repair works on the placement estimate; and
+every clock net that it routes again routes without the clock wiring rule, on which global
+routing stopped at GRT-0183.
 
 ## RTL freeze
 
@@ -77,6 +70,8 @@ Changes since the freeze, each with the report that asked for it:
 | 8e16d89 | a live-to-held copy cut by the boundary keeps the refit root open until its done pulse, and the peak search stops when the refit is abandoned | bench tests, impulse and stall runs: the root checks stopped both runs after a boundary cut a copy or a search; with the checks off the next refit ran on the same feedback (report 40014aa0) |
 | 8f8af32 | the parser, the tone-feedback port and the status port are held from the cycle in which the BIST start condition holds | bench test, bist run: a TONES header parsed at the edge at which BIST started left `tone_ready` low for good |
 | bf9e9c6 | the FIFO pointers and the realignment flops follow the core reset alone; `afe_rst_n` resets no core register | bench tests, realign and afe_reset runs: an AFE reset after an odd number of realignments made a second boundary; the own reset reach check found `afe_rst_n` at the asynchronous reset of 7 `core_clk` registers of the FIFO read side |
+| 7cdc3d6 | BIST waits for a read response at the status port's input and for a report from its boundary on; a sample in the start cycle is dropped with the run | bench test, bist run: the fourth of four responses waiting at `mbist_start` was taken 1 cycle after `mbist_done` rose |
+| cb4f43b | `core_rst_n` clears no AFE register: the AFE side clears its FIFO pointers and realignment flag synchronously from a synchronized core-reset indication | own reset reach check, its new rule: `core_rst_n` cleared 5 `afe_clk` registers asynchronously that feed registers it does not clear, `symbol_count` among them |
 
 The outline is fixed from the synthesized area at 53% over the L
 (plan, Floorplan): a bounding box of 2,552.64 x 2,555.28 um less its upper-right quarter
@@ -90,18 +85,18 @@ marked pending stand in `signoff/pending`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.154 ns; hold +0.071 ns at the fast corner | whole `signoff run` of release run 1.5 |
-| output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, whole `signoff run` of release run 1.5 |
-| latency over one extended symbol | 64 core cycles | 26 | bench run `full`, whole `signoff run` of release run 1.5 |
+| core clock at the slow corner, 5% OCV, 250 ps uncertainty | 8.333 ns, slack >= 0 | setup +0.066 ns; hold +0.079 ns at the fast corner | whole `signoff run` of release run 1.6 |
+| output rate | 17,664 cycles a symbol | 17,664 | bench run `full`, whole `signoff run` of release run 1.6 |
+| latency over one extended symbol | 64 core cycles | 26 | bench run `full`, whole `signoff run` of release run 1.6 |
 | residual update, model read to write-back | 6 cycles | 4 (RTL assertion in the refit engine) | bench, all runs |
-| worst refit at full load | 11,000 cycles | 2,569 at full load; 3,559 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, whole `signoff run` of release run 1.5 |
-| cells | 62,000 ceiling (planned 31,000) | 44,361 logic cells and 62,302 placed cells (signoff's counts) | whole `signoff run` of release run 1.5 |
-| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.596 ns at the least, extracted | release run 1.5: `make report-clock` |
-| idle standard-cell power | 16% of full load | 0.317 on the routed netlist, 4.858 of 15.320 mW (pending; 0.307 in release run 1.4.4) | release run 1.5: `make power-ratio` on `final.v` with extracted wires |
-| partial-load standard-cell power | 40% of full load | 0.551 on the routed netlist, 8.436 mW; lane 0 is the costliest lane, so its ratio is the same (pending; 0.543 in release run 1.4.4) | release run 1.5: `make power-ratio` on `final.v` with extracted wires |
-| static IR drop at 1.25 times full load, five taps a rail | 2% | 0.814% on VDD and 0.656% on VSS (0.651% and 0.525% at full load); the sign-off command's ir check passed at 0.320% | release run 1.5: the reports' script and the whole `signoff run` |
-| coverage, lines and branches | 90% | 99.72% and 97.37% | whole `signoff run` of release run 1.5 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 20 of 20; the four survivors and mutant 25, which the command proves equivalent, change no output port in the bench's runs (`make mutant-trace`) | whole `signoff run` of release run 1.5 |
+| worst refit at full load | 11,000 cycles | 2,569 at full load; 3,559 for a constructed worst case (6 components updated, released and found again, K = 31); each asserted at the limit | bench runs `full` and `backpressure`, whole `signoff run` of release run 1.6 |
+| cells | 62,000 ceiling (planned 31,000) | 44,327 logic cells and 61,907 placed cells (signoff's counts) | whole `signoff run` of release run 1.6 |
+| macro clock pins ahead of their registers (review R12) | 1.1 ns at the slow corner | 1.711 ns at the least, extracted | release run 1.6: `make report-clock` |
+| idle standard-cell power | 16% of full load | 0.300 on the routed netlist, 4.475 of 14.891 mW (pending; 0.317 in release run 1.5) | release run 1.6: `make power-ratio` on `final.v` with extracted wires |
+| partial-load standard-cell power | 40% of full load | 0.530 on the routed netlist, 7.897 mW; lane 0 is the costliest lane, so its ratio is the same (pending; 0.551 in release run 1.5) | release run 1.6: `make power-ratio` on `final.v` with extracted wires |
+| static IR drop at 1.25 times full load, five taps a rail | 2% | the sign-off command's ir check passed at 0.304% at full load; the reports' drop at 1.25 times was not run on this layout (release run 1.5: 0.814% on VDD) | whole `signoff run` of release run 1.6 |
+| coverage, lines and branches | 90% | 99.73% and 97.38% | whole `signoff run` of release run 1.6 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 20 of 20; the four survivors and mutant 25, which the command proves equivalent, change no output port in the bench's runs (`make mutant-trace`) | whole `signoff run` of release run 1.6 |
 
 ## Layout of the repository
 
@@ -159,22 +154,22 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make report-clock` | clock latency and skew at the registers, and each macro clock pin's lead over the registers around it; fails below 1.1 ns of lead |
 | `make check-views` (`VIEWS_DAMAGE=NAME` puts one fault into copies first) | reads the hand-off views back as the chip team would: the abstract in OpenROAD (L outline, notch, pins by edge and layer, obstructions, supply pins under the ten taps), each corner's Liberty in OpenSTA (ports, directions, related clocks), each mode's SDC alone with the netlist, and a top that holds only the block, timed in both modes at both corners |
 | `make mutant-trace` (`MUTANT_PATCHES=...` for other patches) | the bench's twelve runs, from an all-zeros and an all-ones start, on the RTL with and without each mutant that the sign-off command leaves surviving or proves equivalent (`tests/cases/mutants/survivor_*.patch`: 9, 18, 24, 25 and 30), and every output port compared in every `core_clk` cycle; it fails on the caught mutants in `tests/cases/mutants/caught_00.patch` and `caught_28.patch` |
-| `make reset-reach` (`RESET_PATCH=...` for a patched copy of the RTL) | from the RTL as Yosys reads it, the reset ports that reach each register's asynchronous reset, through logic or through registers so reached, with `test_mode` low; fails when `afe_rst_n` reaches a `core_clk` register, as it does with `tests/cases/reset_reach/afe_reset_into_core.patch` |
+| `make reset-reach` (`RESET_PATCH=...` for a patched copy of the RTL) | from the RTL as Yosys reads it, with memories as registers, the reset ports that reach each register's asynchronous reset, through logic or through registers so reached, with `test_mode` low; fails when `afe_rst_n` reaches a `core_clk` register, as it does with `tests/cases/reset_reach/afe_reset_into_core.patch`, and when a reset port clears a register of the other clock that feeds a register of that clock which the port does not clear, as with both that patch and `core_reset_into_afe.patch` (release 1.5's resets) |
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 | `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
-From a clean clone with an empty HOME, `.ci/run` took 17 min 2 s on the 15-core build
-machine on commit 24e6f5a (the code of release 1.5 without its record, beside the ECO of
-release run 1.5, at lower priority; passed). It took 11 min 33 s on commit 21609ff, which adds the run record of
-release run 1.5 and this README, with nothing else running (passed).
+From a clean clone with an empty HOME, `.ci/run` took 13 min 15 s on the 15-core build
+machine on commit 8f7b360, at low priority beside the release run's ECO (passed). The
+commits after it change the ECO's last pass, the record and the documents, none of which CI
+runs.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
 `make groute`, `make route` (repair on placement estimates in two rounds, a third round on
 the global routes rerouted incrementally, antennas, fill, then detailed routing with
 antenna rounds), `make eco` (extraction of the routed
-database, then repair of what it still misses and routing of the changed nets, in two
-passes, the second on the extraction of the first),
+database, then repair of what it still misses and routing of the changed nets, in three
+passes, each on the extraction of the one before),
 `make finish` (database, DEF, netlist and SPEF per corner), each saving
 a database under `build/rfc/` and rerun when the content of its inputs changes. Then
 `make gds` streams the GDS with KLayout, `make views` writes the hand-off views (LEF with
@@ -187,20 +182,20 @@ sets only the checks and reports. Each stage prints its count when it starts.
 ## Open items
 
 Each miss of a limit stands in `signoff/pending` with its figure and cause. By class, with
-the figures of release run 1.5 (run record: Release run 1.5) against those of release run
-1.4.4:
+the figures of release run 1.6 (run record: Release run 1.6) against those of release run
+1.5:
 
-- Power: idle 0.317 and partial load 0.551 (0.307 and 0.543; limits 0.16 and 0.40). Three
-  attempts were made in release 1.4 (run record: Release run 1.4): the clock architecture,
-  the stream's gating by loads and the macro pins kept still, and a sample bus gated per
-  arm (not released). What remains is the sample stream's data activity and the branches
-  of the output root and the buffer's read root (0.397 and 0.352 mW at idle). Partial load
-  at 0.40 needs 3.85 mW more off the power common to all three workloads. In release run
-  1.5 the `core_clk` trunk takes 1.030 mW at idle against 0.811 mW, with 33 trunk nets
-  against 29; the cause of the new placement was not found. No fourth attempt was made.
-- Utilization over the L: 59.19% (59.12%; own limit 60%).
-- Transitions and clocks: pass; clock-pin slew 130.2 ps (115.8 ps), skew 0.490 ns (0.422
-  ns), least macro lead 1.596 ns (1.643 ns).
+- Power: idle 0.300 and partial load 0.530 (0.317 and 0.551; the best before, release run
+  1.4.4, 0.307 and 0.543; limits 0.16 and 0.40). Three attempts were made in release 1.4
+  (run record: Release run 1.4): the clock architecture, the stream's gating by loads and
+  the macro pins kept still, and a sample bus gated per arm (not released). Release 1.6
+  builds the `core_clk` trunk per place group, which took it from 1.030 to 0.671 mW. What
+  remains is the sample stream's data activity and the branches of the output root and the
+  buffer's read root (0.425 and 0.281 mW at idle). Partial load at 0.40 needs 3.23 mW more
+  off the power common to all three workloads.
+- Utilization over the L: 59.09% (59.19%; own limit 60%).
+- Transitions and clocks: pass; clock-pin slew 100.7 ps (130.2 ps), skew 0.589 ns (0.490
+  ns), least macro lead 1.711 ns (1.596 ns).
 - Mutants: pass, 26 of 30 and 20 of 20. The survivors 9, 18, 24 and 30 are within the bar;
   `make mutant-trace` finds every output port unchanged with each of them in the bench's
   runs, which is simulation, not proof.
@@ -216,20 +211,24 @@ the figures of release run 1.5 (run record: Release run 1.5) against those of re
   ns), since placement buffered less; the route stage's repair on the global routes took
   it to +0.033 ns (-0.194 ns), and extraction to -0.076 ns before the ECO (+0.048 ns).
   Release run 1.5 read -0.887 ns at global route, +0.131 ns after the route stage and
-  +0.174 ns at extraction before the ECO; the read-out of the worst 100 paths was not
-  repeated on it.
-- Setup and hold: met, +0.154 ns and +0.071 ns (+0.199 and +0.091 ns).
-- IR drop: the reports read 0.651% on VDD at full load and 0.814% at 1.25 times (1.066% in
-  release run 1.4.4), within the block's 2.0%. In release run 1.4.4 the worst pin was a
+  +0.174 ns at extraction before the ECO, and release run 1.6 -0.696 ns, -0.122 ns and
+  -0.482 ns; the read-out of the worst 100 paths was not repeated on either.
+- Setup and hold: met, +0.066 ns and +0.079 ns (+0.154 and +0.071 ns). Setup read -0.482
+  ns at extraction before the ECO, on the output window's product (`u_output_path.u_window.
+  distance[6]` to `product_low[26]`, with its capture register clocked 0.3 ns before its
+  launch register), against +0.174 ns in release run 1.5; the ECO's passes closed it.
+- IR drop: the sign-off command's ir check passed at 0.304% (0.320%). The reports' drop per
+  rail at full load and at 1.25 times was not run on this layout (release run 1.5: 0.651%
+  and 0.814% on VDD, within the block's 2.0%). In release run 1.4.4 the worst pin was a
   row's Metal1 rail above the notch's inner corner, 73.5 um beyond the last TopMetal1 VDD
-  strap (run record: Release run 1.4.4); the grid is unchanged, and the worst pin of
-  release run 1.5 was not read. A trial with the straps 4.2 um to the left was not merged
-  (run record: Trial: TopMetal1 straps off the notch's edge).
-- Resets: `afe_rst_n` reaches no `core_clk` register. The mirror stands: `core_rst_n`
-  resets the realignment request's synchronizer and acknowledge in the AFE domain
-  asynchronously, and a core reset in the capture window of an `afe_clk` edge while a
-  request crosses could split the symbol counter's next value (run record: Release run 1.5,
-  Reset reach).
+  strap (run record: Release run 1.4.4); the grid is unchanged. A trial with the straps
+  4.2 um to the left was not merged (run record: Trial: TopMetal1 straps off the notch's
+  edge).
+- Resets: no reset port clears a register of the other clock asynchronously (`make
+  reset-reach`). A realignment request in flight when a core reset comes may take effect
+  or not (plan, Clock domains).
+- The ECO takes the clock wiring rule off every clock net that it routes again (45 nets in
+  release run 1.6's first pass), so those route with the default spacing.
 - The ECO still counts antenna diodes as fanout; the sign-off command counts them as
   capacitance.
 - DRC: no violation with the kit's deck; the cause of release run 1.1's M2.b was not
