@@ -158,10 +158,10 @@ The project's own checks, for what the sign-off command does not measure (each w
 | `make reports` | setup and hold in both modes at both corners, power at idle, partial and full load with the activity file and window of each, and static IR drop per rail from the five taps at full load and at 1.25 times it, all from the final netlist with extracted wires |
 | `DATABASE=... PARASITICS=... ACTIVITY_DIR=... openroad -exit -no_init scripts/floor_account.tcl` | a report, not a check: the floor account of the plan (Power budget), register groups with their clock and data shares and the power of their pins, branches, trunk shares, data logic and buffers, and the sample stream's least from the Liberty; it stops when an input is missing |
 
-From a clean clone with an empty HOME, `.ci/run` took 13 min 15 s on the 15-core build
-machine on commit 8f7b360, at low priority beside the release run's ECO (passed). The
-commits after it change the ECO's last pass, the record and the documents, none of which CI
-runs.
+From a clean clone with an empty HOME, `.ci/run` took 8 min 34 s on the 15-core build
+machine on commit 18ab257, the run record of release run 1.6, with nothing else running
+(passed), and 13 min 15 s on commit 8f7b360, at low priority beside the release run's ECO
+(passed).
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make gplace` (global placement and
 scan stitching), `make place` (repair and legal placement), `make cts`,
