@@ -161,9 +161,9 @@ Clocks
 
 The two clocks are asynchronous. Every crossing between them is inside the block: the
 sample FIFO with Gray pointers through two-flop synchronizers, the realignment request
-and acknowledge, the core-reset indication into the AFE domain, and the AFE-reset
-indication into the core (plan, Clock domains). The block's constraints bound
-each of them to one core period. No path at the block's pins runs from one clock to the
+and acknowledge, the core-reset indication into the AFE domain with the write side's
+state back into the core, and the AFE-reset indication into the core (plan, Clock
+domains). The block's constraints bound each of them to one core period. No path at the block's pins runs from one clock to the
 other, and the chip can treat the two as asynchronous.
 
 Each clock has a tree of its own inside the block. The timing model carries its

@@ -413,8 +413,8 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core reset alone: every core register returns to its reset value, the FIFO read side is
-emptied, and the AFE side stops writing the FIFO while the core-reset indication is
-high (samples are dropped), but its symbol counter keeps counting. After release the
+emptied, and the AFE side stops writing the FIFO while it sees the core-reset indication
+low (samples are dropped), but its symbol counter keeps counting. After release the
 core clears both tone macros (256 cycles, ``tone_ready`` low), and starts its first arm
 at the next flagged sample, so output resumes with the next whole symbol and the FFT's
 framing, reset with ``core_rst_n``, matches. A packet cut by the reset is not resumed:
